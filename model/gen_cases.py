@@ -1,0 +1,443 @@
+import random
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from phy import DEAD, LANES, NO_EYE, Phy, eye, split_eye
+from prbs import pattern_cycles
+from registers import CONFIG_ORDER, Registers, address_of
+from sequencer import READ, WRITE
+from trn_model import Engine
+from words import BANK_WORDS, QUADS
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+SEND = 0
+CORE_RESET = 1
+CHECKPOINT = 2
+
+IDLE = 0
+AFTER_RESPONSE = 1
+AFTER_START = 2
+
+OPCODES = {"REG_WR": 0x1, "TRAIN": 0x4, "RETRAIN": 0x5, "RESTORE": 0x6}
+ALL_PCS = 0xFFFFFFFF
+PATTERN_CYCLES = 64
+
+
+@dataclass
+class Request:
+    action: int
+    when: int
+    opcode: int = 0
+    address: int = 0
+    data: int = 0
+
+
+def register_write(name, value, when=IDLE):
+    return Request(SEND, when, OPCODES["REG_WR"], address_of(name), value)
+
+
+def train(when=IDLE):
+    return Request(SEND, when, OPCODES["TRAIN"])
+
+
+def retrain(mask, directions, when=IDLE):
+    return Request(SEND, when, OPCODES["RETRAIN"], data=directions << 32 | mask)
+
+
+def restore(mask, options, when=IDLE):
+    return Request(SEND, when, OPCODES["RESTORE"], data=options << 32 | mask)
+
+
+def core_reset():
+    return Request(CORE_RESET, IDLE)
+
+
+def checkpoint():
+    return Request(CHECKPOINT, IDLE)
+
+
+@dataclass
+class Case:
+    name: str
+    registers: Registers
+    phy: Phy
+    requests: list = field(default_factory=lambda: [train(), checkpoint()])
+
+
+# eye builders
+
+def clipped_eye(center, width):
+    left = max(0, min(127 - width + 1, round(center - width / 2)))
+    return eye(left, left + width - 1)
+
+
+def realistic(phy, rng, pcs=None):
+    for pc in pcs if pcs is not None else range(phy.pcs):
+        for direction in (0, 1):
+            for lane in range(LANES):
+                center = rng.uniform(50, 78)
+                slope = rng.uniform(-5, 5)
+                width = rng.randint(28, 60)
+                peak = rng.uniform(0, phy.steps - 1)
+                shrink = rng.uniform(2, 6)
+                for step in range(phy.steps):
+                    step_width = max(20, round(width - shrink * abs(step - peak)))
+                    phy.set(pc, direction, step, lane,
+                            clipped_eye(center + slope * (step - peak), step_width))
+
+
+def fill(phy, pc, direction, step, lane_eye):
+    for lane in range(LANES):
+        phy.set(pc, direction, step, lane, lane_eye)
+
+
+# cases
+
+def workload_case(name, pcs, seed, pattern):
+    rng = random.Random(seed)
+    phy = Phy(pcs, 3)
+    realistic(phy, rng)
+    narrow = [(1, 0, 14), (6, 1, 3), (pcs - 1, 0, 27), (pcs // 2, 1, 38), (pcs // 2 + 1, 0, 9)]
+    for pc, direction, lane in narrow:
+        width = rng.randint(6, 10)
+        phy.set_all_steps(pc, direction, lane, clipped_eye(64, width))
+    mode, pattern_seed = pattern
+    registers = Registers(vref_steps=3, vref_start=20, vref_inc=4, pat_mode=mode,
+                          pat_seed=pattern_seed, max_active=32)
+    return Case(name, registers, phy)
+
+
+def counts_case():
+    rng = random.Random(11)
+    phy = Phy(32, 3)
+    realistic(phy, rng)
+    for pc in range(32):
+        for direction in (0, 1):
+            for lane in rng.sample(range(LANES), 4):
+                for step in range(3):
+                    base = phy.lane_eye(pc, direction, step, lane)
+                    phy.set(pc, direction, step, lane,
+                            eye(*base.intervals[0], noise=rng.randint(1, 6)))
+    for pc in range(0, 32, 4):
+        phy.set_all_steps(pc, pc // 4 % 2, rng.randrange(LANES), DEAD)
+    registers = Registers(dwell=32, settle=24, threshold=4, vref_steps=3, vref_start=5,
+                          vref_inc=7, pat_mode=0, pat_seed=0x3B, pat_latency=6)
+    requests = [train(), checkpoint(), retrain(ALL_PCS, READ), checkpoint()]
+    return Case("counts", registers, phy, requests)
+
+
+def best_step_case():
+    rng = random.Random(12)
+    phy = Phy(32, 3)
+    realistic(phy, rng)
+    for pc in (0, 17):
+        for direction in (0, 1):
+            fill(phy, pc, direction, 0, NO_EYE)
+            phy.set(pc, direction, 0, 0, eye(40, 89))
+            phy.set(pc, direction, 0, 1, eye(40, 89))
+            fill(phy, pc, direction, 1, eye(50, 79))
+            fill(phy, pc, direction, 2, eye(52, 77))
+    for pc in (1, 26):
+        for direction in (0, 1):
+            fill(phy, pc, direction, 0, eye(45, 79))
+            fill(phy, pc, direction, 1, eye(50, 84))
+            fill(phy, pc, direction, 2, eye(47, 76))
+    for pc in (2, 11):
+        for direction in (0, 1):
+            fill(phy, pc, direction, 0, eye(52, 76))
+            fill(phy, pc, direction, 1, eye(44, 84))
+            phy.set(pc, direction, 1, 3, eye(58, 69))
+            phy.set(pc, direction, 1, 9, eye(59, 68))
+            fill(phy, pc, direction, 2, eye(44, 83))
+    registers = Registers(vref_steps=3, vref_start=40, vref_inc=5, min_width=20,
+                          pat_mode=1, pat_seed=0x1234)
+    return Case("best_step", registers, phy)
+
+
+def eyes_case():
+    rng = random.Random(13)
+    phy = Phy(32, 2)
+    realistic(phy, rng)
+    special = {
+        5: eye(70, 110),
+        12: split_eye((20, 33), (64, 70)),
+        23: eye(10, 20),
+        31: eye(0, 70),
+        36: eye(120, 127),
+        39: eye(0, 127),
+    }
+    for pc, directions in ((0, (0, 1)), (13, (0,)), (22, (1,))):
+        for direction in directions:
+            for lane, lane_eye in special.items():
+                phy.set_all_steps(pc, direction, lane, lane_eye)
+    registers = Registers(vref_steps=2, vref_start=33, vref_inc=9, pat_seed=0x2468ACE)
+    return Case("eyes", registers, phy)
+
+
+def repair_case():
+    rng = random.Random(14)
+    phy = Phy(32, 2)
+    realistic(phy, rng)
+    for pc in (0, 30):
+        for direction in (0, 1):
+            phy.set_all_steps(pc, direction, 4, eye(60, 67))
+            phy.set_all_steps(pc, direction, 11, eye(61, 66))
+            phy.set_all_steps(pc, direction, 16, NO_EYE)
+            phy.set_all_steps(pc, direction, 23, eye(60, 69))
+            phy.set_all_steps(pc, direction, 29, eye(61, 66))
+            phy.set_all_steps(pc, direction, 39, eye(60, 69))
+    phy.set_all_steps(1, 0, 7, eye(44, 83))
+    phy.set_all_steps(1, 1, 7, eye(60, 68))
+    for direction in (0, 1):
+        phy.set_all_steps(1, direction, 28, DEAD)
+        phy.set_all_steps(2, direction, 0, eye(58, 69))
+        phy.set_all_steps(2, direction, 10, eye(59, 69))
+    registers = Registers(vref_steps=2, vref_start=10, vref_inc=6, min_width=12,
+                          pat_seed=0x13579BD)
+    return Case("repair", registers, phy)
+
+
+def threshold_case(name, threshold, dwell, lanes):
+    rng = random.Random(15 + threshold)
+    phy = Phy(32, 2)
+    realistic(phy, rng)
+    for pc in (0, 19):
+        for direction in (0, 1):
+            for lane, lane_eye in lanes.items():
+                phy.set_all_steps(pc, direction, lane, lane_eye)
+    registers = Registers(dwell=dwell, threshold=threshold, vref_steps=2, vref_start=20,
+                          vref_inc=11)
+    return Case(name, registers, phy)
+
+
+def valid_low_case():
+    rng = random.Random(16)
+    phy = Phy(32, 2)
+    realistic(phy, rng)
+    phy.valid_low.update({3, 17})
+    registers = Registers(vref_steps=2, vref_start=2, vref_inc=30, pat_seed=0x0F0F0F0F)
+    return Case("valid_low", registers, phy)
+
+
+def retrain_case():
+    rng = random.Random(17)
+    phy = Phy(32, 3)
+    realistic(phy, rng)
+    fill(phy, 5, 0, 0, eye(55, 74))
+    phy.set(5, 0, 0, 0, split_eye((20, 33), (64, 70)))
+    fill(phy, 5, 0, 1, eye(50, 79))
+    fill(phy, 5, 0, 2, eye(52, 77))
+    phy.set(5, 0, 1, 0, eye(60, 90))
+    phy.set(5, 0, 2, 0, eye(60, 90))
+    registers = Registers(vref_steps=3, vref_start=12, vref_inc=3, pat_seed=0x3C5A7E1)
+    requests = [
+        train(),
+        register_write("max_active", 1),
+        retrain(1 << 5 | 1 << 9 | 1 << 20, READ, AFTER_RESPONSE),
+        retrain(1 << 5, WRITE, AFTER_START),
+        retrain(1 << 20, READ, AFTER_RESPONSE),
+        checkpoint(),
+    ]
+    return Case("retrain", registers, phy, requests)
+
+
+def restore_case():
+    rng = random.Random(18)
+    phy = Phy(32, 2)
+    realistic(phy, rng)
+    for direction in (0, 1):
+        phy.set_all_steps(4, direction, 14, eye(60, 67))
+        phy.set_all_steps(21, direction, 3, NO_EYE)
+    registers = Registers(vref_steps=2, vref_start=50, vref_inc=6, pat_seed=0x7654321)
+    requests = [
+        train(),
+        restore(ALL_PCS, 7, AFTER_RESPONSE),
+        core_reset(),
+        restore(0, 7),
+        restore(0x0000FFFF, 3),
+        restore(0xFFFF0000, 5, AFTER_RESPONSE),
+        restore(0xFFFF0000, 2, AFTER_RESPONSE),
+        restore(0x0000FFFF, 4, AFTER_RESPONSE),
+        checkpoint(),
+    ]
+    return Case("restore", registers, phy, requests)
+
+
+def saturation_case():
+    rng = random.Random(19)
+    phy = Phy(32, 1)
+    realistic(phy, rng)
+    phy.valid_low.add(6)
+    for direction in (0, 1):
+        phy.set_all_steps(25, direction, 17, DEAD)
+    registers = Registers(dwell=683, vref_steps=1, vref_start=31, pat_seed=0x1)
+    return Case("saturation", registers, phy)
+
+
+def all_cases():
+    return [
+        workload_case("workload", 32, 1, (2, 0x5A5A5A5)),
+        workload_case("workload_partition", 8, 2, (2, 0x2C0F1E5)),
+        counts_case(),
+        best_step_case(),
+        eyes_case(),
+        repair_case(),
+        threshold_case("threshold_0", 0, 32, {0: DEAD, 11: eye(44, 84, noise=1),
+                                              22: eye(44, 84)}),
+        threshold_case("threshold_10", 10, 32, {0: DEAD, 11: eye(44, 84, noise=10),
+                                                22: eye(44, 84, noise=11)}),
+        threshold_case("threshold_254", 254, 64, {0: DEAD, 11: eye(44, 84, noise=254),
+                                                  22: eye(44, 84, noise=255),
+                                                  33: eye(44, 84, noise=200)}),
+        valid_low_case(),
+        retrain_case(),
+        restore_case(),
+        saturation_case(),
+    ]
+
+
+# model run
+
+def play(case):
+    engine = Engine(case.phy, case.registers, case.phy.pcs)
+    statuses = []
+    previous_mask = 0
+    for request in case.requests:
+        if request.when == IDLE:
+            engine.wait_idle()
+        elif request.when == AFTER_START:
+            engine.wait_started(min(pc for pc in range(32) if previous_mask >> pc & 1))
+        status = 0
+        if request.action == CORE_RESET:
+            engine.core_reset()
+        elif request.action == CHECKPOINT:
+            engine.checkpoint()
+        elif request.opcode == OPCODES["REG_WR"]:
+            status = engine.write_register(request.address, request.data)
+        elif request.opcode == OPCODES["TRAIN"]:
+            status = engine.train()
+        elif request.opcode == OPCODES["RETRAIN"]:
+            status = engine.retrain(request.data & ALL_PCS, request.data >> 32 & 3)
+        elif request.opcode == OPCODES["RESTORE"]:
+            status = engine.restore(request.data & ALL_PCS, request.data >> 32 & 7)
+        statuses.append(status)
+        if request.opcode in (OPCODES["RETRAIN"], OPCODES["RESTORE"]):
+            previous_mask = request.data & ALL_PCS
+    if case.requests[-1].action != CHECKPOINT:
+        raise ValueError(f"{case.name}: the last request must be a checkpoint")
+    return engine, statuses
+
+
+def check_phy_state(case, engine):
+    for pc in range(engine.pcs):
+        for direction in (0, 1):
+            centers = [fields["center"] & 0x7F for fields in engine.best[(pc, direction)]]
+            assert engine.phy_codes[(pc, direction)] == centers, (case.name, pc, direction)
+            assert engine.phy_vref[(pc, direction)] == engine.summary[(pc, direction)] >> 42 & 0x3F
+    for byte in range(4 * engine.pcs):
+        word = engine.repair_map[byte]
+        assert engine.phy_repair[byte] == (bool(word >> 31), word >> 26 & 0xF if word >> 31 else 0)
+
+
+# files
+
+def hex_lines(values, digits):
+    return [f"{value:0{digits}x}" for value in values]
+
+
+def eye_word(lane_eye):
+    if len(lane_eye.intervals) > 2:
+        raise ValueError("an eye has at most two intervals")
+    word = 0
+    for k, (left, right) in enumerate(lane_eye.intervals):
+        word |= (left | 0x80 | right << 8) << (16 * k)
+    return word | int(lane_eye.dead) << 31 | lane_eye.noise << 32
+
+
+def request_line(index, request, status):
+    header = request.opcode << 60 | (index & 0xFF) << 52 | request.address
+    if request.action != SEND:
+        header, status = 0, 0
+    return request.action << 136 | request.when << 132 | status << 128 | header << 64 | request.data
+
+
+def write(folder, name, case, lines):
+    text = f"// generated by model/gen_cases.py, case {case.name}\n" + "\n".join(lines) + "\n"
+    (folder / name).write_text(text)
+
+
+def write_case(case):
+    codes = [case.registers.vref_code(step) for step in range(case.registers.vref_steps)]
+    if len(set(codes)) != len(codes):
+        raise ValueError(f"{case.name}: two steps share a Vref code")
+    engine, statuses = play(case)
+    check_phy_state(case, engine)
+    pcs, steps = engine.pcs, case.registers.vref_steps
+    folder = CASES / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+
+    if len(engine.log_entries) >= 256:
+        raise ValueError(f"{case.name}: the fail log wraps")
+    valid_low = sum(1 << pc for pc in case.phy.valid_low)
+    config = [getattr(case.registers, name) for name in CONFIG_ORDER]
+    config += [pcs, valid_low, len(case.requests), len(engine.grants), len(engine.log_entries),
+               engine.fail_count, len(engine.checkpoints), engine.status()]
+    write(folder, "config.hex", case, hex_lines(config, 16))
+
+    write(folder, "requests.hex", case, hex_lines(
+        [request_line(index, request, status)
+         for index, (request, status) in enumerate(zip(case.requests, statuses))], 35))
+    write(folder, "grants.hex", case, hex_lines(
+        [run.pc | run.directions << 8 | int(run.from_trained) << 12 for run in engine.grants], 4))
+
+    eyes = [eye_word(case.phy.lane_eye(pc, direction, step, lane))
+            for pc in range(pcs) for direction in (0, 1)
+            for step in range(steps) for lane in range(LANES)]
+    write(folder, "eyes.hex", case, hex_lines(eyes, 12))
+
+    for name, bank in (("best.hex", engine.best), ("last.hex", engine.last)):
+        fields = [bank[(pc, direction)][lane]
+                  for pc in range(pcs) for direction in (0, 1) for lane in range(LANES)]
+        write(folder, name, case, hex_lines(
+            [item["left"] | item["right"] << 8 | item["center"] << 16 for item in fields], 6))
+    write(folder, "summary.hex", case, hex_lines(
+        [engine.summary[(pc, direction)] for pc in range(pcs) for direction in (0, 1)], 16))
+
+    counters = []
+    for snapshot in engine.checkpoints:
+        for pc in range(pcs):
+            bank = snapshot[pc]
+            if any(bank[steps * QUADS:BANK_WORDS]):
+                raise ValueError(f"{case.name}: counts above the last step")
+            counters.extend(bank[:steps * QUADS])
+    write(folder, "counters.hex", case, hex_lines(counters, 16))
+
+    stream = [word for run in engine.grants for word in run.stream]
+    write(folder, "stream.hex", case, hex_lines(stream, 16))
+    write(folder, "pattern.hex", case, hex_lines(
+        pattern_cycles(case.registers.pat_mode, case.registers.pat_seed, PATTERN_CYCLES), 10))
+
+    if pcs == 32:
+        for name, direction in (("trained_rd.hex", 0), ("trained_wr.hex", 1)):
+            words = engine.trained_memory(direction)
+            if None in words:
+                raise ValueError(f"{case.name}: {name} has unwritten words")
+            write(folder, name, case, hex_lines(words, 16))
+        write(folder, "repair_map.hex", case, hex_lines(engine.repair_map, 8))
+        write(folder, "fail_log.hex", case, hex_lines(
+            [entry for run in engine.grants for entry in run.log], 8))
+    return engine
+
+
+def main():
+    for case in all_cases():
+        engine = write_case(case)
+        print(f"{case.name}: {len(engine.grants)} runs, {len(engine.log_entries)} log entries")
+
+
+if __name__ == "__main__":
+    main()

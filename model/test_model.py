@@ -1,0 +1,281 @@
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from lane_search import probe_passes, search_step
+from phy import DEAD, LANES, NO_EYE, Phy, eye, split_eye
+from prbs import prbs_bits
+from registers import Registers
+from repair import judge_byte, judge_pc
+from sequencer import READ, WRITE, Sequencer
+from step_figure import best_step, step_figure
+from trn_model import BAD, BUSY, OK, Engine, train_direction
+from words import counter_bank, summary_word
+
+DWELL = 32
+FAIL = 4 * DWELL
+
+
+def one_lane(lane_eye, start=64, threshold=0):
+    def window(codes):
+        return [FAIL if not lane_eye.passes(code) else lane_eye.noise for code in codes]
+    return search_step([start], window, threshold)
+
+
+def test_plain_eye():
+    step = one_lane(eye(50, 79))
+    lane = step.lanes[0]
+    assert not step.coarse and step.probes == 16
+    assert (lane.eye, lane.left, lane.right, lane.center, lane.width) == (True, 50, 79, 64, 30)
+    # fails: left 32 48 49 and the repeat of 49, right 96 80
+    assert [codes[0] for codes in step.codes] == [
+        64, 32, 48, 56, 52, 50, 49, 49, 96, 80, 72, 76, 78, 79, 79, 64]
+    assert step.errors[0] == 6 * FAIL
+
+
+def test_offset_eye_needs_coarse_scan():
+    step = one_lane(eye(70, 110))
+    lane = step.lanes[0]
+    assert step.coarse and step.probes == 24
+    assert (lane.eye, lane.left, lane.right, lane.center) == (True, 70, 110, 90)
+    assert lane.next_start == 90
+    # fails: start 64, coarse 8 24 40 56 120, left 36 54 63 68 69 69, right 114 112 111 111
+    assert step.errors[0] == 16 * FAIL
+
+
+def test_split_eye_center_fails():
+    step = one_lane(split_eye((20, 33), (64, 70)))
+    lane = step.lanes[0]
+    assert step.codes[-1][0] == 45
+    assert (lane.eye, lane.left, lane.right, lane.center) == (False, 64, 64, 64)
+    assert lane.next_start == 64
+
+
+def test_no_eye_keeps_start_code():
+    for lane_eye in (NO_EYE, DEAD, eye(10, 20), eye(0, 5)):
+        lane = one_lane(lane_eye, start=40).lanes[0]
+        assert (lane.eye, lane.left, lane.right, lane.center, lane.width) == (False, 40, 40, 40, 0)
+
+
+def test_edges_at_code_limits():
+    assert one_lane(eye(0, 70)).lanes[0].left == 0
+    lane = one_lane(eye(120, 127)).lanes[0]
+    assert (lane.eye, lane.left, lane.right, lane.center) == (True, 120, 127, 123)
+
+
+def test_threshold_rule():
+    assert probe_passes(0, 0) and not probe_passes(1, 0)
+    assert probe_passes(10, 10) and not probe_passes(11, 10)
+    assert probe_passes(254, 254)
+    assert not probe_passes(255, 254)
+    assert not probe_passes(256, 254)
+    assert not probe_passes(300, 255)
+    assert one_lane(eye(40, 90, noise=10), threshold=10).lanes[0].eye
+    assert not one_lane(eye(40, 90, noise=11), threshold=10).lanes[0].eye
+
+
+def test_threshold_register_range():
+    engine = Engine(Phy(8, 1), Registers(vref_steps=1), pcs=8)
+    assert engine.write_register(0x005, 255) == BAD
+    assert engine.write_register(0x005, 254) == OK
+    assert engine.registers.threshold == 254
+
+
+def test_best_step_counts_lanes_first():
+    step_a = [30] * LANES
+    step_b = [50, 50] + [0] * 38
+    assert step_figure(step_a) == (36, 30)
+    assert step_figure(step_b) == (2, 50)
+    assert best_step([step_figure(step_b), step_figure(step_a)]) == 1
+
+
+def test_best_step_tie_goes_to_earlier_step():
+    figures = [(36, 35), (36, 35), (36, 20)]
+    assert best_step(figures) == 0
+
+
+def test_best_step_leaves_out_narrowest_of_ten():
+    step_seven = [41] * LANES
+    step_seven[3] = 12
+    step_seven[9] = 10
+    step_eight = [40] * LANES
+    assert step_figure(step_seven) == (36, 12)
+    assert step_figure(step_eight) == (36, 40)
+    assert best_step([step_figure(step_seven), step_figure(step_eight)]) == 1
+
+
+def test_no_eye_anywhere_picks_step_zero():
+    assert best_step([(0, 0), (0, 0)]) == 0
+
+
+def test_repair_rules():
+    wide = [40] * 10
+    one = list(wide)
+    one[4] = 8
+    repair = judge_byte([one], 12)
+    assert repair.repaired and repair.lane == 4 and repair.map_word() == 0x90102800
+    two = list(one)
+    two[6] = 0
+    repair = judge_byte([two], 12)
+    assert repair.unrepairable and not repair.repaired and repair.narrow == (4, 6)
+    weak_spare = list(one)
+    weak_spare[9] = 6
+    repair = judge_byte([weak_spare], 12)
+    assert repair.unrepairable and repair.map_word() == 0x42100600
+    spare_only = list(wide)
+    spare_only[9] = 10
+    repair = judge_byte([spare_only], 12)
+    assert not repair.repaired and not repair.unrepairable and repair.map_word() == 0x02000A00
+    write_narrow = list(wide)
+    write_narrow[7] = 9
+    assert judge_byte([wide, write_narrow], 12).lane == 7
+    edge = list(wide)
+    edge[0] = 12
+    assert judge_byte([edge], 12).narrow == ()
+
+
+def test_fail_log_order():
+    widths = [40] * LANES
+    widths[4] = 8
+    widths[16] = 5
+    widths[11] = 0
+    _, entries = judge_pc(3, {0: widths}, 12)
+    assert [entry >> 28 for entry in entries] == [1, 1, 1, 2, 3]
+    assert entries[0] == (1 << 28) | (3 << 23) | (0 << 21) | (4 << 17) | (8 << 8)
+    assert entries[1] >> 17 & 0xF == 1 and entries[2] >> 17 & 0xF == 6
+    assert entries[3] == (2 << 28) | (3 << 23) | (0 << 21) | (4 << 17) | (40 << 8)
+
+
+def test_words():
+    assert counter_bank([[1, 2, 3, 4] + [70000] * 36])[0] == 0x0004000300020001
+    assert counter_bank([[0] * 40, [5] * 40])[10] == 0x0005000500050005
+    assert summary_word(1, 5, 3, 0x2A, 36, 40, True, False) == (
+        0x2 << 60 | 1 << 59 | 5 << 54 | 3 << 48 | 0x2A << 42 | 36 << 36 | 40 << 28 | 1 << 27)
+
+
+def test_prbs7_from_all_ones():
+    bits = prbs_bits(0, 0x7F, 254)
+    assert bits[:8] == [0, 0, 0, 0, 0, 0, 1, 0]
+    assert bits[:127] == bits[127:]
+    assert sum(bits[:127]) == 64
+
+
+def test_sequencer_round_robin():
+    sequencer = Sequencer(32)
+    sequencer.request(range(32), READ | WRITE, False)
+    assert [grant.pc for grant in sequencer.grant(3)] == [0, 1, 2]
+    sequencer.finish(1)
+    sequencer.request([0], WRITE, True)
+    assert [grant.pc for grant in sequencer.grant(3)] == [3]
+    sequencer.finish(0)
+    sequencer.finish(2)
+    grants = sequencer.grant(3)
+    assert [grant.pc for grant in grants] == [4, 5]
+    sequencer.finish(3)
+    sequencer.finish(4)
+    sequencer.finish(5)
+    sequencer.request([7], READ, True)
+    grants = sequencer.grant(1)
+    assert grants[0].pc == 6 and grants[0].directions == 3
+
+
+def flat_phy(pcs, steps, lane_eye):
+    phy = Phy(pcs, steps)
+    for pc in range(pcs):
+        for direction in (0, 1):
+            for lane in range(LANES):
+                phy.set_all_steps(pc, direction, lane, lane_eye)
+    return phy
+
+
+def test_engine_dr2_case():
+    phy = flat_phy(8, 2, eye(50, 79))
+    for lane in range(2, LANES):
+        phy.set(0, 0, 0, lane, NO_EYE)
+    phy.set(0, 0, 0, 0, eye(40, 89))
+    phy.set(0, 0, 0, 1, eye(40, 89))
+    registers = Registers(vref_steps=2, vref_start=10, vref_inc=3)
+    result = train_direction(phy, registers, 0, 0, [64] * LANES)
+    assert result.figures == ((2, 50), (36, 30))
+    assert result.best == 1 and result.vref_code == 13
+    assert result.summary >> 48 & 0x1F == 1 and result.summary >> 27 & 1 == 0
+
+
+def test_engine_valid_low():
+    phy = flat_phy(8, 1, eye(50, 79))
+    phy.valid_low.add(2)
+    engine = Engine(phy, Registers(vref_steps=1), pcs=8)
+    engine.train()
+    engine.wait_idle()
+    summary = engine.summary[(2, 1)]
+    assert summary >> 26 & 1 and summary >> 27 & 1 and summary >> 36 & 0x3F == 0
+    assert engine.counters[2][0] == 0x0C00_0C00_0C00_0C00
+    assert all(engine.repair_map[byte] >> 30 & 1 for byte in range(8, 12))
+    assert len([entry for entry in engine.log_entries if entry >> 23 & 0x1F == 2]) == 44
+
+
+def test_engine_retrain_order_and_start():
+    phy = flat_phy(8, 2, eye(50, 79))
+    for lane in range(1, LANES):
+        phy.set(5, 0, 0, lane, eye(55, 74))
+    phy.set(5, 0, 0, 0, split_eye((20, 33), (64, 70)))
+    phy.set(5, 0, 1, 0, eye(60, 90))
+    engine = Engine(phy, Registers(vref_steps=2), pcs=8)
+    engine.train()
+    engine.wait_idle()
+    assert engine.best[(5, 0)][0]["center"] == 0x80 | 75
+    assert engine.write_register(0x002, 1) == OK
+    assert engine.retrain(1 << 5 | 1 << 1, READ) == OK
+    engine.wait_started(1)
+    assert engine.write_register(0x005, 3) == BUSY
+    assert engine.retrain(1 << 1, WRITE) == OK
+    engine.wait_idle()
+    assert [(run.pc, run.directions, run.from_trained) for run in engine.grants[8:]] == [
+        (1, READ, True), (5, READ, True), (1, WRITE, True)]
+    step_zero = engine.grants[9].results[0][1].steps[0]
+    assert step_zero.coarse
+    assert (step_zero.lanes[0].left, step_zero.lanes[0].right) == (20, 33)
+
+
+def test_result_stream_order():
+    phy = flat_phy(8, 1, eye(50, 79))
+    engine = Engine(phy, Registers(vref_steps=1), pcs=8)
+    engine.train()
+    engine.wait_idle()
+    stream = engine.grants[3].stream
+    assert len(stream) == 63
+    kinds_and_quads = [(word >> 57 & 3, word >> 50 & 0xF) for word in stream[:6]]
+    assert kinds_and_quads == [(0, 0), (0, 1), (1, 0), (1, 1), (2, 0), (2, 1)]
+    assert stream[30] >> 60 == 2 and stream[31] >> 59 & 1 == 1
+    assert stream[62] == 0x3 << 60 | 3 << 54 | 3 << 32
+
+
+def test_restore_answers():
+    phy = flat_phy(8, 1, eye(50, 79))
+    engine = Engine(phy, Registers(vref_steps=1), pcs=8)
+    engine.train()
+    assert engine.restore(0xFF, 7) == BUSY
+    engine.wait_idle()
+    engine.core_reset()
+    assert engine.status() == 0
+    assert engine.restore(0, 7) != OK and engine.restore(0xFF, 0) != OK
+    assert engine.restore(0xFF, 7) == OK
+    assert engine.status() == 0xFF << 32
+
+
+def main():
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for test in tests:
+        try:
+            test()
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {test.__name__} {error}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
