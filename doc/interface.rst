@@ -164,7 +164,8 @@ opcode    request       action
 0x7       ``STATUS``    the response data is the status register
 ========  ============  ======================================================
 
-Response data (word 0): the value read, or zero. Trailer (word 1): bits 63:60
+The data word of ``TRAIN`` and ``STATUS`` is zero. Response data (word 0):
+the value read, or zero. Trailer (word 1): bits 63:60
 the request's opcode, 59:52 its tag, 51:48 the status, the rest zero.
 
 =======  ===============  ===================================================
@@ -260,6 +261,11 @@ comes at most 7 cycles after the last window cycle. The lane's probe count
 saturates at 255, and a probe passes when the count is at most ``THRESHOLD``
 and below 255.
 
+A ``RETRAIN`` of a direction that has never been trained or restored since
+power-up starts from the contents of result bank 1, which are undefined, so
+the host must not send one. With PRBS-7 a seed whose bits 6:0 are zero gives
+an all-zero pattern at the PHY and in the checkers alike.
+
 Start code. The start code ``s`` of step 0 is ``START_CODE`` for a ``TRAIN``
 request, and the lane's trained center for a ``RETRAIN`` of a PC whose
 trained bit is set (a lane whose trained center is not valid, or a PC whose
@@ -273,7 +279,8 @@ Probes of a step, in order:
 2. Coarse scan, only if some lane of the PC failed its start probe: eight
    probes at codes 8, 24, 40, 56, 72, 88, 104 and 120. A lane whose start
    probe failed takes the first passing code as ``s``; with none it has no eye
-   at this step. A lane whose start probe passed repeats ``s``.
+   at this step. A lane whose start probe passed repeats ``s``. Every lane
+   of the PC takes all eight probes, so a lane that scanned ends at code 120.
 3. Left edge, seven probes: ``lo = 0``, ``hi = s``. While ``lo < hi`` the
    lane probes ``m = (lo + hi) / 2`` (rounded down), then sets ``hi = m`` on a
    pass and ``lo = m + 1`` on a fail. Left is ``hi``.
@@ -284,8 +291,9 @@ Probes of a step, in order:
    eye at this step only if this probe passes.
 
 A step is 16 probes, or 24 with the coarse scan. A lane that needs no probe
-in a slot (its search has ended, or it has no eye) repeats its current code,
-and that probe's result is not used. A lane with no eye at a step has left,
+in a slot (its search has ended, or it has no eye) repeats the code of its own
+last probe, and that probe's result is not used, though its errors count in
+the counter bank. A lane with no eye at a step has left,
 right and center equal to the step's start code, with the valid bit clear.
 
 Best step. In each byte the narrowest of all ten lanes (spare included; a lane
@@ -338,16 +346,18 @@ PC ``c`` and group ``g``; lane ``8g + k`` of the PC at bits ``8k + 7 : 8k``,
 the code at bits 6:0 and the valid bit at bit 7. Bank 0 holds the most recent
 finished step of the direction, bank 1 the best step. Words 240 to 255 of
 bank 1 hold the summary words (word ``240 + 8d + c``) in the format of the
-``SUMMARY`` result word. Bank 1 also supplies the trained centers of a
+``SUMMARY`` result word, type field included. Bank 1 also supplies the trained centers of a
 ``RETRAIN``.
 
 Sequencer. Each PC has a pending bit for each direction. ``TRAIN`` sets both
 bits of all 32 PCs, and ``RETRAIN`` sets the bits of its mask and directions.
 The sequencer grants PCs that have a pending bit and are not training,
-round-robin from the PC after the last one granted, while fewer than
+round-robin from the PC after the last one granted (from PC 0 after a
+reset), while fewer than
 ``MAX_ACTIVE`` PCs are training. A grant sends the PC's pending bits as its
 run's directions and clears them. A request for a PC that is queued merges
-into the pending bits. A request that arrives while the PC is training sets
+into the pending bits, and the later request decides whether the run starts
+from ``START_CODE`` or from the trained centers. A request that arrives while the PC is training sets
 pending bits again, so that those directions are trained in a later run,
 even if the current run trains them too. The response of ``TRAIN`` and
 ``RETRAIN`` is sent when the PCs are queued, not when they are trained.
@@ -379,10 +389,12 @@ memory             contents
                    of the PC's lanes ``8g`` to ``8g + 7``, as in the result
                    banks; words 160 to 163: the read Vref codes, PC ``c`` in
                    word ``160 + c / 8`` at bits ``8(c % 8) + 7 : 8(c % 8)``,
-                   code at bits 5:0, valid at bit 7
+                   code at bits 5:0, valid at bit 7 (set once the direction
+                   has been trained, with or without an eye)
 ``trained_wr``     the same for the write direction
 ``repair_map``     word ``B`` (byte 0 to 127): bit 31 repaired, bit 30
-                   unrepairable, bits 29:26 replaced lane, bits 25:16 the
+                   unrepairable, bits 29:26 replaced lane (0 if none), bits
+                   25:16 the
                    byte's narrow lanes (bit ``16 + j`` for lane ``j``), bits
                    15:8 the spare's smallest width over the run's directions
 ``fail_log``       circular log: entry ``n`` at word ``n mod 256``. Bits 31:28
@@ -395,7 +407,9 @@ memory             contents
 A run of a PC writes its directions' words of ``trained_rd`` and
 ``trained_wr``, its four ``repair_map`` words, and one ``fail_log`` entry for
 each narrow lane, then one for each repaired or unrepairable byte, in lane
-order. Two partitions' results that reach the same memory are written one
+order: first the narrow-lane entries of the PC, then the byte entries. A byte
+entry holds the replaced lane (0 if the byte is unrepairable) and the spare's
+widths. Two partitions' results that reach the same memory are written one
 word a cycle in the order the intake takes them; both land and the order
 between partitions is free.
 
