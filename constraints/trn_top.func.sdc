@@ -1,0 +1,12 @@
+create_clock -name core_clk -period 689.6 [get_ports core_clk]
+create_clock -name cfg_clk -period 1000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk}]
+
+# functional mode: scan_en is low, so the scan muxes pass functional data
+set_case_analysis 0 [get_ports scan_en]
+
+set core_period 689.6
+set cfg_period 1000
+source [file join [file dirname [info script]] trn_top.sdc]
