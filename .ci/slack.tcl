@@ -1,0 +1,67 @@
+# setup slack on a placed DEF with estimated wires; a miss passes only
+# where a pending list names it
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set level $::env(LEVEL)
+set mode $::env(MODE)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+}
+
+foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] 0]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+foreach lib $::env(BLOCK_LIBS) {
+    read_liberty $lib
+}
+
+read_def $::env(DEF)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+report_checks -path_delay max -group_path_count 5
+
+set listed {}
+foreach file {signoff/pending tb/pending} {
+    if {![file exists $file]} {
+        continue
+    }
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        set key [lindex [split [string trim $line]] 0]
+        if {$key eq "" || [string index $key 0] eq "#"} {
+            continue
+        }
+        foreach item [list $level:slack $level:slack:setup/$mode/SS] {
+            if {[string match $key $item]} {
+                lappend listed $line
+            }
+        }
+    }
+    close $handle
+}
+
+puts [format "setup slack of %s in %s at SS: %.1f ps" $level $mode $slack]
+if {$slack >= 0} {
+    exit 0
+}
+if {[llength $listed]} {
+    puts "negative, and listed: [lindex $listed 0]"
+    exit 0
+}
+puts "negative, and signoff/pending does not list it"
+exit 1
