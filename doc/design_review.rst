@@ -1,0 +1,172 @@
+Chittoor-TRN design review
+==========================
+
+The plan of the block, which is its specification with the floorplan and
+clocking, is reviewed before design work starts. The reviewers have no part
+in the plan and get only the requirements and the plan. Their task is to
+break it. They work concrete cases through it step by step (area and pin
+counts against the floorplan, timing budgets across the level boundary and
+the corners, the clock and power plans, and the design's own hazards),
+recompute its budgets, and report only the faults that they can show with a
+failing case. The plan is then fixed, and each fix names the test or run
+that covers it. A later change of the architecture gets the same review.
+
+The first review read the first version of the architecture in three passes,
+one for ordinary operation, one for limits and mode changes and one for
+budgets, and found faults DR-1 to DR-10. It also recomputed and found sound
+the counter-bank addressing and the pre-counter bound, the result and
+trained-code memory maps, the 5-cycle lane path, the top's aspect with its
+48 um north band, the SRAM pairs and pin sides, the south-edge pin density,
+the one-cycle counter-bank update, the IR split, the layer plan and the 72
+scan chains. The partition outline it checked was 266 x 107 um, and the fix
+of DR-10 grew it to 278 x 111 um (Chittoor-TRN specification, Floorplan).
+
+A second review read the plan and the requirements again and found faults 11
+to 15 by reading them. Nothing was run for it.
+
+A run named in the table is the run of that name in the top testbench, and
+in the partition testbench too where the fault lies in the partition. A
+check named in the table is a check of the sign-off command at both levels.
+Every row is planned, since no run has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 14 6
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - At a Vref step boundary the next start code waited for the flush round
+       and the result writes, and reached the port 25 to 120 cycles after the
+       last UI, against the limit of 7.
+     - high
+     - The boundary loads at cycle 5 like any probe. The settle time covers
+       the flush round, and results drain from the search units in the
+       background.
+     - runs workload, counts
+     - planned
+   * - DR-2
+     - A step with two lanes 50 codes wide and 38 lanes without an eye
+       outranked a step with all 40 lanes 30 wide.
+     - high
+     - Steps are ranked by the number of data lanes with an eye, then by
+       the smallest data-lane width. The earlier step wins a tie.
+     - run best_step
+     - planned
+   * - DR-3
+     - After a sweep whose best step was 12 of 25, the PHY kept step 24's
+       Vref, the write sweep overwrote the read Vref, and no trained Vref was
+       kept for a restore.
+     - high
+     - The best step's Vref is loaded with its centers. ``phy_vref_target``
+       gives the direction, and the trained Vref codes are kept in
+       ``trained_rd`` and ``trained_wr``.
+     - runs best_step, restore
+     - planned
+   * - DR-4
+     - From a fixed start at 64, a lane with an eye from 70 to 110 had none.
+       A split pass set (20 to 33 and 64 to 70) gave a center of 45, which
+       fails.
+     - medium
+     - Each step starts from the last center, a failed start makes a coarse
+       scan of eight codes, and a last probe checks the center.
+     - run eyes
+     - planned
+   * - DR-5
+     - Only centers reached the top, so a lane 6 codes wide was never found
+       narrow and the spare's width was never checked.
+     - medium
+     - The partition streams left, right and center of both directions, and
+       the mapper computes the widths.
+     - run repair
+     - planned
+   * - DR-6
+     - A core reset in mid-response lost the second word on a link whose far
+       end was not reset. A cut request's data word was later taken as a
+       header. After a link reset a new request got an old response.
+     - high
+     - Framing lives in the ``cfg_clk`` domain and is reset only by
+       ``cfg_rst_n``. Cut packets are completed, and a link reset makes the
+       decoder discard the responses owed before it.
+     - run resets
+     - planned
+   * - DR-7
+     - The repairs were levels from reset registers, so a core reset in
+       service put a repaired byte back on its failing lane.
+     - high
+     - The PHY takes repairs only on ``phy_rpr_load``, which stays low in
+       reset. ``RESTORE`` reloads them from ``repair_map``.
+     - runs resets, restore
+     - planned
+   * - DR-8
+     - A lane that fails every UI saturates its count at 255 and passed at a
+       threshold of 255.
+     - medium
+     - A saturated count always fails, and the threshold is 0 to 254.
+     - run threshold
+     - planned
+   * - DR-9
+     - Only the Gray pointers had exceptions, so the 1,024 FIFO word paths
+       were checked in one cycle between edges of the two clocks that come
+       within a few picoseconds, and failed setup. Clock groups would leave
+       them unconstrained.
+     - high
+     - Every path between the clocks gets a maximum delay of one core period,
+       without clock latency, and no hold check, in both modes.
+     - checks sdc, constrained, exceptions, crossings
+     - planned
+   * - DR-10
+     - About 3,976 partition ports had no buffer, which the electrical check
+       fails. A buffer at SS takes 24 to 30 ps on an input and about 60 ps on
+       an output, against the 25 ps allowed.
+     - medium
+     - Every port of both levels has a buffer. The partition's PHY budgets
+       are 320 ps in and 340 ps out.
+     - check electrical, flat-timing script
+     - planned
+   * - 11
+     - The best-step figure always left out the spare, so a step at which the
+       spare is dead and a data lane narrow, which makes a healthy byte
+       unrepairable, could win.
+     - medium
+     - The narrowest of all ten lanes of each byte, spare included, is left
+       out.
+     - run best_step
+     - planned
+   * - 12
+     - A retrain request merged into a running run of its PC could lose its
+       direction.
+     - medium
+     - Pending bits for each PC and direction are cleared at the grant and
+       set again by any later request.
+     - run retrain
+     - planned
+   * - 13
+     - A reset asserted between clock edges reached synchronous logic
+       directly, could corrupt SRAM contents that must survive, and could end
+       a link transfer at one side only.
+     - high
+     - Every reset synchronizer output passes two plain register stages
+       before any synchronous reset, ready or framer uses it.
+     - runs resets, restore
+     - planned
+   * - 14
+     - ``phy_rx_valid`` had no defined effect, so a PC that returned no data
+       could train as perfect.
+     - high
+     - A window cycle with ``phy_rx_valid`` low counts four errors on every
+       lane of the PC, and the pattern advances every cycle.
+     - run valid_low
+     - planned
+   * - 15
+     - A core reset alone dropped the responses owed, so later responses were
+       matched to the wrong requests.
+     - high
+     - The framer in the ``cfg_clk`` domain keeps the owed requests and
+       answers each with ``RESET`` after a core reset.
+     - run resets
+     - planned

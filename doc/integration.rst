@@ -1,0 +1,182 @@
+Chittoor-TRN integration notes
+==============================
+
+``trn_top`` is the eye-training engine of one HBM3 stack, and the die holds
+eight copies of it, one beside each stack's PHY. The block is a strip of
+about 1,136 x 164 um that abuts the PHY along its south edge and takes its
+configuration from the control NoC on its north edge. Its design is given in
+Chittoor-TRN specification, and what is seen at its ports in Chittoor-TRN
+interface.
+
+Ports and edges
+---------------
+
+========================================  ======  ======  ====================
+ports                                     edge    pins    placement
+========================================  ======  ======  ====================
+``phy_`` (all)                            south   15,300  in lane order, under
+                                                          partition ``L / 320``
+``core_clk``                              north   1       center of the edge
+``cfg_rx_valid``, ``cfg_rx_data``,        north   132     near the center
+``cfg_rx_ready``, ``cfg_tx_valid``,
+``cfg_tx_data``, ``cfg_tx_ready``
+``cfg_clk``, ``core_rst_n``,              north   3       near the center
+``cfg_rst_n``
+``scan_en``, ``scan_in``, ``scan_out``    north   145     north edge
+========================================  ======  ======  ====================
+
+Each ``phy_`` bus is cut into four slices, and slice ``p`` is served by
+partition ``p`` (``u_part0`` at the west end). A lane's capture and delay-code
+pins lie together, directly under the logic that serves it, so the PHY should
+present lane ``L`` at the same position along the edge. The exact pin
+positions and layers are in the block's LEF. Every input goes through a
+buffer to a register and every output comes from a register through a
+buffer.
+
+Clocks
+------
+
+==============  ========================  =================  ===============
+clock           frequency                 source             I/O budget
+==============  ========================  =================  ===============
+``core_clk``    1.45 GHz (689.6 ps)       the chip's core    275 ps each way
+                                          clock, which also  on ``phy_``
+                                          times the PHY
+``cfg_clk``     1.0 GHz                   the control NoC    500 ps each way
+                                                             on ``cfg_``
+==============  ========================  =================  ===============
+
+The two clocks are asynchronous to each other. The ``phy_`` budgets count
+from the mean arrival of ``core_clk`` at the block's registers, so the chip's
+clock tree must bring ``core_clk`` to the PHY's registers and to the block's
+registers at the same time. The block's insertion delay is given in its
+Liberty views, so that the chip's tree can balance it. The partitions take
+at most 200 ps of it, and the top's trunk adds its own. *Measured at the
+first clock tree: not yet run.* In scan shift both clock ports run at 100 MHz
+as unrelated clocks.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and
+released through synchronizers inside the block. They are independent and
+can be released in either order. Because the block's logic sees a reset
+only at clock edges, both clocks must run while a reset is low, for the
+length given in Chittoor-TRN specification, Resets.
+
+At power-up both resets are asserted with the clocks running and then
+released. The block raises ``cfg_rx_ready`` once both have passed their
+synchronizers, and the first request may be sent then, usually a ``TRAIN``.
+A boot training run takes about 34 us at the register reset values
+(Chittoor-TRN specification, Length of a run).
+
+A core reset alone aborts training but leaves the PHY's delays, Vref and
+repairs as they were, because the PHY's load strobes stay low. Its SRAMs keep
+the trained codes and repairs, so after a reset of the PHY a ``RESTORE``
+request reloads them without training. A link reset alone resets the link's
+framing, and training goes on. What each reset does at the ports, including
+the answers to requests that were in flight, is listed in Chittoor-TRN
+interface, Resets.
+
+Configuration link
+------------------
+
+The link is a pair of 64-bit valid/ready word links in the ``cfg_clk``
+domain, registered at the block's pins. A word is transferred in every cycle
+in which ``valid`` is high, and ``ready`` is a permission that the sender
+must have seen two cycles earlier. Every request is a header and a data word,
+and is answered by exactly one response of a data word and a trailer, in
+request order, with the request's tag in the trailer. The protocol, the
+packet formats and the registers are in Chittoor-TRN interface, Link protocol,
+Configuration packets and Registers.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from the routed databases,
+before and after the ECO, into ``build/handoff/LEVEL/``, where ``LEVEL`` is
+``trn_top``, ``trn_partition``, ``trn_top-eco`` or ``trn_partition-eco``.
+The views after the ECO are the ones to integrate. The partition's views are
+its abstract, for reference. The top's GDS contains the partitions.
+
+=====================  ==========================  ==========================
+view                   file                        contents
+=====================  ==========================  ==========================
+layout                 ``LEVEL.gds``               merged GDS of the level
+abstract               ``LEVEL.lef``               outline, pins,
+                                                   obstructions, supply pins
+timing                 ``LEVEL.ss.lib``,           SS (0.63 V, 100 C) and FF
+                       ``LEVEL.ff.lib``            (0.77 V, 0 C) timing models
+netlist                ``LEVEL.v``                 the final netlist
+parasitics             ``LEVEL.spef``              extracted from the routed
+                                                   layout
+constraints            ``LEVEL.func.sdc``,         one SDC for each mode
+                       ``LEVEL.shift.sdc``
+=====================  ==========================  ==========================
+
+The SDC files are the block's own constraints, from ``constraints/``, and
+hold the written reason of every timing exception. The crossings between
+``core_clk`` and ``cfg_clk`` are bounded inside the block and need nothing
+from the chip.
+
+Routing over the block
+----------------------
+
+The block routes M1 to M6 everywhere and owns them. On M7 a third of the
+tracks is kept free for the chip's HBM fabric buses. Over the whole block,
+M7 is blocked to the block's own wires in stripes 2 um wide in every 6 um,
+each stripe 31 tracks of the 64 nm pitch, about 5,900 tracks across the
+block's width. M7 is vertical, so these tracks cross the block from the PHY
+side to the controller side. The LEF leaves the stripes open and obstructs
+the rest of M7. M8 and M9 carry only the block's power mesh.
+
+Power
+-----
+
+The block is fed only at VDD and VSS bump sites on M9, at a 40 um pitch for
+each rail, about 28 by 4 sites a rail over the block. The chip's bumps must
+land on these sites. The block's static drop from those sites is within 3%
+per rail, shared as 1.0% inside a partition and 2.0% at the top. The drop
+from the supply to the bump sites is outside the block's share.
+
+Scan
+----
+
+The block has 72 scan chains of mux-D flops, with ``scan_in`` and
+``scan_out`` on the north edge. Chain ``16p + c`` is chain ``c`` of partition
+``p``, chains 64 to 70 are the top's ``core_clk`` chains and chain 71 its
+``cfg_clk`` chain. No chain crosses a clock domain. In shift, ``scan_en`` is
+1 and both clocks run at 100 MHz. In functional mode ``scan_en`` must be held
+at 0. The reset synchronizer flops are not on any chain. A partition chain is
+estimated at about 1,500 flops. *Measured at the scan step: not yet run.*
+
+Estimated figures
+-----------------
+
+No run of the flow has been made yet, so every figure in these notes is
+derived, and the ones below are estimates.
+
+===========================  =================  ==============================
+figure                       value              rests on
+===========================  =================  ==============================
+outline                      about 1,136 x 164  the cell estimate and the
+                             um                 fakeram abstracts
+instances                    about 30,000 and   the cell estimate, before the
+                             15,600 port        first synthesis
+                             buffers at the
+                             top, 73,000 a
+                             partition
+SRAM timing                  218 ps access,     the fakeram views, which are
+                             240 ps derated     typical-only (sign-off derates
+                                                them by 10%)
+SRAM power in IR analysis    4 mW a 256x64,     the specification's figures,
+                             2 mW a 256x32      on top of Liberty's clock-pin
+                                                energy
+south-band delay             45 ps in, 65 ps    the SS Liberty, to be checked
+                             out                by the flat-timing script
+insertion delay              at most 200 ps in  the clock tree, not yet built
+                             a partition
+bump sites                   about 28 by 4 a    the outline
+                             rail
+scan chain length            about 1,500 flops  the cell estimate
+===========================  =================  ==============================

@@ -1,0 +1,622 @@
+Chittoor-TRN specification
+==========================
+
+Chittoor-TRN trains the read and write eyes of the 1,280 data-side lanes of
+one HBM3 stack. It sits between the stack's PHY, which abuts its south edge,
+and the memory controller fabric, whose control NoC reaches its north edge
+over a 64-bit configuration link. At boot and on a retrain request the block
+makes the PHY send loopback patterns, checks what returns on every lane,
+searches each lane's 7-bit delay code for the edges of its eye at up to 25
+Vref steps, and loads the centers of the best step, its Vref and the lane
+repairs into the PHY. The die carries eight stacks and so eight copies of
+the block.
+
+The block is built on ASAP7 and closes at 1.45 GHz at the SS corner (0.63 V,
+100 C). It is one top level, ``trn_top``, that holds four copies of one
+hardened partition, ``trn_partition`` (instances ``u_part0`` to ``u_part3``,
+west to east), and about 30,000 instances of its own. Partition ``p`` serves
+channels ``4p`` to ``4p + 3``.
+
+What is seen at the ports (signals, the link protocol, packets, registers,
+memory words, partition commands and results, and the timing of a run at the
+PHY port) is specified in Chittoor-TRN interface. This specification gives
+the design behind it and does not repeat its tables.
+
+Lanes
+-----
+
+A channel has two pseudo-channels (PC) of 40 lanes, and a PC has four bytes
+of ten lanes: eight DQ lanes, one side lane (DBI in bytes 0 and 1, ECC in
+bytes 2 and 3) and one spare. The stack has 16 channels, 32 PCs, 128 bytes
+and 1,280 lanes, 320 lanes and 8 PCs to a partition. Every lane, spare
+included, is trained the same way. The numbering of lanes, PCs, bytes, quads
+(four lanes of a PC) and groups (eight lanes of a PC), and the position of
+each lane on the ``phy_`` buses, are given in Chittoor-TRN interface, Lanes
+and numbering.
+
+Each lane delivers 4 UI a cycle from the PHY capture port, so a partition
+checks 1,280 UI a cycle and the block 5,120 while every PC is in a compare
+window. The workload run of the testbench measures these figures over the
+cycles in which every PC of the level is in a compare window.
+
+Training
+--------
+
+A training run trains one PC in the directions granted to it, read first. In
+each direction the PC sweeps ``VREF_STEPS`` Vref steps (at most 25), and at
+each step its 40 lanes search their delay codes in lockstep, one probe at a
+time. The exact rules are in Chittoor-TRN interface, Training.
+
+Probe
+~~~~~
+
+A probe loads the PC's 40 codes with one strobe, waits ``SETTLE`` cycles (at
+least 24, which covers the settling of the PHY's delay and Vref) and then
+counts each lane's errors over a compare window of ``DWELL`` cycles (at least
+32). A lane passes when its count is at most ``THRESHOLD`` (0 to 254) and has
+not saturated at 255, so a lane that fails every UI never passes. A window
+cycle in which the PC's ``phy_rx_valid`` is low counts four errors on every
+lane of the PC, and the expected pattern advances in every cycle whatever
+``phy_rx_valid`` is. A PC that returns no data therefore fails every probe.
+
+Start code and coarse scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The start code ``s`` of the first step is ``START_CODE`` (default 64) on a
+boot run and the lane's trained center on a retrain of a trained PC (a lane
+whose trained center is not valid takes ``START_CODE``). Every later step
+starts from the lane's center at the step before, or from that step's start
+code where the lane had no eye. The first probe of a step is at ``s``. If any
+lane of the PC fails it, the PC makes a coarse scan of eight probes at codes
+8, 24, ..., 120, and a lane that failed its start probe takes its first
+passing code as ``s``. A lane with no passing code has no eye at that step.
+
+Edge searches and center check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seven probes find the left edge, the smallest passing code in ``[0, s]``, and
+seven more the right edge, the largest passing code in ``[s, 127]``, each by
+a binary search that takes the passing codes to be one interval around ``s``.
+The center is ``(left + right) / 2``, rounded down. A last probe checks the
+center. If it fails, the passing codes are not one interval and the lane has
+no eye at the step.
+
+A step takes 16 probes, or 24 when the coarse scan ran. A lane that needs
+fewer probes repeats its current code, and those probes' results are not
+used.
+
+Best step
+~~~~~~~~~
+
+The best step is chosen on the PC's 36 data lanes. In each byte the
+narrowest of all ten lanes, spare included, is left out, because the spare
+can replace it. A lane with no eye has width 0, so a dead spare is the lane
+left out and every other lane of its byte counts. A narrow data lane that the
+spare cannot replace therefore stays in the figure. Steps are ranked first by
+the number of data lanes with an eye, then by the smallest data-lane width
+(``right - left + 1``), and the earlier step wins a tie.
+
+End of a direction
+~~~~~~~~~~~~~~~~~~
+
+When the last step's figure is known, the best step's centers and its Vref
+code are loaded into the PHY in one strobe cycle, with the target set to the
+direction. This load is not a probe load and is not bound by the 7-cycle
+limit of a probe. It waits for the last step's drain and summary word and for
+the best centers to be read back from result bank 1. When all eight PCs of a
+partition end a direction together, bank 1 carries at most 8 x 16 writes and
+8 x 5 reads, 168 cycles, so the load comes within 256 cycles of the last
+window cycle.
+
+Length of a run
+~~~~~~~~~~~~~~~
+
+The next probe's load comes 5 cycles after the last window cycle (see Lane
+path), so a probe lasts ``SETTLE + DWELL + 4`` cycles, 60 at the reset
+values. A step then takes 960 cycles, or 1,440 with the coarse scan, and a
+direction of 25 steps 24,000 to 36,000. With the counter-bank clear, the
+pattern latency and the final load of each direction, a boot run of both
+directions without a coarse scan takes about 49,000 cycles (34 us). At boot
+all 32 PCs train at once with the default ``MAX_ACTIVE`` of 32.
+
+Sequencer
+---------
+
+The sequencer ``train_seq`` at the top keeps two pending bits for each PC,
+one for each direction, and a third that marks a pending boot request.
+``TRAIN`` sets all three bits of all 32 PCs, and ``RETRAIN`` sets the
+direction bits of its mask. A request for a PC that is queued merges into its
+bits. A request for a PC that is training sets the bits again, so those
+directions are trained in a later run.
+
+The sequencer grants PCs with a pending direction round-robin, starting from
+the PC after the last one granted, while fewer than ``MAX_ACTIVE`` PCs are
+training. A grant sends the pending directions as the run's directions in a
+``TRAIN`` command to the PC's partition and clears all three bits. The
+command asks the partition to start from the trained centers when the PC's
+trained bit is set and the boot bit was clear, and from ``START_CODE``
+otherwise. At the top a PC counts as training from its grant until its
+results are in the top's memories and its repair has been applied, so a new
+grant can never overtake the repair load of the run before it.
+
+Repair
+------
+
+The repair mapper computes each lane's width in every direction of the run
+from the streamed left and right edges. A lane is narrow if in any of these
+directions it has no eye or is narrower than ``MIN_WIDTH`` (default 12). A
+byte with exactly one narrow lane among lanes 0 to 8 and a spare that is not
+narrow is repaired, and the spare replaces that lane. Any other byte with a
+narrow lane is unrepairable and keeps its lanes. For each byte the mapper
+writes its ``repair_map`` word and its ``fail_log`` entries, and then loads
+the PC's four repairs into the PHY (``LOAD_RPR`` for each byte, then
+``APPLY``). The PHY holds the repairs between strobes, so a core reset leaves
+them in place, and ``RESTORE`` reloads them from ``repair_map``.
+
+Partition
+---------
+
+The lanes run west to east in lane order. A lane's checker, pre-counter and
+search unit stand directly north of its PHY pins, and the eight counter
+banks and the two result banks stand in a row along the north edge. There is
+no central dwell-end signal. Each ``pc_ctrl`` starts its four byte timers
+through two register stages before a dwell, and each timer ends the dwell for
+its ten lanes, all in the same cycle, so no signal has to reach 320 search
+units in one cycle.
+
+=================  =====  ===================================================
+unit               count  function
+=================  =====  ===================================================
+``lane_checker``   320    registers the lane's 4 UI and ``phy_rx_valid``,
+                          compares them with the byte's pattern, registers 4
+                          error bits a cycle
+``prbs_gen``       32     one for each byte: 40 expected bits a cycle, PRBS-7,
+                          -15 or -31, from the pattern start and
+                          ``PAT_LATENCY``
+``pre_counter``    320    7-bit saturating count since the last flush, 8-bit
+                          saturating count of the probe, the step index of
+                          its counts
+``counter_bank``   8      one for each PC: a 256x64 SRAM and its
+                          read-modify-write pipeline
+``search_unit``    320    the lane's search state, its code register, and the
+                          finished step's left, right and center, kept until
+                          the next step's are final
+``byte_timer``     32     settle and dwell counters of one byte, which open
+                          and close the compare window for its ten lanes
+``pc_ctrl``        8      Vref sweep, probe sequence, step figure and best
+                          step, pattern start, and the delay, Vref and
+                          repair load strobes of one PC
+``result_bank``    2      256x64 SRAMs, bank 0 the last finished step, bank 1
+                          the best step and the summary words
+``part_ctrl``      1      ``cmd_`` decoder, configuration registers, result
+                          streamer on ``res_``, result-bank arbitration
+``repair_regs``    32     one for each byte: the replaced lane and enable on
+                          ``phy_rpr_lane`` and ``phy_rpr_en``
+=================  =====  ===================================================
+
+The number of lane checkers is the sizing parameter, 320 or 160
+(``LANES_PER_CHECKER`` 1 or 2). At 160 a checker and a search unit serve two
+lanes on alternate cycles and keep both lanes' state, and a probe's window is
+twice as long (Chittoor-TRN interface, Training). 320 is the planned size,
+because it is the only value that checks 1,280 UI a cycle. If the first
+synthesis at 320 gives more cells than the sign-off machine fits (about
+110,000 a level), the parameter goes to 160 and the throughput target stays
+open.
+
+The estimate is 24,000 scan flops and 45,000 other cells, about 69,000 cells
+before the 4,000 port buffers. *Measured at the first synthesis:
+not yet run.*
+
+Counter banks
+~~~~~~~~~~~~~
+
+Word ``v * 10 + quad`` of a PC's counter bank holds the four lanes' 16-bit
+saturating error counts of one quad at Vref step ``v`` (250 words). A lane's
+pre-counter collects its errors and is flushed into the bank. The quads of a
+PC are flushed two at a time in a fixed schedule of four cycles, so each quad
+is flushed every 20 cycles and gathers at most 80 errors between flushes,
+which the 7-bit pre-counter holds. In its flush cycle a pre-counter restarts
+from that cycle's errors, so that no error is lost.
+
+Each flushed quad's counts and step index are held in a flush register beside
+the bank. The read data is registered at the macro's pins, and only the four
+16-bit saturating adds and the merge into the write word lie between those
+registers and ``wd_in``. That logic is placed in the bank's pin channel.
+
+=====  ===============  ======================  =========================
+cycle  port             flush registers         adders
+=====  ===============  ======================  =========================
+n      read quad a      quad a captured
+n+1    read quad b      quad b captured
+n+2    write quad a                             word a + counts of a
+n+3    write quad b                             word b + counts of b
+=====  ===============  ======================  =========================
+
+The macro's read data for quad a leaves the macro in cycle n+1 and is in the
+read register from cycle n+2 on. A word is never read while its write is
+pending, since the next read of a quad comes 20 cycles after its last.
+
+The bank is cleared at the start of each direction by 256 writes of zero, one
+a cycle from the pattern start, and the first probe's load waits until the
+clear has ended. Words 250 to 255 and the words of steps beyond
+``VREF_STEPS`` therefore stay zero. While the PC is idle the
+bank's port belongs to ``part_ctrl`` for ``MEM_RD``. While the PC is queued
+or training a bank read is answered busy.
+
+Lane path
+~~~~~~~~~
+
+The path from the last UI of a window to the next code at the PHY port is at
+most 7 cycles for every lane (the specification's limit). It takes 5.
+
+=====  ==============================================================
+cycle  step
+=====  ==============================================================
+0      last window cycle at the ``phy_rx_data`` pins
+1      input register, after the port buffer
+2      compare with the expected pattern, error register
+3      probe count updated
+4      pass or fail, next code in the search state
+5      code register drives ``phy_dly_code`` through its port buffer,
+       and ``pc_ctrl`` raises ``phy_dly_load`` in the same cycle
+=====  ==============================================================
+
+At 160 checkers the second lane of a checker is one cycle later, at cycle 6.
+A Vref step boundary takes the same 5 cycles. The next step's start codes
+come from the finished-step registers of the search units, and the step's
+Vref code from ``pc_ctrl``, so nothing waits on a bank. ``SETTLE`` keeps the
+next window shut for at least 24 cycles after the load. Between the last
+error of the old step (cycle 3) and the first error of the new one (cycle
+32 at the earliest) a full flush round of 20 cycles carries the old step's
+counts under their own step index.
+
+Result banks and streaming
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The finished step's results drain from the search units to bank 0, and to
+bank 1 when the step is the new best, followed by the summary word at the
+end of a direction. A bank takes at most 8 x 15 drain writes a step, against
+the next step's 16 probes of at least 60 cycles each. ``part_ctrl``
+arbitrates each result bank's one port among these writes, the reads of the
+best centers at the end of a direction and at the start of a retrain, the
+streamer's reads and ``MEM_RD``. After a PC's run the streamer sends its
+left, right and center words of every direction from bank 1, then its
+summary words and ``DONE`` (Chittoor-TRN interface, Partition results).
+
+Top
+---
+
+The top's logic lies in the north band above the partitions: the link pins,
+the FIFOs, the framer and the decoder at the north-edge center, the
+sequencer, result intake and repair mapper beside them, and the four SRAMs
+on either side with their pins facing the center.
+
+===================  =====  =================================================
+unit                 count  function
+===================  =====  =================================================
+``cfg_framer``       1      packet framing of both link directions in the
+                            ``cfg_clk`` domain, and the queue of owed
+                            responses
+``cfg_rx_fifo``      1      asynchronous FIFO, 8 x 64 bits, ``cfg_clk`` to
+                            ``core_clk``
+``cfg_tx_fifo``      1      asynchronous FIFO, 8 x 64 bits, ``core_clk`` to
+                            ``cfg_clk``
+``cfg_decoder``      1      request decode: register write and read, memory
+                            read, training, retrain, restore and status, one
+                            response a request in request order
+``train_seq``        1      pending bits and round-robin grant over the 32
+                            PCs, ``TRAIN`` commands on ``cmd_``
+``result_intake``    1      takes the four ``res_`` streams round-robin,
+                            writes trained codes and Vref codes, passes edges
+                            to the mapper
+``repair_mapper``    1      lane widths, narrow lanes, repairs, the
+                            ``repair_map`` and ``fail_log`` writes, the
+                            repair loads
+``trained_rd``       1      256x64 SRAM, trained read centers and Vref codes
+``trained_wr``       1      256x64 SRAM, trained write centers and Vref codes
+``repair_map``       1      256x32 SRAM, one word a byte
+``fail_log``         1      256x32 SRAM, circular log of narrow lanes and
+                            bytes
+``reset_sync``       4      each reset into each clock domain
+``trn_partition``    4      the hardened partitions
+===================  =====  =================================================
+
+Each partition's ``cmd_`` and ``res_`` links are registered at the
+partition's pins and again at the top, in the north band directly above the
+partition's pins. The decoder, the sequencer and the mapper share a
+partition's ``cmd_`` link. Because the top never sends ``TRAIN``, ``LOAD_*``
+or ``APPLY`` for a PC that is training, their order on the link matters only
+between commands for one PC, and these follow from the sequencer's rule
+above.
+
+``result_intake`` writes one word a cycle into each memory. A Vref code
+shares its word with seven other PCs' codes, and the SRAMs have no write
+mask, so the intake reads that word and writes it back, and takes no other
+word for that memory in between.
+
+Link framing
+~~~~~~~~~~~~
+
+Packet framing of both link directions lives in the ``cfg_clk`` domain and is
+reset only by ``cfg_rst_n``. The framer keeps the opcode and tag of every
+request it has taken and not yet answered in a queue of 16 entries, because
+after a core reset those fields fill the trailers of the ``RESET`` answers.
+It lowers ``cfg_rx_ready`` early enough that every word that can still
+arrive finds room in the queue and in the FIFO.
+
+After a core reset the framer answers every queued request with ``RESET`` in
+order, before any later response. It completes a response cut after its data
+word with a ``RESET`` trailer, and takes the rest of a request cut after its
+header and answers it with ``RESET``. After a link reset alone the queue is
+empty, and the decoder discards the response of every request that it took
+before its copy of the link reset ended. Each side of the link holds its
+FIFO side down until eight of its own cycles after its copies of both resets
+have ended, so that each side sees the other's pointers at zero before it
+moves its own. ``cfg_rx_ready`` is therefore low while either domain is in
+reset. The outcomes at the ports are listed in Chittoor-TRN interface,
+Resets.
+
+Memories
+--------
+
+The word formats are in Chittoor-TRN interface, Partition results and Top
+memories.
+
+================  =====  ===========  ==============  ==========================
+memory            level  macro        words used      address
+================  =====  ===========  ==============  ==========================
+counter bank 0-7  part.  256x64       0-249           ``v * 10 + quad``
+result bank 0     part.  256x64       0-239           ``d * 120 + kind * 40 +
+                                                      c * 5 + g``
+result bank 1     part.  256x64       0-255           as bank 0, summary words
+                                                      at ``240 + 8d + c``
+``trained_rd``    top    256x64       0-163           ``5c + g``, Vref codes in
+                                                      160-163
+``trained_wr``    top    256x64       0-163           as ``trained_rd``
+``repair_map``    top    256x32       0-127           byte
+``fail_log``      top    256x32       0-255           entry ``n mod 256``
+================  =====  ===========  ==============  ==========================
+
+Here ``v`` is the Vref step, ``d`` the direction (0 read), ``kind`` 0 left,
+1 right or 2 center, ``c`` the PC (local in a partition) and ``g`` the group.
+The macros are ``fakeram_256x64`` and ``fakeram7_256x32``, each behind its
+wrapper (``sram_256x64``, ``sram_256x32``). There are 40 in the partitions and
+4 at the top, 44 in all. A core reset keeps every SRAM's contents. The
+fakeram views are typical-only, so every figure below that rests on them is
+an estimate, and sign-off derates them by 10%.
+
+Clocks, resets and modes
+------------------------
+
+==============  ========  ===============  ===================================
+clock           period    source           domain
+==============  ========  ===============  ===================================
+``core_clk``    689.6 ps  the chip's core  everything but the link side of the
+                          clock            FIFOs
+``cfg_clk``     1.0 ns    the control NoC  framer, FIFO write side (rx) and
+                                           read side (tx)
+==============  ========  ===============  ===================================
+
+The two clocks are asynchronous. The partition has ``core_clk`` only.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously. Each is taken
+into each domain by its own ``reset_sync``, which has two flops with
+asynchronous reset (``DFFASRHQNx1``, not on a scan chain) followed by two
+plain register stages. Every synchronous reset, the link's ready and the
+framer see a reset only through those plain stages, so a reset that arrives
+between clock edges cannot upset an SRAM access or end a link transfer at one
+side only. All other registers use synchronous reset, because ASAP7's scan
+flops have no asynchronous reset. The partitions' ``core_srst_n`` comes from
+the core domain's reset through two further register stages, and the partition
+registers it at its pin.
+
+With the clocks running, a core reset reaches the top's core registers at the
+third ``core_clk`` edge after ``core_rst_n`` falls and the partitions'
+registers at the sixth. Until then a run can still raise a load strobe at the
+PHY ports. After release the top's core logic runs from the fifth edge and
+the partitions from the eighth, one edge later when the synchronizer resolves
+late. Each reset must be held low for at least
+eight cycles of both clocks, with both clocks running.
+
+A core reset aborts all training and empties the queue, holds the PHY's load
+strobes and ``phy_pat_start`` low, and keeps every SRAM's contents, so codes,
+Vref and repairs can be restored without training. A link reset alone resets
+the framing and leaves training running. Both FIFOs' pointers are reset on
+both sides by either reset. What each case shows at the ports is listed in
+Chittoor-TRN interface, Resets.
+
+Modes
+~~~~~
+
+The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is 0. In
+``shift`` both clock ports run at 10 ns (100 MHz) as unrelated clocks and
+``scan_en`` is 1.
+
+Timing budgets
+--------------
+
+Uncertainty is 20 ps for setup on ``core_clk``, 30 ps on ``cfg_clk`` and 8 ps
+for hold, with 5% OCV on every cell and net. Port budgets count from the mean
+clock arrival at the level's registers. The last column gives what is left
+inside the level after uncertainty, or for the top's ``phy_`` ports what its
+south band takes. Every port of both levels has a
+buffer between pin and register and nothing else.
+
+=====================================  =====  ========  ========  ================
+ports                                  level  input     output    inside the level
+=====================================  =====  ========  ========  ================
+``phy_``                               top    275 ps    275 ps    45, 65 ps
+``cfg_rx_``, ``cfg_tx_``               top    500 ps    500 ps    470 ps
+``phy_``                               part.  320 ps    340 ps    350, 330 ps
+``cmd_``, ``res_``, ``core_srst_n``    part.  344.8 ps  344.8 ps  325 ps
+=====================================  =====  ========  ========  ================
+
+The PHY abuts the top's south edge and has 275 ps of the 689.6 ps period. A
+``phy_`` signal crosses the top's south band in a buffer and under 5 um of
+wire, which takes about 45 ps on an input and 65 ps on an output at SS (from
+the SS Liberty), so the partition's budgets are 320 ps in and 340 ps out. That
+leaves the partition 350 ps from its pin to an input register and 330 ps from
+an output register to its pin, after uncertainty. The flat-timing script
+checks the sum across both levels. The ``cmd_`` and ``res_`` links take half
+the period on each side (344.8 ps). The configuration link has 500 ps of its
+1.0 ns, because the NoC router is across the controller.
+
+Two internal paths set the partition's timing, and both rest on the fakeram
+views, so their figures are estimates. The counter-bank read arrives 240 ps
+after the clock (218 ps typical, derated by 10%), which leaves about 430 ps
+for the wire to the read register and its setup. The update path from the read
+register through the adds and the merge to ``wd_in`` has 615 ps less the
+register's clock-to-output, after the macro's derated setup of 55 ps.
+
+The frozen design should close with about 15 ps of setup margin at SS, so
+that the kit update's 10% rise of M2 to M5 capacitance can be absorbed by
+resizing no more than 4% of the instances.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The partition's insertion delay on ``core_clk`` is at most 200 ps at SS. At
+the top ``core_clk`` enters at the north-edge center and runs as a balanced
+trunk along the north band to each partition's clock pin, which is at the
+center of the partition's north edge, 143 um (inner partitions) or 429 um
+(outer partitions) from the entry. The top's own registers are balanced to a
+partition's pin arrival plus the partition's insertion delay, within 30 ps,
+so that registers on both sides of a ``cmd_`` or ``res_`` link see the clock
+together. The partition's abstract carries its insertion delay, and the top's
+tree treats each partition clock pin as a sink that is that much late.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  ====================================================
+crossing                 scheme
+=======================  ====================================================
+FIFO Gray pointers       ``sync_2ff``
+FIFO words               read only after the write pointer that covers them
+                         has crossed
+resets into each domain  ``reset_sync``
+=======================  ====================================================
+
+Every path between ``core_clk`` and ``cfg_clk``, and every path from a reset
+port, gets ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period
+(689.6 ps) with ``set_false_path -hold``, in both modes. The bound keeps the
+skew among a pointer's bits, and between the words and their pointer, below
+the shorter period. The hold check is dropped because the receiving side
+samples a crossing only through a synchronizer or after the pointer has
+moved. Clock groups are not used, since they would leave these paths
+unconstrained. A plain single-cycle check is wrong here too. The two periods
+have a greatest common divisor of 1.6 ps, so launch and capture edges come
+that close and every FIFO word would fail setup. No multicycle path is planned.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis and timing repair use RVT, LVT and SLVT cells. SLVT is at most 25%
+of each level's cells (the specification's limit) and goes only to the paths
+that need it. LVT has no limit.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is about 5:2 at 63% starting utilization, counting standard
+cells and macros over the core. The cell estimate gives its outline:
+
+=======================  ======  ==========  ==========
+item                     count   each        area
+=======================  ======  ==========  ==========
+scan flops               24,000  0.36 um2    8,640 um2
+other cells              45,000  0.08 um2    3,600 um2
+port buffers             4,000   0.07 um2    280 um2
+SRAMs (16.72 x 42 um)    10      702 um2     7,022 um2
+total                                        19,542 um2
+=======================  ======  ==========  ==========
+
+At 63% the core is about 31,000 um2, which at 5:2 is 278 x 111 um. The SRAM
+area comes from the fakeram abstract, so the outline and the channel widths
+below are estimates.
+*Measured at the first floorplan: not yet run.*
+
+The ``phy_`` ports sit on the south edge in lane order, each lane's pins
+directly south of its checker and code register, and each byte's and PC's pins
+among their lanes. There are 3,825 of them over 278 um, about one every 70 nm
+(72.7 nm). They alternate between M3 and M5, so each layer has a pin every 145
+nm, on every fourth M3 track and every third M5 track. The 167 north-edge pins
+(``core_clk``, ``core_srst_n``, ``cmd_``, ``res_`` and scan) sit on M5 at
+0.384 um around the middle SRAM pair, the clock pin at the center.
+
+The ten SRAMs stand flush with the north core edge in five back-to-back pairs,
+the west macro of a pair R0 and the east one MY, so that both face their pins
+outward into the channels. Each pair of counter banks stands over the two PC
+columns it serves (a PC column is 34.75 um wide), and the result banks form
+the middle pair. The pairs take 5 x 33.44 = 167.2 um of the 278 um, which
+leaves 110.8 um for six channels. A channel must be at least 16 um wide,
+because narrower rows get no tap cells. Kept 16 um from the middle pair, the
+inner counter-bank pairs move 14.7 um toward the edges, so the channels come
+out at 18.0, 21.4, 16.0, 16.0, 21.4 and 18.0 um, west to east. The channels
+hold each bank's read-modify-write logic next to its pins. The lanes fill the
+69 um below the SRAM row.
+
+Top
+~~~
+
+The top's width is four partitions and three channels of 8 um between them
+(the specification allows 10 um), 4 x 278 + 3 x 8 = 1,136 um. Its height is a
+south band of 5 um, the partitions' 111 um and a north band of 48 um, which
+holds the 42 um SRAMs (from the fakeram abstract, an estimate) and the rows
+beside them. The height is then 164 um, and the top comes out near 6.9:1. All
+partitions are R0, in a row along the south side.
+
+The south band holds a buffer for every PHY port, each directly under its
+partition pin. The 3,825 buffers of 0.27 um under each 278 um partition fill
+about four of the band's 18 rows. The top's ``phy_`` pins line up under the
+partitions' pins. The north band holds the top's logic, with the ``cmd_`` and
+``res_`` registers above each partition's pins. Those buses run horizontally
+on M4 and M6, and no unbuffered wire crosses more than one SRAM pair (35 um).
+The outer partitions' buses run about 430 um to the center. *Measured at the
+first floorplan: not yet run.*
+
+Layers
+~~~~~~
+
+The partition routes signals on M2 to M6 over M1 and M2 rails. The top routes
+M2 to M7. A third of the M7 tracks is kept for the chip's HBM fabric buses by
+routing blockage stripes 2 um wide in every 6 um across the whole top, each
+stripe 31 tracks of the 64 nm pitch. The top's own M7 straps and wires lie in
+the 4 um between stripes. M8 and M9 carry only power.
+
+Power grid
+~~~~~~~~~~
+
+The partition has M1 and M2 rails, M5 straps, which also reach the SRAMs'
+M4 supply pins, and M6 straps, which are its supply pins. The top has an M8
+and M9 mesh fed from VDD and VSS bump sites on M9 at a 40 um pitch per rail,
+and M7 straps down to the partitions' M6 pins and to its own M5 and M6 grid.
+
+The static drop of 3% per rail is shared between the levels, since their drops
+add. The partition takes 1.0% and the top 2.0%. The top's share is the larger
+because the top carries all four partitions' current from the bumps, while a
+partition's current runs only a short way from its M6 pins to its rails. In
+the IR analysis each 256x64 SRAM counts 4 mW and each 256x32 2 mW, on top of
+its Liberty's clock-pin energy, so the drop found is an upper bound. That is
+40 mW of SRAMs in a partition and 12 mW at the top. These SRAM figures are
+estimates.
+
+Scan
+----
+
+The design uses mux-D scan flops (SDFH). Synthesis maps registers to plain
+flops, which are swapped for SDFH after the floorplan and stitched by location
+after global placement. A partition has 16 chains of about 1,500 flops, and
+the top has 72. Top chain ``16p + c`` is chain ``c`` of partition ``p``,
+chains 64 to 70 are the top's ``core_clk`` chains and 71 its ``cfg_clk``
+chain. No chain crosses a clock domain. The top's chains should be no longer
+than the partitions', so that the partitions set the shift time (1,500 cycles
+at 100 MHz, 15 us). Every clock gate (``clock_gate``, an ICGx1) has
+``scan_en`` on its test enable, so that every flop behind it shifts. *Measured
+at the scan step: not yet run.*
