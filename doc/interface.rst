@@ -257,7 +257,10 @@ compare window is the ``DWELL`` cycles from ``T + SETTLE`` to
 each lane compares its 4 UI with the expected pattern, and every UI that
 differs is an error. A window cycle in which the PC's ``phy_rx_valid`` is low
 counts as four errors on every lane of the PC. The next load strobe of the PC
-comes at most 7 cycles after the last window cycle. The lane's probe count
+comes at most 7 cycles after the last window cycle. This bound holds for every
+probe load, at step boundaries too. The load of the best step at the end of a
+direction is no probe load: it comes within 256 cycles of the last window
+cycle. The lane's probe count
 saturates at 255, and a probe passes when the count is at most ``THRESHOLD``
 and below 255.
 
@@ -370,6 +373,10 @@ spare that is not narrow is repaired: that lane is replaced by the spare. Any
 other byte with a narrow lane is unrepairable and gets no repair. The byte's
 word in ``repair_map`` is written, and the repair is loaded into the PHY with
 ``phy_rpr_load``.
+
+At the top a PC counts as queued or training from its grant until its results
+are in the top's memories and its repair has been loaded, so that a new grant
+never overtakes the repair of the run before it.
 
 ``RESTORE`` is answered ``BUSY`` if any PC of its mask is queued or
 training; else it loads, for each PC of the mask, the chosen directions'
@@ -501,6 +508,11 @@ link reset alone       the link framing is reset; ``cfg_rx_ready`` is low;
                        response is discarded; training goes on
 both                   both of the above
 =====================  =====================================================
+
+Each reset must be held low for at least 8 cycles of both clocks, with both
+clocks running. The top's core registers see a core reset at the third
+``core_clk`` edge after it is asserted and the partitions' at the sixth, so a
+load strobe can still rise in the first five cycles of a reset.
 
 ``cfg_rx_ready`` is low while either domain is in reset and rises only after
 both domains' resets have passed their synchronizers. A request offered in the

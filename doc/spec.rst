@@ -123,10 +123,10 @@ Sequencer
 ---------
 
 The sequencer ``train_seq`` at the top keeps two pending bits for each PC,
-one for each direction, and a third that marks a pending boot request.
+one for each direction, and a third that chooses the start code.
 ``TRAIN`` sets all three bits of all 32 PCs, and ``RETRAIN`` sets the
-direction bits of its mask. A request for a PC that is queued merges into its
-bits. A request for a PC that is training sets the bits again, so those
+direction bits of its mask and clears the third. A request for a PC that is
+queued merges into its bits, so the later request decides the start code. A request for a PC that is training sets the bits again, so those
 directions are trained in a later run.
 
 The sequencer grants PCs with a pending direction round-robin, starting from
@@ -134,7 +134,7 @@ the PC after the last one granted, while fewer than ``MAX_ACTIVE`` PCs are
 training. A grant sends the pending directions as the run's directions in a
 ``TRAIN`` command to the PC's partition and clears all three bits. The
 command asks the partition to start from the trained centers when the PC's
-trained bit is set and the boot bit was clear, and from ``START_CODE``
+trained bit is set and the third bit was clear, and from ``START_CODE``
 otherwise. At the top a PC counts as training from its grant until its
 results are in the top's memories and its repair has been applied, so a new
 grant can never overtake the repair load of the run before it.
