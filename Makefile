@@ -6,6 +6,7 @@ THREADS ?= 8
 HASH := $(BUILD)/.hash
 
 include tools/tools.mk
+.DEFAULT_GOAL := flow-ci
 
 RTL_COMMON := rtl/common/trn_pkg.sv $(filter-out rtl/common/trn_pkg.sv,$(wildcard rtl/common/*.sv))
 RTL_partition := $(RTL_COMMON) $(sort $(wildcard rtl/partition/*.sv))
@@ -20,7 +21,7 @@ SDC_INPUTS_top := $(SDC_top) constraints/trn_top.sdc
 
 ABSTRACT := $(BUILD)/partition/abstract
 BLOCK_LEFS_top := $(ABSTRACT)/trn_partition.lef
-BLOCK_LIBS_top := $(ABSTRACT)/trn_partition.lib
+BLOCK_LIBS_top := $(ABSTRACT)/trn_partition_ss.lib
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 # the top places its partitions before its pins, which follow theirs
@@ -86,9 +87,12 @@ $(ABSTRACT)/trn_partition.lef: $(call stamps,flow/partition/abstract.tcl $(FLOW_
 	@FLOW_DIR=flow BUILD_DIR=$(BUILD)/partition STAGE_IN=detail_place SDC_FILE=$(SDC_partition) \
 		$(call layout,flow/partition/abstract.tcl,$(BUILD)/partition/logs/abstract.log) \
 		|| { grep -E '^(Error|\[ERROR)' $(BUILD)/partition/logs/abstract.log | tail -5; rm -f $@; exit 1; }
-$(ABSTRACT)/trn_partition.lib: $(ABSTRACT)/trn_partition.lef
+$(ABSTRACT)/trn_partition_ss.lib: $(ABSTRACT)/trn_partition.lef
 
 clean-partition:
 	rm -rf $(BUILD)/partition $(HASH)/$(BUILD)/partition $(HASH)/partition-*
 clean-top:
 	rm -rf $(BUILD)/top $(HASH)/$(BUILD)/top $(HASH)/top-*
+
+# continuous integration, whose steps call the targets above
+-include ci.mk

@@ -8,4 +8,4 @@ estimate_parasitics -placement
 set abstract $::env(BUILD_DIR)/abstract
 file mkdir $abstract
 write_abstract_lef -bloat_occupied_layers $abstract/trn_partition.lef
-write_timing_model -library_name trn_partition $abstract/trn_partition.lib
+write_timing_model -library_name trn_partition_ss $abstract/trn_partition_ss.lib

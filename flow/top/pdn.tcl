@@ -22,13 +22,24 @@ set m7_width 0.544
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {6.0 - $m7_width}] -pitch 12.0 \
     -offset [expr {4.0 - $m7_width / 2}] -extend_to_boundary
 
-# each rail's bumps are 40 um apart on its own M9 straps
+# bump sites: each rail every 40 um in both directions, VSS half a pitch off
+# VDD both ways, the array centred on the die 10 um or more from its edges;
+# every bump column has an M9 strap of its rail under it
 set bump_pitch 40.0
+set bump_margin 10.0
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set step [expr {$bump_pitch / 2}]
+set columns [expr {int(($die_width - 2 * $bump_margin) / $step) + 1}]
+set rows [expr {int(($die_height - 2 * $bump_margin) / $step) + 1}]
+set first_column [expr {($die_width - $step * ($columns - 1)) / 2}]
+set first_row [expr {($die_height - $step * ($rows - 1)) / 2}]
+
 set mesh_width 1.6
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$bump_pitch / 4 - $mesh_width}] -pitch [expr {$bump_pitch / 2}] \
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$step / 2 - $mesh_width}] -pitch $step \
     -offset 5.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] -pitch $bump_pitch \
-    -offset 10.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$step - $mesh_width}] -pitch $bump_pitch \
+    -offset [expr {$first_column - $mesh_width / 2}] -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -46,24 +57,37 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# bump sites for the IR analysis: on the M9 straps, VDD and VSS rows 20 um
-# apart, each rail every 40 um
-set sources [open $::env(BUILD_DIR)/power_sources.toml w]
+# the bump list for the IR analysis, each bump checked to lie on a strap of
+# its rail
 foreach net {VDD VSS} {
-    set points {}
+    set straps($net) {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
-                continue
-            }
-            set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-            set first [expr {$net eq "VDD" ? $bump_pitch / 2 : $bump_pitch}]
-            for {set y $first} {$y < double([$die yMax]) / $dbu} {set y [expr {$y + $bump_pitch}]} {
-                lappend points [format {["M9", %.3f, %.3f]} $x $y]
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend straps($net) [list [$box xMin] [$box xMax]]
             }
         }
     }
-    puts $sources "sources.$net = \[[join $points {, }]\]"
+}
+set points [dict create VDD {} VSS {}]
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+        if {$column % 2 != $row % 2} {
+            continue
+        }
+        set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
+        set x [expr {[$die xMin] + ($first_column + $column * $step) * $dbu}]
+        set y [expr {[$die yMin] + ($first_row + $row * $step) * $dbu}]
+        set strap [lsearch -inline -bisect -integer -index 0 [lsort -integer -index 0 $straps($net)] [expr {int($x)}]]
+        if {$strap eq "" || $x < [lindex $strap 0] || $x > [lindex $strap 1]} {
+            error [format "no M9 strap of %s under the bump at %.3f %.3f" $net [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        }
+        dict lappend points $net [format {["M9", %.3f, %.3f]} [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+}
+set sources [open $::env(BUILD_DIR)/power_sources.toml w]
+foreach net {VDD VSS} {
+    puts $sources "sources.$net = \[[join [dict get $points $net] {, }]\]"
 }
 close $sources
 
