@@ -1,0 +1,549 @@
+module repair_mapper
+  import trn_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic [7:0]           min_width,
+
+  input  logic                 lane_valid,
+  input  logic [1:0]           lane_partition,
+  input  logic                 lane_direction,
+  input  logic                 lane_right,
+  input  logic [3:0]           lane_quad,
+  input  logic [31:0]          lane_fields,
+  input  logic                 done_valid,
+  input  logic [1:0]           done_partition,
+  input  logic [2:0]           done_pc,
+  input  logic [1:0]           done_directions,
+  output logic [3:0]           release_store,
+
+  output logic                 complete,
+  output logic [4:0]           complete_pc,
+  output logic [15:0]          fail_count,
+
+  output logic [3:0]           cmd_valid,
+  output logic [47:0]          cmd_word,
+  input  logic [3:0]           cmd_take,
+
+  input  logic                 dec_read,
+  input  logic                 dec_select,
+  input  logic [7:0]           dec_address,
+  output logic                 dec_grant,
+  output logic                 dec_data_valid,
+  output logic [31:0]          dec_data,
+
+  output logic [1:0]           ram_enable,
+  output logic [1:0]           ram_write,
+  output logic [1:0][7:0]      ram_address,
+  output logic [1:0][31:0]     ram_write_data,
+  input  logic [1:0][31:0]     ram_read_data
+);
+
+  typedef enum logic [2:0] {
+    B_IDLE,
+    B_REPAIR,
+    B_NARROW,
+    B_BYTES,
+    B_DRAIN
+  } back_state_t;
+
+  typedef enum logic [1:0] {
+    OP_REPAIR,
+    OP_NARROW,
+    OP_BYTE
+  } op_t;
+
+  typedef enum logic [2:0] {
+    P_IDLE,
+    P_READ,
+    P_WAIT,
+    P_LOAD,
+    P_APPLY
+  } send_state_t;
+
+  logic                   m1_lane_valid;
+  logic                   m1_right;
+  logic [1:0]             m1_partition;
+  logic                   m1_direction;
+  logic [3:0]             m1_quad;
+  logic [31:0]            m1_fields;
+  logic                   m1_done;
+  logic [1:0]             m1_done_partition;
+  logic [2:0]             m1_done_pc;
+  logic [1:0]             m1_done_directions;
+
+  logic [3:0][39:0]       narrow;
+  logic [3:0][1:0][39:0][7:0] width;
+
+  logic [3:0]             waiting;
+  logic [3:0][2:0]        waiting_pc;
+  logic [3:0][1:0]        waiting_directions;
+
+  back_state_t            back_state;
+  logic [1:0]             part;
+  logic [4:0]             pc;
+  logic [1:0]             directions;
+  logic [1:0]             item;
+  logic                   drained;
+  logic [39:0]            work;
+  logic [3:0]             byte_repaired;
+  logic [3:0]             byte_unrepairable;
+  logic [3:0][3:0]        byte_lane;
+  logic [1:0]             next_part;
+
+  logic [9:0]             byte_narrow;
+  logic [8:0]             data_narrow;
+  logic                   single;
+  logic                   repaired;
+  logic                   unrepairable;
+  logic [3:0]             replaced;
+  logic [5:0]             first_lane;
+  logic [1:0]             first_byte;
+  logic [3:0]             first_in_byte;
+
+  logic                   op_valid;
+  op_t                    op_kind;
+  logic [1:0]             op_byte;
+  logic [5:0]             op_lane;
+  logic [3:0]             op_lane_in_byte;
+  logic [9:0]             op_narrow;
+  logic                   op_repaired;
+  logic                   op_unrepairable;
+  logic [3:0]             op_replaced;
+
+  logic                   out_valid;
+  op_t                    out_kind;
+  logic [1:0]             out_byte;
+  logic [3:0]             out_lane_in_byte;
+  logic [9:0]             out_narrow;
+  logic                   out_repaired;
+  logic                   out_unrepairable;
+  logic [3:0]             out_replaced;
+  logic [7:0]             out_read_width;
+  logic [7:0]             out_write_width;
+  logic [7:0]             spare_width;
+  logic [3:0]             log_kind;
+
+  logic                   map_write;
+  logic                   log_write;
+  logic [31:0]            map_word;
+  logic [31:0]            log_word;
+
+  send_state_t            send_state;
+  logic [31:0]            repair_pending;
+  logic [4:0]             send_pc;
+  logic [1:0]             send_byte;
+  logic                   send_enable;
+  logic [3:0]             send_lane;
+  logic                   send_issue;
+  logic                   send_d1;
+  logic                   send_d2;
+  logic                   send_d3;
+
+  logic [1:0]             dec_issue;
+  logic [1:0]             read_d1;
+  logic [1:0]             read_d2;
+  logic [1:0]             dec_d1;
+  logic [1:0]             dec_d2;
+  logic [1:0]             dec_d3;
+  logic [1:0][31:0]       read_q;
+
+  function automatic logic [5:0] lowest_lane(input logic [39:0] bits);
+    lowest_lane = '0;
+    for (int i = 39; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest_lane = 6'(i);
+      end
+    end
+  endfunction
+
+  function automatic logic [4:0] lowest_pc(input logic [31:0] bits);
+    lowest_pc = '0;
+    for (int i = 31; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest_pc = 5'(i);
+      end
+    end
+  endfunction
+
+  // lane and done words from the intake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m1_lane_valid <= 1'b0;
+      m1_done       <= 1'b0;
+    end else begin
+      m1_lane_valid <= lane_valid;
+      m1_done       <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_valid) begin
+      m1_right     <= lane_right;
+      m1_partition <= lane_partition;
+      m1_direction <= lane_direction;
+      m1_quad      <= lane_quad;
+      m1_fields    <= lane_fields;
+    end
+
+    if (done_valid) begin
+      m1_done_partition  <= done_partition;
+      m1_done_pc         <= done_pc;
+      m1_done_directions <= done_directions;
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_store
+    width_store u_store (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .min_width   (min_width),
+      .left_valid  (m1_lane_valid && !m1_right && (m1_partition == 2'(p))),
+      .right_valid (m1_lane_valid && m1_right && (m1_partition == 2'(p))),
+      .direction   (m1_direction),
+      .quad        (m1_quad),
+      .fields      (m1_fields),
+      .clear       (release_store[p]),
+      .narrow      (narrow[p]),
+      .width       (width[p])
+    );
+  end
+
+  // byte judgement: one narrow lane among 0 to 8 and a spare that is not narrow is repaired
+  assign byte_narrow = narrow[part][10 * item +: 10];
+  assign data_narrow = byte_narrow[8:0];
+  assign single = (data_narrow != 9'd0) && ((data_narrow & (data_narrow - 9'd1)) == 9'd0);
+  assign repaired = single && !byte_narrow[9];
+  assign unrepairable = (data_narrow != 9'd0) && !repaired;
+
+  always_comb begin
+    replaced = '0;
+    for (int j = 8; j >= 0; j--) begin
+      if (repaired && data_narrow[j]) begin
+        replaced = 4'(j);
+      end
+    end
+  end
+
+  assign first_lane = lowest_lane(work);
+  assign first_byte = (first_lane >= 6'd30) ? 2'd3 : (first_lane >= 6'd20) ? 2'd2 : (first_lane >= 6'd10) ? 2'd1 : 2'd0;
+  assign first_in_byte = 4'(first_lane - 6'd10 * 6'(first_byte));
+
+  always_comb begin
+    next_part = '0;
+    for (int p = 3; p >= 0; p--) begin
+      if (waiting[p]) begin
+        next_part = 2'(p);
+      end
+    end
+  end
+
+  // run sequence: four map words, the narrow lanes, then the repaired and unrepairable bytes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      back_state     <= B_IDLE;
+      waiting        <= '0;
+      release_store  <= '0;
+      repair_pending <= '0;
+      op_valid       <= 1'b0;
+      item           <= '0;
+      drained        <= 1'b0;
+    end else begin
+      release_store <= '0;
+      op_valid      <= 1'b0;
+
+      if (m1_done) begin
+        waiting[m1_done_partition] <= 1'b1;
+      end
+
+      if (send_state == P_APPLY && cmd_take[send_pc[4:3]]) begin
+        repair_pending[send_pc] <= 1'b0;
+      end
+
+      unique case (back_state)
+        B_IDLE: begin
+          if (waiting != 4'd0) begin
+            waiting[next_part] <= 1'b0;
+            back_state         <= B_REPAIR;
+            item               <= '0;
+          end
+        end
+
+        B_REPAIR: begin
+          op_valid <= 1'b1;
+          item     <= item + 2'd1;
+
+          if (item == 2'd3) begin
+            back_state <= B_NARROW;
+          end
+        end
+
+        B_NARROW: begin
+          if (work == 40'd0) begin
+            back_state <= B_BYTES;
+          end else begin
+            op_valid <= 1'b1;
+          end
+        end
+
+        B_BYTES: begin
+          op_valid <= byte_repaired[item] || byte_unrepairable[item];
+          item     <= item + 2'd1;
+          drained  <= 1'b0;
+
+          if (item == 2'd3) begin
+            back_state <= B_DRAIN;
+          end
+        end
+
+        B_DRAIN: begin
+          drained <= 1'b1;
+
+          if (drained) begin
+            release_store[part] <= 1'b1;
+            repair_pending[pc]  <= 1'b1;
+            back_state          <= B_IDLE;
+          end
+        end
+
+        default: begin
+          back_state <= B_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_state == B_IDLE && waiting != 4'd0) begin
+      part       <= next_part;
+      pc         <= {next_part, waiting_pc[next_part]};
+      directions <= waiting_directions[next_part];
+      work       <= narrow[next_part];
+    end
+
+    if (back_state == B_REPAIR) begin
+      byte_repaired[item]     <= repaired;
+      byte_unrepairable[item] <= unrepairable;
+      byte_lane[item]         <= replaced;
+    end
+
+    if (back_state == B_NARROW && work != 40'd0) begin
+      work[first_lane] <= 1'b0;
+    end
+
+    if (m1_done) begin
+      waiting_pc[m1_done_partition]         <= m1_done_pc;
+      waiting_directions[m1_done_partition] <= m1_done_directions;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    unique case (back_state)
+      B_REPAIR: begin
+        op_kind         <= OP_REPAIR;
+        op_byte         <= item;
+        op_lane         <= 6'd10 * 6'(item) + 6'd9;
+        op_narrow       <= byte_narrow;
+        op_repaired     <= repaired;
+        op_unrepairable <= unrepairable;
+        op_replaced     <= replaced;
+      end
+
+      B_NARROW: begin
+        op_kind         <= OP_NARROW;
+        op_byte         <= first_byte;
+        op_lane         <= first_lane;
+        op_lane_in_byte <= first_in_byte;
+      end
+
+      B_BYTES: begin
+        op_kind         <= OP_BYTE;
+        op_byte         <= item;
+        op_lane         <= 6'd10 * 6'(item) + 6'd9;
+        op_repaired     <= byte_repaired[item];
+        op_unrepairable <= byte_unrepairable[item];
+        op_replaced     <= byte_lane[item];
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // widths of the lane, zero for a direction not in the run
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= op_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_valid) begin
+      out_kind         <= op_kind;
+      out_byte         <= op_byte;
+      out_lane_in_byte <= op_lane_in_byte;
+      out_narrow       <= op_narrow;
+      out_repaired     <= op_repaired;
+      out_unrepairable <= op_unrepairable;
+      out_replaced     <= op_replaced;
+      out_read_width   <= directions[0] ? width[part][0][op_lane] : 8'd0;
+      out_write_width  <= directions[1] ? width[part][1][op_lane] : 8'd0;
+    end
+  end
+
+  // memory words
+  always_comb begin
+    unique case (directions)
+      2'b01: spare_width = out_read_width;
+      2'b10: spare_width = out_write_width;
+      default: spare_width = (out_read_width < out_write_width) ? out_read_width : out_write_width;
+    endcase
+  end
+
+  assign log_kind = out_repaired ? LOG_REPAIRED : LOG_UNREPAIRABLE;
+  assign map_write = out_valid && (out_kind == OP_REPAIR);
+  assign log_write = out_valid && (out_kind != OP_REPAIR);
+  assign map_word = {out_repaired, out_unrepairable, out_replaced, out_narrow, spare_width, 8'b0};
+  assign log_word = (out_kind == OP_NARROW)
+                  ? {LOG_NARROW, pc, out_byte, out_lane_in_byte, 1'b0, out_read_width, out_write_width}
+                  : {log_kind, pc, out_byte, out_repaired ? out_replaced : 4'd0, 1'b0, out_read_width, out_write_width};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail_count <= '0;
+    end else if (log_write) begin
+      fail_count <= fail_count + 16'd1;
+    end
+  end
+
+  // repair loads of finished runs, read back from the map
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_state <= P_IDLE;
+      send_pc    <= '0;
+      send_byte  <= '0;
+    end else begin
+      unique case (send_state)
+        P_IDLE: begin
+          if (repair_pending != 32'd0) begin
+            send_pc    <= lowest_pc(repair_pending);
+            send_byte  <= '0;
+            send_state <= P_READ;
+          end
+        end
+
+        P_READ: begin
+          if (send_issue) begin
+            send_state <= P_WAIT;
+          end
+        end
+
+        P_WAIT: begin
+          if (send_d3) begin
+            send_state <= P_LOAD;
+          end
+        end
+
+        P_LOAD: begin
+          if (cmd_take[send_pc[4:3]]) begin
+            send_byte  <= send_byte + 2'd1;
+            send_state <= (send_byte == 2'd3) ? P_APPLY : P_READ;
+          end
+        end
+
+        P_APPLY: begin
+          if (cmd_take[send_pc[4:3]]) begin
+            send_state <= P_IDLE;
+          end
+        end
+
+        default: begin
+          send_state <= P_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_state == P_WAIT && send_d3) begin
+      send_enable <= read_q[0][31];
+      send_lane   <= read_q[0][29:26];
+    end
+  end
+
+  assign cmd_valid = (send_state == P_LOAD || send_state == P_APPLY) ? (4'd1 << send_pc[4:3]) : 4'd0;
+  assign cmd_word = (send_state == P_APPLY)
+                  ? {CMD_APPLY, 1'b0, send_pc[2:0], 37'b0, 3'b100}
+                  : {CMD_LOAD_RPR, 1'b0, send_pc[2:0], 2'b0, send_byte, 31'b0, send_enable, send_lane};
+  assign complete = (send_state == P_APPLY) && cmd_take[send_pc[4:3]];
+  assign complete_pc = send_pc;
+
+  // memory ports: run writes first, then repair loads, then the decoder's reads
+  assign send_issue = (send_state == P_READ) && !map_write;
+  assign dec_issue[0] = dec_read && !dec_select && !map_write && (send_state != P_READ);
+  assign dec_issue[1] = dec_read && dec_select && !log_write;
+  assign dec_grant = |dec_issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ram_enable <= '0;
+      ram_write  <= '0;
+      read_d1    <= '0;
+      read_d2    <= '0;
+      dec_d1     <= '0;
+      dec_d2     <= '0;
+      dec_d3     <= '0;
+      send_d1    <= 1'b0;
+      send_d2    <= 1'b0;
+      send_d3    <= 1'b0;
+    end else begin
+      ram_enable[0] <= map_write || send_issue || dec_issue[0];
+      ram_enable[1] <= log_write || dec_issue[1];
+      ram_write[0]  <= map_write;
+      ram_write[1]  <= log_write;
+      read_d1[0]    <= send_issue || dec_issue[0];
+      read_d1[1]    <= dec_issue[1];
+      read_d2       <= read_d1;
+      dec_d1        <= dec_issue;
+      dec_d2        <= dec_d1;
+      dec_d3        <= dec_d2;
+      send_d1       <= send_issue;
+      send_d2       <= send_d1;
+      send_d3       <= send_d2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (map_write) begin
+      ram_address[0]    <= {1'b0, pc, out_byte};
+      ram_write_data[0] <= map_word;
+    end else if (send_issue) begin
+      ram_address[0]    <= {1'b0, send_pc, send_byte};
+    end else if (dec_issue[0]) begin
+      ram_address[0]    <= dec_address;
+    end
+
+    if (log_write) begin
+      ram_address[1]    <= fail_count[7:0];
+      ram_write_data[1] <= log_word;
+    end else if (dec_issue[1]) begin
+      ram_address[1]    <= dec_address;
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_read
+    always_ff @(posedge clk) begin
+      if (read_d2[m]) begin
+        read_q[m] <= ram_read_data[m];
+      end
+    end
+  end
+
+  assign dec_data_valid = |dec_d3;
+  assign dec_data = dec_d3[1] ? read_q[1] : read_q[0];
+
+endmodule

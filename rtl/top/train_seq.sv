@@ -1,0 +1,135 @@
+module train_seq
+  import trn_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        request,
+  input  logic [31:0] request_mask,
+  input  logic [1:0]  request_directions,
+  input  logic        request_retrain,
+  input  logic [5:0]  max_active,
+
+  input  logic        restore_done,
+  input  logic [4:0]  restore_pc,
+  input  logic        complete,
+  input  logic [4:0]  complete_pc,
+
+  output logic [31:0] pc_busy,
+  output logic [31:0] pc_trained,
+
+  output logic [3:0]  cmd_valid,
+  output logic [47:0] cmd_word,
+  input  logic [3:0]  cmd_take
+);
+
+  typedef enum logic [1:0] {
+    PICK,
+    GRANT,
+    OFFER
+  } state_t;
+
+  state_t      state;
+  logic [31:0] pending_read;
+  logic [31:0] pending_write;
+  logic [31:0] from_trained;
+  logic [31:0] training;
+  logic [31:0] trained;
+  logic [5:0]  active;
+  logic [4:0]  last;
+  logic [4:0]  chosen;
+  logic [1:0]  run_directions;
+  logic        run_from_trained;
+
+  logic [31:0] eligible;
+  logic [31:0] after_last;
+  logic [31:0] granted;
+  logic [31:0] completed;
+  logic [31:0] restored;
+  logic [31:0] read_set;
+  logic [31:0] write_set;
+  logic        grant;
+  logic [4:0]  next_pc;
+
+  function automatic logic [4:0] lowest(input logic [31:0] bits);
+    lowest = '0;
+    for (int i = 31; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest = 5'(i);
+      end
+    end
+  endfunction
+
+  // round-robin from the PC after the last one granted
+  assign eligible = (pending_read | pending_write) & ~training;
+  assign after_last = eligible & ~((32'd2 << last) - 32'd1);
+  assign next_pc = (after_last != 32'd0) ? lowest(after_last) : lowest(eligible);
+
+  assign grant = (state == GRANT);
+  assign granted = grant ? (32'd1 << chosen) : 32'd0;
+  assign completed = complete ? (32'd1 << complete_pc) : 32'd0;
+  assign restored = restore_done ? (32'd1 << restore_pc) : 32'd0;
+  assign read_set = (request && request_directions[0]) ? request_mask : 32'd0;
+  assign write_set = (request && request_directions[1]) ? request_mask : 32'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state            <= PICK;
+      pending_read     <= '0;
+      pending_write    <= '0;
+      from_trained     <= '0;
+      training         <= '0;
+      trained          <= '0;
+      active           <= '0;
+      last             <= 5'd31;
+      chosen           <= '0;
+      run_directions   <= '0;
+      run_from_trained <= 1'b0;
+    end else begin
+      // a request that meets a grant of its PC is kept for a later run
+      pending_read  <= (pending_read & ~granted) | read_set;
+      pending_write <= (pending_write & ~granted) | write_set;
+
+      if (request) begin
+        from_trained <= (from_trained & ~request_mask) | (request_retrain ? request_mask : 32'd0);
+      end
+
+      training <= (training | granted) & ~completed;
+      trained  <= trained | completed | restored;
+      active   <= active + 6'(grant) - 6'(complete);
+
+      unique case (state)
+        PICK: begin
+          if ((eligible != 32'd0) && (active < max_active)) begin
+            chosen <= next_pc;
+            state  <= GRANT;
+          end
+        end
+
+        GRANT: begin
+          run_directions   <= {pending_write[chosen], pending_read[chosen]};
+          run_from_trained <= from_trained[chosen] && trained[chosen];
+          last             <= chosen;
+          state            <= OFFER;
+        end
+
+        OFFER: begin
+          if (cmd_take[chosen[4:3]]) begin
+            state <= PICK;
+          end
+        end
+
+        default: begin
+          state <= PICK;
+        end
+      endcase
+    end
+  end
+
+  assign pc_busy = pending_read | pending_write | training;
+  assign pc_trained = trained;
+
+  assign cmd_valid = (state == OFFER) ? (4'd1 << chosen[4:3]) : 4'd0;
+  assign cmd_word = {CMD_TRAIN, 1'b0, chosen[2:0], 5'b0, run_from_trained, run_directions, 32'b0};
+
+endmodule
