@@ -72,4 +72,11 @@ package trn_pkg;
   localparam logic [1:0] PAT_PRBS15 = 2'd1;
   localparam logic [1:0] PAT_PRBS31 = 2'd2;
 
+  // probe kinds of a training step
+  localparam logic [2:0] PROBE_START  = 3'd0;
+  localparam logic [2:0] PROBE_COARSE = 3'd1;
+  localparam logic [2:0] PROBE_LEFT   = 3'd2;
+  localparam logic [2:0] PROBE_RIGHT  = 3'd3;
+  localparam logic [2:0] PROBE_CENTER = 3'd4;
+
 endpackage
