@@ -1,0 +1,82 @@
+# short checks beside sign-off: four-state outputs after reset, SLVT share
+# and scan shift
+
+include tools/checks_tools.mk
+
+CHECKS_OUT := build/checks
+CHECKS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CHECKS_CASES := tests/cases/checks
+
+CHECKS_RTL_COMMON = rtl/common/trn_pkg.sv $(filter-out rtl/common/trn_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+CHECKS_MODELS = $(sort $(wildcard tb/models/*.sv))
+CHECKS_SRAM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
+
+.PHONY: checks xcheck xcheck-partition xcheck-top vt-share vt-share-partition vt-share-top \
+	scan-shift scan-shift-partition scan-shift-top checks-cases
+
+checks: xcheck vt-share scan-shift
+
+# control outputs after reset
+XCHECK_SOURCES_partition = $(CHECKS_RTL_COMMON) $(sort $(wildcard rtl/partition/*.sv)) $(CHECKS_MODELS)
+XCHECK_SOURCES_top = $(XCHECK_SOURCES_partition) $(sort $(wildcard rtl/top/*.sv))
+
+xcheck: xcheck-partition xcheck-top
+
+xcheck-partition xcheck-top: xcheck-%:
+	@python3 scripts/xcheck --level trn_$* --bench tb/xcheck/xcheck_$*_tb.sv --top xcheck_$*_tb \
+		--simulator '$(CHECKS_RTL_SIMULATOR)' --out $(CHECKS_OUT)/xcheck_$* $(XCHECK_SOURCES_$*)
+
+# SLVT share of a synthesized or final netlist
+VT_NETLIST_partition ?= build/partition/synth.v
+VT_NETLIST_top ?= build/top/synth.v
+
+vt-share: vt-share-partition vt-share-top
+
+vt-share-partition vt-share-top: vt-share-%:
+	@python3 scripts/vt_share.py $(VT_NETLIST_$*)
+
+# scan shift through every chain of a placed or final netlist; the netlist
+# is written from the level's DEF unless SCAN_NETLIST_* names one
+SCAN_DEF_partition ?= build/partition/detail_place.def
+SCAN_DEF_top ?= build/top/detail_place.def
+SCAN_NETLIST_partition ?= $(CHECKS_OUT)/scan_partition/netlist.v
+SCAN_NETLIST_top ?= $(CHECKS_OUT)/scan_top/netlist.v
+SCAN_BLOCK_LEFS_top ?= build/partition/abstract/trn_partition.lef
+SCAN_CHAINS_partition := 16
+SCAN_CHAINS_top := 72
+SCAN_BLOCKS_top = $(SCAN_NETLIST_partition)
+
+CHECKS_LIBERTY = $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+	$(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*))) \
+	$(CHECKS_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(CHECKS_PLATFORM)/lib/NLDM/fakeram7_256x32.lib
+
+scan_shift = python3 scripts/scan_shift $(addprefix --netlist ,$(1)) --chains $(2) \
+	--liberty $(CHECKS_LIBERTY) --cells $(CHECKS_PLATFORM)/verilog/stdcell --models $(CHECKS_SRAM_MODELS) \
+	--simulator '$(CHECKS_GATE_SIMULATOR)' --out $(3)
+
+define scan_rules
+$(CHECKS_OUT)/scan_$(1)/netlist.v: $(wildcard $(SCAN_DEF_$(1)))
+	@mkdir -p $$(dir $$@)
+	@test -f "$(SCAN_DEF_$(1))" || { echo "FAIL scan-shift trn_$(1): missing $(SCAN_DEF_$(1))"; exit 2; }
+	@DEF=$(SCAN_DEF_$(1)) NETLIST=$$@ BLOCK_LEFS="$(SCAN_BLOCK_LEFS_$(1))" \
+		openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/def_to_verilog.tcl > $$(dir $$@)netlist.log 2>&1 \
+		|| { tail -5 $$(dir $$@)netlist.log; rm -f $$@; echo "FAIL scan-shift trn_$(1): no netlist from $(SCAN_DEF_$(1))"; exit 2; }
+
+scan-shift-$(1): $(SCAN_NETLIST_$(1)) $(SCAN_BLOCKS_$(1))
+	@$$(call scan_shift,$(SCAN_NETLIST_$(1)) $(SCAN_BLOCKS_$(1)),$(SCAN_CHAINS_$(1)),$(CHECKS_OUT)/scan_$(1))
+endef
+$(foreach level,partition top,$(eval $(call scan_rules,$(level))))
+
+scan-shift: scan-shift-partition scan-shift-top
+
+# the checks on their own cases: each bad case must fail with a verdict,
+# never with an error
+expect_fail = { $(1) > $(CHECKS_OUT)/$(2).log 2>&1; status=$$?; cat $(CHECKS_OUT)/$(2).log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL ' $(CHECKS_OUT)/$(2).log; then echo "PASS $(2): the check fails the case"; \
+	else echo "FAIL $(2): the check gave exit $$status on the case"; exit 1; fi; }
+
+checks-cases:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call expect_fail,python3 scripts/vt_share.py $(CHECKS_CASES)/vt_share_slvt_heavy.v,vt-share-bad-case)
+	@$(call scan_shift,$(CHECKS_CASES)/scan_chain_good.v,2,$(CHECKS_OUT)/scan_case_good)
+	@$(call expect_fail,$(call scan_shift,$(CHECKS_CASES)/scan_chain_swapped.v,2,$(CHECKS_OUT)/scan_case_swapped),scan-shift-bad-case)

@@ -1,0 +1,14 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+}
+
+read_def $::env(DEF)
+write_verilog $::env(NETLIST)
