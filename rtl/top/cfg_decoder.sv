@@ -26,7 +26,7 @@ module cfg_decoder
   input  logic [31:0] pc_trained,
 
   output logic [3:0]  cmd_valid,
-  output logic [47:0] cmd_word,
+  output logic [46:0] cmd_word,
   input  logic [3:0]  cmd_take,
 
   input  logic        read_valid,
@@ -38,13 +38,11 @@ module cfg_decoder
   output logic        trained_read,
   output logic        trained_select,
   output logic [7:0]  trained_address,
-  input  logic        trained_grant,
   input  logic        trained_data_valid,
   input  logic [63:0] trained_data,
   output logic        map_read,
   output logic        map_select,
   output logic [7:0]  map_address,
-  input  logic        map_grant,
   input  logic        map_data_valid,
   input  logic [31:0] map_data
 );
@@ -101,6 +99,8 @@ module cfg_decoder
   logic [30:0]    pat_seed;
   logic [7:0]     pat_latency;
 
+  logic [3:0]     register_index;
+  logic           address_small;
   logic           upper_zero;
   logic           value_ok;
   logic           known_register;
@@ -112,18 +112,28 @@ module cfg_decoder
   logic           write_ok;
 
   logic [4:0]     restore_pc_q;
+  logic [31:0]    restore_mask;
   logic [1:0]     phase;
   logic [2:0]     step;
   logic           upper_half;
   logic [63:0]    load_data;
   logic           restore_finished;
-  logic [47:0]    load_word;
-  logic [47:0]    apply_word;
+  logic [46:0]    load_word;
+  logic [46:0]    apply_word;
   logic [5:0]     vref_code;
+  logic [3:0]     offer;
+  logic           taken;
 
   // request fields
   assign mask = data[31:0];
   assign any_busy = (pc_busy != 32'd0);
+  assign taken = (cmd_take != 4'd0);
+
+  // the address is decoded while the data word is awaited
+  always_ff @(posedge clk) begin
+    register_index <= address[3:0];
+    address_small  <= (address[15:4] == 12'd0);
+  end
 
   // register range checks: a value in range has every other bit zero
   assign upper_zero = (data[63:16] == 48'd0);
@@ -136,81 +146,81 @@ module cfg_decoder
     forwarded          = 1'b1;
     register_value     = '0;
 
-    unique case (address)
-      REG_ID: begin
+    unique case (register_index)
+      REG_ID[3:0]: begin
         register_value = ID_VALUE;
         writable       = 1'b0;
       end
 
-      REG_STATUS: begin
+      REG_STATUS[3:0]: begin
         register_value = {pc_trained, pc_busy};
         writable       = 1'b0;
       end
 
-      REG_MAX_ACTIVE: begin
+      REG_MAX_ACTIVE[3:0]: begin
         register_value     = 64'(max_active);
         value_ok           = upper_zero && (data[15:0] >= 16'd1) && (data[15:0] <= 16'd32);
         parameter_register = 1'b0;
         forwarded          = 1'b0;
       end
 
-      REG_DWELL: begin
+      REG_DWELL[3:0]: begin
         register_value = 64'(dwell);
         value_ok       = upper_zero && (data[15:0] >= 16'd32);
       end
 
-      REG_SETTLE: begin
+      REG_SETTLE[3:0]: begin
         register_value = 64'(settle);
         value_ok       = upper_zero && (data[15:0] >= 16'd24);
       end
 
-      REG_THRESHOLD: begin
+      REG_THRESHOLD[3:0]: begin
         register_value = 64'(threshold);
         value_ok       = upper_zero && (data[15:0] <= 16'd254);
       end
 
-      REG_VREF_STEPS: begin
+      REG_VREF_STEPS[3:0]: begin
         register_value = 64'(vref_steps);
         value_ok       = upper_zero && (data[15:0] >= 16'd1) && (data[15:0] <= 16'd25);
       end
 
-      REG_VREF_START: begin
+      REG_VREF_START[3:0]: begin
         register_value = 64'(vref_start);
         value_ok       = upper_zero && (data[15:0] <= 16'd63);
       end
 
-      REG_VREF_INC: begin
+      REG_VREF_INC[3:0]: begin
         register_value = 64'(vref_inc);
         value_ok       = upper_zero && (data[15:0] <= 16'd63);
       end
 
-      REG_START_CODE: begin
+      REG_START_CODE[3:0]: begin
         register_value = 64'(start_code);
         value_ok       = upper_zero && (data[15:0] <= 16'd127);
       end
 
-      REG_PAT_MODE: begin
+      REG_PAT_MODE[3:0]: begin
         register_value = 64'(pat_mode);
         value_ok       = upper_zero && (data[15:0] <= 16'd2);
       end
 
-      REG_PAT_SEED: begin
+      REG_PAT_SEED[3:0]: begin
         register_value = 64'(pat_seed);
         value_ok       = (data[63:31] == 33'd0) && (data[30:0] != 31'd0);
       end
 
-      REG_PAT_LATENCY: begin
+      REG_PAT_LATENCY[3:0]: begin
         register_value = 64'(pat_latency);
         value_ok       = upper_zero && (data[15:0] >= 16'd2) && (data[15:0] <= 16'd255);
       end
 
-      REG_MIN_WIDTH: begin
+      REG_MIN_WIDTH[3:0]: begin
         register_value = 64'(min_width);
         value_ok       = upper_zero && (data[15:0] >= 16'd1) && (data[15:0] <= 16'd128);
         forwarded      = 1'b0;
       end
 
-      REG_FAIL_COUNT: begin
+      REG_FAIL_COUNT[3:0]: begin
         register_value = 64'(fail_count);
         writable       = 1'b0;
       end
@@ -220,6 +230,11 @@ module cfg_decoder
         writable       = 1'b0;
       end
     endcase
+
+    if (!address_small) begin
+      known_register = 1'b0;
+      writable       = 1'b0;
+    end
   end
 
   assign write_ok = (state == S_CHECK) && (opcode == OP_REG_WR) && writable && value_ok
@@ -241,31 +256,48 @@ module cfg_decoder
       pat_latency <= 8'd8;
       min_width   <= 8'd12;
     end else if (write_ok) begin
-      unique case (address)
-        REG_MAX_ACTIVE:  max_active  <= data[5:0];
-        REG_DWELL:       dwell       <= data[15:0];
-        REG_SETTLE:      settle      <= data[15:0];
-        REG_THRESHOLD:   threshold   <= data[7:0];
-        REG_VREF_STEPS:  vref_steps  <= data[4:0];
-        REG_VREF_START:  vref_start  <= data[5:0];
-        REG_VREF_INC:    vref_inc    <= data[5:0];
-        REG_START_CODE:  start_code  <= data[6:0];
-        REG_PAT_MODE:    pat_mode    <= data[1:0];
-        REG_PAT_SEED:    pat_seed    <= data[30:0];
-        REG_PAT_LATENCY: pat_latency <= data[7:0];
-        REG_MIN_WIDTH:   min_width   <= data[7:0];
+      unique case (register_index)
+        REG_MAX_ACTIVE[3:0]:  max_active  <= data[5:0];
+        REG_DWELL[3:0]:       dwell       <= data[15:0];
+        REG_SETTLE[3:0]:      settle      <= data[15:0];
+        REG_THRESHOLD[3:0]:   threshold   <= data[7:0];
+        REG_VREF_STEPS[3:0]:  vref_steps  <= data[4:0];
+        REG_VREF_START[3:0]:  vref_start  <= data[5:0];
+        REG_VREF_INC[3:0]:    vref_inc    <= data[5:0];
+        REG_START_CODE[3:0]:  start_code  <= data[6:0];
+        REG_PAT_MODE[3:0]:    pat_mode    <= data[1:0];
+        REG_PAT_SEED[3:0]:    pat_seed    <= data[30:0];
+        REG_PAT_LATENCY[3:0]: pat_latency <= data[7:0];
+        REG_MIN_WIDTH[3:0]:   min_width   <= data[7:0];
         default: begin
         end
       endcase
     end
   end
 
-  // training requests queue their PCs at once
-  assign seq_request = (state == S_CHECK) && ((opcode == OP_TRAIN)
-                    || ((opcode == OP_RETRAIN) && (mask != 32'd0) && (data[33:32] != 2'd0)));
-  assign seq_mask = (opcode == OP_TRAIN) ? 32'hFFFF_FFFF : mask;
-  assign seq_directions = (opcode == OP_TRAIN) ? 2'b11 : data[33:32];
-  assign seq_retrain = (opcode == OP_RETRAIN);
+  // training requests queue their PCs before the response leaves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_request  <= 1'b0;
+      restore_done <= 1'b0;
+    end else begin
+      seq_request  <= (state == S_CHECK) && ((opcode == OP_TRAIN)
+                   || ((opcode == OP_RETRAIN) && (mask != 32'd0) && (data[33:32] != 2'd0)));
+      restore_done <= (state == S_RESTORE) && (restore_state == R_PHASE) && (phase == 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_CHECK) begin
+      seq_mask       <= (opcode == OP_TRAIN) ? 32'hFFFF_FFFF : mask;
+      seq_directions <= (opcode == OP_TRAIN) ? 2'b11 : data[33:32];
+      seq_retrain    <= (opcode == OP_RETRAIN);
+    end
+
+    if (restore_state == R_PHASE) begin
+      restore_pc <= restore_pc_q;
+    end
+  end
 
   // request sequence
   assign rx_pop = rx_valid && (state == S_HEADER || state == S_DATA);
@@ -377,9 +409,7 @@ module cfg_decoder
         end
 
         S_MEMORY_READ: begin
-          if ((select[1] ? map_grant : trained_grant)) begin
-            state <= S_MEMORY_WAIT;
-          end
+          state <= S_MEMORY_WAIT;
         end
 
         S_MEMORY_WAIT: begin
@@ -393,7 +423,7 @@ module cfg_decoder
         end
 
         S_BANK_COMMAND: begin
-          if (cmd_take[partition]) begin
+          if (taken) begin
             state <= S_BANK_WAIT;
           end
         end
@@ -466,20 +496,23 @@ module cfg_decoder
     if (!rst_n) begin
       restore_state <= R_FIND;
       restore_pc_q  <= '0;
+      restore_mask  <= '0;
       phase         <= '0;
       step          <= '0;
       upper_half    <= 1'b0;
     end else if (state != S_RESTORE || restore_finished) begin
       restore_state <= R_FIND;
       restore_pc_q  <= '0;
+      restore_mask  <= mask;
     end else begin
       unique case (restore_state)
         R_FIND: begin
-          if (mask[restore_pc_q]) begin
+          if (restore_mask[0]) begin
             phase         <= '0;
             restore_state <= R_PHASE;
           end else begin
             restore_pc_q <= restore_pc_q + 5'd1;
+            restore_mask <= restore_mask >> 1;
           end
         end
 
@@ -489,6 +522,7 @@ module cfg_decoder
 
           if (phase == 2'd3) begin
             restore_pc_q  <= restore_pc_q + 5'd1;
+            restore_mask  <= restore_mask >> 1;
             restore_state <= R_FIND;
           end else if (!data[32 + 32'(phase)]) begin
             phase <= phase + 2'd1;
@@ -498,9 +532,7 @@ module cfg_decoder
         end
 
         R_READ: begin
-          if (phase[1] ? map_grant : trained_grant) begin
-            restore_state <= R_WAIT;
-          end
+          restore_state <= R_WAIT;
         end
 
         R_WAIT: begin
@@ -510,7 +542,7 @@ module cfg_decoder
         end
 
         R_LOAD: begin
-          if (cmd_take[restore_pc_q[4:3]]) begin
+          if (taken) begin
             if (!phase[1] && step != 3'd5 && !upper_half) begin
               upper_half <= 1'b1;
             end else begin
@@ -527,7 +559,7 @@ module cfg_decoder
         end
 
         R_APPLY: begin
-          if (cmd_take[restore_pc_q[4:3]]) begin
+          if (taken) begin
             phase         <= phase + 2'd1;
             restore_state <= R_PHASE;
           end
@@ -548,25 +580,22 @@ module cfg_decoder
     end
   end
 
-  assign restore_finished = (restore_pc_q == 5'd31)
-                         && (((restore_state == R_FIND) && !mask[restore_pc_q]) || ((restore_state == R_PHASE) && (phase == 2'd3)));
-  assign restore_done = (state == S_RESTORE) && (restore_state == R_PHASE) && (phase == 2'd3);
-  assign restore_pc = restore_pc_q;
+  assign restore_finished = (restore_state == R_FIND) && (restore_mask == 32'd0);
 
   assign vref_code = load_data[8 * restore_pc_q[2:0] +: 6];
 
   always_comb begin
     if (phase[1]) begin
-      load_word = {CMD_LOAD_RPR, 1'b0, restore_pc_q[2:0], 2'b0, step[1:0], 31'b0, load_data[31], load_data[29:26]};
+      load_word = {CMD_LOAD_RPR[2:0], 1'b0, restore_pc_q[2:0], 2'b0, step[1:0], 31'b0, load_data[31], load_data[29:26]};
     end else if (step == 3'd5) begin
-      load_word = {CMD_LOAD_VREF, 1'b0, restore_pc_q[2:0], phase[0], 33'b0, vref_code};
+      load_word = {CMD_LOAD_VREF[2:0], 1'b0, restore_pc_q[2:0], phase[0], 33'b0, vref_code};
     end else begin
-      load_word = {CMD_LOAD_CODE, 1'b0, restore_pc_q[2:0], phase[0], step[2:0], upper_half, 3'b0,
+      load_word = {CMD_LOAD_CODE[2:0], 1'b0, restore_pc_q[2:0], phase[0], step[2:0], upper_half, 3'b0,
                    upper_half ? load_data[63:32] : load_data[31:0]};
     end
   end
 
-  assign apply_word = {CMD_APPLY, 1'b0, restore_pc_q[2:0], phase[0], 36'b0, phase[1] ? 3'b100 : 3'b011};
+  assign apply_word = {CMD_APPLY[2:0], 1'b0, restore_pc_q[2:0], phase[0], 36'b0, phase[1] ? 3'b100 : 3'b011};
 
   // memory reads
   assign trained_read = (state == S_MEMORY_READ && !select[1])
@@ -580,35 +609,47 @@ module cfg_decoder
   assign map_select = (state == S_RESTORE) ? 1'b0 : select[0];
   assign map_address = (state != S_RESTORE) ? address[7:0] : {1'b0, restore_pc_q, step[1:0]};
 
-  // partition commands
+  // partition commands; the offer is registered, so it rises a cycle after the state
   always_comb begin
-    cmd_valid = '0;
+    offer     = '0;
     cmd_word  = '0;
 
     unique case (state)
       S_CONFIG: begin
-        cmd_valid = ~config_taken;
-        cmd_word  = {CMD_CFG, address[11:0], data[31:0]};
+        offer    = ~(config_taken | cmd_take);
+        cmd_word = {CMD_CFG[2:0], address[11:0], data[31:0]};
       end
 
       S_BANK_COMMAND: begin
-        cmd_valid = 4'd1 << partition;
-        cmd_word  = {CMD_MEM_RD, 4'b0, bank, 28'b0, address[7:0]};
+        offer    = (cmd_take == 4'd0) ? (4'd1 << partition) : 4'd0;
+        cmd_word = {CMD_MEM_RD[2:0], 4'b0, bank, 28'b0, address[7:0]};
       end
 
       S_RESTORE: begin
-        if (restore_state == R_LOAD) begin
-          cmd_valid = 4'd1 << restore_pc_q[4:3];
-          cmd_word  = load_word;
+        if (restore_state == R_LOAD && cmd_take == 4'd0) begin
+          offer    = 4'd1 << restore_pc_q[4:3];
+          cmd_word = load_word;
+        end else if (restore_state == R_LOAD) begin
+          cmd_word = load_word;
+        end else if (restore_state == R_APPLY && cmd_take == 4'd0) begin
+          offer    = 4'd1 << restore_pc_q[4:3];
+          cmd_word = apply_word;
         end else if (restore_state == R_APPLY) begin
-          cmd_valid = 4'd1 << restore_pc_q[4:3];
-          cmd_word  = apply_word;
+          cmd_word = apply_word;
         end
       end
 
       default: begin
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= '0;
+    end else begin
+      cmd_valid <= offer;
+    end
   end
 
 endmodule

@@ -71,7 +71,14 @@ module cfg_fifo (
   assign rd_bin_at_wr[2] = ^rd_gray_at_wr[3:2];
   assign rd_bin_at_wr[1] = ^rd_gray_at_wr[3:1];
   assign rd_bin_at_wr[0] = ^rd_gray_at_wr[3:0];
-  assign wr_used = wr_bin - rd_bin_at_wr;
+  // counted from the pointer after this cycle's write, so that it is never below the true count
+  always_ff @(posedge wr_clk) begin
+    if (!wr_link_up) begin
+      wr_used <= '0;
+    end else begin
+      wr_used <= (write ? wr_bin_next : wr_bin) - rd_bin_at_wr;
+    end
+  end
 
   // read side
   sync_2ff #(.WIDTH(4)) u_wr_gray_sync (

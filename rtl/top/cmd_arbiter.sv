@@ -4,7 +4,7 @@ module cmd_arbiter (
   input  logic            scan_en,
 
   input  logic [2:0]      source_valid,
-  input  logic [2:0][47:0] source_word,
+  input  logic [2:0][46:0] source_word,
   output logic [2:0]      source_take,
 
   output logic            cmd_valid,
@@ -14,7 +14,7 @@ module cmd_arbiter (
 
   logic        ready_q;
   logic        valid_q;
-  logic [47:0] word_q;
+  logic [46:0] word_q;
 
   logic [1:0]  turn;
   logic [1:0]  pick;
@@ -24,8 +24,9 @@ module cmd_arbiter (
   logic        read_slot;
   logic        push;
   logic        pop;
+  logic [46:0] picked;
   logic [1:0]  slot_clk;
-  logic [47:0] slot [2];
+  logic [46:0] slot [2];
 
   // source order: round-robin, each source's words in the order offered
   always_comb begin
@@ -37,6 +38,14 @@ module cmd_arbiter (
         any  = 1'b1;
       end
     end
+  end
+
+  always_comb begin
+    unique case (pick)
+      2'd1: picked = source_word[1];
+      2'd2: picked = source_word[2];
+      default: picked = source_word[0];
+    endcase
   end
 
   assign push = any && (count != 2'd2);
@@ -51,10 +60,10 @@ module cmd_arbiter (
       .gated_clk   (slot_clk[i])
     );
 
-    logic [47:0] word;
+    logic [46:0] word;
 
     always_ff @(posedge slot_clk[i]) begin
-      word <= source_word[pick];
+      word <= picked;
     end
 
     assign slot[i] = word;
@@ -98,6 +107,6 @@ module cmd_arbiter (
   end
 
   assign cmd_valid = valid_q;
-  assign cmd_data = {word_q[47:44], 16'b0, word_q[43:0]};
+  assign cmd_data = {1'b0, word_q[46:44], 16'b0, word_q[43:0]};
 
 endmodule

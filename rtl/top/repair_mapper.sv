@@ -23,13 +23,12 @@ module repair_mapper
   output logic [15:0]          fail_count,
 
   output logic [3:0]           cmd_valid,
-  output logic [47:0]          cmd_word,
+  output logic [46:0]          cmd_word,
   input  logic [3:0]           cmd_take,
 
   input  logic                 dec_read,
   input  logic                 dec_select,
   input  logic [7:0]           dec_address,
-  output logic                 dec_grant,
   output logic                 dec_data_valid,
   output logic [31:0]          dec_data,
 
@@ -62,19 +61,14 @@ module repair_mapper
     P_APPLY
   } send_state_t;
 
-  logic                   m1_lane_valid;
-  logic                   m1_right;
-  logic [1:0]             m1_partition;
-  logic                   m1_direction;
-  logic [3:0]             m1_quad;
-  logic [31:0]            m1_fields;
   logic                   m1_done;
   logic [1:0]             m1_done_partition;
   logic [2:0]             m1_done_pc;
   logic [1:0]             m1_done_directions;
 
   logic [3:0][39:0]       narrow;
-  logic [3:0][1:0][39:0][7:0] width;
+  logic [3:0][1:0][39:0][7:0] span;
+  logic [7:0]             narrow_limit;
 
   logic [3:0]             waiting;
   logic [3:0][2:0]        waiting_pc;
@@ -85,7 +79,7 @@ module repair_mapper
   logic [4:0]             pc;
   logic [1:0]             directions;
   logic [1:0]             item;
-  logic                   drained;
+  logic [1:0]             drain;
   logic [39:0]            work;
   logic [3:0]             byte_repaired;
   logic [3:0]             byte_unrepairable;
@@ -98,20 +92,31 @@ module repair_mapper
   logic                   repaired;
   logic                   unrepairable;
   logic [3:0]             replaced;
-  logic [5:0]             first_lane;
-  logic [1:0]             first_byte;
+  logic [9:0]             byte_work;
+  logic [9:0]             first_hot;
   logic [3:0]             first_in_byte;
 
   logic                   op_valid;
   op_t                    op_kind;
   logic [1:0]             op_byte;
-  logic [5:0]             op_lane;
+  logic [39:0]            op_lane;
   logic [3:0]             op_lane_in_byte;
   logic [9:0]             op_narrow;
   logic                   op_repaired;
   logic                   op_unrepairable;
   logic [3:0]             op_replaced;
 
+  logic [3:0][1:0][7:0]   lane_span;
+  logic                   sel_valid;
+  op_t                    sel_kind;
+  logic [1:0]             sel_byte;
+  logic [3:0]             sel_lane_in_byte;
+  logic [9:0]             sel_narrow;
+  logic                   sel_repaired;
+  logic                   sel_unrepairable;
+  logic [3:0]             sel_replaced;
+  logic [3:0][1:0][7:0]   sel_span;
+  logic [1:0][7:0]        run_span;
   logic                   out_valid;
   op_t                    out_kind;
   logic [1:0]             out_byte;
@@ -137,23 +142,25 @@ module repair_mapper
   logic                   send_enable;
   logic [3:0]             send_lane;
   logic                   send_issue;
+  logic                   send_taken;
   logic                   send_d1;
   logic                   send_d2;
   logic                   send_d3;
 
+  logic                   dec_pending;
+  logic                   dec_select_q;
+  logic [7:0]             dec_address_q;
   logic [1:0]             dec_issue;
-  logic [1:0]             read_d1;
-  logic [1:0]             read_d2;
   logic [1:0]             dec_d1;
   logic [1:0]             dec_d2;
   logic [1:0]             dec_d3;
-  logic [1:0][31:0]       read_q;
+  logic [31:0]            dec_data_q;
 
-  function automatic logic [5:0] lowest_lane(input logic [39:0] bits);
+  function automatic logic [3:0] lowest_lane(input logic [9:0] bits);
     lowest_lane = '0;
-    for (int i = 39; i >= 0; i--) begin
+    for (int i = 9; i >= 0; i--) begin
       if (bits[i]) begin
-        lowest_lane = 6'(i);
+        lowest_lane = 4'(i);
       end
     end
   endfunction
@@ -167,26 +174,16 @@ module repair_mapper
     end
   endfunction
 
-  // lane and done words from the intake
+  // done words from the intake, registered like the lane words in the stores
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m1_lane_valid <= 1'b0;
-      m1_done       <= 1'b0;
+      m1_done <= 1'b0;
     end else begin
-      m1_lane_valid <= lane_valid;
-      m1_done       <= done_valid;
+      m1_done <= done_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lane_valid) begin
-      m1_right     <= lane_right;
-      m1_partition <= lane_partition;
-      m1_direction <= lane_direction;
-      m1_quad      <= lane_quad;
-      m1_fields    <= lane_fields;
-    end
-
     if (done_valid) begin
       m1_done_partition  <= done_partition;
       m1_done_pc         <= done_pc;
@@ -194,25 +191,30 @@ module repair_mapper
     end
   end
 
+  // min_width is at least 1 and only changes while no PC is queued or training
+  always_ff @(posedge clk) begin
+    narrow_limit <= min_width - 8'd1;
+  end
+
   for (genvar p = 0; p < 4; p++) begin : g_store
     width_store u_store (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
-      .min_width   (min_width),
-      .left_valid  (m1_lane_valid && !m1_right && (m1_partition == 2'(p))),
-      .right_valid (m1_lane_valid && m1_right && (m1_partition == 2'(p))),
-      .direction   (m1_direction),
-      .quad        (m1_quad),
-      .fields      (m1_fields),
+      .narrow_limit (narrow_limit),
+      .left_valid  (lane_valid && !lane_right && (lane_partition == 2'(p))),
+      .right_valid (lane_valid && lane_right && (lane_partition == 2'(p))),
+      .direction   (lane_direction),
+      .quad        (lane_quad),
+      .fields      (lane_fields),
       .clear       (release_store[p]),
       .narrow      (narrow[p]),
-      .width       (width[p])
+      .span        (span[p])
     );
   end
 
   // byte judgement: one narrow lane among 0 to 8 and a spare that is not narrow is repaired
-  assign byte_narrow = narrow[part][10 * item +: 10];
+  assign byte_narrow = work[9:0];
   assign data_narrow = byte_narrow[8:0];
   assign single = (data_narrow != 9'd0) && ((data_narrow & (data_narrow - 9'd1)) == 9'd0);
   assign repaired = single && !byte_narrow[9];
@@ -221,15 +223,16 @@ module repair_mapper
   always_comb begin
     replaced = '0;
     for (int j = 8; j >= 0; j--) begin
-      if (repaired && data_narrow[j]) begin
+      if (data_narrow[j]) begin
         replaced = 4'(j);
       end
     end
   end
 
-  assign first_lane = lowest_lane(work);
-  assign first_byte = (first_lane >= 6'd30) ? 2'd3 : (first_lane >= 6'd20) ? 2'd2 : (first_lane >= 6'd10) ? 2'd1 : 2'd0;
-  assign first_in_byte = 4'(first_lane - 6'd10 * 6'(first_byte));
+  // the work copy turns a byte at a time, so the byte at hand is always its low ten bits
+  assign byte_work = work[9:0];
+  assign first_in_byte = lowest_lane(byte_work);
+  assign first_hot = byte_work & ~(byte_work - 10'd1);
 
   always_comb begin
     next_part = '0;
@@ -244,12 +247,13 @@ module repair_mapper
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       back_state     <= B_IDLE;
+      work           <= '0;
       waiting        <= '0;
       release_store  <= '0;
       repair_pending <= '0;
       op_valid       <= 1'b0;
       item           <= '0;
-      drained        <= 1'b0;
+      drain          <= '0;
     end else begin
       release_store <= '0;
       op_valid      <= 1'b0;
@@ -258,13 +262,14 @@ module repair_mapper
         waiting[m1_done_partition] <= 1'b1;
       end
 
-      if (send_state == P_APPLY && cmd_take[send_pc[4:3]]) begin
+      if (complete) begin
         repair_pending[send_pc] <= 1'b0;
       end
 
       unique case (back_state)
         B_IDLE: begin
           if (waiting != 4'd0) begin
+            work               <= narrow[next_part];
             waiting[next_part] <= 1'b0;
             back_state         <= B_REPAIR;
             item               <= '0;
@@ -274,6 +279,7 @@ module repair_mapper
         B_REPAIR: begin
           op_valid <= 1'b1;
           item     <= item + 2'd1;
+          work     <= {work[9:0], work[39:10]};
 
           if (item == 2'd3) begin
             back_state <= B_NARROW;
@@ -281,27 +287,34 @@ module repair_mapper
         end
 
         B_NARROW: begin
-          if (work == 40'd0) begin
-            back_state <= B_BYTES;
+          if (byte_work != 10'd0) begin
+            op_valid  <= 1'b1;
+            work[9:0] <= byte_work & ~first_hot;
           end else begin
-            op_valid <= 1'b1;
+            item <= item + 2'd1;
+            work <= {work[9:0], work[39:10]};
+
+            if (item == 2'd3) begin
+              back_state <= B_BYTES;
+            end
           end
         end
 
         B_BYTES: begin
           op_valid <= byte_repaired[item] || byte_unrepairable[item];
           item     <= item + 2'd1;
-          drained  <= 1'b0;
+          drain    <= '0;
 
           if (item == 2'd3) begin
             back_state <= B_DRAIN;
           end
         end
 
+        // the last entry is three stages behind
         B_DRAIN: begin
-          drained <= 1'b1;
+          drain <= drain + 2'd1;
 
-          if (drained) begin
+          if (drain == 2'd2) begin
             release_store[part] <= 1'b1;
             repair_pending[pc]  <= 1'b1;
             back_state          <= B_IDLE;
@@ -320,7 +333,6 @@ module repair_mapper
       part       <= next_part;
       pc         <= {next_part, waiting_pc[next_part]};
       directions <= waiting_directions[next_part];
-      work       <= narrow[next_part];
     end
 
     if (back_state == B_REPAIR) begin
@@ -329,9 +341,6 @@ module repair_mapper
       byte_lane[item]         <= replaced;
     end
 
-    if (back_state == B_NARROW && work != 40'd0) begin
-      work[first_lane] <= 1'b0;
-    end
 
     if (m1_done) begin
       waiting_pc[m1_done_partition]         <= m1_done_pc;
@@ -344,7 +353,7 @@ module repair_mapper
       B_REPAIR: begin
         op_kind         <= OP_REPAIR;
         op_byte         <= item;
-        op_lane         <= 6'd10 * 6'(item) + 6'd9;
+        op_lane         <= 40'h200 << (10 * item);
         op_narrow       <= byte_narrow;
         op_repaired     <= repaired;
         op_unrepairable <= unrepairable;
@@ -353,15 +362,15 @@ module repair_mapper
 
       B_NARROW: begin
         op_kind         <= OP_NARROW;
-        op_byte         <= first_byte;
-        op_lane         <= first_lane;
+        op_byte         <= item;
+        op_lane         <= 40'(first_hot) << (10 * item);
         op_lane_in_byte <= first_in_byte;
       end
 
       B_BYTES: begin
         op_kind         <= OP_BYTE;
         op_byte         <= item;
-        op_lane         <= 6'd10 * 6'(item) + 6'd9;
+        op_lane         <= 40'h200 << (10 * item);
         op_repaired     <= byte_repaired[item];
         op_unrepairable <= byte_unrepairable[item];
         op_replaced     <= byte_lane[item];
@@ -372,26 +381,53 @@ module repair_mapper
     endcase
   end
 
-  // widths of the lane, zero for a direction not in the run
+  // widths of the lane in each store, then the run's partition, zero for a direction not in the run
+  always_comb begin
+    lane_span = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 40; i++) begin
+        if (op_lane[i]) begin
+          lane_span[p][0] = lane_span[p][0] | span[p][0][i];
+          lane_span[p][1] = lane_span[p][1] | span[p][1][i];
+        end
+      end
+    end
+  end
+
+  assign run_span = sel_span[part];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sel_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      out_valid <= op_valid;
+      sel_valid <= op_valid;
+      out_valid <= sel_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (op_valid) begin
-      out_kind         <= op_kind;
-      out_byte         <= op_byte;
-      out_lane_in_byte <= op_lane_in_byte;
-      out_narrow       <= op_narrow;
-      out_repaired     <= op_repaired;
-      out_unrepairable <= op_unrepairable;
-      out_replaced     <= op_replaced;
-      out_read_width   <= directions[0] ? width[part][0][op_lane] : 8'd0;
-      out_write_width  <= directions[1] ? width[part][1][op_lane] : 8'd0;
+      sel_kind         <= op_kind;
+      sel_byte         <= op_byte;
+      sel_lane_in_byte <= op_lane_in_byte;
+      sel_narrow       <= op_narrow;
+      sel_repaired     <= op_repaired;
+      sel_unrepairable <= op_unrepairable;
+      sel_replaced     <= op_replaced;
+      sel_span         <= lane_span;
+    end
+
+    if (sel_valid) begin
+      out_kind         <= sel_kind;
+      out_byte         <= sel_byte;
+      out_lane_in_byte <= sel_lane_in_byte;
+      out_narrow       <= sel_narrow;
+      out_repaired     <= sel_repaired;
+      out_unrepairable <= sel_unrepairable;
+      out_replaced     <= sel_replaced;
+      out_read_width   <= (directions[0] && run_span[0][7]) ? {1'b0, run_span[0][6:0]} + 8'd1 : 8'd0;
+      out_write_width  <= (directions[1] && run_span[1][7]) ? {1'b0, run_span[1][6:0]} + 8'd1 : 8'd0;
     end
   end
 
@@ -407,7 +443,7 @@ module repair_mapper
   assign log_kind = out_repaired ? LOG_REPAIRED : LOG_UNREPAIRABLE;
   assign map_write = out_valid && (out_kind == OP_REPAIR);
   assign log_write = out_valid && (out_kind != OP_REPAIR);
-  assign map_word = {out_repaired, out_unrepairable, out_replaced, out_narrow, spare_width, 8'b0};
+  assign map_word = {out_repaired, out_unrepairable, out_repaired ? out_replaced : 4'd0, out_narrow, spare_width, 8'b0};
   assign log_word = (out_kind == OP_NARROW)
                   ? {LOG_NARROW, pc, out_byte, out_lane_in_byte, 1'b0, out_read_width, out_write_width}
                   : {log_kind, pc, out_byte, out_repaired ? out_replaced : 4'd0, 1'b0, out_read_width, out_write_width};
@@ -449,14 +485,14 @@ module repair_mapper
         end
 
         P_LOAD: begin
-          if (cmd_take[send_pc[4:3]]) begin
+          if (send_taken) begin
             send_byte  <= send_byte + 2'd1;
             send_state <= (send_byte == 2'd3) ? P_APPLY : P_READ;
           end
         end
 
         P_APPLY: begin
-          if (cmd_take[send_pc[4:3]]) begin
+          if (send_taken) begin
             send_state <= P_IDLE;
           end
         end
@@ -469,31 +505,54 @@ module repair_mapper
   end
 
   always_ff @(posedge clk) begin
-    if (send_state == P_WAIT && send_d3) begin
-      send_enable <= read_q[0][31];
-      send_lane   <= read_q[0][29:26];
+    if (send_d2) begin
+      send_enable <= ram_read_data[0][31];
+      send_lane   <= ram_read_data[0][29:26];
     end
   end
 
-  assign cmd_valid = (send_state == P_LOAD || send_state == P_APPLY) ? (4'd1 << send_pc[4:3]) : 4'd0;
+  assign send_taken = (cmd_take != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= '0;
+    end else begin
+      cmd_valid <= ((send_state == P_LOAD || send_state == P_APPLY) && !send_taken) ? (4'd1 << send_pc[4:3]) : 4'd0;
+    end
+  end
+
   assign cmd_word = (send_state == P_APPLY)
-                  ? {CMD_APPLY, 1'b0, send_pc[2:0], 37'b0, 3'b100}
-                  : {CMD_LOAD_RPR, 1'b0, send_pc[2:0], 2'b0, send_byte, 31'b0, send_enable, send_lane};
-  assign complete = (send_state == P_APPLY) && cmd_take[send_pc[4:3]];
+                  ? {CMD_APPLY[2:0], 1'b0, send_pc[2:0], 37'b0, 3'b100}
+                  : {CMD_LOAD_RPR[2:0], 1'b0, send_pc[2:0], 2'b0, send_byte, 31'b0, send_enable, send_lane};
+  assign complete = (send_state == P_APPLY) && send_taken;
   assign complete_pc = send_pc;
 
   // memory ports: run writes first, then repair loads, then the decoder's reads
   assign send_issue = (send_state == P_READ) && !map_write;
-  assign dec_issue[0] = dec_read && !dec_select && !map_write && (send_state != P_READ);
-  assign dec_issue[1] = dec_read && dec_select && !log_write;
-  assign dec_grant = |dec_issue;
+  assign dec_issue[0] = dec_pending && !dec_select_q && !map_write && (send_state != P_READ);
+  assign dec_issue[1] = dec_pending && dec_select_q && !log_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_pending <= 1'b0;
+    end else if (dec_read) begin
+      dec_pending <= 1'b1;
+    end else if (dec_issue != 2'd0) begin
+      dec_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dec_read) begin
+      dec_select_q  <= dec_select;
+      dec_address_q <= dec_address;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_enable <= '0;
       ram_write  <= '0;
-      read_d1    <= '0;
-      read_d2    <= '0;
       dec_d1     <= '0;
       dec_d2     <= '0;
       dec_d3     <= '0;
@@ -505,9 +564,6 @@ module repair_mapper
       ram_enable[1] <= log_write || dec_issue[1];
       ram_write[0]  <= map_write;
       ram_write[1]  <= log_write;
-      read_d1[0]    <= send_issue || dec_issue[0];
-      read_d1[1]    <= dec_issue[1];
-      read_d2       <= read_d1;
       dec_d1        <= dec_issue;
       dec_d2        <= dec_d1;
       dec_d3        <= dec_d2;
@@ -524,26 +580,26 @@ module repair_mapper
     end else if (send_issue) begin
       ram_address[0]    <= {1'b0, send_pc, send_byte};
     end else if (dec_issue[0]) begin
-      ram_address[0]    <= dec_address;
+      ram_address[0]    <= dec_address_q;
     end
 
     if (log_write) begin
       ram_address[1]    <= fail_count[7:0];
       ram_write_data[1] <= log_word;
     end else if (dec_issue[1]) begin
-      ram_address[1]    <= dec_address;
+      ram_address[1]    <= dec_address_q;
     end
   end
 
-  for (genvar m = 0; m < 2; m++) begin : g_read
-    always_ff @(posedge clk) begin
-      if (read_d2[m]) begin
-        read_q[m] <= ram_read_data[m];
-      end
+  always_ff @(posedge clk) begin
+    if (dec_d2[1]) begin
+      dec_data_q <= ram_read_data[1];
+    end else if (dec_d2[0]) begin
+      dec_data_q <= ram_read_data[0];
     end
   end
 
   assign dec_data_valid = |dec_d3;
-  assign dec_data = dec_d3[1] ? read_q[1] : read_q[0];
+  assign dec_data = dec_data_q;
 
 endmodule

@@ -30,7 +30,6 @@ module result_intake
   input  logic                 dec_read,
   input  logic                 dec_select,
   input  logic [7:0]           dec_address,
-  output logic                 dec_grant,
   output logic                 dec_data_valid,
   output logic [63:0]          dec_data,
 
@@ -50,8 +49,10 @@ module result_intake
 
   logic [3:0]       head_valid;
   logic [3:0][53:0] head_word;
-  logic [3:0]       pop;
-  logic [3:0]       needs_store;
+  logic [3:0]       head_needs_store;
+  logic [3:0]       head_done;
+  logic [3:0]       take;
+  logic [3:0]       taken;
   logic [3:0]       eligible;
   logic [3:0]       locked;
   logic [1:0]       turn;
@@ -83,6 +84,9 @@ module result_intake
   logic [5:0]       rmw_code;
   logic [63:0]      rmw_word;
 
+  logic             dec_pending;
+  logic             dec_select_q;
+  logic [7:0]       dec_address_q;
   logic [1:0]       center_write;
   logic [1:0]       vref_read;
   logic [1:0]       vref_write;
@@ -94,6 +98,7 @@ module result_intake
   logic [1:0]       dec_d2;
   logic [1:0]       dec_d3;
   logic [1:0][63:0] read_q;
+  logic [63:0]      dec_data_q;
 
   // result links
   for (genvar p = 0; p < 4; p++) begin : g_link
@@ -104,15 +109,15 @@ module result_intake
       .res_valid  (res_valid[p]),
       .res_data   (res_data[p]),
       .res_ready  (res_ready[p]),
-      .head_valid (head_valid[p]),
-      .head_word  (head_word[p]),
-      .pop        (pop[p])
+      .head_valid       (head_valid[p]),
+      .head_word        (head_word[p]),
+      .head_needs_store (head_needs_store[p]),
+      .head_done        (head_done[p]),
+      .pop              (taken[p])
     );
 
     // left, right and done words wait while the mapper still holds the partition's last run
-    assign needs_store[p] = ((head_word[p][53:50] == RES_RESULT) && (head_word[p][48:47] != KIND_CENTER))
-                          || (head_word[p][53:50] == RES_DONE);
-    assign eligible[p] = head_valid[p] && !rmw_block && !(needs_store[p] && locked[p]);
+    assign eligible[p] = head_valid[p] && !taken[p] && !rmw_block && !(head_needs_store[p] && locked[p]);
   end
 
   // round-robin over the partitions
@@ -127,20 +132,22 @@ module result_intake
     end
   end
 
-  assign pop = any ? (4'd1 << pick) : 4'd0;
+  assign take = any ? (4'd1 << pick) : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn     <= '0;
       s1_valid <= 1'b0;
       locked   <= '0;
+      taken    <= '0;
     end else begin
       if (any) begin
         turn <= pick + 2'd1;
       end
 
       s1_valid <= any;
-      locked   <= (locked | ((any && (head_word[pick][53:50] == RES_DONE)) ? pop : 4'd0)) & ~release_store;
+      taken    <= take;
+      locked   <= (locked | (take & head_done)) & ~release_store;
     end
   end
 
@@ -243,12 +250,29 @@ module result_intake
     end
   end
 
-  // memory ports: intake first, then the decoder's reads
+  // memory ports: intake first, then the decoder's read, which waits here until its port is free
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_pending <= 1'b0;
+    end else if (dec_read) begin
+      dec_pending <= 1'b1;
+    end else if (dec_issue != 2'd0) begin
+      dec_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dec_read) begin
+      dec_select_q  <= dec_select;
+      dec_address_q <= dec_address;
+    end
+  end
+
   for (genvar d = 0; d < 2; d++) begin : g_port
     assign center_write[d] = s1_center && s1_quad[0] && (s1_direction == 1'(d));
     assign vref_read[d] = s1_summary && (s1_direction == 1'(d));
     assign vref_write[d] = (rmw_state == RMW_WRITE) && (rmw_direction == 1'(d));
-    assign dec_issue[d] = dec_read && (dec_select == 1'(d)) && !center_write[d] && !vref_read[d] && !vref_write[d];
+    assign dec_issue[d] = dec_pending && (dec_select_q == 1'(d)) && !center_write[d] && !vref_read[d] && !vref_write[d];
     assign read_issue[d] = vref_read[d] || dec_issue[d];
 
     always_ff @(posedge clk) begin
@@ -281,20 +305,27 @@ module result_intake
       end else if (vref_read[d]) begin
         ram_address[d]    <= 8'd160 + 8'(s1_partition);
       end else if (dec_issue[d]) begin
-        ram_address[d]    <= dec_address;
+        ram_address[d]    <= dec_address_q;
       end
     end
 
     // the macro's output is unknown after a cycle without a read, so it is taken only after one
     always_ff @(posedge clk) begin
-      if (read_d2[d]) begin
+      if (read_d2[d] && !dec_d2[d]) begin
         read_q[d] <= ram_read_data[d];
       end
     end
   end
 
-  assign dec_grant = |dec_issue;
+  always_ff @(posedge clk) begin
+    if (dec_d2[1]) begin
+      dec_data_q <= ram_read_data[1];
+    end else if (dec_d2[0]) begin
+      dec_data_q <= ram_read_data[0];
+    end
+  end
+
   assign dec_data_valid = |dec_d3;
-  assign dec_data = dec_d3[1] ? read_q[1] : read_q[0];
+  assign dec_data = dec_data_q;
 
 endmodule

@@ -19,7 +19,7 @@ module train_seq
   output logic [31:0] pc_trained,
 
   output logic [3:0]  cmd_valid,
-  output logic [47:0] cmd_word,
+  output logic [46:0] cmd_word,
   input  logic [3:0]  cmd_take
 );
 
@@ -40,6 +40,7 @@ module train_seq
   logic [4:0]  chosen;
   logic [1:0]  run_directions;
   logic        run_from_trained;
+  logic        taken;
 
   logic [31:0] eligible;
   logic [31:0] after_last;
@@ -66,6 +67,7 @@ module train_seq
   assign next_pc = (after_last != 32'd0) ? lowest(after_last) : lowest(eligible);
 
   assign grant = (state == GRANT);
+  assign taken = (cmd_take != 4'd0);
   assign granted = grant ? (32'd1 << chosen) : 32'd0;
   assign completed = complete ? (32'd1 << complete_pc) : 32'd0;
   assign restored = restore_done ? (32'd1 << restore_pc) : 32'd0;
@@ -114,7 +116,7 @@ module train_seq
         end
 
         OFFER: begin
-          if (cmd_take[chosen[4:3]]) begin
+          if (taken) begin
             state <= PICK;
           end
         end
@@ -129,7 +131,14 @@ module train_seq
   assign pc_busy = pending_read | pending_write | training;
   assign pc_trained = trained;
 
-  assign cmd_valid = (state == OFFER) ? (4'd1 << chosen[4:3]) : 4'd0;
-  assign cmd_word = {CMD_TRAIN, 1'b0, chosen[2:0], 5'b0, run_from_trained, run_directions, 32'b0};
+  // the offer is registered and rises a cycle after the state, so that no take waits on the state decode
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= '0;
+    end else begin
+      cmd_valid <= (state == OFFER && !taken) ? (4'd1 << chosen[4:3]) : 4'd0;
+    end
+  end
+  assign cmd_word = {CMD_TRAIN[2:0], 1'b0, chosen[2:0], 5'b0, run_from_trained, run_directions, 32'b0};
 
 endmodule

@@ -73,13 +73,13 @@ module trn_top
   logic [31:0]          pc_trained;
 
   logic [3:0]           seq_cmd_valid;
-  logic [47:0]          seq_cmd_word;
+  logic [46:0]          seq_cmd_word;
   logic [3:0]           seq_cmd_take;
   logic [3:0]           dec_cmd_valid;
-  logic [47:0]          dec_cmd_word;
+  logic [46:0]          dec_cmd_word;
   logic [3:0]           dec_cmd_take;
   logic [3:0]           map_cmd_valid;
-  logic [47:0]          map_cmd_word;
+  logic [46:0]          map_cmd_word;
   logic [3:0]           map_cmd_take;
 
   logic [3:0]           cmd_valid;
@@ -110,13 +110,11 @@ module trn_top
   logic                 trained_read;
   logic                 trained_select;
   logic [7:0]           trained_address;
-  logic                 trained_grant;
   logic                 trained_data_valid;
   logic [63:0]          trained_data;
   logic                 map_read;
   logic                 map_select;
   logic [7:0]           map_address;
-  logic                 map_grant;
   logic                 map_data_valid;
   logic [31:0]          map_data;
 
@@ -256,13 +254,11 @@ module trn_top
     .trained_read       (trained_read),
     .trained_select     (trained_select),
     .trained_address    (trained_address),
-    .trained_grant      (trained_grant),
     .trained_data_valid (trained_data_valid),
     .trained_data       (trained_data),
     .map_read           (map_read),
     .map_select         (map_select),
     .map_address        (map_address),
-    .map_grant          (map_grant),
     .map_data_valid     (map_data_valid),
     .map_data           (map_data)
   );
@@ -312,7 +308,6 @@ module trn_top
     .dec_read        (trained_read),
     .dec_select      (trained_select),
     .dec_address     (trained_address),
-    .dec_grant       (trained_grant),
     .dec_data_valid  (trained_data_valid),
     .dec_data        (trained_data),
     .ram_enable      (trained_enable),
@@ -347,7 +342,6 @@ module trn_top
     .dec_read        (map_read),
     .dec_select      (map_select),
     .dec_address     (map_address),
-    .dec_grant       (map_grant),
     .dec_data_valid  (map_data_valid),
     .dec_data        (map_data),
     .ram_enable      (log_enable),
