@@ -39,7 +39,7 @@ read_lef $platform/lef/fakeram7_256x32.lef
 # DFFHQx4 and DFFLQx4 have no scan twin, so every register maps to a flop
 # that the scan swap can replace.  The fractional drives are barred to ease
 # routing, as the platform does.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_*}
 
 set_thread_count [dict get $options threads]
 set_flatten_separator /
