@@ -17,3 +17,7 @@ if {[info exists ::env(BLOCK_LIBS)]} {
         read_liberty $lib
     }
 }
+
+# fractional drives are barred to ease routing, and flops without a scan twin
+# are never added
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}

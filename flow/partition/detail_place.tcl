@@ -18,9 +18,10 @@ file mkdir $reports
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/detail_place_setup.txt
 report_checks -path_delay min -group_path_count 5 > $reports/detail_place_hold.txt
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports/detail_place_limits.txt
-report_failing_paths -format tsv -max_count 200 -file $reports/detail_place_failing.tsv
+report_failing_paths -format tsv -file $reports/detail_place_failing.tsv
 report_design_area > $reports/detail_place_area.txt
-report_wns > $reports/detail_place_summary.txt
+report_worst_slack -max > $reports/detail_place_summary.txt
+report_wns >> $reports/detail_place_summary.txt
 report_tns >> $reports/detail_place_summary.txt
 report_worst_slack -min >> $reports/detail_place_summary.txt
 report_cell_usage > $reports/detail_place_cells.txt

@@ -13,10 +13,11 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set name [$inst getName]
-    if {[regexp {(?:^|/)u_bank(\d+)\\?/} $name -> bank]} {
+    # counter bank of PC k: u_bank<k> or a u_bank in the k-th PC's block
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {(?:^|/)u_bank(\d+)/} $name -> bank] || [regexp {\[(\d+)\]\.u_bank/} $name -> bank]} {
         set macro(bank$bank) $inst
-    } elseif {[regexp {(?:^|/)u_result(\d+)\\?/} $name -> bank]} {
+    } elseif {[regexp {(?:^|/)u_result(\d+)/} $name -> bank]} {
         set macro(result$bank) $inst
     }
 }

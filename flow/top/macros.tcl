@@ -14,10 +14,10 @@ foreach inst [$block getInsts] {
     if {![$master isBlock]} {
         continue
     }
-    set name [$inst getName]
+    set name [string map {\\ {}} [$inst getName]]
     if {[$master getName] eq "trn_partition" && [regexp {^u_part(\d+)$} $name -> index]} {
         set partition($index) $inst
-    } elseif {[regexp {(?:^|/)u_(trained_rd|trained_wr|repair_map|fail_log)\\?/} $name -> unit]} {
+    } elseif {[regexp {(?:^|/)u_(trained_rd|trained_wr|repair_map|fail_log)/} $name -> unit]} {
         set sram($unit) $inst
     } else {
         error "no place is planned for $name"

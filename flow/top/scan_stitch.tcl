@@ -13,28 +13,35 @@ foreach inst [$block getInsts] {
     for {set chain 0} {$chain < 16} {incr chain} {
         set top_chain [expr {16 * $index + $chain}]
         set scan_in [$inst findITerm scan_in\[$chain\]]
+        set wanted [buffered_input scan_in\[$top_chain\]]
         set tie [$scan_in getNet]
-        if {$tie ne "NULL"} {
-            $scan_in disconnect
-            foreach iterm [$tie getITerms] {
-                remove_if_unloaded [$iterm getInst]
+        if {$tie ne $wanted} {
+            if {$tie ne "NULL"} {
+                $scan_in disconnect
+                foreach iterm [$tie getITerms] {
+                    remove_if_unloaded [$iterm getInst]
+                }
             }
+            $scan_in connect $wanted
         }
-        $scan_in connect [buffered_input scan_in\[$top_chain\]]
 
+        # the RTL may already wire the partition's scan output to the port
         set scan_out [$inst findITerm scan_out\[$chain\]]
         set net [$scan_out getNet]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block u_part${index}_scan_out_$chain]
             $scan_out connect $net
         }
-        drive_output scan_out\[$top_chain\] $net
+        if {[catch {trace_chain scan_in\[$top_chain\] scan_out\[$top_chain\]} through] || $through != 0} {
+            drive_output scan_out\[$top_chain\] $net
+        }
         incr partition_chains
     }
 }
 puts "partition chains: $partition_chains"
 
 # the top's own flops: chains 64 to 70 on core_clk, chain 71 on cfg_clk
+set flops [dict create]
 set domains {core_clk {64 70} cfg_clk {71 71}}
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} {
