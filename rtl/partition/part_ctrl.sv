@@ -21,6 +21,8 @@ module part_ctrl
   output logic [1:0]   cfg_pat_mode,
   output logic [30:0]  cfg_pat_seed,
   output logic [7:0]   cfg_pat_latency,
+  output logic [1:0]   phy_pat_mode,
+  output logic [30:0]  phy_pat_seed,
 
   output logic [7:0]   pc_cmd_valid,
   output logic [3:0]   pc_cmd_opcode,
@@ -323,6 +325,8 @@ module part_ctrl
       cfg_pat_mode <= PAT_PRBS31;
       cfg_pat_seed <= 31'h7FFFFFFF;
       cfg_pat_latency <= 8'd8;
+      phy_pat_mode <= PAT_PRBS31;
+      phy_pat_seed <= 31'h7FFFFFFF;
     end else begin
       pc_cmd_valid <= 8'd0;
       repair_load <= 32'd0;
@@ -345,8 +349,15 @@ module part_ctrl
                   REG_VREF_START[11:0]:  cfg_vref_start <= head[5:0];
                   REG_VREF_INC[11:0]:    cfg_vref_inc <= head[5:0];
                   REG_START_CODE[11:0]:  cfg_start_code <= head[6:0];
-                  REG_PAT_MODE[11:0]:    cfg_pat_mode <= head[1:0];
-                  REG_PAT_SEED[11:0]:    cfg_pat_seed <= head[30:0];
+                  // the pattern ports have registers of their own, apart from the generators' copies
+                  REG_PAT_MODE[11:0]: begin
+                    cfg_pat_mode <= head[1:0];
+                    phy_pat_mode <= head[1:0];
+                  end
+                  REG_PAT_SEED[11:0]: begin
+                    cfg_pat_seed <= head[30:0];
+                    phy_pat_seed <= head[30:0];
+                  end
                   REG_PAT_LATENCY[11:0]: cfg_pat_latency <= head[7:0];
                   default: begin
                   end

@@ -1,7 +1,8 @@
 module pc_ctrl
   import trn_pkg::*;
 #(
-  parameter logic [2:0] PC = 3'd0
+  parameter logic [2:0] PC = 3'd0,
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -39,6 +40,7 @@ module pc_ctrl
   input  logic [279:0] left_final,
   input  logic [279:0] right_final,
   input  logic [39:0]  valid_final,
+  input  logic [279:0] start_code,
   output logic [55:0]  lane_value,
   output logic [39:0]  lane_load,
   output logic         lane_to_start,
@@ -105,8 +107,8 @@ module pc_ctrl
   logic        direction;
   logic [4:0]  step;
   logic [5:0]  vref;
-  logic [16:0] probe_time;
-  logic [16:0] probe_last;
+  logic [17:0] probe_time;
+  logic [17:0] probe_last;
   logic        probe_end;
   logic        step_coarse;
   logic        last_step;
@@ -138,6 +140,7 @@ module pc_ctrl
   logic [3:0][6:0] byte_right;
   logic [7:0][6:0] word_left;
   logic [7:0][6:0] word_right;
+  logic [7:0][6:0] word_start;
   logic [7:0][7:0] word_middle;
   logic [7:0]  word_valid;
   logic [3:0]  lane_valid;
@@ -314,7 +317,7 @@ module pc_ctrl
         end
 
         S_PROBE: begin
-          if (probe_kind == PROBE_START && probe_time == 17'd20) begin
+          if (probe_kind == PROBE_START && probe_time == 18'd20) begin
             bank_step <= step;
           end
           if (probe_end) begin
@@ -401,13 +404,13 @@ module pc_ctrl
     end
   end
 
-  // probe timing: the next load comes settle + dwell + 4 cycles after this one
+  // probe timing: the next load comes LANES + 3 cycles after the window
   always_ff @(posedge clk) begin
-    probe_last <= {1'b0, cfg_settle} + {1'b0, cfg_dwell} + 17'd3;
+    probe_last <= {2'd0, cfg_settle} + 18'(LANES) * {2'd0, cfg_dwell} + 18'(LANES + 2);
     if (timer_start_next) begin
-      probe_time <= 17'd0;
+      probe_time <= 18'd0;
     end else begin
-      probe_time <= probe_time + 17'd1;
+      probe_time <= probe_time + 18'd1;
     end
   end
 
@@ -485,18 +488,24 @@ module pc_ctrl
   assign better = (drain_step == 5'd0) || (figure_count > best_count) ||
                   (figure_count == best_count && figure_width > best_width);
 
-  // result words of the finished step
+  // result words of the finished step; a lane without an eye reports its start code
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       word_left[k] = 7'd0;
       word_right[k] = 7'd0;
       word_valid[k] = 1'b0;
+      word_start[k] = 7'd0;
       for (int g = 0; g < 5; g++) begin
         if (fetch_group == 3'(g)) begin
           word_left[k] = left_final[7 * (8 * g + k) +: 7];
           word_right[k] = right_final[7 * (8 * g + k) +: 7];
           word_valid[k] = valid_final[8 * g + k];
+          word_start[k] = start_code[7 * (8 * g + k) +: 7];
         end
+      end
+      if (!word_valid[k]) begin
+        word_left[k] = word_start[k];
+        word_right[k] = word_start[k];
       end
       word_middle[k] = {1'b0, word_left[k]} + {1'b0, word_right[k]};
       case (fetch_kind)

@@ -1,100 +1,111 @@
 module search_unit
   import trn_pkg::*;
-(
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       eval,
-  input  logic [2:0] probe_kind,
-  input  logic [2:0] probe_index,
-  input  logic [7:0] threshold,
-  input  logic [7:0] window_count,
-  input  logic       any_fail,
-  input  logic       load_start,
-  input  logic       load_code,
-  input  logic [6:0] load_value,
-  output logic       start_fail,
-  output logic [6:0] code,
-  output logic [6:0] left_final,
-  output logic [6:0] right_final,
-  output logic       valid_final
+#(
+  parameter int LANES = 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [LANES-1:0]      eval_clk,
+  input  logic [LANES-1:0]      final_clk,
+  input  logic                  eval,
+  input  logic                  eval_lane,
+  input  logic [2:0]            probe_kind,
+  input  logic [2:0]            probe_index,
+  input  logic [7:0]            threshold,
+  input  logic [LANES-1:0][7:0] window_count,
+  input  logic                  any_fail,
+  input  logic [LANES-1:0]      load_start,
+  input  logic [LANES-1:0]      load_code,
+  input  logic [LANES-1:0][6:0] load_value,
+  output logic                  start_fail,
+  output logic [LANES-1:0][6:0] code,
+  output logic [LANES-1:0][6:0] start_code,
+  output logic [LANES-1:0][6:0] left_final,
+  output logic [LANES-1:0][6:0] right_final,
+  output logic [LANES-1:0]      valid_final
 );
 
-  logic [6:0] start_code;
-  logic [6:0] low;
-  logic [6:0] high;
-  logic [6:0] anchor;
-  logic       eye;
-  logic       coarse;
-  logic       advance;
+  // the edge searches keep an inclusive bound (pass side) and an exclusive
+  // bound (fail side), so every update is a copy of the probed code
+  logic [LANES-1:0][6:0] pass_bound;
+  logic [LANES-1:0][7:0] fail_bound;
+  logic [LANES-1:0][6:0] anchor;
+  logic [LANES-1:0]      eye;
+  logic [LANES-1:0]      coarse;
+  logic [LANES-1:0]      probing;
+  logic [LANES-1:0]      advance;
+  logic [LANES-1:0]      advance_lane;
 
+  logic       lane;
+  logic [7:0] count;
   logic       pass;
-  logic       searching;
+  logic       found;
+  logic       hit;
+  logic       miss;
   logic       last_left;
   logic       last_right;
   logic       last_coarse;
-  logic [6:0] left_edge;
-  logic [6:0] low_next;
-  logic [6:0] high_next;
+  logic [6:0] pass_next;
+  logic [7:0] fail_next;
   logic [6:0] anchor_next;
   logic       eye_next;
   logic       coarse_next;
-  logic       found;
 
-  logic [6:0] operand_a;
+  logic       step_lane;
+  logic [7:0] operand_a;
   logic [6:0] operand_b;
   logic       carry_in;
   logic [6:0] midpoint;
+  logic       searching;
+  logic [6:0] current;
   logic [6:0] code_next;
 
-  // probe result
-  assign pass = (window_count <= threshold) && (window_count != 8'hFF);
-  assign start_fail = !pass;
-  assign searching = eye && (low != high);
   assign last_left = (probe_kind == PROBE_LEFT) && (probe_index == 3'd6);
   assign last_right = (probe_kind == PROBE_RIGHT) && (probe_index == 3'd6);
   assign last_coarse = (probe_kind == PROBE_COARSE) && (probe_index == 3'd7);
-  assign found = eye && pass;
 
-  // search bounds after the probe
+  // probe result of the lane under evaluation
+  assign lane = (LANES == 2) ? eval_lane : 1'b0;
+  assign count = window_count[lane];
+  assign pass = (count <= threshold) && (count != 8'hFF);
+  assign start_fail = !pass;
+  assign found = eye[lane] && pass;
+  assign hit = probing[lane] && pass;
+  assign miss = probing[lane] && !pass;
+
   always_comb begin
-    low_next = low;
-    high_next = high;
-    anchor_next = anchor;
-    eye_next = eye;
-    coarse_next = coarse;
-    left_edge = (searching && pass) ? code : high;
+    pass_next = pass_bound[lane];
+    fail_next = fail_bound[lane];
+    anchor_next = anchor[lane];
+    eye_next = eye[lane];
+    coarse_next = coarse[lane];
     case (probe_kind)
       PROBE_START: begin
         eye_next = pass;
         coarse_next = !pass;
-        anchor_next = code;
-        low_next = 7'd0;
-        high_next = code;
+        anchor_next = code[lane];
+        pass_next = code[lane];
+        fail_next = 8'hFF;
       end
       PROBE_COARSE: begin
-        if (coarse && !eye && pass) begin
+        if (coarse[lane] && !eye[lane] && pass) begin
           eye_next = 1'b1;
-          anchor_next = code;
-          low_next = 7'd0;
-          high_next = code;
+          anchor_next = code[lane];
+          pass_next = code[lane];
+          fail_next = 8'hFF;
         end
       end
-      PROBE_LEFT: begin
+      PROBE_LEFT, PROBE_RIGHT: begin
+        if (hit) begin
+          pass_next = code[lane];
+        end
+        if (miss) begin
+          fail_next = {1'b0, code[lane]};
+        end
         if (last_left) begin
-          anchor_next = left_edge;
-          low_next = anchor;
-          high_next = 7'd127;
-        end else if (searching && pass) begin
-          high_next = code;
-        end else if (searching) begin
-          low_next = code + 7'd1;
-        end
-      end
-      PROBE_RIGHT: begin
-        if (searching && pass) begin
-          low_next = code;
-        end else if (searching) begin
-          high_next = code - 7'd1;
+          anchor_next = hit ? code[lane] : pass_bound[lane];
+          pass_next = anchor[lane];
+          fail_next = 8'h80;
         end
       end
       default: begin
@@ -102,68 +113,89 @@ module search_unit
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (eval) begin
-      low <= low_next;
-      high <= high_next;
-      anchor <= anchor_next;
-      eye <= eye_next;
-      coarse <= coarse_next;
+  // state of each lane, clocked only in its evaluation cycle
+  for (genvar l = 0; l < LANES; l++) begin : g_state
+    logic [6:0] pass_q;
+    logic [7:0] fail_q;
+    logic [6:0] anchor_q;
+    logic       eye_q;
+    logic       coarse_q;
+    logic [6:0] left_q;
+    logic [6:0] right_q;
+    logic       valid_q;
+
+    always_ff @(posedge eval_clk[l]) begin
+      pass_q <= pass_next;
+      fail_q <= fail_next;
+      anchor_q <= anchor_next;
+      eye_q <= eye_next;
+      coarse_q <= coarse_next;
+    end
+
+    always_ff @(posedge final_clk[l]) begin
+      left_q <= anchor[lane];
+      right_q <= pass_bound[lane];
+      valid_q <= found;
+    end
+
+    assign pass_bound[l] = pass_q;
+    assign fail_bound[l] = fail_q;
+    assign anchor[l] = anchor_q;
+    assign eye[l] = eye_q;
+    assign coarse[l] = coarse_q;
+    assign left_final[l] = left_q;
+    assign right_final[l] = right_q;
+    assign valid_final[l] = valid_q;
+
+    always_ff @(posedge clk) begin
+      if (load_start[l]) begin
+        start_code[l] <= load_value[l];
+      end else if (eval && lane == 1'(l) && probe_kind == PROBE_CENTER && found) begin
+        start_code[l] <= code[l];
+      end
     end
   end
 
-  // results of the finished step, and the start of the next one
-  always_ff @(posedge clk) begin
-    if (load_start) begin
-      start_code <= load_value;
-    end else if (eval && probe_kind == PROBE_CENTER && found) begin
-      start_code <= code;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (eval && probe_kind == PROBE_CENTER) begin
-      valid_final <= found;
-      left_final <= found ? anchor : start_code;
-      right_final <= found ? low : start_code;
-    end
-  end
-
-  // next code, one cycle after the evaluation
+  // next code, LANES cycles after the evaluation so that the start probe's
+  // outcome of the whole PC is known
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      advance <= 1'b0;
+      advance <= '0;
     end else begin
-      advance <= eval;
+      advance <= LANES'({advance, eval});
     end
+    advance_lane <= LANES'({advance_lane, eval_lane});
   end
 
+  assign step_lane = (LANES == 2) ? advance_lane[LANES-1] : 1'b0;
+  assign current = code[step_lane];
+
   always_comb begin
-    operand_a = low;
-    operand_b = high;
-    carry_in = (probe_kind == PROBE_RIGHT) || last_left;
+    operand_a = fail_bound[step_lane];
+    operand_b = pass_bound[step_lane];
+    carry_in = (probe_kind == PROBE_START) || (probe_kind == PROBE_COARSE) ||
+               (probe_kind == PROBE_LEFT && !last_left);
     if (last_right) begin
-      operand_a = anchor;
-      operand_b = low;
-      carry_in = 1'b0;
+      operand_a = {1'b0, anchor[step_lane]};
     end
   end
 
-  assign midpoint = 7'(({1'b0, operand_a} + {1'b0, operand_b} + {7'd0, carry_in}) >> 1);
+  assign midpoint = 7'((operand_a + {1'b0, operand_b} + {7'd0, carry_in}) >> 1);
+  assign searching = eye[step_lane] && (midpoint != pass_bound[step_lane]);
 
   always_comb begin
-    code_next = code;
+    code_next = current;
     case (probe_kind)
       PROBE_START: begin
         if (any_fail) begin
-          code_next = coarse ? 7'd8 : code;
+          code_next = coarse[step_lane] ? 7'd8 : current;
         end else if (searching) begin
           code_next = midpoint;
         end
       end
       PROBE_COARSE: begin
         if (!last_coarse) begin
-          code_next = coarse ? {probe_index + 3'd1, 4'b1000} : code;
+          code_next = coarse[step_lane] ? {probe_index + 3'd1, 4'b1000} : current;
         end else if (searching) begin
           code_next = midpoint;
         end
@@ -174,27 +206,33 @@ module search_unit
         end
       end
       PROBE_RIGHT: begin
-        if (last_right && eye) begin
-          code_next = midpoint;
-        end else if (!last_right && searching) begin
+        if (last_right ? eye[step_lane] : searching) begin
           code_next = midpoint;
         end
       end
       PROBE_CENTER: begin
-        code_next = start_code;
+        code_next = start_code[step_lane];
       end
       default: begin
       end
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      code <= 7'd0;
-    end else if (load_code) begin
-      code <= load_value;
-    end else if (advance) begin
-      code <= code_next;
+  for (genvar l = 0; l < LANES; l++) begin : g_code
+    always_ff @(posedge clk) begin
+      if (advance[LANES-1] && step_lane == 1'(l)) begin
+        probing[l] <= searching;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        code[l] <= 7'd0;
+      end else if (load_code[l]) begin
+        code[l] <= load_value[l];
+      end else if (advance[LANES-1] && step_lane == 1'(l)) begin
+        code[l] <= code_next;
+      end
     end
   end
 

@@ -32,6 +32,9 @@ module trn_partition #(
   output logic [7:0]    phy_rpr_load
 );
 
+  localparam int LPC = LANES_PER_CHECKER;
+  localparam int UNITS = 10 / LPC;
+
   // chains are stitched in the layout
   assign scan_out = 16'd0;
 
@@ -87,9 +90,6 @@ module trn_partition #(
   logic [7:0]   stream_ack;
   logic [7:0]   done_sent;
 
-  assign phy_pat_mode = cfg_pat_mode;
-  assign phy_pat_seed = cfg_pat_seed;
-
   part_ctrl u_ctrl (
     .clk               (core_clk),
     .rst_n             (core_srst_n),
@@ -109,6 +109,8 @@ module trn_partition #(
     .cfg_pat_mode      (cfg_pat_mode),
     .cfg_pat_seed      (cfg_pat_seed),
     .cfg_pat_latency   (cfg_pat_latency),
+    .phy_pat_mode      (phy_pat_mode),
+    .phy_pat_seed      (phy_pat_seed),
     .pc_cmd_valid      (pc_cmd_valid),
     .pc_cmd_opcode     (pc_cmd_opcode),
     .pc_cmd_target     (pc_cmd_target),
@@ -179,6 +181,7 @@ module trn_partition #(
     logic [279:0] left_final;
     logic [279:0] right_final;
     logic [39:0]  valid_final;
+    logic [279:0] start_code;
     logic [55:0]  lane_value;
     logic [39:0]  lane_load;
     logic         lane_to_start;
@@ -192,7 +195,8 @@ module trn_partition #(
     logic         flush_all;
 
     pc_ctrl #(
-      .PC (3'(c))
+      .PC    (3'(c)),
+      .LANES (LPC)
     ) u_pc (
       .clk               (core_clk),
       .rst_n             (core_srst_n),
@@ -226,6 +230,7 @@ module trn_partition #(
       .left_final        (left_final),
       .right_final       (right_final),
       .valid_final       (valid_final),
+      .start_code        (start_code),
       .lane_value        (lane_value),
       .lane_load         (lane_load),
       .lane_to_start     (lane_to_start),
@@ -277,14 +282,19 @@ module trn_partition #(
     );
 
     for (genvar b = 0; b < 4; b++) begin : g_byte
-      logic [39:0] expected;
-      logic        rx_valid;
-      logic        window_clear;
-      logic        count_enable;
-      logic        eval;
-      logic [2:0]  byte_kind;
-      logic [2:0]  byte_index;
-      logic [9:0]  start_fail;
+      logic [39:0]    expected;
+      logic           rx_valid;
+      logic           window_clear;
+      logic           count_enable;
+      logic           compare_lane;
+      logic           count_lane;
+      logic           eval;
+      logic           eval_lane;
+      logic [2:0]     byte_kind;
+      logic [2:0]     byte_index;
+      logic [UNITS-1:0] start_fail;
+      logic [LPC-1:0] eval_clk;
+      logic [LPC-1:0] final_clk;
 
       prbs_gen u_prbs (
         .clk        (lane_clk),
@@ -297,9 +307,13 @@ module trn_partition #(
         .rx_valid_q (rx_valid)
       );
 
-      byte_timer u_timer (
+      byte_timer #(
+        .LANES (LPC),
+        .UNITS (UNITS)
+      ) u_timer (
         .clk           (core_clk),
         .rst_n         (core_srst_n),
+        .scan_en       (scan_en),
         .start         (timer_start),
         .settle        (cfg_settle),
         .dwell         (cfg_dwell),
@@ -308,10 +322,15 @@ module trn_partition #(
         .start_fail    (start_fail),
         .window_clear  (window_clear),
         .count_enable  (count_enable),
+        .compare_lane  (compare_lane),
+        .count_lane    (count_lane),
         .eval          (eval),
+        .eval_lane     (eval_lane),
         .probe_kind_q  (byte_kind),
         .probe_index_q (byte_index),
-        .any_fail      (byte_fail[b])
+        .any_fail      (byte_fail[b]),
+        .eval_clk      (eval_clk),
+        .final_clk     (final_clk)
       );
 
       repair_regs u_repair (
@@ -324,48 +343,67 @@ module trn_partition #(
         .enable    (phy_rpr_en[4 * c + b])
       );
 
-      for (genvar k = 0; k < 10; k++) begin : g_lane
-        localparam int J = 10 * b + k;
+      // a checker and a search unit serve LPC neighbouring lanes
+      for (genvar u = 0; u < UNITS; u++) begin : g_unit
+        localparam int J = 10 * b + LPC * u;
         localparam int I = 40 * c + J;
 
-        logic [3:0] errors;
-        logic [7:0] window_count;
+        logic [3:0]            errors;
+        logic [LPC-1:0][7:0]   window_count;
+        logic [LPC-1:0]        load_start;
+        logic [LPC-1:0]        load_code;
+        logic [LPC-1:0][6:0]   load_value;
 
-        lane_checker u_checker (
-          .clk      (lane_clk),
-          .rx_data  (phy_rx_data[4 * I +: 4]),
-          .expected (expected[4 * k +: 4]),
-          .rx_valid (rx_valid),
-          .errors   (errors)
-        );
-
-        pre_counter u_count (
+        lane_checker #(
+          .LANES (LPC)
+        ) u_checker (
           .clk          (lane_clk),
-          .errors       (errors),
-          .count_enable (count_enable),
-          .window_clear (window_clear),
-          .flush        (flush[J / 4] || flush_all),
-          .flush_count  (flush_counts[7 * J +: 7]),
-          .window_count (window_count)
+          .rx_data      (phy_rx_data[4 * I +: 4 * LPC]),
+          .expected     (expected[4 * LPC * u +: 4 * LPC]),
+          .rx_valid     (rx_valid),
+          .compare_lane (compare_lane),
+          .errors       (errors)
         );
 
-        search_unit u_search (
+        for (genvar l = 0; l < LPC; l++) begin : g_lane
+          pre_counter u_count (
+            .clk          (lane_clk),
+            .errors       (errors),
+            .count_enable (count_enable && (count_lane == 1'(l))),
+            .window_clear (window_clear),
+            .flush        (flush[(J + l) / 4] || flush_all),
+            .flush_count  (flush_counts[7 * (J + l) +: 7]),
+            .window_count (window_count[l])
+          );
+
+          assign load_start[l] = lane_load[J + l] && lane_to_start;
+          assign load_code[l] = lane_load[J + l] && lane_to_code;
+          assign load_value[l] = lane_value[7 * ((J + l) % 8) +: 7];
+        end
+
+        search_unit #(
+          .LANES (LPC)
+        ) u_search (
           .clk          (core_clk),
           .rst_n        (core_srst_n),
+          .eval_clk     (eval_clk),
+          .final_clk    (final_clk),
           .eval         (eval),
+          .eval_lane    (eval_lane),
           .probe_kind   (byte_kind),
           .probe_index  (byte_index),
           .threshold    (cfg_threshold),
           .window_count (window_count),
           .any_fail     (any_fail),
-          .load_start   (lane_load[J] && lane_to_start),
-          .load_code    (lane_load[J] && lane_to_code),
-          .load_value   (lane_value[7 * (J % 8) +: 7]),
-          .start_fail   (start_fail[k]),
-          .code         (phy_dly_code[7 * I +: 7]),
-          .left_final   (left_final[7 * J +: 7]),
-          .right_final  (right_final[7 * J +: 7]),
-          .valid_final  (valid_final[J])
+          .load_start   (load_start),
+          .load_code    (load_code),
+          .load_value   (load_value),
+          .start_fail   (start_fail[u]),
+          .code         (phy_dly_code[7 * I +: 7 * LPC]),
+          .start_code   (start_code[7 * J +: 7 * LPC]),
+          .left_final   (left_final[7 * J +: 7 * LPC]),
+          .right_final  (right_final[7 * J +: 7 * LPC]),
+          .valid_final  (valid_final[J +: LPC])
         );
       end
     end
