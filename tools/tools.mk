@@ -14,3 +14,9 @@ synthesize = $(GATESYN) tools/synth.tcl level=$(1) out=$(2) sdc=$(3) \
 
 # one layout stage: $(1) script, $(2) log
 layout = $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
+# equivalence of a placed netlist with the RTL: $(1) design, $(2) netlist,
+# $(3) proof stages of synthesis, $(4) output folder, $(5) clock and box
+# options, $(6) sources
+equivalence = python3 tools/equivalence.py --top $(1) --netlist $(2) --stages $(3) --out $(4) \
+	$(5) --threads $(THREADS) $(6)
