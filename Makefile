@@ -29,6 +29,7 @@ STAGES_partition := floorplan pins macros taps pdn scan_swap global_place scan_s
 STAGES_top := floorplan macros pins taps pdn scan_swap global_place scan_stitch detail_place
 
 .PHONY: synth-partition place-partition abstract-partition synth-top place-top flow-ci clean-partition clean-top FORCE
+.PHONY: equivalence-partition equivalence-top equivalence-ci
 
 synth-partition: $(BUILD)/partition/synth.v
 place-partition: $(BUILD)/partition/detail_place.odb
@@ -89,10 +90,21 @@ $(ABSTRACT)/trn_partition.lef: $(call stamps,flow/partition/abstract.tcl $(FLOW_
 		|| { grep -E '^(Error|\[ERROR)' $(BUILD)/partition/logs/abstract.log | tail -5; rm -f $@; exit 1; }
 $(ABSTRACT)/trn_partition_ss.lib: $(ABSTRACT)/trn_partition.lef
 
+# the last netlist of each level against its RTL, partitions as boxes at the top
+EQUIV_OPTIONS_partition := --clock core_clk
+EQUIV_OPTIONS_top := --clock core_clk --clock cfg_clk --blackbox trn_partition
+EQUIV_SOURCES_partition := $(RTL_partition)
+EQUIV_SOURCES_top := $(RTL_top) $(filter-out $(RTL_COMMON),$(RTL_partition))
+equivalence-partition equivalence-top: equivalence-%: $(BUILD)/%/detail_place.odb
+	@echo "equivalence of $(DESIGN_$*)"
+	@$(call equivalence,$(DESIGN_$*),$(BUILD)/$*/detail_place.v,$(BUILD)/$*/stages,$(BUILD)/$*/equivalence,$(EQUIV_OPTIONS_$*),$(EQUIV_SOURCES_$*))
+equivalence-ci: equivalence-partition equivalence-top
+
 clean-partition:
 	rm -rf $(BUILD)/partition $(HASH)/$(BUILD)/partition $(HASH)/partition-*
 clean-top:
 	rm -rf $(BUILD)/top $(HASH)/$(BUILD)/top $(HASH)/top-*
 
 # continuous integration, whose steps call the targets above
+CI_EQUIV_TARGET := equivalence-ci
 -include ci.mk

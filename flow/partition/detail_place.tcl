@@ -28,3 +28,4 @@ report_cell_usage > $reports/detail_place_cells.txt
 report_threshold_mix $reports/detail_place_vt.txt
 
 save_stage detail_place
+write_verilog $::env(BUILD_DIR)/detail_place.v
