@@ -20,7 +20,9 @@ module byte_timer
   output logic             eval,
   output logic             eval_lane,
   output logic [2:0]       probe_kind_q,
-  output logic [2:0]       probe_index_q,
+  output logic             probe_last_q,
+  output logic             left_next_q,
+  output logic [6:0]       coarse_code_q,
   output logic             any_fail,
   output logic [LANES-1:0] eval_clk,
   output logic [LANES-1:0] final_clk
@@ -43,11 +45,9 @@ module byte_timer
       settling <= 1'b0;
       count_enable <= 1'b0;
       eval <= 1'b0;
-      eval_lane <= 1'b0;
     end else begin
       start_q <= start;
       eval <= count_enable && (remaining < 17'(LANES));
-      eval_lane <= (LANES == 2) && expired;
       if (start_q) begin
         settling <= 1'b1;
       end else if (settling && expired) begin
@@ -72,19 +72,29 @@ module byte_timer
   end
 
   // lanes of a shared checker alternate, the first one at the window's first cycle
-  always_ff @(posedge clk) begin
-    if (LANES == 1 || (settling && remaining == 17'd1)) begin
-      compare_lane <= 1'b0;
-    end else begin
-      compare_lane <= !compare_lane;
+  if (LANES == 2) begin : g_alternate
+    always_ff @(posedge clk) begin
+      if (settling && remaining == 17'd1) begin
+        compare_lane <= 1'b0;
+      end else begin
+        compare_lane <= !compare_lane;
+      end
+      count_lane <= compare_lane;
+      eval_lane <= expired;
     end
-    count_lane <= compare_lane;
+  end else begin : g_single
+    assign compare_lane = 1'b0;
+    assign count_lane = 1'b0;
+    assign eval_lane = 1'b0;
   end
 
-  // probe of the window, held locally for the byte
+  // probe of the window, held locally for the byte and decoded for the search units
   always_ff @(posedge clk) begin
     probe_kind_q <= probe_kind;
-    probe_index_q <= probe_index;
+    probe_last_q <= (probe_kind == PROBE_COARSE) ? (probe_index == 3'd7) : (probe_index == 3'd6);
+    left_next_q <= (probe_kind == PROBE_START) || (probe_kind == PROBE_COARSE) ||
+                   (probe_kind == PROBE_LEFT && probe_index != 3'd6);
+    coarse_code_q <= {probe_index + 3'd1, 4'b1000};
   end
 
   // some lane of the byte failed its start probe

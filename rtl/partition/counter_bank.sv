@@ -54,8 +54,8 @@ module counter_bank (
       slot <= slot + 2'd1;
       flush <= 10'd0;
       if (slot == 2'd2) begin
-        upcoming <= run && !clearing;
-        if (run && !clearing) begin
+        upcoming <= run && !clearing && !clear;
+        if (run && !clearing && !clear) begin
           flush[{pair_next, 1'b0}] <= 1'b1;
         end
       end
@@ -69,7 +69,7 @@ module counter_bank (
     end
   end
 
-  // zero writes over the whole bank, between quad pairs
+  // zero writes over the whole bank; the PC starts a clear only while no pair runs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clearing <= 1'b0;
@@ -77,7 +77,7 @@ module counter_bank (
     end else if (clear) begin
       clearing <= 1'b1;
       clear_address <= 8'd0;
-    end else if (clearing && !active_next) begin
+    end else if (clearing) begin
       clear_address <= clear_address + 8'd1;
       if (clear_address == 8'd255) begin
         clearing <= 1'b0;
@@ -93,14 +93,14 @@ module counter_bank (
       enable_q <= 1'b0;
       write_q <= 1'b0;
       zero_q <= 1'b0;
+    end else if (clearing) begin
+      enable_q <= 1'b1;
+      write_q <= 1'b1;
+      zero_q <= 1'b1;
     end else if (active_next) begin
       enable_q <= 1'b1;
       write_q <= slot[0] ^ slot[1];
       zero_q <= 1'b0;
-    end else if (clearing && !clear) begin
-      enable_q <= 1'b1;
-      write_q <= 1'b1;
-      zero_q <= 1'b1;
     end else begin
       enable_q <= read_request;
       write_q <= 1'b0;
@@ -110,14 +110,14 @@ module counter_bank (
 
   always_ff @(posedge clk) begin
     address_prev <= address_q;
-    if (active_next) begin
+    if (clearing) begin
+      address_q <= clear_address;
+    end else if (active_next) begin
       case (slot)
         2'd3: address_q <= step_base + {4'd0, pair_next, 1'b0};
         2'd0: address_q <= step_base + {4'd0, pair, 1'b1};
         default: address_q <= address_prev;
       endcase
-    end else if (clearing) begin
-      address_q <= clear_address;
     end else begin
       address_q <= read_address;
     end

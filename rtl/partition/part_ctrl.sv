@@ -213,12 +213,10 @@ module part_ctrl
   logic [2:0]  round_robin;
   logic        tag_valid_next;
   logic [1:0]  tag_dest_next;
-  logic        tag_bank1_next;
   logic [2:0][0:0] tag_valid;
   logic [2:0][1:0] tag_dest;
   logic [2:0][2:0] tag_pc;
   logic [2:0][2:0] tag_group;
-  logic [2:0][0:0] tag_bank1;
   logic [63:0] tag_data;
   logic        tag_load;
   logic        tag_stream;
@@ -245,14 +243,12 @@ module part_ctrl
     result_write_data = req_data[64 * pick +: 64];
     tag_valid_next = 1'b0;
     tag_dest_next = DEST_LOAD;
-    tag_bank1_next = 1'b1;
     if (exec_read) begin
       result_enable0 = !exec_read_bank1;
       result_enable1 = exec_read_bank1;
       result_address = head[7:0];
       tag_valid_next = 1'b1;
       tag_dest_next = DEST_READBACK;
-      tag_bank1_next = exec_read_bank1;
     end else if (stream_read) begin
       result_enable1 = 1'b1;
       result_address = stream_address;
@@ -286,10 +282,9 @@ module part_ctrl
     tag_dest <= {tag_dest[1:0], tag_dest_next};
     tag_pc <= {tag_pc[1:0], pick};
     tag_group <= {tag_group[1:0], req_group[3 * pick +: 3]};
-    tag_bank1 <= {tag_bank1[1:0], tag_bank1_next};
   end
 
-  assign tag_data = tag_bank1[2] ? result_data1 : result_data0;
+  assign tag_data = result_data0 | result_data1;
   assign tag_load = tag_valid[2] && (tag_dest[2] == DEST_LOAD);
   assign tag_stream = tag_valid[2] && (tag_dest[2] == DEST_STREAM);
   assign tag_readback = tag_valid[2] && (tag_dest[2] == DEST_READBACK);

@@ -83,6 +83,7 @@ module pc_ctrl
     S_SETTLE,
     S_APPLY,
     S_DRAIN_WAIT,
+    S_PAUSE,
     S_STREAM_REQUEST,
     S_STREAMING
   } state_t;
@@ -109,6 +110,7 @@ module pc_ctrl
   logic [5:0]  vref;
   logic [17:0] probe_time;
   logic [17:0] probe_last;
+  logic [17:0] probe_sum;
   logic        probe_end;
   logic        step_coarse;
   logic        last_step;
@@ -131,7 +133,7 @@ module pc_ctrl
   logic [5:0]  drain_vref;
   logic        drain_coarse;
   logic        drain_last;
-  logic [3:0]  drain_lane;
+  logic [10:0] drain_lane;
   logic [3:0][3:0] eye_count;
   logic [3:0][7:0] narrowest;
   logic [3:0][7:0] second;
@@ -144,6 +146,10 @@ module pc_ctrl
   logic [7:0][7:0] word_middle;
   logic [7:0]  word_valid;
   logic [3:0]  lane_valid;
+  logic [3:0][7:0] staged_width;
+  logic [3:0]  staged_valid;
+  logic        staged;
+  logic [4:0]  fetch_select;
   logic [5:0]  figure_count;
   logic [7:0]  figure_width;
   logic [5:0]  combined_count;
@@ -376,11 +382,19 @@ module pc_ctrl
             bank_run <= 1'b0;
             if (!direction && directions[1]) begin
               direction <= 1'b1;
-              state <= S_BEGIN;
+              wait_count <= 4'd0;
+              state <= S_PAUSE;
             end else begin
               state <= S_STREAM_REQUEST;
               stream_request <= 1'b1;
             end
+          end
+        end
+
+        // a bank pair in flight ends before the clear of the next direction
+        S_PAUSE: begin
+          if (wait_count >= 4'd6) begin
+            state <= S_BEGIN;
           end
         end
 
@@ -406,7 +420,8 @@ module pc_ctrl
 
   // probe timing: the next load comes LANES + 3 cycles after the window
   always_ff @(posedge clk) begin
-    probe_last <= {2'd0, cfg_settle} + 18'(LANES) * {2'd0, cfg_dwell} + 18'(LANES + 2);
+    probe_sum <= {2'd0, cfg_settle} + 18'(LANES) * {2'd0, cfg_dwell};
+    probe_last <= probe_sum + 18'(LANES + 2);
     if (timer_start_next) begin
       probe_time <= 18'd0;
     end else begin
@@ -454,7 +469,7 @@ module pc_ctrl
       byte_right[b] = 7'd0;
       lane_valid[b] = 1'b0;
       for (int d = 0; d < 10; d++) begin
-        if (drain_lane == 4'(d)) begin
+        if (drain_lane[d]) begin
           byte_left[b] = left_final[7 * (10 * b + d) +: 7];
           byte_right[b] = right_final[7 * (10 * b + d) +: 7];
           lane_valid[b] = valid_final[10 * b + d];
@@ -496,7 +511,7 @@ module pc_ctrl
       word_valid[k] = 1'b0;
       word_start[k] = 7'd0;
       for (int g = 0; g < 5; g++) begin
-        if (fetch_group == 3'(g)) begin
+        if (fetch_select[g]) begin
           word_left[k] = left_final[7 * (8 * g + k) +: 7];
           word_right[k] = right_final[7 * (8 * g + k) +: 7];
           word_valid[k] = valid_final[8 * g + k];
@@ -547,7 +562,8 @@ module pc_ctrl
             drain_vref <= vref;
             drain_coarse <= step_coarse;
             drain_last <= last_step;
-            drain_lane <= 4'd0;
+            drain_lane <= 11'd1;
+            staged <= 1'b0;
             for (int b = 0; b < 4; b++) begin
               eye_count[b] <= 4'd0;
               narrowest[b] <= 8'hFF;
@@ -556,20 +572,24 @@ module pc_ctrl
           end
         end
 
+        // one lane of each byte a cycle: its width is registered, then ranked
         D_FIGURE: begin
-          drain_lane <= drain_lane + 4'd1;
+          drain_lane <= {drain_lane[9:0], 1'b0};
+          staged <= !drain_lane[10];
+          staged_width <= lane_width;
+          staged_valid <= lane_valid;
           for (int b = 0; b < 4; b++) begin
-            if (lane_valid[b]) begin
+            if (staged && staged_valid[b]) begin
               eye_count[b] <= eye_count[b] + 4'd1;
-              if (lane_width[b] < narrowest[b]) begin
-                narrowest[b] <= lane_width[b];
+              if (staged_width[b] < narrowest[b]) begin
+                narrowest[b] <= staged_width[b];
                 second[b] <= narrowest[b];
-              end else if (lane_width[b] < second[b]) begin
-                second[b] <= lane_width[b];
+              end else if (staged_width[b] < second[b]) begin
+                second[b] <= staged_width[b];
               end
             end
           end
-          if (drain_lane == 4'd9) begin
+          if (drain_lane[10]) begin
             drain <= D_COMBINE;
           end
         end
@@ -591,6 +611,7 @@ module pc_ctrl
           drain_better <= better;
           fetch_kind <= 2'd0;
           fetch_group <= 3'd0;
+          fetch_select <= 5'b00001;
           fetch_done <= 1'b0;
           if (drain_last) begin
             compare_done <= 1'b1;
@@ -621,6 +642,7 @@ module pc_ctrl
               req_bank1 <= drain_better;
               req_address <= drain_address;
               req_data <= drain_word;
+              fetch_select <= {fetch_select[3:0], fetch_select[4]};
               if (fetch_group == 3'd4) begin
                 fetch_group <= 3'd0;
                 fetch_kind <= fetch_kind + 2'd1;

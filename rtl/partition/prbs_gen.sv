@@ -20,17 +20,16 @@ module prbs_gen
   logic [39:0] bits15;
   logic [39:0] bits31;
 
-  // the seed enters in the cycle that computes the pattern's first word
-  assign load_seed = armed && (wait_count == 8'd0);
-
   always_ff @(posedge clk) begin
     start_q <= start;
   end
 
+  // the seed enters in the cycle that computes the pattern's first word
   always_ff @(posedge clk) begin
+    load_seed <= (start_q && latency == 8'd2) || (armed && wait_count == 8'd0);
     if (start_q) begin
-      armed <= 1'b1;
-      wait_count <= latency - 8'd2;
+      armed <= (latency != 8'd2);
+      wait_count <= latency - 8'd3;
     end else if (armed) begin
       armed <= (wait_count != 8'd0);
       wait_count <= wait_count - 8'd1;

@@ -33,10 +33,9 @@ module result_bank (
     data_q <= write_data;
   end
 
+  // the word is held for one cycle only, so the two banks' outputs can be ORed
   always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_data;
-    end
+    read_data <= read_pending ? macro_data : 64'd0;
   end
 
   sram_256x64 u_sram (

@@ -10,7 +10,9 @@ module search_unit
   input  logic                  eval,
   input  logic                  eval_lane,
   input  logic [2:0]            probe_kind,
-  input  logic [2:0]            probe_index,
+  input  logic                  probe_last,
+  input  logic                  left_next,
+  input  logic [6:0]            coarse_code,
   input  logic [7:0]            threshold,
   input  logic [LANES-1:0][7:0] window_count,
   input  logic                  any_fail,
@@ -34,7 +36,6 @@ module search_unit
   logic [LANES-1:0]      coarse;
   logic [LANES-1:0]      probing;
   logic [LANES-1:0]      advance;
-  logic [LANES-1:0]      advance_lane;
 
   logic       lane;
   logic [7:0] count;
@@ -60,9 +61,9 @@ module search_unit
   logic [6:0] current;
   logic [6:0] code_next;
 
-  assign last_left = (probe_kind == PROBE_LEFT) && (probe_index == 3'd6);
-  assign last_right = (probe_kind == PROBE_RIGHT) && (probe_index == 3'd6);
-  assign last_coarse = (probe_kind == PROBE_COARSE) && (probe_index == 3'd7);
+  assign last_left = (probe_kind == PROBE_LEFT) && probe_last;
+  assign last_right = (probe_kind == PROBE_RIGHT) && probe_last;
+  assign last_coarse = (probe_kind == PROBE_COARSE) && probe_last;
 
   // probe result of the lane under evaluation
   assign lane = (LANES == 2) ? eval_lane : 1'b0;
@@ -164,17 +165,24 @@ module search_unit
     end else begin
       advance <= LANES'({advance, eval});
     end
-    advance_lane <= LANES'({advance_lane, eval_lane});
   end
 
-  assign step_lane = (LANES == 2) ? advance_lane[LANES-1] : 1'b0;
+  if (LANES == 2) begin : g_alternate
+    logic [1:0] advance_lane;
+
+    always_ff @(posedge clk) begin
+      advance_lane <= {advance_lane[0], eval_lane};
+    end
+    assign step_lane = advance_lane[1];
+  end else begin : g_single
+    assign step_lane = 1'b0;
+  end
   assign current = code[step_lane];
 
   always_comb begin
     operand_a = fail_bound[step_lane];
     operand_b = pass_bound[step_lane];
-    carry_in = (probe_kind == PROBE_START) || (probe_kind == PROBE_COARSE) ||
-               (probe_kind == PROBE_LEFT && !last_left);
+    carry_in = left_next;
     if (last_right) begin
       operand_a = {1'b0, anchor[step_lane]};
     end
@@ -195,7 +203,7 @@ module search_unit
       end
       PROBE_COARSE: begin
         if (!last_coarse) begin
-          code_next = coarse[step_lane] ? {probe_index + 3'd1, 4'b1000} : current;
+          code_next = coarse[step_lane] ? coarse_code : current;
         end else if (searching) begin
           code_next = midpoint;
         end

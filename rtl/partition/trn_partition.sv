@@ -38,6 +38,15 @@ module trn_partition #(
   // chains are stitched in the layout
   assign scan_out = 16'd0;
 
+  // reset registered at the pin, one copy a PC and one for the controller
+  logic [7:0] pc_reset_n;
+  logic       ctrl_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    pc_reset_n <= {8{core_srst_n}};
+    ctrl_reset_n <= core_srst_n;
+  end
+
   logic [15:0]  cfg_dwell;
   logic [15:0]  cfg_settle;
   logic [7:0]   cfg_threshold;
@@ -92,7 +101,7 @@ module trn_partition #(
 
   part_ctrl u_ctrl (
     .clk               (core_clk),
-    .rst_n             (core_srst_n),
+    .rst_n             (ctrl_reset_n),
     .cmd_valid         (cmd_valid),
     .cmd_data          (cmd_data),
     .cmd_ready         (cmd_ready),
@@ -151,7 +160,7 @@ module trn_partition #(
 
   result_bank u_result0 (
     .clk        (core_clk),
-    .rst_n      (core_srst_n),
+    .rst_n      (ctrl_reset_n),
     .enable     (result_enable0),
     .write      (result_write),
     .address    (result_address),
@@ -161,7 +170,7 @@ module trn_partition #(
 
   result_bank u_result1 (
     .clk        (core_clk),
-    .rst_n      (core_srst_n),
+    .rst_n      (ctrl_reset_n),
     .enable     (result_enable1),
     .write      (result_write),
     .address    (result_address),
@@ -199,7 +208,7 @@ module trn_partition #(
       .LANES (LPC)
     ) u_pc (
       .clk               (core_clk),
-      .rst_n             (core_srst_n),
+      .rst_n             (pc_reset_n[c]),
       .cfg_dwell         (cfg_dwell),
       .cfg_settle        (cfg_settle),
       .cfg_vref_steps    (cfg_vref_steps),
@@ -268,7 +277,7 @@ module trn_partition #(
 
     counter_bank u_bank (
       .clk          (core_clk),
-      .rst_n        (core_srst_n),
+      .rst_n        (pc_reset_n[c]),
       .run          (bank_run),
       .clear        (bank_clear),
       .step         (bank_step),
@@ -291,7 +300,9 @@ module trn_partition #(
       logic           eval;
       logic           eval_lane;
       logic [2:0]     byte_kind;
-      logic [2:0]     byte_index;
+      logic           byte_last;
+      logic           byte_left_next;
+      logic [6:0]     byte_coarse_code;
       logic [UNITS-1:0] start_fail;
       logic [LPC-1:0] eval_clk;
       logic [LPC-1:0] final_clk;
@@ -312,7 +323,7 @@ module trn_partition #(
         .UNITS (UNITS)
       ) u_timer (
         .clk           (core_clk),
-        .rst_n         (core_srst_n),
+        .rst_n         (pc_reset_n[c]),
         .scan_en       (scan_en),
         .start         (timer_start),
         .settle        (cfg_settle),
@@ -327,7 +338,9 @@ module trn_partition #(
         .eval          (eval),
         .eval_lane     (eval_lane),
         .probe_kind_q  (byte_kind),
-        .probe_index_q (byte_index),
+        .probe_last_q  (byte_last),
+        .left_next_q   (byte_left_next),
+        .coarse_code_q (byte_coarse_code),
         .any_fail      (byte_fail[b]),
         .eval_clk      (eval_clk),
         .final_clk     (final_clk)
@@ -335,7 +348,7 @@ module trn_partition #(
 
       repair_regs u_repair (
         .clk       (core_clk),
-        .rst_n     (core_srst_n),
+        .rst_n     (pc_reset_n[c]),
         .load      (repair_load[4 * c + b]),
         .lane_in   (repair_lane),
         .enable_in (repair_enable),
@@ -385,13 +398,15 @@ module trn_partition #(
           .LANES (LPC)
         ) u_search (
           .clk          (core_clk),
-          .rst_n        (core_srst_n),
+          .rst_n        (pc_reset_n[c]),
           .eval_clk     (eval_clk),
           .final_clk    (final_clk),
           .eval         (eval),
           .eval_lane    (eval_lane),
           .probe_kind   (byte_kind),
-          .probe_index  (byte_index),
+          .probe_last   (byte_last),
+          .left_next    (byte_left_next),
+          .coarse_code  (byte_coarse_code),
           .threshold    (cfg_threshold),
           .window_count (window_count),
           .any_fail     (any_fail),
