@@ -93,10 +93,39 @@ These are RTL changes, asked for through the lead:
 No flow setting was changed for this, because the paths are long in logic and
 not in wire.
 
+Run on the next partition RTL
+-----------------------------
+
+The partition RTL of commit ``bd6590c`` (half-rate build option, search bounds
+without incrementers) and the top RTL of the same commit were run through the
+same flow unchanged:
+
+=============================  ==================  ==================
+figure                         partition, 1bd0374  partition, bd6590c
+=============================  ==================  ==================
+synthesized cells              184,069             164,197
+registers                      34,205              34,030
+die (um)                       360.72 x 145.53     350.78 x 141.48
+worst setup slack (ps)         -110.7              -133.1
+total negative slack (ps)      -352,609            -421,018
+failing registers              1,230               1,586
+of them from ``core_srst_n``   1,189               1,372
+SLVT cells after repair        9.2%                9.3%
+=============================  ==================  ==================
+
+The cause is the same. The worst path is again the reset port, and the same
+``pc_ctrl`` paths follow (``figure_width`` -113.2 ps, ``req_data`` -104.2 ps,
+``second`` -97.9 ps), now with the byte timer's probe registers into the
+search units' ``code`` over 21 gates (-99.3 ps). New are the configuration
+registers of ``u_ctrl`` (``cfg_threshold``, ``cfg_pat_seed``) read straight
+by the 320 search units and the 32 pattern generators across the die, with up
+to 160 ps of buffers (-31.9 to -56.7 ps). Those need registered copies in
+each PC as well. The top met its clock again (+40.9 ps), and both placed
+netlists were proved equal to their RTL with ``scan_en`` held low.
+
 Not checked
 -----------
 
 Hold is with ideal clocks and means little before the clock tree. The shift
 mode was not timed by the flow. The top's timing rests on the partition's
-abstract, whose arcs have ideal clocks, and on the top RTL of commit
-``884d95c``, which has since changed. Routing was not attempted.
+abstract, whose arcs have ideal clocks. Routing was not attempted.
