@@ -80,15 +80,18 @@ inputs = synth.v $(patsubst %,%.odb,$(filter-out $(lastword $(1)),$(1)))
 $(foreach level,partition top,$(foreach n,$(shell seq $(words $(STAGES_$(level)))),\
 	$(eval $(call stage_rule,$(level),$(word $(n),$(STAGES_$(level))),$(word $(n),$(call inputs,$(STAGES_$(level))))))))
 
-# the partition's abstract for the top: LEF and slow-corner Liberty
-$(call command_stamp,partition-abstract,$(call layout,flow/partition/abstract.tcl,$(BUILD)/partition/logs/abstract.log))
+# the partition's abstract for the top: LEF and Liberty of each corner
+ABSTRACT_CORNERS := SS TT FF
+$(call command_stamp,partition-abstract,$(ABSTRACT_CORNERS) $(call layout,flow/partition/abstract.tcl,$(BUILD)/partition/logs/abstract_CORNER.log))
 $(ABSTRACT)/trn_partition.lef: $(call stamps,flow/partition/abstract.tcl $(FLOW_COMMON) $(SDC_INPUTS_partition) $(BUILD)/partition/detail_place.odb) $(HASH)/partition-abstract.cmd
 	@mkdir -p $(ABSTRACT) $(BUILD)/partition/logs
 	@echo "abstract of trn_partition"
-	@FLOW_DIR=flow BUILD_DIR=$(BUILD)/partition STAGE_IN=detail_place SDC_FILE=$(SDC_partition) \
-		$(call layout,flow/partition/abstract.tcl,$(BUILD)/partition/logs/abstract.log) \
-		|| { grep -E '^(Error|\[ERROR)' $(BUILD)/partition/logs/abstract.log | tail -5; rm -f $@; exit 1; }
-$(ABSTRACT)/trn_partition_ss.lib: $(ABSTRACT)/trn_partition.lef
+	@for corner in $(ABSTRACT_CORNERS); do \
+		FLOW_DIR=flow BUILD_DIR=$(BUILD)/partition STAGE_IN=detail_place SDC_FILE=$(SDC_partition) CORNER=$$corner \
+		$(call layout,flow/partition/abstract.tcl,$(BUILD)/partition/logs/abstract_$$corner.log) \
+		|| { grep -E '^(Error|\[ERROR)' $(BUILD)/partition/logs/abstract_$$corner.log | tail -5; rm -f $@; exit 1; }; \
+	done
+$(patsubst %,$(ABSTRACT)/trn_partition_%.lib,ss tt ff): $(ABSTRACT)/trn_partition.lef
 
 # the last netlist of each level against its RTL, partitions as boxes at the top
 EQUIV_OPTIONS_partition := --clock core_clk

@@ -5,7 +5,12 @@ source $::env(FLOW_DIR)/common/stage.tcl
 set_routing_layers -signal M2-M6
 estimate_parasitics -placement
 
+# one corner a session, since with several loaded every view gets the slow
+# corner's clock-to-output
 set abstract $::env(BUILD_DIR)/abstract
 file mkdir $abstract
-write_abstract_lef -bloat_occupied_layers $abstract/trn_partition.lef
-write_timing_model -library_name trn_partition_ss $abstract/trn_partition_ss.lib
+set name trn_partition_[string tolower $corner]
+write_timing_model -library_name $name $abstract/$name.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $abstract/trn_partition.lef
+}
