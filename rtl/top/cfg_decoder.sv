@@ -129,13 +129,13 @@ module cfg_decoder
   assign any_busy = (pc_busy != 32'd0);
   assign taken = (cmd_take != 4'd0);
 
-  // the address is decoded while the data word is awaited
+  // address decode, ahead of the data word
   always_ff @(posedge clk) begin
     register_index <= address[3:0];
     address_small  <= (address[15:4] == 12'd0);
   end
 
-  // register range checks: a value in range has every other bit zero
+  // range checks, which also find any other bit set
   assign upper_zero = (data[63:16] == 48'd0);
 
   always_comb begin
@@ -275,7 +275,7 @@ module cfg_decoder
     end
   end
 
-  // training requests queue their PCs before the response leaves
+  // sequencer strobes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_request  <= 1'b0;
@@ -491,7 +491,7 @@ module cfg_decoder
   assign tx_push = link_up && !drop && (tx_used != 4'd8) && (state == S_RESPOND_DATA || state == S_RESPOND_TRAILER);
   assign tx_data = (state == S_RESPOND_DATA) ? response : {opcode, tag, status, 48'b0};
 
-  // restore: codes and vref of each chosen direction, then the repairs, one PC at a time
+  // restore loads, one PC at a time
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restore_state <= R_FIND;
@@ -609,7 +609,7 @@ module cfg_decoder
   assign map_select = (state == S_RESTORE) ? 1'b0 : select[0];
   assign map_address = (state != S_RESTORE) ? address[7:0] : {1'b0, restore_pc_q, step[1:0]};
 
-  // partition commands; the offer is registered, so it rises a cycle after the state
+  // partition commands, offered from a register a cycle after the state
   always_comb begin
     offer     = '0;
     cmd_word  = '0;

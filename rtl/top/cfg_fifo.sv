@@ -71,7 +71,7 @@ module cfg_fifo (
   assign rd_bin_at_wr[2] = ^rd_gray_at_wr[3:2];
   assign rd_bin_at_wr[1] = ^rd_gray_at_wr[3:1];
   assign rd_bin_at_wr[0] = ^rd_gray_at_wr[3:0];
-  // counted from the pointer after this cycle's write, so that it is never below the true count
+  // counted from the pointer after this cycle's write, so it is never below the true count
   always_ff @(posedge wr_clk) begin
     if (!wr_link_up) begin
       wr_used <= '0;
@@ -102,7 +102,7 @@ module cfg_fifo (
     end
   end
 
-  // the writer keeps count of free entries through the link's ready
+  // overflow check
   always_ff @(posedge wr_clk) begin
     if (wr_link_up) begin
       assert (!wr_en || wr_used != 4'd8);

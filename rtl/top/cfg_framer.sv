@@ -71,7 +71,7 @@ module cfg_framer
   assign cfg_tx_valid = tx_valid_q;
   assign cfg_tx_data = tx_data_q;
 
-  // words that can still arrive: the one in the input register and one for each ready cycle in flight
+  // ready leaves room for the word in the input register and one for each ready cycle in flight
   assign in_flight = 3'(rx_valid_q) + 3'(rx_ready_q) + 3'(rx_ready_d1) + 3'(rx_ready_d2);
   assign fifo_room = (5'(rx_used) + 5'(in_flight)) < 5'd8;
   assign owed_room = (6'(owed_count) + 6'(in_flight)) < 6'd16;

@@ -28,7 +28,7 @@ module cmd_arbiter (
   logic [1:0]  slot_clk;
   logic [46:0] slot [2];
 
-  // source order: round-robin, each source's words in the order offered
+  // round-robin over the sources
   always_comb begin
     pick = turn;
     any  = 1'b0;

@@ -174,7 +174,7 @@ module repair_mapper
     end
   endfunction
 
-  // done words from the intake, registered like the lane words in the stores
+  // done words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m1_done <= 1'b0;
@@ -191,7 +191,7 @@ module repair_mapper
     end
   end
 
-  // min_width is at least 1 and only changes while no PC is queued or training
+  // min_width changes only while every PC is idle
   always_ff @(posedge clk) begin
     narrow_limit <= min_width - 8'd1;
   end
@@ -213,7 +213,7 @@ module repair_mapper
     );
   end
 
-  // byte judgement: one narrow lane among 0 to 8 and a spare that is not narrow is repaired
+  // byte judgement
   assign byte_narrow = work[9:0];
   assign data_narrow = byte_narrow[8:0];
   assign single = (data_narrow != 9'd0) && ((data_narrow & (data_narrow - 9'd1)) == 9'd0);
@@ -229,7 +229,7 @@ module repair_mapper
     end
   end
 
-  // the work copy turns a byte at a time, so the byte at hand is always its low ten bits
+  // the work copy turns by a byte, and the byte at hand is always its low ten bits
   assign byte_work = work[9:0];
   assign first_in_byte = lowest_lane(byte_work);
   assign first_hot = byte_work & ~(byte_work - 10'd1);
@@ -243,7 +243,7 @@ module repair_mapper
     end
   end
 
-  // run sequence: four map words, the narrow lanes, then the repaired and unrepairable bytes
+  // run sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       back_state     <= B_IDLE;
@@ -381,7 +381,7 @@ module repair_mapper
     endcase
   end
 
-  // widths of the lane in each store, then the run's partition, zero for a direction not in the run
+  // lane widths
   always_comb begin
     lane_span = '0;
     for (int p = 0; p < 4; p++) begin
@@ -456,7 +456,7 @@ module repair_mapper
     end
   end
 
-  // repair loads of finished runs, read back from the map
+  // repair loads, read back from the map
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_state <= P_IDLE;
@@ -527,7 +527,7 @@ module repair_mapper
   assign complete = (send_state == P_APPLY) && send_taken;
   assign complete_pc = send_pc;
 
-  // memory ports: run writes first, then repair loads, then the decoder's reads
+  // memory port priority
   assign send_issue = (send_state == P_READ) && !map_write;
   assign dec_issue[0] = dec_pending && !dec_select_q && !map_write && (send_state != P_READ);
   assign dec_issue[1] = dec_pending && dec_select_q && !log_write;

@@ -4,6 +4,7 @@ module res_receiver
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        partition_up,
 
   input  logic        res_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -39,7 +40,7 @@ module res_receiver
   logic [55:0] slot [3];
   logic [55:0] queue_head;
 
-  // registers above the partition's pins; bits 49:48 and 41:34 are not used at the top
+  // pin registers, without bits 49:48 and 41:34, which the top does not use
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
@@ -62,7 +63,7 @@ module res_receiver
       ready_d1 <= 1'b0;
       ready_d2 <= 1'b0;
     end else begin
-      ready_q  <= (4'(held) + 4'(in_flight)) < 4'd4;
+      ready_q  <= partition_up && ((4'(held) + 4'(in_flight)) < 4'd4);
       ready_d1 <= ready_q;
       ready_d2 <= ready_d1;
     end
@@ -70,7 +71,7 @@ module res_receiver
 
   assign res_ready = ready_q;
 
-  // head word, refilled from the queue or straight from the pins
+  // head word
   assign head_free = !head_valid || pop;
   assign from_queue = head_free && (queued != 2'd0);
   assign bypass = head_free && (queued == 2'd0) && in_valid_q;
@@ -103,7 +104,7 @@ module res_receiver
     end
   end
 
-  // words behind the head; a word that goes straight to the head is written too, but not counted
+  // queue, which also takes a word that goes straight to the head without counting it
   for (genvar i = 0; i < 3; i++) begin : g_slot
     logic [55:0] word;
 

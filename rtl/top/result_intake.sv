@@ -4,6 +4,7 @@ module result_intake
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic [3:0]           partition_up,
 
   input  logic [3:0]           res_valid,
   input  logic [3:0][63:0]     res_data,
@@ -103,12 +104,13 @@ module result_intake
   // result links
   for (genvar p = 0; p < 4; p++) begin : g_link
     res_receiver u_receiver (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .res_valid  (res_valid[p]),
-      .res_data   (res_data[p]),
-      .res_ready  (res_ready[p]),
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .partition_up     (partition_up[p]),
+      .res_valid        (res_valid[p]),
+      .res_data         (res_data[p]),
+      .res_ready        (res_ready[p]),
       .head_valid       (head_valid[p]),
       .head_word        (head_word[p]),
       .head_needs_store (head_needs_store[p]),
@@ -188,7 +190,7 @@ module result_intake
   assign read_busy = (s1_type == RES_READ_BUSY);
   assign read_data = s1_fields;
 
-  // center words of a group join into one word at pc x 5 + group
+  // center words
   for (genvar p = 0; p < 4; p++) begin : g_center
     always_ff @(posedge clk) begin
       if (s1_center && !s1_quad[0] && (s1_partition == 2'(p))) begin
@@ -199,7 +201,7 @@ module result_intake
 
   assign center_address = 8'(s1_partition) * 8'd40 + 8'(s1_pc) * 8'd5 + 8'(s1_quad[3:1]);
 
-  // vref codes: read-modify-write of word 160 + partition, picks held meanwhile
+  // vref read-modify-write, with no word taken meanwhile
   assign rmw_block = s1_summary || (rmw_state != RMW_IDLE);
 
   always_ff @(posedge clk) begin
@@ -250,7 +252,7 @@ module result_intake
     end
   end
 
-  // memory ports: intake first, then the decoder's read, which waits here until its port is free
+  // memory port priority
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dec_pending <= 1'b0;

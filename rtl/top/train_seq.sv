@@ -131,7 +131,7 @@ module train_seq
   assign pc_busy = pending_read | pending_write | training;
   assign pc_trained = trained;
 
-  // the offer is registered and rises a cycle after the state, so that no take waits on the state decode
+  // offer, from a register so that no take waits on the state decode
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_valid <= '0;

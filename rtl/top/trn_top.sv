@@ -44,6 +44,7 @@ module trn_top
   logic                 cfg_link_up;
   logic                 part_rst_stage;
   logic [3:0]           part_rst_n;
+  logic [3:0]           part_up;
 
   logic                 rx_push;
   logic [63:0]          rx_push_data;
@@ -168,10 +169,12 @@ module trn_top
     .link_up      (cfg_link_up)
   );
 
-  // partition reset, the last stage beside each partition
+  // partition reset, the last stage beside each partition; the partition registers it once more at its
+  // pin, so the result links open a cycle after that
   always_ff @(posedge core_clk) begin
     part_rst_stage <= core_rst_core_n;
     part_rst_n     <= {4{part_rst_stage}};
+    part_up        <= part_rst_n;
   end
 
   // configuration link
@@ -286,6 +289,7 @@ module trn_top
     .clk             (core_clk),
     .rst_n           (core_rst_core_n),
     .scan_en         (scan_en),
+    .partition_up    (part_up),
     .res_valid       (res_valid),
     .res_data        (res_data),
     .res_ready       (res_ready),
@@ -388,7 +392,7 @@ module trn_top
     .read_data  (log_read_data[1])
   );
 
-  // command links, one arbiter above each partition
+  // command arbiters
   for (genvar p = 0; p < 4; p++) begin : g_cmd
     cmd_arbiter u_cmd_arbiter (
       .clk          (core_clk),

@@ -31,7 +31,7 @@ module width_store (
   logic [3:0][7:0]  store_span;
   logic [39:0]      store_narrow;
 
-  // lane words of this partition
+  // lane words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       left_q  <= 1'b0;
@@ -50,7 +50,7 @@ module width_store (
     end
   end
 
-  // left words of the group until their right words come
+  // left words
   for (genvar h = 0; h < 2; h++) begin : g_left
     logic [31:0] word;
 
@@ -68,7 +68,7 @@ module width_store (
     assign left[h] = word;
   end
 
-  // a lane's span is its valid bit and right - left; its width is the span plus one, or 0 without an eye
+  // a span holds the valid bit and right - left, one less than the width
   assign left_of_quad = left[quad_q[0]];
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
@@ -92,7 +92,7 @@ module width_store (
     end
   end
 
-  // spans of the run, one gate for each direction and quad
+  // spans, one gate for each direction and quad
   for (genvar d = 0; d < 2; d++) begin : g_direction
     for (genvar q = 0; q < 10; q++) begin : g_quad
       logic            quad_clk;
@@ -113,7 +113,7 @@ module width_store (
     end
   end
 
-  // a lane is narrow if in any direction of the run it has no eye or its span is below the minimum width less one
+  // narrow lanes
   always_comb begin
     store_narrow = '0;
     for (int q = 0; q < 10; q++) begin
