@@ -19,10 +19,10 @@ module byte_timer
   output logic             count_lane,
   output logic             eval,
   output logic             eval_lane,
-  output logic [2:0]       probe_kind_q,
+  output logic [4:0]       probe_kind_q,
   output logic             probe_last_q,
   output logic             left_next_q,
-  output logic [6:0]       coarse_code_q,
+  output logic [2:0]       coarse_step_q,
   output logic             any_fail,
   output logic [LANES-1:0] eval_clk,
   output logic [LANES-1:0] final_clk
@@ -90,11 +90,11 @@ module byte_timer
 
   // probe of the window, held locally for the byte and decoded for the search units
   always_ff @(posedge clk) begin
-    probe_kind_q <= probe_kind;
+    probe_kind_q <= 5'd1 << probe_kind;
     probe_last_q <= (probe_kind == PROBE_COARSE) ? (probe_index == 3'd7) : (probe_index == 3'd6);
     left_next_q <= (probe_kind == PROBE_START) || (probe_kind == PROBE_COARSE) ||
                    (probe_kind == PROBE_LEFT && probe_index != 3'd6);
-    coarse_code_q <= {probe_index + 3'd1, 4'b1000};
+    coarse_step_q <= probe_index + 3'd1;
   end
 
   // some lane of the byte failed its start probe
@@ -102,7 +102,7 @@ module byte_timer
     if (!rst_n) begin
       any_fail <= 1'b0;
     end else if (eval) begin
-      any_fail <= (eval_lane && any_fail) || (probe_kind_q == PROBE_START && (|start_fail));
+      any_fail <= (eval_lane && any_fail) || (probe_kind_q[PROBE_START] && (|start_fail));
     end
   end
 
@@ -117,7 +117,7 @@ module byte_timer
 
     clock_gate u_final_gate (
       .clk         (clk),
-      .enable      (eval && eval_lane == 1'(l) && probe_kind_q == PROBE_CENTER),
+      .enable      (eval && eval_lane == 1'(l) && probe_kind_q[PROBE_CENTER]),
       .test_enable (scan_en),
       .gated_clk   (final_clk[l])
     );

@@ -13,6 +13,8 @@ module pc_ctrl
   input  logic [5:0]   cfg_vref_start,
   input  logic [5:0]   cfg_vref_inc,
   input  logic [6:0]   cfg_start_code,
+  input  logic [7:0]   cfg_threshold,
+  output logic [7:0]   threshold,
 
   input  logic         cmd_valid,
   input  logic [3:0]   cmd_opcode,
@@ -44,7 +46,6 @@ module pc_ctrl
   output logic [55:0]  lane_value,
   output logic [39:0]  lane_load,
   output logic         lane_to_start,
-  output logic         lane_to_code,
 
   output logic         bank_run,
   output logic         bank_clear,
@@ -91,6 +92,7 @@ module pc_ctrl
   typedef enum logic [2:0] {
     D_IDLE,
     D_FIGURE,
+    D_RANK,
     D_COMBINE,
     D_COMPARE,
     D_RECALL_WAIT,
@@ -152,6 +154,8 @@ module pc_ctrl
   logic [4:0]  fetch_select;
   logic [5:0]  figure_count;
   logic [7:0]  figure_width;
+  logic [3:0][3:0] byte_count;
+  logic [3:0][7:0] byte_width;
   logic [5:0]  combined_count;
   logic [7:0]  combined_width;
   logic        better;
@@ -418,8 +422,10 @@ module pc_ctrl
     end
   end
 
-  // probe timing: the next load comes LANES + 3 cycles after the window
+  // probe timing: the next load comes LANES + 3 cycles after the window;
+  // the threshold is copied here to keep its wires inside the PC
   always_ff @(posedge clk) begin
+    threshold <= cfg_threshold;
     probe_sum <= {2'd0, cfg_settle} + 18'(LANES) * {2'd0, cfg_dwell};
     probe_last <= probe_sum + 18'(LANES + 2);
     if (timer_start_next) begin
@@ -434,17 +440,14 @@ module pc_ctrl
     if (!rst_n) begin
       lane_load <= 40'd0;
       lane_to_start <= 1'b0;
-      lane_to_code <= 1'b0;
     end else if (state == S_BEGIN) begin
       lane_load <= {40{1'b1}};
       lane_to_start <= 1'b1;
-      lane_to_code <= 1'b1;
     end else if (bus_hit) begin
       for (int j = 0; j < 40; j++) begin
         lane_load[j] <= (3'(j / 8) == bus_group) && bus_mask[j % 8];
       end
       lane_to_start <= (state == S_FETCH);
-      lane_to_code <= 1'b1;
     end else begin
       lane_load <= 40'd0;
     end
@@ -483,16 +486,9 @@ module pc_ctrl
     combined_count = 6'd0;
     combined_width = 8'hFF;
     for (int b = 0; b < 4; b++) begin
-      if (eye_count[b] == 4'd10) begin
-        combined_count = combined_count + 6'd9;
-        if (second[b] < combined_width) begin
-          combined_width = second[b];
-        end
-      end else begin
-        combined_count = combined_count + 6'(eye_count[b]);
-        if (narrowest[b] < combined_width) begin
-          combined_width = narrowest[b];
-        end
+      combined_count = combined_count + 6'(byte_count[b]);
+      if (byte_width[b] < combined_width) begin
+        combined_width = byte_width[b];
       end
     end
     if (combined_count == 6'd0) begin
@@ -590,8 +586,17 @@ module pc_ctrl
             end
           end
           if (drain_lane[10]) begin
-            drain <= D_COMBINE;
+            drain <= D_RANK;
           end
+        end
+
+        // each byte leaves out its narrowest lane
+        D_RANK: begin
+          for (int b = 0; b < 4; b++) begin
+            byte_count[b] <= (eye_count[b] == 4'd10) ? 4'd9 : eye_count[b];
+            byte_width[b] <= (eye_count[b] == 4'd10) ? second[b] : narrowest[b];
+          end
+          drain <= D_COMBINE;
         end
 
         D_COMBINE: begin

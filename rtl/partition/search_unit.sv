@@ -9,10 +9,10 @@ module search_unit
   input  logic [LANES-1:0]      final_clk,
   input  logic                  eval,
   input  logic                  eval_lane,
-  input  logic [2:0]            probe_kind,
+  input  logic [4:0]            probe_kind,
   input  logic                  probe_last,
   input  logic                  left_next,
-  input  logic [6:0]            coarse_code,
+  input  logic [2:0]            coarse_step,
   input  logic [7:0]            threshold,
   input  logic [LANES-1:0][7:0] window_count,
   input  logic                  any_fail,
@@ -61,9 +61,10 @@ module search_unit
   logic [6:0] current;
   logic [6:0] code_next;
 
-  assign last_left = (probe_kind == PROBE_LEFT) && probe_last;
-  assign last_right = (probe_kind == PROBE_RIGHT) && probe_last;
-  assign last_coarse = (probe_kind == PROBE_COARSE) && probe_last;
+  // the probe kind arrives one-hot
+  assign last_left = probe_kind[PROBE_LEFT] && probe_last;
+  assign last_right = probe_kind[PROBE_RIGHT] && probe_last;
+  assign last_coarse = probe_kind[PROBE_COARSE] && probe_last;
 
   // probe result of the lane under evaluation
   assign lane = (LANES == 2) ? eval_lane : 1'b0;
@@ -80,15 +81,15 @@ module search_unit
     anchor_next = anchor[lane];
     eye_next = eye[lane];
     coarse_next = coarse[lane];
-    case (probe_kind)
-      PROBE_START: begin
+    case (1'b1)
+      probe_kind[PROBE_START]: begin
         eye_next = pass;
         coarse_next = !pass;
         anchor_next = code[lane];
         pass_next = code[lane];
         fail_next = 8'hFF;
       end
-      PROBE_COARSE: begin
+      probe_kind[PROBE_COARSE]: begin
         if (coarse[lane] && !eye[lane] && pass) begin
           eye_next = 1'b1;
           anchor_next = code[lane];
@@ -96,7 +97,7 @@ module search_unit
           fail_next = 8'hFF;
         end
       end
-      PROBE_LEFT, PROBE_RIGHT: begin
+      probe_kind[PROBE_LEFT], probe_kind[PROBE_RIGHT]: begin
         if (hit) begin
           pass_next = code[lane];
         end
@@ -151,7 +152,7 @@ module search_unit
     always_ff @(posedge clk) begin
       if (load_start[l]) begin
         start_code[l] <= load_value[l];
-      end else if (eval && lane == 1'(l) && probe_kind == PROBE_CENTER && found) begin
+      end else if (eval && lane == 1'(l) && probe_kind[PROBE_CENTER] && found) begin
         start_code[l] <= code[l];
       end
     end
@@ -193,32 +194,32 @@ module search_unit
 
   always_comb begin
     code_next = current;
-    case (probe_kind)
-      PROBE_START: begin
+    case (1'b1)
+      probe_kind[PROBE_START]: begin
         if (any_fail) begin
           code_next = coarse[step_lane] ? 7'd8 : current;
         end else if (searching) begin
           code_next = midpoint;
         end
       end
-      PROBE_COARSE: begin
+      probe_kind[PROBE_COARSE]: begin
         if (!last_coarse) begin
-          code_next = coarse[step_lane] ? coarse_code : current;
+          code_next = coarse[step_lane] ? {coarse_step, 4'b1000} : current;
         end else if (searching) begin
           code_next = midpoint;
         end
       end
-      PROBE_LEFT: begin
+      probe_kind[PROBE_LEFT]: begin
         if (searching) begin
           code_next = midpoint;
         end
       end
-      PROBE_RIGHT: begin
+      probe_kind[PROBE_RIGHT]: begin
         if (last_right ? eye[step_lane] : searching) begin
           code_next = midpoint;
         end
       end
-      PROBE_CENTER: begin
+      probe_kind[PROBE_CENTER]: begin
         code_next = start_code[step_lane];
       end
       default: begin

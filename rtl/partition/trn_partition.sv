@@ -187,6 +187,7 @@ module trn_partition #(
     logic [2:0]   probe_index;
     logic [3:0]   byte_fail;
     logic         any_fail;
+    logic [7:0]   threshold;
     logic [279:0] left_final;
     logic [279:0] right_final;
     logic [39:0]  valid_final;
@@ -194,7 +195,6 @@ module trn_partition #(
     logic [55:0]  lane_value;
     logic [39:0]  lane_load;
     logic         lane_to_start;
-    logic         lane_to_code;
     logic         bank_run;
     logic         bank_clear;
     logic [4:0]   bank_step;
@@ -215,6 +215,8 @@ module trn_partition #(
       .cfg_vref_start    (cfg_vref_start),
       .cfg_vref_inc      (cfg_vref_inc),
       .cfg_start_code    (cfg_start_code),
+      .cfg_threshold     (cfg_threshold),
+      .threshold         (threshold),
       .cmd_valid         (pc_cmd_valid[c]),
       .cmd_opcode        (pc_cmd_opcode),
       .cmd_target        (pc_cmd_target),
@@ -243,7 +245,6 @@ module trn_partition #(
       .lane_value        (lane_value),
       .lane_load         (lane_load),
       .lane_to_start     (lane_to_start),
-      .lane_to_code      (lane_to_code),
       .bank_run          (bank_run),
       .bank_clear        (bank_clear),
       .bank_step         (bank_step),
@@ -299,10 +300,10 @@ module trn_partition #(
       logic           count_lane;
       logic           eval;
       logic           eval_lane;
-      logic [2:0]     byte_kind;
+      logic [4:0]     byte_kind;
       logic           byte_last;
       logic           byte_left_next;
-      logic [6:0]     byte_coarse_code;
+      logic [2:0]     byte_coarse_step;
       logic [UNITS-1:0] start_fail;
       logic [LPC-1:0] eval_clk;
       logic [LPC-1:0] final_clk;
@@ -340,7 +341,7 @@ module trn_partition #(
         .probe_kind_q  (byte_kind),
         .probe_last_q  (byte_last),
         .left_next_q   (byte_left_next),
-        .coarse_code_q (byte_coarse_code),
+        .coarse_step_q (byte_coarse_step),
         .any_fail      (byte_fail[b]),
         .eval_clk      (eval_clk),
         .final_clk     (final_clk)
@@ -390,7 +391,7 @@ module trn_partition #(
           );
 
           assign load_start[l] = lane_load[J + l] && lane_to_start;
-          assign load_code[l] = lane_load[J + l] && lane_to_code;
+          assign load_code[l] = lane_load[J + l];
           assign load_value[l] = lane_value[7 * ((J + l) % 8) +: 7];
         end
 
@@ -406,8 +407,8 @@ module trn_partition #(
           .probe_kind   (byte_kind),
           .probe_last   (byte_last),
           .left_next    (byte_left_next),
-          .coarse_code  (byte_coarse_code),
-          .threshold    (cfg_threshold),
+          .coarse_step  (byte_coarse_step),
+          .threshold    (threshold),
           .window_count (window_count),
           .any_fail     (any_fail),
           .load_start   (load_start),
