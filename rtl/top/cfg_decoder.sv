@@ -122,6 +122,7 @@ module cfg_decoder
   logic [46:0]    apply_word;
   logic [5:0]     vref_code;
   logic [3:0]     offer;
+  logic [46:0]    offer_word;
   logic           taken;
 
   // request fields
@@ -597,45 +598,55 @@ module cfg_decoder
 
   assign apply_word = {CMD_APPLY[2:0], 1'b0, restore_pc_q[2:0], phase[0], 36'b0, phase[1] ? 3'b100 : 3'b011};
 
-  // memory reads
-  assign trained_read = (state == S_MEMORY_READ && !select[1])
-                     || (state == S_RESTORE && restore_state == R_READ && !phase[1]);
-  assign trained_select = (state == S_RESTORE) ? phase[0] : select[0];
-  assign trained_address = (state != S_RESTORE) ? address[7:0]
-                         : (step == 3'd5) ? 8'd160 + 8'(restore_pc_q[4:3])
-                         : 8'(restore_pc_q) * 8'd5 + 8'(step);
-  assign map_read = (state == S_MEMORY_READ && select[1])
-                 || (state == S_RESTORE && restore_state == R_READ && phase[1]);
-  assign map_select = (state == S_RESTORE) ? 1'b0 : select[0];
-  assign map_address = (state != S_RESTORE) ? address[7:0] : {1'b0, restore_pc_q, step[1:0]};
+  // memory reads, sent from registers because the memories' ports are far off
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trained_read <= 1'b0;
+      map_read     <= 1'b0;
+    end else begin
+      trained_read <= (state == S_MEMORY_READ && !select[1])
+                   || (state == S_RESTORE && restore_state == R_READ && !phase[1]);
+      map_read     <= (state == S_MEMORY_READ && select[1])
+                   || (state == S_RESTORE && restore_state == R_READ && phase[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    trained_select  <= (state == S_RESTORE) ? phase[0] : select[0];
+    trained_address <= (state != S_RESTORE) ? address[7:0]
+                     : (step == 3'd5) ? 8'd160 + 8'(restore_pc_q[4:3])
+                     : 8'(restore_pc_q) * 8'd5 + 8'(step);
+    map_select      <= (state == S_RESTORE) ? 1'b0 : select[0];
+    map_address     <= (state != S_RESTORE) ? address[7:0] : {1'b0, restore_pc_q, step[1:0]};
+  end
 
   // partition commands, offered from a register a cycle after the state
   always_comb begin
-    offer     = '0;
-    cmd_word  = '0;
+    offer      = '0;
+    offer_word = '0;
 
     unique case (state)
       S_CONFIG: begin
         offer    = ~(config_taken | cmd_take);
-        cmd_word = {CMD_CFG[2:0], address[11:0], data[31:0]};
+        offer_word = {CMD_CFG[2:0], address[11:0], data[31:0]};
       end
 
       S_BANK_COMMAND: begin
         offer    = (cmd_take == 4'd0) ? (4'd1 << partition) : 4'd0;
-        cmd_word = {CMD_MEM_RD[2:0], 4'b0, bank, 28'b0, address[7:0]};
+        offer_word = {CMD_MEM_RD[2:0], 4'b0, bank, 28'b0, address[7:0]};
       end
 
       S_RESTORE: begin
         if (restore_state == R_LOAD && cmd_take == 4'd0) begin
           offer    = 4'd1 << restore_pc_q[4:3];
-          cmd_word = load_word;
+          offer_word = load_word;
         end else if (restore_state == R_LOAD) begin
-          cmd_word = load_word;
+          offer_word = load_word;
         end else if (restore_state == R_APPLY && cmd_take == 4'd0) begin
           offer    = 4'd1 << restore_pc_q[4:3];
-          cmd_word = apply_word;
+          offer_word = apply_word;
         end else if (restore_state == R_APPLY) begin
-          cmd_word = apply_word;
+          offer_word = apply_word;
         end
       end
 
@@ -650,6 +661,10 @@ module cfg_decoder
     end else begin
       cmd_valid <= offer;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_word <= offer_word;
   end
 
 endmodule

@@ -521,9 +521,11 @@ module repair_mapper
     end
   end
 
-  assign cmd_word = (send_state == P_APPLY)
-                  ? {CMD_APPLY[2:0], 1'b0, send_pc[2:0], 37'b0, 3'b100}
-                  : {CMD_LOAD_RPR[2:0], 1'b0, send_pc[2:0], 2'b0, send_byte, 31'b0, send_enable, send_lane};
+  always_ff @(posedge clk) begin
+    cmd_word <= (send_state == P_APPLY)
+              ? {CMD_APPLY[2:0], 1'b0, send_pc[2:0], 37'b0, 3'b100}
+              : {CMD_LOAD_RPR[2:0], 1'b0, send_pc[2:0], 2'b0, send_byte, 31'b0, send_enable, send_lane};
+  end
   assign complete = (send_state == P_APPLY) && send_taken;
   assign complete_pc = send_pc;
 

@@ -43,6 +43,7 @@ module train_seq
   logic        taken;
 
   logic [31:0] eligible;
+  logic [31:0] eligible_q;
   logic [31:0] after_last;
   logic [31:0] granted;
   logic [31:0] completed;
@@ -61,10 +62,11 @@ module train_seq
     end
   endfunction
 
-  // round-robin from the PC after the last one granted
+  // round-robin from the PC after the last one granted; the eligible PCs come from a register, which
+  // an offer of at least two cycles keeps from naming the PC just granted
   assign eligible = (pending_read | pending_write) & ~training;
-  assign after_last = eligible & ~((32'd2 << last) - 32'd1);
-  assign next_pc = (after_last != 32'd0) ? lowest(after_last) : lowest(eligible);
+  assign after_last = eligible_q & ~((32'd2 << last) - 32'd1);
+  assign next_pc = (after_last != 32'd0) ? lowest(after_last) : lowest(eligible_q);
 
   assign grant = (state == GRANT);
   assign taken = (cmd_take != 4'd0);
@@ -87,7 +89,10 @@ module train_seq
       chosen           <= '0;
       run_directions   <= '0;
       run_from_trained <= 1'b0;
+      eligible_q       <= '0;
     end else begin
+      eligible_q <= eligible;
+
       // a request that meets a grant of its PC is kept for a later run
       pending_read  <= (pending_read & ~granted) | read_set;
       pending_write <= (pending_write & ~granted) | write_set;
@@ -102,7 +107,7 @@ module train_seq
 
       unique case (state)
         PICK: begin
-          if ((eligible != 32'd0) && (active < max_active)) begin
+          if ((eligible_q != 32'd0) && (active < max_active)) begin
             chosen <= next_pc;
             state  <= GRANT;
           end
