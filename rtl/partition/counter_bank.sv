@@ -69,7 +69,7 @@ module counter_bank (
     end
   end
 
-  // zero writes over the whole bank; the PC starts a clear only while no pair runs
+  // zero writes over the whole bank, started by the PC only while no pair runs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clearing <= 1'b0;

@@ -110,7 +110,7 @@ module part_ctrl
     cmd_data_q <= cmd_data;
   end
 
-  // command queue: ready stays high only while five more words fit
+  // ready stays high only while five more words fit the command queue
   logic [7:0][47:0] cmd_queue;
   logic [2:0]  cmd_write_ptr;
   logic [2:0]  cmd_read_ptr;
@@ -344,7 +344,7 @@ module part_ctrl
                   REG_VREF_START[11:0]:  cfg_vref_start <= head[5:0];
                   REG_VREF_INC[11:0]:    cfg_vref_inc <= head[5:0];
                   REG_START_CODE[11:0]:  cfg_start_code <= head[6:0];
-                  // the pattern ports have registers of their own, apart from the generators' copies
+                  // the pattern ports have registers of their own beside the generators' copies
                   REG_PAT_MODE[11:0]: begin
                     cfg_pat_mode <= head[1:0];
                     phy_pat_mode <= head[1:0];

@@ -422,8 +422,8 @@ module pc_ctrl
     end
   end
 
-  // probe timing: the next load comes LANES + 3 cycles after the window;
-  // the threshold is copied here to keep its wires inside the PC
+  // the next probe load comes LANES + 3 cycles after the window, and the
+  // threshold is copied here to keep its wires inside the PC
   always_ff @(posedge clk) begin
     threshold <= cfg_threshold;
     probe_sum <= {2'd0, cfg_settle} + 18'(LANES) * {2'd0, cfg_dwell};
@@ -499,7 +499,7 @@ module pc_ctrl
   assign better = (drain_step == 5'd0) || (figure_count > best_count) ||
                   (figure_count == best_count && figure_width > best_width);
 
-  // result words of the finished step; a lane without an eye reports its start code
+  // result words of the finished step, where a lane without an eye reports its start code
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       word_left[k] = 7'd0;
@@ -568,7 +568,7 @@ module pc_ctrl
           end
         end
 
-        // one lane of each byte a cycle: its width is registered, then ranked
+        // one lane of each byte a cycle, its width registered and then ranked
         D_FIGURE: begin
           drain_lane <= {drain_lane[9:0], 1'b0};
           staged <= !drain_lane[10];

@@ -22,7 +22,7 @@ module pre_counter (
   assign flush_sum = {1'b0, flush_count} + {5'd0, added};
   assign window_sum = {1'b0, window_count} + {6'd0, added};
 
-  // count since the last flush; the flush takes the old value
+  // count since the last flush, whose register takes the old value
   always_ff @(posedge clk) begin
     if (flush) begin
       flush_count <= {4'd0, added};
