@@ -27,5 +27,6 @@ report_worst_slack -min >> $reports/detail_place_summary.txt
 report_cell_usage > $reports/detail_place_cells.txt
 report_threshold_mix $reports/detail_place_vt.txt
 
+global_connect
 save_stage detail_place
 write_verilog $::env(BUILD_DIR)/detail_place.v

@@ -33,4 +33,7 @@ foreach ports $chain_ports length $traced {
 }
 close $report
 
+# new port buffers join the supply nets
+global_connect
+
 save_stage scan_stitch

@@ -80,4 +80,7 @@ close $report
 
 puts "scan enable loads: [connect_scan_enable]"
 
+# new port buffers join the supply nets
+global_connect
+
 save_stage scan_stitch
