@@ -83,7 +83,7 @@ module cfg_decoder
   logic [15:0]    address;
   logic [31:0]    mask;
 
-  logic [3:0]     status;
+  logic [1:0]     status;
   logic [63:0]    response;
   logic [3:0]     config_taken;
   logic [31:0]    read_low;
@@ -307,7 +307,7 @@ module cfg_decoder
     if (!rst_n) begin
       state        <= S_HEADER;
       drop         <= 1'b0;
-      status       <= ST_OK;
+      status       <= ST_OK[1:0];
       response     <= '0;
       config_taken <= '0;
     end else begin
@@ -334,7 +334,7 @@ module cfg_decoder
         end
 
         S_CHECK: begin
-          status       <= ST_OK;
+          status       <= ST_OK[1:0];
           response     <= '0;
           config_taken <= '0;
           state        <= S_RESPOND_DATA;
@@ -342,9 +342,9 @@ module cfg_decoder
           unique case (opcode)
             OP_REG_WR: begin
               if (!writable || !value_ok) begin
-                status <= ST_BAD;
+                status <= ST_BAD[1:0];
               end else if (parameter_register && any_busy) begin
-                status <= ST_BUSY;
+                status <= ST_BUSY[1:0];
               end else if (forwarded) begin
                 state <= S_CONFIG;
               end
@@ -354,19 +354,19 @@ module cfg_decoder
               if (known_register) begin
                 response <= register_value;
               end else begin
-                status <= ST_BAD;
+                status <= ST_BAD[1:0];
               end
             end
 
             OP_MEM_RD: begin
               if (address[15:8] != 8'd0 || select > MEM_PARTITION) begin
-                status <= ST_BAD;
+                status <= ST_BAD[1:0];
               end else if (select != MEM_PARTITION) begin
                 state <= S_MEMORY_READ;
               end else if (bank > 4'd9) begin
-                status <= ST_BAD;
+                status <= ST_BAD[1:0];
               end else if (!bank[3] && pc_busy[{partition, bank[2:0]}]) begin
-                status <= ST_BUSY;
+                status <= ST_BUSY[1:0];
               end else begin
                 state <= S_BANK_COMMAND;
               end
@@ -377,15 +377,15 @@ module cfg_decoder
 
             OP_RETRAIN: begin
               if (mask == 32'd0 || data[33:32] == 2'd0) begin
-                status <= ST_BAD;
+                status <= ST_BAD[1:0];
               end
             end
 
             OP_RESTORE: begin
               if (mask == 32'd0 || data[34:32] == 3'd0) begin
-                status <= ST_BAD;
+                status <= ST_BAD[1:0];
               end else if ((mask & pc_busy) != 32'd0) begin
-                status <= ST_BUSY;
+                status <= ST_BUSY[1:0];
               end else begin
                 state <= S_RESTORE;
               end
@@ -396,7 +396,7 @@ module cfg_decoder
             end
 
             default: begin
-              status <= ST_BAD;
+              status <= ST_BAD[1:0];
             end
           endcase
         end
@@ -432,7 +432,7 @@ module cfg_decoder
         S_BANK_WAIT: begin
           if (read_valid && read_partition == partition) begin
             if (read_busy) begin
-              status <= ST_BUSY;
+              status <= ST_BUSY[1:0];
               state  <= S_RESPOND_DATA;
             end else if (read_high) begin
               response <= {read_data, read_low};
@@ -490,7 +490,7 @@ module cfg_decoder
   end
 
   assign tx_push = link_up && !drop && (tx_used != 4'd8) && (state == S_RESPOND_DATA || state == S_RESPOND_TRAILER);
-  assign tx_data = (state == S_RESPOND_DATA) ? response : {opcode, tag, status, 48'b0};
+  assign tx_data = (state == S_RESPOND_DATA) ? response : {opcode, tag, 2'b0, status, 48'b0};
 
   // restore loads, one PC at a time
   always_ff @(posedge clk) begin

@@ -128,12 +128,12 @@ module repair_mapper
   logic [7:0]             out_read_width;
   logic [7:0]             out_write_width;
   logic [7:0]             spare_width;
-  logic [3:0]             log_kind;
+  logic [1:0]             log_kind;
 
   logic                   map_write;
   logic                   log_write;
-  logic [31:0]            map_word;
-  logic [31:0]            log_word;
+  logic [23:0]            map_word;
+  logic [28:0]            log_word;
 
   send_state_t            send_state;
   logic [31:0]            repair_pending;
@@ -143,6 +143,13 @@ module repair_mapper
   logic [3:0]             send_lane;
   logic                   send_issue;
   logic                   send_taken;
+  logic                   word_apply;
+  logic [2:0]             word_pc;
+  logic [1:0]             word_byte;
+  logic                   word_enable;
+  logic [3:0]             word_lane;
+  logic [23:0]            map_data_q;
+  logic [28:0]            log_data_q;
   logic                   send_d1;
   logic                   send_d2;
   logic                   send_d3;
@@ -440,13 +447,13 @@ module repair_mapper
     endcase
   end
 
-  assign log_kind = out_repaired ? LOG_REPAIRED : LOG_UNREPAIRABLE;
+  assign log_kind = out_repaired ? LOG_REPAIRED[1:0] : LOG_UNREPAIRABLE[1:0];
   assign map_write = out_valid && (out_kind == OP_REPAIR);
   assign log_write = out_valid && (out_kind != OP_REPAIR);
-  assign map_word = {out_repaired, out_unrepairable, out_repaired ? out_replaced : 4'd0, out_narrow, spare_width, 8'b0};
+  assign map_word = {out_repaired, out_unrepairable, out_repaired ? out_replaced : 4'd0, out_narrow, spare_width};
   assign log_word = (out_kind == OP_NARROW)
-                  ? {LOG_NARROW, pc, out_byte, out_lane_in_byte, 1'b0, out_read_width, out_write_width}
-                  : {log_kind, pc, out_byte, out_repaired ? out_replaced : 4'd0, 1'b0, out_read_width, out_write_width};
+                  ? {LOG_NARROW[1:0], pc, out_byte, out_lane_in_byte, out_read_width, out_write_width}
+                  : {log_kind, pc, out_byte, out_repaired ? out_replaced : 4'd0, out_read_width, out_write_width};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -522,10 +529,16 @@ module repair_mapper
   end
 
   always_ff @(posedge clk) begin
-    cmd_word <= (send_state == P_APPLY)
-              ? {CMD_APPLY[2:0], 1'b0, send_pc[2:0], 37'b0, 3'b100}
-              : {CMD_LOAD_RPR[2:0], 1'b0, send_pc[2:0], 2'b0, send_byte, 31'b0, send_enable, send_lane};
+    word_apply  <= (send_state == P_APPLY);
+    word_pc     <= send_pc[2:0];
+    word_byte   <= send_byte;
+    word_enable <= send_enable;
+    word_lane   <= send_lane;
   end
+
+  assign cmd_word = word_apply
+                  ? {CMD_APPLY[2:0], 1'b0, word_pc, 37'b0, 3'b100}
+                  : {CMD_LOAD_RPR[2:0], 1'b0, word_pc, 2'b0, word_byte, 31'b0, word_enable, word_lane};
   assign complete = (send_state == P_APPLY) && send_taken;
   assign complete_pc = send_pc;
 
@@ -577,19 +590,19 @@ module repair_mapper
 
   always_ff @(posedge clk) begin
     if (map_write) begin
-      ram_address[0]    <= {1'b0, pc, out_byte};
-      ram_write_data[0] <= map_word;
+      ram_address[0] <= {1'b0, pc, out_byte};
+      map_data_q     <= map_word;
     end else if (send_issue) begin
-      ram_address[0]    <= {1'b0, send_pc, send_byte};
+      ram_address[0] <= {1'b0, send_pc, send_byte};
     end else if (dec_issue[0]) begin
-      ram_address[0]    <= dec_address_q;
+      ram_address[0] <= dec_address_q;
     end
 
     if (log_write) begin
-      ram_address[1]    <= fail_count[7:0];
-      ram_write_data[1] <= log_word;
+      ram_address[1] <= fail_count[7:0];
+      log_data_q     <= log_word;
     end else if (dec_issue[1]) begin
-      ram_address[1]    <= dec_address_q;
+      ram_address[1] <= dec_address_q;
     end
   end
 
@@ -603,5 +616,9 @@ module repair_mapper
 
   assign dec_data_valid = |dec_d3;
   assign dec_data = dec_data_q;
+
+  // bits that no word sets stay out of the write registers
+  assign ram_write_data[0] = {map_data_q, 8'b0};
+  assign ram_write_data[1] = {2'b0, log_data_q[28:16], 1'b0, log_data_q[15:0]};
 
 endmodule

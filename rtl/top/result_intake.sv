@@ -77,7 +77,7 @@ module result_intake
   logic [7:0]       center_address;
 
   logic [31:0]      center_low [4];
-  logic [7:0]       center_group [4];
+  logic [5:0]       center_group [4];
 
   rmw_state_t       rmw_state;
   logic             rmw_direction;
@@ -191,17 +191,17 @@ module result_intake
   assign read_busy = (s1_type == RES_READ_BUSY);
   assign read_data = s1_fields;
 
-  // center words; the word address is worked out with the first half
+  // center words; the group's place in the PC is worked out with the first half
   for (genvar p = 0; p < 4; p++) begin : g_center
     always_ff @(posedge clk) begin
       if (s1_center && !s1_quad[0] && (s1_partition == 2'(p))) begin
         center_low[p]   <= s1_fields;
-        center_group[p] <= 8'(p * 40) + 8'(s1_pc) * 8'd5 + 8'(s1_quad[3:1]);
+        center_group[p] <= 6'(s1_pc) * 6'd5 + 6'(s1_quad[3:1]);
       end
     end
   end
 
-  assign center_address = center_group[s1_partition];
+  assign center_address = 8'(s1_partition) * 8'd40 + 8'(center_group[s1_partition]);
 
   // vref read-modify-write, with no word taken meanwhile
   assign rmw_block = s1_summary || (rmw_state != RMW_IDLE);

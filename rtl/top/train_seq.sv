@@ -36,7 +36,7 @@ module train_seq
   logic [31:0] training;
   logic [31:0] trained;
   logic [5:0]  active;
-  logic [4:0]  last;
+  logic [31:0] after_last_mask;
   logic [4:0]  chosen;
   logic [1:0]  run_directions;
   logic        run_from_trained;
@@ -65,7 +65,7 @@ module train_seq
   // round-robin from the PC after the last one granted; the eligible PCs come from a register, which
   // an offer of at least two cycles keeps from naming the PC just granted
   assign eligible = (pending_read | pending_write) & ~training;
-  assign after_last = eligible_q & ~((32'd2 << last) - 32'd1);
+  assign after_last = eligible_q & after_last_mask;
   assign next_pc = (after_last != 32'd0) ? lowest(after_last) : lowest(eligible_q);
 
   assign grant = (state == GRANT);
@@ -85,7 +85,7 @@ module train_seq
       training         <= '0;
       trained          <= '0;
       active           <= '0;
-      last             <= 5'd31;
+      after_last_mask  <= '0;
       chosen           <= '0;
       run_directions   <= '0;
       run_from_trained <= 1'b0;
@@ -116,7 +116,7 @@ module train_seq
         GRANT: begin
           run_directions   <= {pending_write[chosen], pending_read[chosen]};
           run_from_trained <= from_trained[chosen] && trained[chosen];
-          last             <= chosen;
+          after_last_mask  <= ~((32'd2 << chosen) - 32'd1);
           state            <= OFFER;
         end
 
