@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# strap offsets place a strap's centre and count from the core's west edge
+set core_left [expr {double([[$block getCoreArea] xMin] - [$die xMin]) / $dbu}]
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -20,7 +23,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # one M7 strap in the middle of each 4 um gap between the fabric stripes
 set m7_width 0.544
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {6.0 - $m7_width}] -pitch 12.0 \
-    -offset [expr {4.0 - $m7_width / 2}] -extend_to_boundary
+    -offset [expr {4.0 - $core_left}] -extend_to_boundary
 
 # bump sites: each rail every 40 um in both directions, VSS half a pitch off
 # VDD both ways, the array centred on the die 10 um or more from its edges;
@@ -39,7 +42,7 @@ set mesh_width 1.6
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$step / 2 - $mesh_width}] -pitch $step \
     -offset 5.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$step - $mesh_width}] -pitch $bump_pitch \
-    -offset [expr {$first_column - $mesh_width / 2}] -starts_with POWER -extend_to_boundary
+    -offset [expr {$first_column - $core_left}] -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
