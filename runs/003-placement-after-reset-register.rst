@@ -52,8 +52,8 @@ In that last run both placed netlists were proved equal to their RTL with
 ``scan_en`` held low, and both levels pass the floorplan and scan check
 (utilization 62.9% at the floorplan, 16 partition chains of 2,192 and 2,193
 flops, 72 top chains). The macros and grid checks of the sign-off pass at both
-levels. Its early run (constraints, exceptions, taps) passed at the top on
-commit ``28b7a47`` and at the partition on commit ``bd6590c``.
+levels. Its early run (constraints, exceptions, taps) passed on this
+partition placement, and at the top on the placement of commit ``28b7a47``.
 
 Not checked
 -----------
