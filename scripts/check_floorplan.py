@@ -2,7 +2,6 @@
 """Holds a placed level and the flow's settings to the floorplan and scan targets."""
 
 import argparse
-import fnmatch
 import glob
 import json
 import os
@@ -56,12 +55,12 @@ def read_lef(paths):
     for path in paths:
         with open(path) as handle:
             text = handle.read()
-        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", text, re.S | re.M):
             name, body = match.groups()
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+(\w+)", body)
             pins = {}
-            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.S | re.M):
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", body, re.S | re.M):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
                 use = re.search(r"USE\s+(\w+)", pin.group(2))
                 pins[pin.group(1)] = (direction.group(1) if direction else "INPUT",
@@ -492,10 +491,15 @@ def scan_chains(layout, masters, report, targets):
     report.rule("scan_chains", ok, detail)
 
 
+def matching(pattern, names):
+    expression = re.compile(".*".join(re.escape(part) for part in pattern.split("*")) + "$")
+    return [name for name in names if expression.match(name)]
+
+
 def apply_edits(layout, edits):
     for edit in edits:
         if "macro" in edit:
-            matched = [name for name in layout["components"] if fnmatch.fnmatchcase(name, edit["macro"])]
+            matched = matching(edit["macro"], layout["components"])
             if not matched:
                 sys.exit(f"edit matches no instance: {edit['macro']}")
             for name in matched:
