@@ -30,12 +30,12 @@ CI_STEPS += bench-$(1)
 CI_CMD_bench-$(1) = $(call signoff_run,$(1)) --only lock,design,bench --out $(CI_OUT)/so-$(1)-bench
 endef
 
-# each level's placed DEF: constraints and taps, macros and supplies, setup
-# slack in each mode, and the floorplan and scan targets
+# each level's placed DEF: constraints and taps, macros, supplies and clock
+# crossings, setup slack in each mode, and the floorplan and scan targets
 define ci_layout
-CI_STEPS += early-$(1) macros-$(1) floorplan-$(1) slack-$(1)-func slack-$(1)-shift
+CI_STEPS += early-$(1) layout-$(1) floorplan-$(1) slack-$(1)-func slack-$(1)-shift
 CI_CMD_early-$(1) = $(call signoff_run,$(1)) --early $(CI_PLACED_$(1)) --out $(CI_OUT)/so-$(1)-early
-CI_CMD_macros-$(1) = $(call signoff_run,$(1)) -D layout=$(CI_PLACED_$(1)) --only lock,macros,grid --out $(CI_OUT)/so-$(1)-macros
+CI_CMD_layout-$(1) = $(call signoff_run,$(1)) -D layout=$(CI_PLACED_$(1)) --only lock,macros,grid,crossings --out $(CI_OUT)/so-$(1)-layout
 CI_CMD_floorplan-$(1) = python3 scripts/check_floorplan.py --placed $(CI_PLACED_$(1)) --flow $(CI_FLOW_$(1)) \
 	$(if $(CI_FLOORPLAN_$(1)),--floorplan $(CI_FLOORPLAN_$(1))) $(addprefix --lef ,$(CI_BLOCK_LEFS_$(1)))
 CI_CMD_slack-$(1)-func = $(call slack,$(1),func)
@@ -59,7 +59,7 @@ CI_CMD_floorplan-bad-input = python3 scripts/check_floorplan.py --placed $(CI_PL
 	--floorplan $(CI_FLOORPLAN_trn_partition) --flow $(CI_FLOW_trn_partition) --case $(CI_BAD_CASE)
 
 # all that reads a layout waits for the flow, pass or fail
-CI_AFTER_FLOW := equivalence floorplan-bad-input $(filter early-% macros-% floorplan-% slack-%,$(CI_STEPS))
+CI_AFTER_FLOW := equivalence floorplan-bad-input $(filter early-% layout-% floorplan-% slack-%,$(CI_STEPS))
 $(patsubst %,$(CI_OUT)/results/%,$(CI_AFTER_FLOW)): | $(CI_OUT)/results/flow
 
 $(CI_OUT)/results/%:

@@ -36,7 +36,7 @@ set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 report_checks -path_delay max -group_path_count 5
 
 set listed {}
-foreach file {signoff/pending tb/pending} {
+foreach file {signoff/pending} {
     if {![file exists $file]} {
         continue
     }
