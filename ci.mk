@@ -46,7 +46,7 @@ slack = LEVEL=$(1) MODE=$(2) DEF=$(CI_PLACED_$(1)) SDC=constraints/$(1).$(2).sdc
 	BLOCK_LEFS="$(CI_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(CI_BLOCK_LIBS_$(1))" \
 	openroad -exit -no_init -threads $(CI_CORES) .ci/slack.tcl
 
-CI_STEPS := flow equivalence half-rate floorplan-bad-input
+CI_STEPS := flow equivalence half-rate floorplan-bad-input bump-sites
 $(foreach level,$(CI_LEVELS),$(eval $(call ci_sources,$(level))))
 $(foreach level,$(CI_LEVELS),$(eval $(call ci_layout,$(level))))
 
@@ -58,8 +58,11 @@ CI_CMD_half-rate = $(MAKE) --no-print-directory $(CI_HALF_RATE_TARGET)
 CI_CMD_floorplan-bad-input = python3 scripts/check_floorplan.py --placed $(CI_PLACED_trn_partition) \
 	--floorplan $(CI_FLOORPLAN_trn_partition) --flow $(CI_FLOW_trn_partition) --case $(CI_BAD_CASE)
 
+# the committed feed points must be those of the top's present outline and grid
+CI_CMD_bump-sites = python3 signoff/bumps.py --def $(CI_PLACED_trn_top) | diff - signoff/trn_top.bumps.toml
+
 # all that reads a layout waits for the flow, pass or fail
-CI_AFTER_FLOW := equivalence floorplan-bad-input $(filter early-% layout-% floorplan-% slack-%,$(CI_STEPS))
+CI_AFTER_FLOW := equivalence floorplan-bad-input bump-sites $(filter early-% layout-% floorplan-% slack-%,$(CI_STEPS))
 $(patsubst %,$(CI_OUT)/results/%,$(CI_AFTER_FLOW)): | $(CI_OUT)/results/flow
 
 $(CI_OUT)/results/%:
