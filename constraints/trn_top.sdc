@@ -70,24 +70,23 @@ set_output_delay {*}$cfg_outside -max $cfg_scan_budget $cfg_scan_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_scan_outputs
 
 # clock crossings
-# every path between the two clocks, Gray pointers and FIFO words alike, is
-# bounded by one functional core period with its clock latencies left out, so
-# the pointer bits reach their synchronizers within one core_clk cycle of each
-# other. the bound is the same in shift mode, because the wires are the same.
-# hold is not checked across, because the receiving synchronizer or the
-# pointer that qualifies the word makes the capture edge irrelevant
+# every path between the clocks, Gray pointers and FIFO words alike, is held
+# to one functional core period without clock latency, so that the pointer
+# bits reach their synchronizers within one core_clk cycle of each other.
+# the bound stays in shift mode, where the wires are the same
 set crossing_bound 689.6
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-# the same bound from the link side
+# the same bound toward the core
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-# no hold check into the link domain, for the reason above
+# no hold check across, because a synchronizer or the pointer that qualifies
+# the word decides which edge captures it
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-# no hold check into the core domain, for the reason above
+# no hold check across, as above
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
 # asynchronous resets
 # both resets are asserted asynchronously and released through a reset
-# synchronizer in each domain, so they get the crossing bound and no hold check
+# synchronizer in each domain, so they get the crossing bound
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-# released through the synchronizers, so no hold check
+# no hold check, because the synchronizers decide the releasing edge
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
