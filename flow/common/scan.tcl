@@ -220,8 +220,16 @@ proc successor_of {inst} {
 proc stitch_domain {flops chain_ports} {
     set chain_count [llength $chain_ports]
 
-    set heads {}
+    # a falling-edge flop would have to lead its chain, which this order
+    # does not ensure
+    foreach inst $flops {
+        if {[regexp {^SDFL} [[$inst getMaster] getName]]} {
+            error "[$inst getName] takes the falling edge, which the stitching does not order"
+        }
+    }
+
     set follows {}
+    set after {}
     foreach inst $flops {
         dict set follows [$inst getName] 0
     }
@@ -239,7 +247,7 @@ proc stitch_domain {flops chain_ports} {
         }
         set unit [list $inst]
         set name [$inst getName]
-        while {[info exists after] && [dict exists $after $name]} {
+        while {[dict exists $after $name]} {
             set inst [dict get $after $name]
             lappend unit $inst
             set name [$inst getName]
@@ -247,7 +255,10 @@ proc stitch_domain {flops chain_ports} {
         set origin [[lindex $unit 0] getLocation]
         lappend units [list [dbu_to_um [lindex $origin 0]] [dbu_to_um [lindex $origin 1]] $unit]
     }
-    set placed [lsum_units $units]
+    set placed 0
+    foreach unit $units {
+        incr placed [llength [lindex $unit 2]]
+    }
     if {$placed != [llength $flops]} {
         error "[expr {[llength $flops] - $placed}] flops are on a loop of direct flop-to-flop nets"
     }
@@ -298,14 +309,6 @@ proc stitch_domain {flops chain_ports} {
         lappend lengths [llength $order]
     }
     return $lengths
-}
-
-proc lsum_units {units} {
-    set sum 0
-    foreach unit $units {
-        incr sum [llength [lindex $unit 2]]
-    }
-    return $sum
 }
 
 # scan_en reaches every scan flop and the test enable of every clock gate
