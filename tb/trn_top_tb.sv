@@ -1,0 +1,1055 @@
+module trn_top_tb;
+  import trn_tb_pkg::*;
+
+  // clocks and resets
+  realtime core_period = 0.6896;
+  realtime cfg_period = 1.0;
+  logic    core_clk = 1'b0;
+  logic    cfg_clk = 1'b0;
+  logic    core_rst_n = 1'b0;
+  logic    cfg_rst_n = 1'b0;
+  logic    armed = 1'b0;
+
+  // design ports
+  logic          cfg_rx_valid;
+  logic [63:0]   cfg_rx_data;
+  logic          cfg_rx_ready;
+  logic          cfg_tx_valid;
+  logic [63:0]   cfg_tx_data;
+  logic          cfg_tx_ready;
+  logic          scan_en = 1'b0;
+  logic [71:0]   scan_in = '0;
+  logic [71:0]   scan_out;
+  logic [5119:0] phy_rx_data;
+  logic [31:0]   phy_rx_valid;
+  logic [8959:0] phy_dly_code;
+  logic [31:0]   phy_dly_load;
+  logic [31:0]   phy_dly_target;
+  logic [191:0]  phy_vref_code;
+  logic [31:0]   phy_vref_load;
+  logic [31:0]   phy_vref_target;
+  logic [31:0]   phy_pat_start;
+  logic [31:0]   phy_pat_dir;
+  logic [7:0]    phy_pat_mode;
+  logic [123:0]  phy_pat_seed;
+  logic [511:0]  phy_rpr_lane;
+  logic [127:0]  phy_rpr_en;
+  logic [31:0]   phy_rpr_load;
+
+  trn_top dut (
+    .core_clk        (core_clk),
+    .cfg_clk         (cfg_clk),
+    .core_rst_n      (core_rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .cfg_rx_valid    (cfg_rx_valid),
+    .cfg_rx_data     (cfg_rx_data),
+    .cfg_rx_ready    (cfg_rx_ready),
+    .cfg_tx_valid    (cfg_tx_valid),
+    .cfg_tx_data     (cfg_tx_data),
+    .cfg_tx_ready    (cfg_tx_ready),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .phy_rx_data     (phy_rx_data),
+    .phy_rx_valid    (phy_rx_valid),
+    .phy_dly_code    (phy_dly_code),
+    .phy_dly_load    (phy_dly_load),
+    .phy_dly_target  (phy_dly_target),
+    .phy_vref_code   (phy_vref_code),
+    .phy_vref_load   (phy_vref_load),
+    .phy_vref_target (phy_vref_target),
+    .phy_pat_start   (phy_pat_start),
+    .phy_pat_dir     (phy_pat_dir),
+    .phy_pat_mode    (phy_pat_mode),
+    .phy_pat_seed    (phy_pat_seed),
+    .phy_rpr_lane    (phy_rpr_lane),
+    .phy_rpr_en      (phy_rpr_en),
+    .phy_rpr_load    (phy_rpr_load)
+  );
+
+  cfg_link_agent link (
+    .cfg_clk      (cfg_clk),
+    .cfg_rst_n    (cfg_rst_n),
+    .core_rst_n   (core_rst_n),
+    .cfg_rx_valid (cfg_rx_valid),
+    .cfg_rx_data  (cfg_rx_data),
+    .cfg_rx_ready (cfg_rx_ready),
+    .cfg_tx_valid (cfg_tx_valid),
+    .cfg_tx_data  (cfg_tx_data),
+    .cfg_tx_ready (cfg_tx_ready)
+  );
+
+  phy_model phy (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .phy_rx_data     (phy_rx_data),
+    .phy_rx_valid    (phy_rx_valid),
+    .phy_dly_code    (phy_dly_code),
+    .phy_dly_load    (phy_dly_load),
+    .phy_dly_target  (phy_dly_target),
+    .phy_vref_code   (phy_vref_code),
+    .phy_vref_load   (phy_vref_load),
+    .phy_vref_target (phy_vref_target),
+    .phy_pat_start   (phy_pat_start),
+    .phy_pat_dir     (phy_pat_dir),
+    .phy_pat_mode    (phy_pat_mode),
+    .phy_pat_seed    (phy_pat_seed),
+    .phy_rpr_lane    (phy_rpr_lane),
+    .phy_rpr_en      (phy_rpr_en),
+    .phy_rpr_load    (phy_rpr_load)
+  );
+
+  trn_top_checks rules (
+    .core_clk        (core_clk),
+    .cfg_clk         (cfg_clk),
+    .core_rst_n      (core_rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .armed           (armed),
+    .cfg_rx_valid    (cfg_rx_valid),
+    .cfg_rx_ready    (cfg_rx_ready),
+    .cfg_tx_valid    (cfg_tx_valid),
+    .cfg_tx_ready    (cfg_tx_ready),
+    .phy_dly_load    (phy_dly_load),
+    .phy_dly_target  (phy_dly_target),
+    .phy_vref_load   (phy_vref_load),
+    .phy_vref_target (phy_vref_target),
+    .phy_pat_start   (phy_pat_start),
+    .phy_pat_dir     (phy_pat_dir),
+    .phy_pat_mode    (phy_pat_mode),
+    .phy_pat_seed    (phy_pat_seed),
+    .phy_rpr_load    (phy_rpr_load)
+  );
+
+  trn_case case_files ();
+
+  string   test_name = "workload";
+  string   case_list = "";
+  longint  core_cycle = 0;
+  longint  cycle_limit = 100_000;
+  int      focus_count = 1;
+  bit      full_readback = 0;
+  int      focus [$];
+  int      cases_run = 0;
+
+  // registers as written
+  logic [63:0] shadow [16];
+  logic [31:0] previous_mask = '0;
+  int          previous_starts = 0;
+  int          previous_id = -1;
+
+  always @(posedge core_clk)
+    core_cycle++;
+
+  // watchdog
+  always @(posedge core_clk)
+    if (core_cycle == cycle_limit) begin
+      fail($sformatf("watchdog: %0d core cycles in test %s", cycle_limit, test_name));
+      finish_run();
+    end
+
+  initial begin
+    real period;
+    int unsigned seed;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    if ($value$plusargs("cfg_period_ns=%f", period))
+      cfg_period = period;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    #(cfg_period * real'(random_below(97) + 1) / 100.0);
+    forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  initial begin
+    #(core_period / 3.0);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // reset helpers: asserted between edges, released between edges
+
+  task automatic between_core_edges();
+    @(posedge core_clk);
+    #(core_period * real'(random_below(80) + 10) / 100.0);
+  endtask
+
+  task automatic between_cfg_edges();
+    @(posedge cfg_clk);
+    #(cfg_period * real'(random_below(80) + 10) / 100.0);
+  endtask
+
+  task automatic reset_registers();
+    for (int address = 0; address < 16; address++)
+      shadow[address] = reg_range(address[15:0]).reset;
+    apply_registers();
+  endtask
+
+  task automatic apply_registers();
+    phy.dwell = int'(shadow[REG_DWELL]);
+    phy.settle = int'(shadow[REG_SETTLE]);
+    phy.threshold = int'(shadow[REG_THRESHOLD]);
+    phy.vref_steps = int'(shadow[REG_VREF_STEPS]);
+    phy.vref_start = int'(shadow[REG_VREF_START]);
+    phy.vref_inc = int'(shadow[REG_VREF_INC]);
+    phy.start_code = int'(shadow[REG_START_CODE]);
+    phy.pat_mode = int'(shadow[REG_PAT_MODE]);
+    phy.pat_seed = int'(shadow[REG_PAT_SEED]);
+    phy.pat_latency = int'(shadow[REG_PAT_LATENCY]);
+    phy.min_width = int'(shadow[REG_MIN_WIDTH]);
+  endtask
+
+  task automatic wait_ready(string what);
+    longint limit;
+    limit = core_cycle + 2000;
+    while (cfg_rx_ready !== 1'b1) begin
+      @(posedge cfg_clk);
+      if (core_cycle > limit) begin
+        fail($sformatf("cfg_rx_ready never rose after %s", what));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (12) @(posedge core_clk);
+    armed = 1'b1;
+    fork
+      begin
+        between_core_edges();
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (random_below(4)) @(posedge cfg_clk);
+        between_cfg_edges();
+        cfg_rst_n = 1'b1;
+      end
+    join
+    reset_registers();
+    wait_ready("power-up");
+  endtask
+
+  // a core reset: the registers return to their reset values and the PHY keeps its state
+  task automatic core_reset(int cycles);
+    between_core_edges();
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    between_core_edges();
+    core_rst_n = 1'b1;
+    reset_registers();
+  endtask
+
+  task automatic link_reset(int cycles);
+    between_cfg_edges();
+    cfg_rst_n = 1'b0;
+    repeat (cycles) @(posedge cfg_clk);
+    between_cfg_edges();
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // requests
+
+  function automatic int post(logic [63:0] header, logic [63:0] data, logic [3:0] status,
+                              string what, bit check_data = 0, logic [63:0] expected = '0);
+    return link.post(header, data, status, check_data, expected, what);
+  endfunction
+
+  task automatic register_write(logic [15:0] address, logic [63:0] value, logic [3:0] status);
+    int id;
+    logic [3:0] seen;
+    logic [63:0] data;
+    id = post(request_header(OP_REG_WR, link.tag(), address), value, status,
+              $sformatf("write of register 0x%0h = 0x%0h", address, value));
+    link.wait_answer(id, seen, data);
+    if (seen == ST_OK && status == ST_OK) begin
+      shadow[address[3:0]] = value;
+      apply_registers();
+    end
+  endtask
+
+  task automatic register_read(logic [15:0] address, logic [63:0] expected, bit check,
+                               output logic [63:0] value);
+    int id;
+    logic [3:0] seen;
+    id = link.post(request_header(OP_REG_RD, link.tag(), address), '0, ST_OK, check, expected,
+                   $sformatf("read of register 0x%0h", address));
+    link.wait_answer(id, seen, value);
+  endtask
+
+  function automatic int memory_read(logic [3:0] select, int partition, int bank, int address,
+                                     logic [3:0] status, bit check, logic [63:0] expected,
+                                     string what);
+    return link.post(memory_header(link.tag(), select, partition[1:0], bank[3:0], address[7:0]),
+                     '0, status, check, expected, what);
+  endfunction
+
+  function automatic logic [63:0] trained_mask();
+    logic [31:0] mask;
+    for (int pc = 0; pc < pc_count; pc++)
+      mask[pc] = phy.trained_bit[pc];
+    return {mask, 32'd0};
+  endfunction
+
+  // wait until no PC is queued or training and every run's results and repairs are out
+  task automatic wait_design_idle(string what);
+    longint limit;
+    logic [63:0] status;
+    limit = core_cycle + 400_000;
+    link.wait_idle();
+    forever begin
+      register_read(REG_STATUS, '0, 0, status);
+      if (status[31:0] == 0 && phy.all_idle() && status[63:32] == trained_mask()[63:32])
+        break;
+      if (core_cycle > limit) begin
+        fail($sformatf("%s: still busy, STATUS 0x%0h, trained bits expected 0x%0h", what,
+                       status, trained_mask()[63:32]));
+        finish_run();
+      end
+      repeat (60) @(posedge cfg_clk);
+    end
+  endtask
+
+  function automatic string load_kind(int k);
+    case (k)
+      0: return "read";
+      1: return "write";
+      default: return "repair";
+    endcase
+  endfunction
+
+  // The answer to a RESTORE comes after its own loads: each strobe must be on the pins by the
+  // edge at which the trailer is sampled, which leaves the strobe's own core cycle.
+  task automatic watch_restore(int id, logic [31:0] mask, logic [2:0] options);
+    int target [PCS][3];
+    for (int pc = 0; pc < pc_count; pc++)
+      for (int k = 0; k < 3; k++)
+        target[pc][k] = phy.restore_asked[pc][k];
+    fork
+      begin
+        logic [3:0] seen;
+        logic [63:0] data;
+        link.wait_answer(id, seen, data);
+        if (seen == ST_OK) begin
+          repeat (100) @(posedge core_clk);
+          for (int pc = 0; pc < pc_count; pc++)
+            for (int k = 0; k < 3; k++)
+              if (mask[pc] && options[k] && (phy.restore_done[pc][k] < target[pc][k]
+                  || (phy.restore_done[pc][k] == target[pc][k]
+                      && phy.restore_time[pc][k] - core_period > link.answer_time[id])))
+                fail($sformatf("RESTORE of mask 0x%0h answered at %t, the %s load of PC %0d taken at %t",
+                               mask, link.answer_time[id], load_kind(k), pc,
+                               phy.restore_time[pc][k]));
+        end
+      end
+    join_none
+  endtask
+
+  // case runner
+
+  task automatic load_case(string name);
+    case_files.load(name);
+    if (case_files.pcs() != 32) begin
+      fail($sformatf("case %s holds %0d PCs, the top bench runs cases of 32", name,
+                     case_files.pcs()));
+      finish_run();
+    end
+    phy.load_case(case_files.folder, case_files.vref_steps(), case_files.valid_low());
+    check_pattern();
+    for (int k = 0; k < case_files.grant_count(); k++)
+      phy.expect_run(int'(case_files.grants[k][4:0]), int'(case_files.grants[k][9:8]),
+                     case_files.grants[k][12]);
+    note($sformatf("case %s: %0d requests, %0d runs", name, case_files.request_count(),
+                   case_files.grant_count()));
+  endtask
+
+  // the bench's pattern generator against the model's first cycles
+  task automatic check_pattern();
+    logic [30:0] state;
+    logic [1:0] mode;
+    mode = case_files.config_words[7][1:0];
+    state = prbs_seed(mode, case_files.config_words[8][30:0]);
+    for (int n = 0; n < pattern_lines; n++) begin
+      logic [39:0] bits;
+      {state, bits} = prbs_cycle(mode, state);
+      if (bits !== case_files.pattern[n]) begin
+        fail($sformatf("pattern cycle %0d: bench 0x%0h, case 0x%0h", n, bits,
+                       case_files.pattern[n]));
+        break;
+      end
+    end
+  endtask
+
+  task automatic configure_case();
+    logic [15:0] order [12];
+    order = '{REG_DWELL, REG_SETTLE, REG_THRESHOLD, REG_VREF_STEPS, REG_VREF_START,
+              REG_VREF_INC, REG_START_CODE, REG_PAT_MODE, REG_PAT_SEED, REG_PAT_LATENCY,
+              REG_MIN_WIDTH, REG_MAX_ACTIVE};
+    for (int k = 0; k < config_registers; k++)
+      register_write(order[k], case_files.config_words[k], ST_OK);
+  endtask
+
+  task automatic wait_started(logic [31:0] mask, int starts_before);
+    int pc;
+    longint limit;
+    pc = 0;
+    while (pc < 31 && !mask[pc])
+      pc++;
+    limit = core_cycle + 200_000;
+    while (phy.pattern_starts[pc] == starts_before) begin
+      @(posedge core_clk);
+      if (core_cycle > limit) begin
+        fail($sformatf("PC %0d never started", pc));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic send_case_request(logic [139:0] line, int index);
+    logic [3:0] opcode;
+    logic [3:0] status;
+    logic [63:0] header;
+    logic [63:0] data;
+    int id;
+    status = line[131:128];
+    header = line[127:64];
+    data = line[63:0];
+    opcode = header[63:60];
+    if (opcode == OP_RESTORE && status == ST_OK)
+      for (int pc = 0; pc < pc_count; pc++)
+        if (data[pc])
+          phy.expect_restore(pc, int'(data[34:32]));
+    id = link.post(header, data, status, 0, '0,
+                   $sformatf("case %s request %0d", case_files.folder, index));
+    if (opcode == OP_RESTORE)
+      watch_restore(id, data[31:0], data[34:32]);
+    if (opcode == OP_REG_WR && status == ST_OK) begin
+      shadow[header[3:0]] = data;
+      apply_registers();
+    end
+    if (opcode == OP_RETRAIN || opcode == OP_RESTORE) begin
+      previous_mask = data[31:0];
+      previous_starts = phy.pattern_starts[lowest_pc(previous_mask)];
+    end
+    previous_id = id;
+  endtask
+
+  function automatic int lowest_pc(logic [31:0] mask);
+    for (int pc = 0; pc < pc_count; pc++)
+      if (mask[pc])
+        return pc;
+    return 0;
+  endfunction
+
+  task automatic run_case_requests(int first_checkpoint);
+    int checkpoint;
+    checkpoint = first_checkpoint;
+    for (int index = 0; index < case_files.request_count(); index++) begin
+      logic [139:0] line;
+      logic [3:0] seen;
+      logic [63:0] value;
+      line = case_files.requests[index];
+      case (line[135:132])
+        4'd0: wait_design_idle($sformatf("request %0d", index));
+        4'd1: if (previous_id >= 0) link.wait_answer(previous_id, seen, value);
+        4'd2: begin
+          if (previous_id >= 0)
+            link.wait_answer(previous_id, seen, value);
+          wait_started(previous_mask, previous_starts);
+        end
+        default: fail($sformatf("request %0d: unknown condition %0d", index, line[135:132]));
+      endcase
+      case (line[139:136])
+        4'd0: begin
+          send_case_request(line, index);
+          if (index == 0 && cases_run == 0)
+            training_hooks();
+        end
+        4'd1: begin
+          core_reset(4 + random_below(8));
+          wait_ready("a case's core reset");
+          previous_id = -1;
+        end
+        4'd2: begin
+          wait_design_idle("checkpoint");
+          check_counters(checkpoint);
+          checkpoint++;
+        end
+        default: fail($sformatf("request %0d: unknown action %0d", index, line[139:136]));
+      endcase
+    end
+  endtask
+
+  // PCs whose banks and memory words are read back: the cases' special PCs come first
+  task automatic choose_focus();
+    int score [PCS];
+    focus.delete();
+    for (int pc = 0; pc < pc_count; pc++) begin
+      score[pc] = case_files.valid_low()[pc] ? 100 : 0;
+      for (int d = 0; d < two; d++)
+        for (int v = 0; v < case_files.vref_steps(); v++)
+          for (int lane = 0; lane < pc_lanes; lane++) begin
+            logic [47:0] entry;
+            entry = phy.eyes[phy.eye_index(pc, d, v, lane)];
+            if (entry[31] || entry[23] || !entry[7] || entry[47:32] != 0
+                || int'(entry[14:8]) - int'(entry[6:0]) < int'(case_files.config_words[10]))
+              score[pc]++;
+          end
+    end
+    for (int pick = 0; pick < focus_count; pick++) begin
+      int best;
+      best = -1;
+      for (int pc = 0; pc < pc_count; pc++)
+        if (score[pc] >= 0 && (best < 0 || score[pc] > score[best]))
+          best = pc;
+      if (best < 0)
+        break;
+      focus.push_back(best);
+      score[best] = -1;
+    end
+    if (full_readback) begin
+      focus.delete();
+      for (int pc = 0; pc < pc_count; pc++)
+        focus.push_back(pc);
+    end
+  endtask
+
+  // checks made while the case's first training runs
+  task automatic training_hooks();
+    logic [3:0] seen;
+    logic [63:0] value;
+    if (!$test$plusargs("busy") && !$test$plusargs("link_resets"))
+      return;
+    link.wait_answer(previous_id, seen, value);
+    wait_started(32'h1, 0);
+    if ($test$plusargs("busy"))
+      busy_checks();
+    if ($test$plusargs("link_resets"))
+      link_reset_checks();
+  endtask
+
+  // counter banks: the bench's counts against the model's for every PC, the design's for some
+  task automatic check_counters(int checkpoint);
+    int steps;
+    steps = case_files.vref_steps();
+    for (int pc = 0; pc < pc_count; pc++)
+      for (int word = 0; word < steps * 10; word++) begin
+        logic [63:0] counted;
+        for (int k = 0; k < four; k++) begin
+          int unsigned count;
+          count = phy.step_errors[(pc * 40 + 4 * (word % 10) + k) * MAX_STEPS + word / 10];
+          counted[16 * k +: 16] = count[15:0];
+        end
+        if (counted !== model_counter(checkpoint, pc, word)) begin
+          fail($sformatf("checkpoint %0d PC %0d counter word %0d: bench counted 0x%0h, model 0x%0h",
+                         checkpoint, pc, word, counted, model_counter(checkpoint, pc, word)));
+          break;
+        end
+      end
+    foreach (focus[n])
+      for (int word = 0; word < 256; word++) begin
+        if (!full_readback && word > steps * 10 && word < 255)
+          continue;
+        void'(memory_read(MEM_PARTITION, focus[n] / 8, focus[n] % 8, word, ST_OK, 1,
+                          word < steps * 10 ? model_counter(checkpoint, focus[n], word) : '0,
+                          $sformatf("checkpoint %0d PC %0d counter word %0d", checkpoint,
+                                    focus[n], word)));
+      end
+    link.wait_idle();
+  endtask
+
+  function automatic logic [63:0] model_counter(int checkpoint, int pc, int word);
+    int steps;
+    steps = case_files.vref_steps();
+    return case_files.counters[((checkpoint * 32 + pc) * steps + word / 10) * 10 + word % 10];
+  endfunction
+
+  function automatic logic [63:0] result_word(int bank, int pc, int word);
+    logic [63:0] expected;
+    int d;
+    int kind;
+    int g;
+    d = word / 120;
+    kind = (word % 120) / 40;
+    g = word % 5;
+    for (int k = 0; k < 8; k++) begin
+      logic [23:0] fields;
+      int line;
+      line = (pc * 2 + d) * 40 + 8 * g + k;
+      fields = bank == 1 ? case_files.best[line] : case_files.last[line];
+      expected[8 * k +: 8] = fields[8 * kind +: 8];
+    end
+    return expected;
+  endfunction
+
+  // partition result banks, top memories, registers and what the PHY holds
+  task automatic check_results();
+    int log_ids [256];
+    int entries;
+    logic [63:0] value;
+
+    // result banks and summaries
+    foreach (focus[n]) begin
+      int pc;
+      pc = focus[n];
+      for (int bank = 0; bank < two; bank++)
+        for (int d = 0; d < two; d++)
+          for (int kind = 0; kind < 3; kind++)
+            for (int g = 0; g < 5; g++) begin
+              int word;
+              if (bank == 0 && kind != 2 && !full_readback)
+                continue;
+              word = d * 120 + kind * 40 + (pc % 8) * 5 + g;
+              void'(memory_read(MEM_PARTITION, pc / 8, 8 + bank, word, ST_OK, 1,
+                                result_word(bank, pc, word),
+                                $sformatf("PC %0d result bank %0d word %0d", pc, bank, word)));
+            end
+      for (int d = 0; d < two; d++)
+        void'(memory_read(MEM_PARTITION, pc / 8, 9, 240 + 8 * d + pc % 8, ST_OK, 1,
+                          case_files.summary[pc * 2 + d],
+                          $sformatf("PC %0d summary word of direction %0d", pc, d)));
+    end
+
+    // top memories: the focus PCs' words and every Vref word
+    foreach (focus[n])
+      for (int g = 0; g < 5; g++) begin
+        int word;
+        word = focus[n] * 5 + g;
+        void'(memory_read(MEM_TRAINED_RD, 0, 0, word, ST_OK, 1, case_files.trained_rd[word],
+                          $sformatf("trained_rd word %0d", word)));
+        void'(memory_read(MEM_TRAINED_WR, 0, 0, word, ST_OK, 1, case_files.trained_wr[word],
+                          $sformatf("trained_wr word %0d", word)));
+      end
+    for (int word = 160; word < 164; word++) begin
+      void'(memory_read(MEM_TRAINED_RD, 0, 0, word, ST_OK, 1, case_files.trained_rd[word],
+                        $sformatf("trained_rd word %0d", word)));
+      void'(memory_read(MEM_TRAINED_WR, 0, 0, word, ST_OK, 1, case_files.trained_wr[word],
+                        $sformatf("trained_wr word %0d", word)));
+    end
+    for (int b = 0; b < byte_total; b++)
+      if (full_readback || case_files.repair_map[b][31:16] != 0 || is_focus(b / 4))
+        void'(memory_read(MEM_REPAIR_MAP, 0, 0, b, ST_OK, 1, {32'd0, case_files.repair_map[b]},
+                          $sformatf("repair_map word %0d", b)));
+    entries = case_files.log_entries();
+    for (int word = 0; word < entries; word++)
+      log_ids[word] = memory_read(MEM_FAIL_LOG, 0, 0, word, ST_OK, 0, '0,
+                                  $sformatf("fail_log word %0d", word));
+    register_read(REG_FAIL_COUNT, {48'd0, case_files.fail_count()}, 1, value);
+    register_read(REG_STATUS, case_files.status(), 1, value);
+    link.wait_idle();
+    check_fail_log(log_ids, entries);
+    check_bench_against_model();
+    check_phy_state();
+  endtask
+
+  function automatic bit is_focus(int pc);
+    foreach (focus[n])
+      if (focus[n] == pc)
+        return 1;
+    return 0;
+  endfunction
+
+  // the log's order is binding within a PC and free between PCs
+  task automatic check_fail_log(int log_ids [256], int entries);
+    logic [31:0] words [256];
+    for (int word = 0; word < entries; word++) begin
+      logic [3:0] status;
+      logic [63:0] value;
+      link.wait_answer(log_ids[word], status, value);
+      words[word] = value[31:0];
+      if (value[63:32] != 0)
+        fail($sformatf("fail_log word %0d: 0x%0h is not zero-extended", word, value));
+    end
+    for (int pc = 0; pc < pc_count; pc++) begin
+      logic [31:0] seen [$];
+      logic [31:0] wanted [$];
+      for (int word = 0; word < entries; word++) begin
+        if (int'(words[word][27:23]) == pc)
+          seen.push_back(words[word]);
+        if (int'(case_files.fail_log[word][27:23]) == pc)
+          wanted.push_back(case_files.fail_log[word]);
+      end
+      if (seen.size() != wanted.size())
+        fail($sformatf("fail_log: %0d entries of PC %0d, expected %0d", seen.size(), pc,
+                       wanted.size()));
+      else
+        foreach (seen[k])
+          if (seen[k] !== wanted[k]) begin
+            fail($sformatf("fail_log: entry %0d of PC %0d is 0x%0h, expected 0x%0h", k, pc,
+                           seen[k], wanted[k]));
+            break;
+          end
+    end
+  endtask
+
+  // the bench's own search and repair predictions against the model's results
+  task automatic check_bench_against_model();
+    for (int pc = 0; pc < pc_count; pc++)
+      for (int d = 0; d < two; d++) begin
+        if (phy.trained_vref[d][pc] !== case_files.summary[pc * 2 + d][47:42])
+          fail($sformatf("PC %0d direction %0d: bench trained Vref %0d, model %0d", pc, d,
+                         phy.trained_vref[d][pc], case_files.summary[pc * 2 + d][47:42]));
+        for (int lane = 0; lane < pc_lanes; lane++)
+          if (phy.trained_center[d][pc * PC_LANES + lane]
+              !== case_files.best[(pc * 2 + d) * 40 + lane][23:16]) begin
+            fail($sformatf("PC %0d direction %0d lane %0d: bench center 0x%0h, model 0x%0h", pc,
+                           d, lane, phy.trained_center[d][pc * PC_LANES + lane],
+                           case_files.best[(pc * 2 + d) * 40 + lane][23:16]));
+            break;
+          end
+      end
+    for (int b = 0; b < byte_total; b++)
+      if (phy.repair_known[b] && (phy.repair_expected_enable[b] !== case_files.repair_map[b][31]
+          || phy.repair_expected_lane[b] !== case_files.repair_map[b][29:26]))
+        fail($sformatf("byte %0d: bench repair %0b lane %0d, model word 0x%0h", b,
+                       phy.repair_expected_enable[b], phy.repair_expected_lane[b],
+                       case_files.repair_map[b]));
+  endtask
+
+  task automatic check_phy_state();
+    for (int pc = 0; pc < pc_count; pc++) begin
+      for (int d = 0; d < two; d++) begin
+        logic [5:0] vref;
+        vref = case_files.summary[pc * 2 + d][47:42];
+        if (phy.vref_held[d][pc] !== vref)
+          fail($sformatf("PHY holds Vref %0d for PC %0d direction %0d, expected %0d",
+                         phy.vref_held[d][pc], pc, d, vref));
+        for (int lane = 0; lane < pc_lanes; lane++) begin
+          logic [6:0] code;
+          code = case_files.best[(pc * 2 + d) * 40 + lane][22:16];
+          if (phy.code_held[d][pc * PC_LANES + lane] !== code) begin
+            fail($sformatf("PHY holds code %0d for PC %0d direction %0d lane %0d, expected %0d",
+                           phy.code_held[d][pc * PC_LANES + lane], pc, d, lane, code));
+            break;
+          end
+        end
+      end
+    end
+    for (int b = 0; b < byte_total; b++) begin
+      logic [31:0] word;
+      word = case_files.repair_map[b];
+      if (phy.repair_enable[b] !== word[31] || (word[31] && phy.repair_lane[b] !== word[29:26]))
+        fail($sformatf("PHY holds repair %0b lane %0d for byte %0d, repair_map word 0x%0h",
+                       phy.repair_enable[b], phy.repair_lane[b], b, word));
+    end
+  endtask
+
+  // a restore loads the top memories into the PHY, where they are compared
+  task automatic restore_pcs(logic [31:0] mask, string what);
+    int id;
+    for (int pc = 0; pc < pc_count; pc++)
+      if (mask[pc])
+        phy.expect_restore(pc, 7);
+    id = post(request_header(OP_RESTORE, link.tag(), 16'd0), {29'd0, 3'd7, mask}, ST_OK, what);
+    watch_restore(id, mask, 3'd7);
+    link.wait_idle();
+    repeat (20) @(posedge core_clk);
+    if (phy.restore_pending(mask))
+      fail($sformatf("%s: some loads never came", what));
+  endtask
+
+  function automatic logic [31:0] focus_mask();
+    logic [31:0] mask;
+    mask = '0;
+    foreach (focus[n])
+      mask[focus[n]] = 1'b1;
+    return mask;
+  endfunction
+
+  task automatic run_case(string name);
+    load_case(name);
+    choose_focus();
+    configure_case();
+    run_case_requests(0);
+    wait_design_idle("end of case");
+    note($sformatf("case %s trained by core cycle %0d", name, core_cycle));
+    check_results();
+    phy.finish_case_runs();
+    note($sformatf("case %s read back by core cycle %0d", name, core_cycle));
+    restore_pcs(focus_mask(), $sformatf("restore after case %s", name));
+    check_phy_state();
+  endtask
+
+  // register file: reset values, ranges, read-only registers and refused requests
+  task automatic register_test();
+    logic [63:0] value;
+    register_read(REG_ID, ID_VALUE, 1, value);
+    register_read(REG_STATUS, 64'd0, 1, value);
+    register_read(REG_FAIL_COUNT, 64'd0, 1, value);
+    for (int address = 2; address < 14; address++)
+      register_read(address[15:0], reg_range(address[15:0]).reset, 1, value);
+    for (int address = 2; address < 14; address++) begin
+      reg_range_t range;
+      range = reg_range(address[15:0]);
+      if (range.lowest > 0)
+        register_write(address[15:0], range.lowest - 1, ST_BAD);
+      register_write(address[15:0], range.highest + 1, ST_BAD);
+      register_write(address[15:0], range.lowest | 64'h1_0000_0000_0000, ST_BAD);
+      register_write(address[15:0], range.highest, ST_OK);
+      register_read(address[15:0], range.highest, 1, value);
+      register_write(address[15:0], range.lowest, ST_OK);
+      register_read(address[15:0], range.lowest, 1, value);
+    end
+    register_write(REG_THRESHOLD, 64'd255, ST_BAD);
+    register_read(REG_THRESHOLD, reg_range(REG_THRESHOLD).lowest, 1, value);
+    register_write(REG_ID, 64'd0, ST_BAD);
+    register_write(REG_STATUS, 64'd0, ST_BAD);
+    register_write(REG_FAIL_COUNT, 64'd1, ST_BAD);
+    register_write(16'h00F, 64'd0, ST_BAD);
+    register_write(16'h100, 64'd0, ST_BAD);
+    register_read(REG_ID, ID_VALUE, 1, value);
+    void'(post(request_header(4'h0, link.tag(), 16'd0), '0, ST_BAD, "opcode 0x0"));
+    void'(post(request_header(4'h8, link.tag(), 16'd0), '0, ST_BAD, "opcode 0x8"));
+    void'(post(request_header(4'hF, link.tag(), 16'd0), '0, ST_BAD, "opcode 0xF"));
+    void'(post(request_header(OP_REG_RD, link.tag(), 16'h0F0), '0, ST_BAD, "read of register 0x0F0"));
+    void'(memory_read(4'h5, 0, 0, 0, ST_BAD, 0, '0, "memory select 5"));
+    void'(memory_read(MEM_PARTITION, 1, 10, 0, ST_BAD, 0, '0, "partition bank 10"));
+    void'(post(request_header(OP_RETRAIN, link.tag(), 16'd0), {29'd0, 3'd3, 32'd0}, ST_BAD,
+               "RETRAIN with an empty mask"));
+    void'(post(request_header(OP_RETRAIN, link.tag(), 16'd0), {29'd0, 3'd4, 32'd1}, ST_BAD,
+               "RETRAIN with no direction"));
+    void'(post(request_header(OP_RESTORE, link.tag(), 16'd0), {29'd0, 3'd0, 32'd1}, ST_BAD,
+               "RESTORE with no option"));
+    void'(post(request_header(OP_RESTORE, link.tag(), 16'd0), {29'd0, 3'd7, 32'd0}, ST_BAD,
+               "RESTORE with an empty mask"));
+    void'(link.post(request_header(OP_STATUS, link.tag(), 16'd0), '0, ST_OK, 1, 64'd0,
+                    "STATUS request"));
+    link.wait_idle();
+    reset_registers_by_writes();
+  endtask
+
+  task automatic reset_registers_by_writes();
+    for (int address = 2; address < 14; address++)
+      register_write(address[15:0], reg_range(address[15:0]).reset, ST_OK);
+  endtask
+
+  // requests while PCs are queued or training: refused or answered, never applied
+  task automatic busy_checks();
+    logic [63:0] value;
+    void'(memory_read(MEM_PARTITION, 0, 0, 0, ST_BUSY, 0, '0, "counter bank read while PC 0 trains"));
+    void'(memory_read(MEM_PARTITION, 3, 7, 5, ST_BUSY, 0, '0, "counter bank read while PC 31 trains"));
+    void'(link.post(memory_header(link.tag(), MEM_PARTITION, 2'd1, 4'd9, 8'd240), '0, ST_OK, 0, '0,
+                    "result bank read during training", 0));
+    void'(link.post(memory_header(link.tag(), MEM_TRAINED_RD, 2'd0, 4'd0, 8'd3), '0, ST_OK, 0, '0,
+                    "trained_rd read during training", 0));
+    void'(post(request_header(OP_RESTORE, link.tag(), 16'd0), {29'd0, 3'd7, 32'h0000_0001},
+               ST_BUSY, "RESTORE of a training PC"));
+    register_write(REG_DWELL, 64'd40, ST_BUSY);
+    register_write(REG_MIN_WIDTH, 64'd3, ST_BUSY);
+    register_read(REG_DWELL, shadow[REG_DWELL], 1, value);
+    register_write(REG_MAX_ACTIVE, shadow[REG_MAX_ACTIVE], ST_OK);
+    link.wait_idle();
+  endtask
+
+  // a link reset alone while training runs: cut requests and responses, then a request at once
+  task automatic link_reset_checks();
+    int id;
+    logic [3:0] status;
+    logic [63:0] value;
+
+    // request cut after its header
+    id = link.post(request_header(OP_REG_RD, link.tag(), REG_ID), '0, ST_OK, 0, '0,
+                   "request cut by a link reset", 0, '1, 1);
+    while (link.owed.size() == 0)
+      @(posedge cfg_clk);
+    repeat (3) @(posedge cfg_clk);
+    link_reset(6);
+    link.release_data = 0;
+    id = link.post(request_header(OP_REG_RD, link.tag(), REG_ID), '0, ST_OK, 1, ID_VALUE,
+                   "first request after a link reset");
+    link.wait_answer(id, status, value);
+
+    // response cut after its data word
+    link.tx_hold_low = 1;
+    repeat (8) @(posedge cfg_clk);
+    id = link.post(request_header(OP_REG_RD, link.tag(), REG_ID), '0, ST_OK, 1, ID_VALUE,
+                   "response cut by a link reset");
+    repeat (40) @(posedge cfg_clk);
+    while (!link.data_word_pending) begin
+      link.tx_pulses = 1;
+      repeat (5) @(posedge cfg_clk);
+    end
+    link_reset(5);
+    link.tx_hold_low = 0;
+    id = link.post(request_header(OP_REG_RD, link.tag(), REG_ID), '0, ST_OK, 1, ID_VALUE,
+                   "first request after the second link reset");
+    link.wait_answer(id, status, value);
+    note("link resets done, training goes on");
+  endtask
+
+  // core resets alone with the link busy: owed responses, cut packets, requests right after
+  task automatic core_reset_checks();
+    int id;
+    int first;
+    int second;
+    logic [3:0] status;
+    logic [63:0] value;
+
+    // two reads taken and owed, a core reset, a third read at once
+    link.tx_hold_low = 1;
+    repeat (4) @(posedge cfg_clk);
+    first = memory_read(MEM_TRAINED_RD, 0, 0, 1, ST_RESET, 0, '0, "first owed read");
+    second = memory_read(MEM_TRAINED_WR, 0, 0, 2, ST_RESET, 0, '0, "second owed read");
+    while (link.send_queue.size() > 0 || link.sending)
+      @(posedge cfg_clk);
+    repeat (60) @(posedge cfg_clk);
+    core_reset(6);
+    id = memory_read(MEM_TRAINED_RD, 0, 0, 3, ST_OK, 1, case_files.trained_rd[3],
+                     "third read, right after the core reset");
+    repeat (30) @(posedge cfg_clk);
+    link.tx_hold_low = 0;
+    link.wait_answer(id, status, value);
+
+    // a request cut after its header: the rest is taken after the reset and answered RESET
+    id = link.post(request_header(OP_REG_RD, link.tag(), REG_ID), '0, ST_RESET, 0, '0,
+                   "request cut by a core reset", 0, '1, 1);
+    while (link.owed.size() == 0)
+      @(posedge cfg_clk);
+    repeat (5) @(posedge cfg_clk);
+    core_reset(5);
+    link.release_data = 1;
+    id = link.post(request_header(OP_REG_RD, link.tag(), REG_DWELL), '0, ST_OK, 1, 64'd32,
+                   "first request after the core reset");
+    link.wait_answer(id, status, value);
+
+    // a response cut after its data word is completed with a RESET trailer
+    link.tx_hold_low = 1;
+    repeat (4) @(posedge cfg_clk);
+    id = link.post(request_header(OP_REG_RD, link.tag(), REG_ID), '0, ST_OK, 1, ID_VALUE,
+                   "response cut by a core reset");
+    repeat (60) @(posedge cfg_clk);
+    while (!link.data_word_pending) begin
+      link.tx_pulses = 1;
+      repeat (5) @(posedge cfg_clk);
+    end
+    core_reset(5);
+    link.tx_hold_low = 0;
+    link.wait_answer(id, status, value);
+    if (status != ST_RESET)
+      fail($sformatf("cut response completed with status %0d, expected RESET", status));
+    id = link.post(request_header(OP_REG_RD, link.tag(), REG_STATUS), '0, ST_OK, 1, 64'd0,
+                   "STATUS after core resets");
+    link.wait_answer(id, status, value);
+  endtask
+
+  // a core reset during a retrain: no strobe until a restore, which brings the trained state back
+  task automatic core_reset_in_training();
+    int id;
+    int starts;
+    logic [3:0] status;
+    logic [63:0] value;
+    configure_case();
+    for (int pc = 0; pc < pc_count; pc++)
+      if (pc % 3 == 0)
+        phy.expect_run(pc, 1, phy.trained_bit[pc]);
+    starts = phy.pattern_starts[0];
+    id = post(request_header(OP_RETRAIN, link.tag(), 16'd0), {29'd0, 3'd1, 32'h4924_9249}, ST_OK,
+              "RETRAIN before a core reset");
+    link.wait_answer(id, status, value);
+    wait_started(32'h1, starts);
+    repeat (300) @(posedge core_clk);
+    link.rx_gap_percent = 30;
+    for (int k = 0; k < 6; k++)
+      void'(link.post(memory_header(link.tag(), MEM_REPAIR_MAP, 2'd0, 4'd0, k[7:0]), '0, ST_OK, 0,
+                      '0, "read in flight at a core reset", 1));
+    repeat (3) @(posedge cfg_clk);
+    core_reset(8);
+    wait_ready("the core reset during training");
+    link.rx_gap_percent = 0;
+    link.wait_idle();
+    phy.expected_runs.delete();
+    repeat (500) @(posedge core_clk);
+    register_read(REG_STATUS, 64'd0, 1, value);
+    register_read(REG_DWELL, 64'd32, 1, value);
+    restore_pcs(32'hFFFF_FFFF, "restore after a core reset during training");
+    register_read(REG_STATUS, 64'hFFFF_FFFF_0000_0000, 1, value);
+    check_phy_state();
+  endtask
+
+  // workload figures: UI compared a cycle over the longest stretch in which the most PCs compare
+  task automatic report_workload();
+    longint smallest;
+    int partition;
+    smallest = -1;
+    partition = 0;
+    if (phy.best_stretch_length[4] == 0) begin
+      fail("no compare window in the workload");
+      return;
+    end
+    for (int p = 0; p < four; p++)
+      if (smallest < 0 || phy.best_stretch_ui[p] / phy.best_stretch_length[p] < smallest) begin
+        smallest = phy.best_stretch_ui[p] / phy.best_stretch_length[p];
+        partition = p;
+      end
+    if (phy.stretch_level[4] < PCS)
+      note($sformatf("at most %0d PCs compare in one cycle, never all %0d", phy.stretch_level[4],
+                     PCS));
+    $display("FIGURE ui_per_cycle %0d", phy.best_stretch_ui[4] / phy.best_stretch_length[4]);
+    $display("FIGURE comparing_pcs %0d", phy.stretch_level[4]);
+    $display("FIGURE comparing_cycles %0d", phy.best_stretch_length[4]);
+    $display("FIGURE partition_ui_per_cycle %0d", smallest);
+    $display("FIGURE partition_comparing_cycles %0d", phy.best_stretch_length[partition]);
+    $display("FIGURE mean_ui_per_cycle %0d", phy.total_compared_ui
+             / (phy.last_window_cycle - phy.first_window_cycle + 1));
+    $display("FIGURE train_cycles %0d", phy.last_window_cycle - phy.first_window_cycle + 1);
+    $display("FIGURE cycles %0d", core_cycle);
+  endtask
+
+  // end of the run
+
+  task automatic finish_run();
+    if (failures == 0)
+      $display("BENCH PASS %s: %0d checks, %0d responses, %0d core cycles", test_name, checks,
+               link.responses, core_cycle);
+    else
+      $display("BENCH FAIL %s: %0d failures", test_name, failures);
+    $finish;
+  endtask
+
+  initial begin
+    string name;
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_list));
+    void'($value$plusargs("max_cycles=%d", cycle_limit));
+    void'($value$plusargs("focus=%d", focus_count));
+    void'($value$plusargs("lanes_per_checker=%d", phy.lanes_per_checker));
+    full_readback = $test$plusargs("full_readback");
+    reset_registers();
+    power_up();
+    if ($test$plusargs("registers"))
+      register_test();
+    case (test_name)
+      "workload": begin
+        run_case("workload");
+        report_workload();
+      end
+      "cases": begin
+        name = "";
+        for (int k = 0; k <= case_list.len(); k++) begin
+          if (k == case_list.len() || case_list[k] == ",") begin
+            if (name != "") begin
+              if (cases_run > 0) begin
+                core_reset(6);
+                wait_ready("the core reset between cases");
+              end
+              run_case(name);
+              cases_run++;
+            end
+            name = "";
+          end else begin
+            name = {name, case_list.substr(k, k)};
+          end
+        end
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if ($test$plusargs("core_resets"))
+      core_reset_checks();
+    if ($test$plusargs("reset_in_training"))
+      core_reset_in_training();
+    link.wait_idle();
+    repeat (20) @(posedge core_clk);
+    finish_run();
+  end
+endmodule
