@@ -118,8 +118,12 @@ protocol, in which ``ready`` is a permission with a latency of two cycles.
 
 Both sides register the link at their pins, so the sender sees ``ready``
 one cycle late and its ``valid`` reaches the pins one cycle after it decides.
-A receiver that lowers ``ready`` in cycle ``t`` can still get words in cycles
-``t`` and ``t + 1``.
+A receiver decides ``ready`` for cycle ``t`` during cycle ``t - 1``, when its
+pin register holds the word of cycle ``t - 2`` and the words of cycles
+``t - 1``, ``t`` and ``t + 1`` are still unseen. It may therefore keep
+``ready`` high only while at least four places are free, the word in its pin
+register counted. Each further register stage on a haul adds two places in
+the receiver's buffer, one for each direction of the haul.
 
 Configuration packets
 ---------------------
@@ -264,9 +268,10 @@ cycle. The lane's probe count
 saturates at 255, and a probe passes when the count is at most ``THRESHOLD``
 and below 255.
 
-A ``RETRAIN`` of a direction that has never been trained or restored since
-power-up starts from the contents of result bank 1, which are undefined, so
-the host must not send one. With PRBS-7 a seed whose bits 6:0 are zero gives
+The trained centers of a ``RETRAIN`` are those of result bank 1, which holds
+the best step of the partition's last run of that direction. A ``RETRAIN`` of
+a direction that has never been trained since power-up starts from undefined
+codes; the host starts with ``TRAIN``. With PRBS-7 a seed whose bits 6:0 are zero gives
 an all-zero pattern at the PHY and in the checkers alike.
 
 Start code. The start code ``s`` of step 0 is ``START_CODE`` for a ``TRAIN``
@@ -297,7 +302,8 @@ A step is 16 probes, or 24 with the coarse scan. A lane that needs no probe
 in a slot (its search has ended, or it has no eye) repeats the code of its own
 last probe, and that probe's result is not used, though its errors count in
 the counter bank. A lane with no eye at a step has left,
-right and center equal to the step's start code, with the valid bit clear.
+right and center equal to the step's start code as it was before any coarse
+scan, with the valid bit clear.
 
 Best step. In each byte the narrowest of all ten lanes (spare included; a lane
 with no eye has width 0) is left out; the other nine of each byte are the
@@ -510,9 +516,16 @@ both                   both of the above
 =====================  =====================================================
 
 Each reset must be held low for at least 8 cycles of both clocks, with both
-clocks running. The top's core registers see a core reset at the third
-``core_clk`` edge after it is asserted and the partitions' at the sixth, so a
-load strobe can still rise in the first five cycles of a reset.
+clocks running. The top's core registers see a core reset at the third or
+fourth ``core_clk`` edge after it is asserted, and the partitions' at the
+sixth or seventh, so a load strobe can still rise in the first six cycles of a
+reset. Result words that a partition sends between the top's reset and its
+own are discarded by the top.
+
+A link reset alone restarts the framing at the block's side only. The far end
+of the link must restart its own framing in both directions with the same
+reset and drop the words that were in flight, because a word that crosses the
+reset is otherwise taken as the wrong part of a packet.
 
 ``cfg_rx_ready`` is low while either domain is in reset and rises only after
 both domains' resets have passed their synchronizers. A request offered in the
