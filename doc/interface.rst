@@ -518,8 +518,8 @@ both                   both of the above
 Each reset must be held low for at least 8 cycles of both clocks, with both
 clocks running. The top's core registers see a core reset at the third or
 fourth ``core_clk`` edge after it is asserted, and the partitions' at the
-sixth or seventh, so a load strobe can still rise in the first six cycles of a
-reset. Result words that a partition sends between the top's reset and its
+eighth edge at the latest, so a load strobe can still rise in the first seven
+cycles of a reset. Result words that a partition sends between the top's reset and its
 own are discarded by the top.
 
 A link reset alone restarts the framing at the block's side only. The far end
