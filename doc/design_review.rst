@@ -24,6 +24,13 @@ of DR-10 grew it to 278 x 111 um (Chittoor-TRN specification, Floorplan).
 A second review read the plan and the requirements again and found faults 11
 to 15 by reading them. Nothing was run for it.
 
+A third review read the changes made to the plan after that (the link
+protocol, the two-word packets and the owed-request queue, the reset stages,
+the training rules that the plan had left open, the sizing decision and the
+relay stages on the partition links) and found faults 16 to 26, each with a
+worked case. It used the kit's wire and buffer data for the hauls of fault 22
+and a small model of the link rule for its buffer depth.
+
 A run named in the table is the run of that name in the top testbench, and
 in the partition testbench too where the fault lies in the partition. A
 check named in the table is a check of the sign-off command at both levels.
@@ -170,3 +177,101 @@ Every row is planned, since no run has been made yet.
        answers each with ``RESET`` after a core reset.
      - run resets
      - planned
+   * - 16
+     - The first synthesis gave 167,000 to 184,000 cells at 320 checkers. The
+       160-checker build keeps both lanes' search state and came to about the
+       same count, so lowering the sizing parameter does not bring the
+       partition under the roughly 110,000 cells a level that the sign-off
+       machine fits.
+     - high
+     - 320 checkers and the throughput goal are kept, because no value of the
+       parameter fits. The cells are cut where the function allows, and the
+       partition's whole sign-off run at its final size decides whether the
+       machine serves.
+     - runs/ synthesis records, whole sign-off run
+     - open
+   * - 17
+     - The floorplan was derived from 69,000 cells. At the measured count the
+       planned core would be about 90% full.
+     - medium
+     - The flow sizes both outlines from the synthesized area at 63%, and the
+       specification gives the derivation.
+     - floorplan check
+     - fixed
+   * - 18
+     - A run of one direction judged only that direction, so a retrain of the
+       write direction removed a repair that the read direction still needed.
+     - high
+     - Each ``repair_map`` word keeps the narrow lanes of each direction, and
+       a run uses the stored mask of the direction that it does not train.
+     - run repair
+     - in progress
+   * - 19
+     - Each direction leaves out its own narrowest lane in the best-step
+       figure, but one spare serves both directions, so the two directions
+       can choose steps that together make a byte unrepairable.
+     - medium
+     - None yet. It needs each PC controller to know the other direction's
+       narrow lanes when it ranks its steps.
+     - none yet
+     - open
+   * - 20
+     - A core reset during result intake leaves the top's memories with parts
+       of two runs, and a later restore loads centers and a Vref code of
+       different runs.
+     - medium
+     - None yet. The planned fix clears the Vref word's valid bit at a
+       direction's first result word, sets it last, and answers a restore of
+       an unmarked direction ``BAD``.
+     - none yet
+     - open
+   * - 21
+     - After a link reset alone, a data word that the far end sends after the
+       reset is taken as a header, and a cut response shifts the far end's
+       framing.
+     - medium
+     - A link reset must restart the far end's framing in both directions,
+       which the interface manual states as an integration rule.
+     - run resets
+     - fixed
+   * - 22
+     - A receiver that keeps ready high with three places free can lose a
+       word, and the plan's registers above the partition pins failed
+       placement timing by 612 to 735 ps.
+     - medium
+     - Ready stays high only with four places free plus two for each further
+       stage, and relay stages carry the partition links across the north
+       band.
+     - run workload, the relay's own test, placement
+     - in progress
+   * - 23
+     - A reset that falls in the setup window of the first plain stage
+       reaches the partitions one edge later than the plan said.
+     - low
+     - The interface manual gives the eighth edge as the latest, so a load
+       strobe can rise in the first seven cycles.
+     - run resets
+     - fixed
+   * - 24
+     - Result words that a partition sends between the top's reset and its
+       own arrive while the top's logic is in reset.
+     - low
+     - The outcome is stated: the top discards them. The partition's run is
+       aborted by the same reset.
+     - run resets
+     - fixed
+   * - 25
+     - The fields of a lane with no eye after a coarse scan could take either
+       the start code or the first passing coarse code.
+     - low
+     - They take the start code as it was before the coarse scan.
+     - run eyes
+     - fixed
+   * - 26
+     - The load of the best centers at the end of a direction comes up to 256
+       cycles after the last window, beyond the 7-cycle step budget.
+     - low
+     - The 7-cycle budget binds a lane's search steps, that is every probe
+       load. The end-of-direction load is bounded at 256 cycles.
+     - runs workload, counts
+     - fixed
