@@ -188,11 +188,7 @@ proc drive_output {port_name net} {
     port_buffer $bterm [buffer_name $port_name] $net
 }
 
-# a flop whose output feeds only the data pin of one other flop of its clock
-# is stitched right before that flop, so that no chain ends on the first
-# stage of a synchronizer and no stage gets a second reader
-proc successor_of {inst} {
-    set net [net_of $inst QN]
+proc only_load {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
         return NULL
     }
@@ -205,8 +201,26 @@ proc successor_of {inst} {
     if {[llength $loads] != 1} {
         return NULL
     }
-    set load [lindex $loads 0]
+    return [lindex $loads 0]
+}
+
+# a flop whose output feeds only the data pin of one other flop of its clock
+# is stitched right before that flop, so that no chain ends on the first
+# stage of a synchronizer and no stage gets a second reader. The flops have
+# only an inverted output, so one inverter or buffer may stand between them.
+proc successor_of {inst} {
+    set load [only_load [net_of $inst QN]]
+    if {$load eq "NULL"} {
+        return NULL
+    }
     set next [$load getInst]
+    if {[regexp {^(INV|BUF)x} [[$next getMaster] getName]]} {
+        set load [only_load [net_of $next Y]]
+        if {$load eq "NULL"} {
+            return NULL
+        }
+        set next [$load getInst]
+    }
     if {![is_scan_flop $next] || [[$load getMTerm] getName] ne "D"} {
         return NULL
     }
