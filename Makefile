@@ -22,21 +22,32 @@ SDC_INPUTS_top := $(SDC_top) constraints/trn_top.sdc
 ABSTRACT := $(BUILD)/partition/abstract
 BLOCK_LEFS_top := $(ABSTRACT)/trn_partition.lef
 BLOCK_LIBS_top := $(ABSTRACT)/trn_partition_ss.lib
+# stages after the clock tree time the block at the slow and fast corners
+BLOCK_VIEWS_top := $(BLOCK_LEFS_top) $(patsubst %,$(ABSTRACT)/trn_partition_%.lib,ss tt ff)
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 # the top places its partitions before its pins, which follow theirs
-STAGES_partition := floorplan pins macros taps pdn scan_swap global_place scan_stitch detail_place
-STAGES_top := floorplan macros pins taps pdn scan_swap global_place scan_stitch detail_place
+STAGES_partition := floorplan pins macros taps pdn scan_swap global_place scan_stitch detail_place \
+	cts global_route detail_route final
+STAGES_top := floorplan macros pins taps pdn scan_swap global_place scan_stitch detail_place \
+	cts global_route detail_route final
 
-.PHONY: synth-partition place-partition abstract-partition synth-top place-top flow-ci clean-partition clean-top FORCE
+.PHONY: synth-partition place-partition route-partition abstract-partition gds-partition
+.PHONY: synth-top place-top route-top abstract-top gds-top
+.PHONY: flow-ci handoff pictures signoff clean-partition clean-top FORCE
 .PHONY: equivalence-partition equivalence-top equivalence-ci
 
 synth-partition: $(BUILD)/partition/synth.v
 place-partition: $(BUILD)/partition/detail_place.odb
+route-partition: $(BUILD)/partition/final.odb
 abstract-partition: $(ABSTRACT)/trn_partition.lef
+gds-partition: $(BUILD)/partition/final.gds $(ABSTRACT)/trn_partition.gds
 synth-top: $(BUILD)/top/synth.v
 place-top: $(BUILD)/top/detail_place.odb
-flow-ci: place-partition abstract-partition place-top
+route-top: $(BUILD)/top/final.odb
+abstract-top: $(BUILD)/top/abstract/trn_top.lef
+gds-top: $(BUILD)/top/final.gds
+flow-ci: route-partition abstract-partition route-top
 
 # A stage reruns only when the content of an input changes: each input has a
 # stamp holding its sha256, rewritten only when the sum differs, and stages
@@ -67,7 +78,7 @@ $(eval $(call synth_rule,top))
 # layout stages: $(1) level, $(2) stage, $(3) the previous stage's result
 define stage_rule
 $(call command_stamp,$(1)-$(2),$(call layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log))
-$(BUILD)/$(1)/$(2).odb: $(call stamps,flow/$(1)/$(2).tcl $(FLOW_COMMON) $(SDC_INPUTS_$(1)) $(BUILD)/$(1)/$(3) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1))) $(HASH)/$(1)-$(2).cmd
+$(BUILD)/$(1)/$(2).odb: $(call stamps,flow/$(1)/$(2).tcl $(FLOW_COMMON) $(SDC_INPUTS_$(1)) $(BUILD)/$(1)/$(3) $(BLOCK_VIEWS_$(1))) $(HASH)/$(1)-$(2).cmd
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(2) of $(DESIGN_$(1))"
 	@FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) STAGE_IN=$(basename $(3)) SDC_FILE=$(SDC_$(1)) \
@@ -80,18 +91,84 @@ inputs = synth.v $(patsubst %,%.odb,$(filter-out $(lastword $(1)),$(1)))
 $(foreach level,partition top,$(foreach n,$(shell seq $(words $(STAGES_$(level)))),\
 	$(eval $(call stage_rule,$(level),$(word $(n),$(STAGES_$(level))),$(word $(n),$(call inputs,$(STAGES_$(level))))))))
 
-# the partition's abstract for the top: LEF and Liberty of each corner
+# each level's abstract: LEF, and Liberty of each corner in a session of
+# its own; the partition's serves the top
 ABSTRACT_CORNERS := SS TT FF
-$(call command_stamp,partition-abstract,$(ABSTRACT_CORNERS) $(call layout,flow/partition/abstract.tcl,$(BUILD)/partition/logs/abstract_CORNER.log))
-$(ABSTRACT)/trn_partition.lef: $(call stamps,flow/partition/abstract.tcl $(FLOW_COMMON) $(SDC_INPUTS_partition) $(BUILD)/partition/detail_place.odb) $(HASH)/partition-abstract.cmd
-	@mkdir -p $(ABSTRACT) $(BUILD)/partition/logs
-	@echo "abstract of trn_partition"
+ABSTRACT_DIR_partition := $(ABSTRACT)
+ABSTRACT_DIR_top := $(BUILD)/top/abstract
+define abstract_rule
+$(call command_stamp,$(1)-abstract,$(ABSTRACT_CORNERS) $(call layout,flow/$(1)/abstract.tcl,$(BUILD)/$(1)/logs/abstract_CORNER.log))
+$(ABSTRACT_DIR_$(1))/$(DESIGN_$(1)).lef: $(call stamps,flow/$(1)/abstract.tcl $(FLOW_COMMON) $(SDC_INPUTS_$(1)) $(BUILD)/$(1)/final.odb $(BLOCK_VIEWS_$(1))) $(HASH)/$(1)-abstract.cmd
+	@mkdir -p $(ABSTRACT_DIR_$(1)) $(BUILD)/$(1)/logs
+	@echo "abstract of $(DESIGN_$(1))"
 	@for corner in $(ABSTRACT_CORNERS); do \
-		FLOW_DIR=flow BUILD_DIR=$(BUILD)/partition STAGE_IN=detail_place SDC_FILE=$(SDC_partition) CORNER=$$corner \
-		$(call layout,flow/partition/abstract.tcl,$(BUILD)/partition/logs/abstract_$$corner.log) \
-		|| { grep -E '^(Error|\[ERROR)' $(BUILD)/partition/logs/abstract_$$corner.log | tail -5; rm -f $@; exit 1; }; \
+		FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) STAGE_IN=final SDC_FILE=$(SDC_$(1)) CORNER=$$$$corner \
+		BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" \
+		$(call layout,flow/$(1)/abstract.tcl,$(BUILD)/$(1)/logs/abstract_$$$$corner.log) \
+		|| { grep -E '^(Error|\[ERROR)' $(BUILD)/$(1)/logs/abstract_$$$$corner.log | tail -5; rm -f $$@; exit 1; }; \
 	done
-$(patsubst %,$(ABSTRACT)/trn_partition_%.lib,ss tt ff): $(ABSTRACT)/trn_partition.lef
+$(patsubst %,$(ABSTRACT_DIR_$(1))/$(DESIGN_$(1))_%.lib,ss tt ff): $(ABSTRACT_DIR_$(1))/$(DESIGN_$(1)).lef
+endef
+$(eval $(call abstract_rule,partition))
+$(eval $(call abstract_rule,top))
+
+# GDS: the routed DEF with the layouts of the kit's cells, and at the top
+# the partition's own GDS; the SRAMs have none and stay empty
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_BLOCKS_top := $(BUILD)/partition/final.gds
+define gds_rule
+$(BUILD)/$(1)/final.gds: flow/common/stream_gds.py $(BUILD)/$(1)/final.odb $(BLOCK_LEFS_$(1)) $(GDS_BLOCKS_$(1))
+	@echo "GDS of $(DESIGN_$(1))"
+	@python3 flow/common/stream_gds.py --def $(BUILD)/$(1)/final.def --top $(DESIGN_$(1)) \
+		--technology $(PLATFORM)/KLayout/asap7.lyt $$(addprefix --lef ,$(GDS_LEFS) $(BLOCK_LEFS_$(1))) \
+		$$(addprefix --gds ,$(GDS_CELLS) $(GDS_BLOCKS_$(1))) --empty 'fakeram.*' --out $$@ \
+		> $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -5 $(BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+endef
+$(eval $(call gds_rule,partition))
+$(eval $(call gds_rule,top))
+$(ABSTRACT)/trn_partition.gds: $(BUILD)/partition/final.gds
+	@mkdir -p $(dir $@)
+	@cp $< $@
+
+# hand-off views of both levels, the constraints of each mode written with
+# the tree's arrivals resolved
+HANDOFF := $(BUILD)/handoff
+MODES := func shift
+define handoff_rule
+$(HANDOFF)/$(1)/%.sdc: $(BUILD)/$(1)/final.odb $(SDC_INPUTS_$(1)) constraints/$(DESIGN_$(1)).shift.sdc flow/common/write_sdc.tcl
+	@mkdir -p $$(dir $$@)
+	@FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) STAGE_IN=final SDC_FILE=constraints/$$*.sdc SDC_OUT=$$@ \
+		BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" \
+		$(call layout,flow/common/write_sdc.tcl,$(BUILD)/$(1)/logs/sdc_$$(notdir $$*).log)
+$(HANDOFF)/$(1)/$(DESIGN_$(1)).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(DESIGN_$(1)).v: $(BUILD)/$(1)/final.odb
+$(HANDOFF)/$(1)/$(DESIGN_$(1)).spef: $(BUILD)/$(1)/final.odb
+$(HANDOFF)/$(1)/$(DESIGN_$(1)).lef: $(ABSTRACT_DIR_$(1))/$(DESIGN_$(1)).lef
+$(HANDOFF)/$(1)/$(DESIGN_$(1)).%.lib: $(ABSTRACT_DIR_$(1))/$(DESIGN_$(1)).lef
+	@mkdir -p $$(dir $$@)
+	@cp $(ABSTRACT_DIR_$(1))/$(DESIGN_$(1))_$$*.lib $$@
+$(HANDOFF)/$(1)/$(DESIGN_$(1)).gds $(HANDOFF)/$(1)/$(DESIGN_$(1)).lef:
+	@mkdir -p $$(dir $$@)
+	@cp $$< $$@
+$(HANDOFF)/$(1)/$(DESIGN_$(1)).v $(HANDOFF)/$(1)/$(DESIGN_$(1)).spef:
+	@mkdir -p $$(dir $$@)
+	@cp $(BUILD)/$(1)/final$$(suffix $$@) $$@
+HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(DESIGN_$(1)),.gds .lef .ss.lib .tt.lib .ff.lib .v .spef $(MODES:%=.%.sdc))
+endef
+$(eval $(call handoff_rule,partition))
+$(eval $(call handoff_rule,top))
+handoff: $(HANDOFF_FILES)
+
+# pictures of the routed levels for the documents
+pictures: doc/trn_partition.png doc/trn_top.png
+doc/trn_%.png: $(BUILD)/%/final.odb flow/common/picture.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_DIR=flow DEF_FILE=$(BUILD)/$*/final.def BLOCK_LEFS="$(BLOCK_LEFS_$*)" \
+		IMAGE_WIDTH=$(if $(filter top,$*),1400,900) IMAGE_FILE=$@ \
+		openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
+		|| { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
 
 # the last netlist of each level against its RTL, partitions as boxes at the top
 EQUIV_OPTIONS_partition := --clock core_clk
@@ -102,6 +179,21 @@ equivalence-partition equivalence-top: equivalence-%: $(BUILD)/%/detail_place.od
 	@echo "equivalence of $(DESIGN_$*)"
 	@$(call equivalence,$(DESIGN_$*),$(BUILD)/$*/detail_place.v,$(BUILD)/$*/stages,$(BUILD)/$*/equivalence,$(EQUIV_OPTIONS_$*),$(EQUIV_SOURCES_$*))
 equivalence-ci: equivalence-partition equivalence-top
+
+# sign-off: every level rebuilt to GDS from nothing, the sign-off command
+# whole on each level, the partition first, then the project's own checks on
+# the final netlists; a failing level does not stop the next
+SIGNOFF_JOBS ?= 4
+signoff:
+	@$(MAKE) --no-print-directory clean-partition clean-top
+	@$(MAKE) --no-print-directory gds-partition gds-top abstract-partition
+	@status=0; \
+	signoff run signoff/trn_partition.toml -j $(SIGNOFF_JOBS) -D layout=$(BUILD)/partition/final.def || status=1; \
+	signoff run signoff/trn_top.toml -j $(SIGNOFF_JOBS) -D layout=$(BUILD)/top/final.def -D abstract=$(ABSTRACT) || status=1; \
+	$(MAKE) --no-print-directory -f scripts/checks.mk checks \
+		VT_NETLIST_partition=$(BUILD)/partition/final.v VT_NETLIST_top=$(BUILD)/top/final.v \
+		SCAN_DEF_partition=$(BUILD)/partition/final.def SCAN_DEF_top=$(BUILD)/top/final.def || status=1; \
+	exit $$status
 
 clean-partition:
 	rm -rf $(BUILD)/partition $(HASH)/$(BUILD)/partition $(HASH)/partition-*

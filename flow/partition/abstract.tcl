@@ -1,9 +1,9 @@
 # the driving cells of the constraints would go into every arc of the model
 set ::env(SDC_WITHOUT_DRIVERS) 1
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/stage.tcl
 
-set_routing_layers -signal M2-M6
-estimate_parasitics -placement
+read_spef $::env(BUILD_DIR)/final.spef
 
 # one corner a session, since with several loaded every view gets the slow
 # corner's clock-to-output
