@@ -130,6 +130,7 @@ module trn_top_tb;
   bit      full_readback = 0;
   int      focus [$];
   int      cases_run = 0;
+  bit      status_told [PCS];
 
   // registers as written
   logic [63:0] shadow [16];
@@ -213,7 +214,7 @@ module trn_top_tb;
   task automatic power_up();
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    repeat (12) @(posedge core_clk);
+    repeat (12) @(posedge cfg_clk);
     armed = 1'b1;
     fork
       begin
@@ -230,11 +231,12 @@ module trn_top_tb;
     wait_ready("power-up");
   endtask
 
-  // a core reset: the registers return to their reset values and the PHY keeps its state
+  // A reset is held for at least 8 cycles of both clocks; the registers return to their reset
+  // values and the PHY keeps its state.
   task automatic core_reset(int cycles);
     between_core_edges();
     core_rst_n = 1'b0;
-    repeat (cycles) @(posedge core_clk);
+    repeat (cycles < 8 ? 8 : cycles) @(posedge cfg_clk);
     between_core_edges();
     core_rst_n = 1'b1;
     reset_registers();
@@ -243,7 +245,7 @@ module trn_top_tb;
   task automatic link_reset(int cycles);
     between_cfg_edges();
     cfg_rst_n = 1'b0;
-    repeat (cycles) @(posedge cfg_clk);
+    repeat (cycles < 8 ? 8 : cycles) @(posedge cfg_clk);
     between_cfg_edges();
     cfg_rst_n = 1'b1;
   endtask
@@ -291,6 +293,35 @@ module trn_top_tb;
     return {mask, 32'd0};
   endfunction
 
+  // a PC counts as training until its results are written and its repair is loaded
+  task automatic check_status(logic [63:0] status);
+    for (int pc = 0; pc < pc_count; pc++) begin
+      if (status_told[pc] || status[pc])
+        continue;
+      if (phy.run_on[pc] || phy.repair_due[pc]) begin
+        status_told[pc] = 1;
+        watch_idle_claim(pc, status);
+      end else if (phy.trained_bit[pc] && !status[32 + pc]) begin
+        status_told[pc] = 1;
+        fail($sformatf("STATUS 0x%0h shows PC %0d idle before its trained bit is set", status,
+                       pc));
+      end
+    end
+  endtask
+
+  task automatic watch_idle_claim(int pc, logic [63:0] status);
+    fork
+      begin
+        realtime seen;
+        seen = $realtime;
+        while (phy.run_on[pc] || phy.repair_due[pc])
+          @(posedge core_clk);
+        fail($sformatf("STATUS 0x%0h read at %t shows PC %0d idle, its repair is loaded at %t",
+                       status, seen, pc, $realtime));
+      end
+    join_none
+  endtask
+
   // wait until no PC is queued or training and every run's results and repairs are out
   task automatic wait_design_idle(string what);
     longint limit;
@@ -299,6 +330,7 @@ module trn_top_tb;
     link.wait_idle();
     forever begin
       register_read(REG_STATUS, '0, 0, status);
+      check_status(status);
       if (status[31:0] == 0 && phy.all_idle() && status[63:32] == trained_mask()[63:32])
         break;
       if (core_cycle > limit) begin
@@ -466,7 +498,7 @@ module trn_top_tb;
             training_hooks();
         end
         4'd1: begin
-          core_reset(4 + random_below(8));
+          core_reset(8 + random_below(8));
           wait_ready("a case's core reset");
           previous_id = -1;
         end
@@ -948,14 +980,14 @@ module trn_top_tb;
     link.wait_answer(id, status, value);
     wait_started(32'h1, starts);
     repeat (300) @(posedge core_clk);
-    link.rx_gap_percent = 30;
+    link.rx_gap_percent = 40;
     for (int k = 0; k < 6; k++)
       void'(link.post(memory_header(link.tag(), MEM_REPAIR_MAP, 2'd0, 4'd0, k[7:0]), '0, ST_OK, 0,
                       '0, "read in flight at a core reset", 1));
     repeat (3) @(posedge cfg_clk);
     core_reset(8);
     wait_ready("the core reset during training");
-    link.rx_gap_percent = 0;
+    link.rx_gap_percent = 15;
     link.wait_idle();
     phy.expected_runs.delete();
     repeat (500) @(posedge core_clk);
@@ -992,6 +1024,8 @@ module trn_top_tb;
     $display("FIGURE mean_ui_per_cycle %0d", phy.total_compared_ui
              / (phy.last_window_cycle - phy.first_window_cycle + 1));
     $display("FIGURE train_cycles %0d", phy.last_window_cycle - phy.first_window_cycle + 1);
+    $display("FIGURE train_start_ns %0d", longint'(phy.first_window_time));
+    $display("FIGURE train_end_ns %0d", longint'(phy.last_window_time));
     $display("FIGURE cycles %0d", core_cycle);
   endtask
 
@@ -999,8 +1033,8 @@ module trn_top_tb;
 
   task automatic finish_run();
     if (failures == 0)
-      $display("BENCH PASS %s: %0d checks, %0d responses, %0d core cycles", test_name, checks,
-               link.responses, core_cycle);
+      $display("BENCH PASS %s: %0d responses, %0d core cycles", test_name, link.responses,
+               core_cycle);
     else
       $display("BENCH FAIL %s: %0d failures", test_name, failures);
     $finish;

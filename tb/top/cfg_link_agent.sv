@@ -44,8 +44,8 @@ module cfg_link_agent
   logic [7:0]  next_tag = 8'h80;
 
   // stimulus settings
-  int unsigned rx_gap_percent = 0;
-  int unsigned tx_ready_percent = 100;
+  int unsigned rx_gap_percent = 15;
+  int unsigned tx_ready_percent = 75;
   bit          tx_hold_low = 0;
   int          tx_pulses = 0;
   bit          release_data = 0;
@@ -54,12 +54,10 @@ module cfg_link_agent
   bit          trace = 0;
   longint      cycle = 0;
   int          responses = 0;
-  int          words_sent = 0;
   bit          core_reset_open = 0;
   bit          data_word_pending = 0;
   logic [63:0] data_word;
   longint      data_word_cycle;
-  longint      rx_ready_rise = -1;
   int          core_low_cycles = 0;
   int          link_low_cycles = 0;
 
@@ -72,6 +70,8 @@ module cfg_link_agent
 
   initial begin
     trace = $test$plusargs("trace");
+    void'($value$plusargs("rx_gap_percent=%d", rx_gap_percent));
+    void'($value$plusargs("tx_ready_percent=%d", tx_ready_percent));
     cfg_rx_valid = 1'b0;
     cfg_rx_data = '0;
     cfg_tx_ready = 1'b0;
@@ -215,8 +215,6 @@ module cfg_link_agent
     link_low_cycles = cfg_rst_n ? 0 : link_low_cycles + 1;
     if ((core_low_cycles > RESET_GRACE || link_low_cycles > RESET_GRACE) && cfg_rx_ready !== 1'b0)
       fail("cfg_rx_ready is not low while a reset is asserted");
-    if (cfg_rx_ready === 1'b1 && !rx_ready_last)
-      rx_ready_rise = cycle;
     if (core_reset_open && core_rst_n && cfg_rx_ready === 1'b1)
       core_reset_open = 0;
 
@@ -267,7 +265,6 @@ module cfg_link_agent
           if (current.hold_data)
             release_data = 0;
         end
-        words_sent++;
       end
     end
     cfg_rx_valid <= send;

@@ -24,6 +24,7 @@ module phy_model
   // register stages, so strobes sampled in the first edges after it are still taken.
   localparam int RESET_STROBE_GRACE = 8;
   localparam int STEP_LIMIT = 7;
+  localparam int FINAL_LOAD_LIMIT = 256;
 
   // registers as the design holds them
   int dwell = 32;
@@ -87,7 +88,7 @@ module phy_model
   longint      window_start [PCS];
   longint      window_end [PCS];
   bit          awaiting_load [PCS];
-  longint      load_deadline [PCS];
+  longint      window_last [PCS];
   bit          code_mismatch_told [PCS];
 
   // lane search, as the bench predicts it
@@ -129,6 +130,7 @@ module phy_model
   bit          trained_known [2][PCS];
   int          trained_width [2][LANES];
   bit          trained_bit [PCS];
+  logic [9:0]  narrow_lanes [2][BYTES];
   logic        repair_known [BYTES];
   logic        repair_expected_enable [BYTES];
   logic [3:0]  repair_expected_lane [BYTES];
@@ -147,6 +149,8 @@ module phy_model
   longint      total_compared_ui = 0;
   longint      first_window_cycle = -1;
   longint      last_window_cycle = -1;
+  realtime     first_window_time = 0;
+  realtime     last_window_time = 0;
 
   bit          trace = 0;
 
@@ -174,6 +178,8 @@ module phy_model
       repair_enable[b] = 1'b0;
       repair_lane[b] = 4'd0;
       repair_known[b] = 1'b0;
+      narrow_lanes[0][b] = '0;
+      narrow_lanes[1][b] = '0;
       repair_expected_enable[b] = 1'b0;
       repair_expected_lane[b] = 4'd0;
     end
@@ -498,34 +504,32 @@ module phy_model
     predict_probe(pc, 0);
   endfunction
 
-  // repair of the run's bytes, from the best steps of its directions
+  // Repair of the run's bytes: the narrow lanes of the run's directions, and for a direction
+  // that the run does not train, those that its last run left in the byte's repair_map word.
   function automatic void predict_repair(int pc);
     for (int b = 0; b < four; b++) begin
+      int byte_index;
+      logic [9:0] narrow;
       int narrow_count;
       int narrow_lane;
-      bit spare_narrow;
-      int byte_index;
       byte_index = pc * 4 + b;
+      for (int d = 0; d < two; d++)
+        if (run_directions[pc][d])
+          for (int j = 0; j < ten; j++)
+            narrow_lanes[d][byte_index][j] = trained_width[d][pc * PC_LANES + b * 10 + j]
+                                             < min_width;
+      narrow = narrow_lanes[0][byte_index] | narrow_lanes[1][byte_index];
       narrow_count = 0;
       narrow_lane = 0;
-      spare_narrow = 0;
-      for (int j = 0; j < ten; j++) begin
-        bit narrow;
-        narrow = 0;
-        for (int d = 0; d < two; d++)
-          if (run_directions[pc][d] && trained_width[d][pc * PC_LANES + b * 10 + j] < min_width)
-            narrow = 1;
-        if (narrow && j == 9)
-          spare_narrow = 1;
-        else if (narrow) begin
+      for (int j = 0; j < 9; j++)
+        if (narrow[j]) begin
           narrow_count++;
           narrow_lane = j;
         end
-      end
       repair_known[byte_index] = 1'b1;
-      repair_expected_enable[byte_index] = (narrow_count == 1 && !spare_narrow);
-      repair_expected_lane[byte_index] = (narrow_count == 1 && !spare_narrow) ? narrow_lane[3:0]
-                                                                              : 4'd0;
+      repair_expected_enable[byte_index] = narrow_count == 1 && !narrow[9];
+      repair_expected_lane[byte_index] = repair_expected_enable[byte_index] ? narrow_lane[3:0]
+                                                                            : 4'd0;
     end
     repair_due[pc] = 1;
   endfunction
@@ -657,12 +661,21 @@ module phy_model
     predict_repair(pc);
   endfunction
 
+  // a probe load, step boundaries included, within 7 cycles, and the final load within 256
+  function automatic bit final_load_due(int pc);
+    return step[pc] + 1 == vref_steps && probe[pc] == step_probes[pc];
+  endfunction
+
+  function automatic int load_limit(int pc);
+    return final_load_due(pc) ? FINAL_LOAD_LIMIT : STEP_LIMIT;
+  endfunction
+
   function automatic string load_name(int pc);
-    if (!phy_vref_load[pc])
-      return $sformatf("load of probe %0d of step %0d", probe[pc], step[pc]);
-    if (step[pc] + 1 == vref_steps)
+    if (final_load_due(pc))
       return "final load of the best step's centers";
-    return $sformatf("load of step %0d", step[pc] + 1);
+    if (probe[pc] == step_probes[pc])
+      return $sformatf("first load of step %0d", step[pc] + 1);
+    return $sformatf("load of probe %0d of step %0d", probe[pc], step[pc]);
   endfunction
 
   function automatic void take_training_load(int pc);
@@ -673,10 +686,10 @@ module phy_model
                      cycle, window_end[pc]));
       end_window(pc);
     end
-    if (awaiting_load[pc] && cycle > load_deadline[pc])
+    if (awaiting_load[pc] && cycle > window_last[pc] + load_limit(pc))
       fail($sformatf("PC %0d direction %0d: %s %0d cycles after the window that ended in cycle %0d, limit %0d",
-                     pc, d, load_name(pc), cycle - (load_deadline[pc] - STEP_LIMIT),
-                     load_deadline[pc] - STEP_LIMIT, STEP_LIMIT));
+                     pc, d, load_name(pc), cycle - window_last[pc], window_last[pc],
+                     load_limit(pc)));
     awaiting_load[pc] = 0;
     if (phy_dly_target[pc] !== d[0] || (phy_vref_load[pc] && phy_vref_target[pc] !== d[0]))
       fail($sformatf("PC %0d: load target %0b/%0b in direction %0d", pc, phy_dly_target[pc],
@@ -780,7 +793,7 @@ module phy_model
     v = step[pc];
     window_open[pc] = 0;
     awaiting_load[pc] = 1;
-    load_deadline[pc] = window_end[pc] + STEP_LIMIT;
+    window_last[pc] = window_end[pc];
     for (int lane = 0; lane < pc_lanes; lane++) begin
       int g;
       int unsigned sum;
@@ -887,9 +900,9 @@ module phy_model
     take_strobes();
 
     for (int pc = 0; pc < pc_count; pc++)
-      if (awaiting_load[pc] && cycle > load_deadline[pc] + 4096) begin
+      if (awaiting_load[pc] && cycle > window_last[pc] + FINAL_LOAD_LIMIT) begin
         fail($sformatf("PC %0d: no phy_dly_load after the window that ended in cycle %0d", pc,
-                       load_deadline[pc] - STEP_LIMIT));
+                       window_last[pc]));
         awaiting_load[pc] = 0;
       end
 
@@ -947,9 +960,12 @@ module phy_model
     // throughput
     total_compared_ui += cycle_ui;
     if (in_window_pcs > 0) begin
-      if (first_window_cycle < 0)
+      if (first_window_cycle < 0) begin
         first_window_cycle = next;
+        first_window_time = $realtime;
+      end
       last_window_cycle = next;
+      last_window_time = $realtime;
     end
     for (int s = 0; s < 5; s++) begin
       int count;

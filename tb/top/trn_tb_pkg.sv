@@ -88,19 +88,12 @@ package trn_tb_pkg;
 
   // failures and the end of a run
   int unsigned failures = 0;
-  int unsigned checks = 0;
   int unsigned fail_limit = 200;
 
   function automatic void fail(string what);
     failures++;
     if (failures <= fail_limit)
       $display("BENCH FAIL %t: %s", $realtime, what);
-  endfunction
-
-  function automatic void expect_equal(logic [63:0] seen, logic [63:0] wanted, string what);
-    checks++;
-    if (seen !== wanted)
-      fail($sformatf("%s: 0x%0h, expected 0x%0h", what, seen, wanted));
   endfunction
 
   function automatic void note(string what);
