@@ -1032,11 +1032,13 @@ module trn_top_tb;
   // end of the run
 
   task automatic finish_run();
-    if (failures == 0)
-      $display("BENCH PASS %s: %0d responses, %0d core cycles", test_name, link.responses,
-               core_cycle);
-    else
-      $display("BENCH FAIL %s: %0d failures", test_name, failures);
+    $display("BENCH NOTE %s: %0d failures, %0d responses, %0d core cycles", test_name, failures,
+             link.responses, core_cycle);
+    if (failures != 0) begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d failures in test %s", failures, test_name);
+    end
+    $display("BENCH PASS");
     $finish;
   endtask
 
