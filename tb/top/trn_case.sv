@@ -19,9 +19,6 @@ module trn_case;
   logic [39:0]  pattern [64];
 
   // config.hex lines
-  function automatic int dwell();          return int'(config_words[0]);  endfunction
-  function automatic int settle();         return int'(config_words[1]);  endfunction
-  function automatic int threshold();      return int'(config_words[2]);  endfunction
   function automatic int vref_steps();     return int'(config_words[3]);  endfunction
   function automatic int pcs();            return int'(config_words[12]); endfunction
   function automatic logic [31:0] valid_low(); return config_words[13][31:0]; endfunction
