@@ -371,24 +371,36 @@ pending bits again, so that those directions are trained in a later run,
 even if the current run trains them too. The response of ``TRAIN`` and
 ``RETRAIN`` is sent when the PCs are queued, not when they are trained.
 
-Repair. When a run ends, the repair mapper judges each byte on the directions
-of that run. A lane is narrow if in any of these directions it has no eye or
-its width is below ``MIN_WIDTH``. A byte with no narrow lane among lanes 0 to
-8 gets no repair. A byte with exactly one narrow lane among lanes 0 to 8 and a
-spare that is not narrow is repaired: that lane is replaced by the spare. Any
-other byte with a narrow lane is unrepairable and gets no repair. The byte's
-word in ``repair_map`` is written, and the repair is loaded into the PHY with
-``phy_rpr_load``.
+Repair. When a run ends, the repair mapper finds each byte's narrow lanes in
+each direction of the run. A lane is narrow in a direction if it has no eye
+there or its width is below ``MIN_WIDTH``. For a direction that is not in the
+run, the byte's narrow lanes of that direction are taken from its
+``repair_map`` word, as the last run of that direction left them. A lane is
+narrow if it is narrow in either direction. A byte with no narrow lane among
+lanes 0 to 8 gets no repair. A byte with exactly one narrow lane among lanes 0
+to 8 and a spare that is not narrow is repaired: that lane is replaced by the
+spare. Any other byte with a narrow lane is unrepairable and gets no repair.
+The byte's word in ``repair_map`` is written with the narrow lanes of both
+directions, and the repair is loaded into the PHY with ``phy_rpr_load``. The
+run's narrow-lane entries in ``fail_log`` are those of its own directions.
+The narrow lanes of a direction that has never been trained since power-up
+are undefined, and the host starts with ``TRAIN``, which trains both
+directions.
 
 At the top a PC counts as queued or training from its grant until its results
-are in the top's memories and its repair has been loaded, so that a new grant
-never overtakes the repair of the run before it.
+are in the top's memories and its repair command has been sent to the
+partition, so that a new grant never overtakes the repair of the run before
+it. The repair strobe reaches the PHY port at most 16 core cycles after the
+PC's busy bit clears.
 
 ``RESTORE`` is answered ``BUSY`` if any PC of its mask is queued or
 training; else it loads, for each PC of the mask, the chosen directions'
 codes and Vref from ``trained_rd`` or ``trained_wr`` (a direction's codes and
 Vref in one strobe cycle, read before write) and the repairs from
-``repair_map``, and is answered when all loads have been sent. A restore sets
+``repair_map``, and is answered when all load commands have been sent to the
+partitions. Its last strobe reaches the PHY port at most 16 core cycles after
+the response's trailer leaves the core, so the answer and the strobe can come
+in either order. A restore sets
 the PC's trained bit. Codes of lanes whose trained field is not valid are
 loaded as stored.
 
@@ -407,9 +419,9 @@ memory             contents
 ``trained_wr``     the same for the write direction
 ``repair_map``     word ``B`` (byte 0 to 127): bit 31 repaired, bit 30
                    unrepairable, bits 29:26 replaced lane (0 if none), bits
-                   25:16 the
-                   byte's narrow lanes (bit ``16 + j`` for lane ``j``), bits
-                   15:8 the spare's smallest width over the run's directions
+                   25:16 the byte's narrow lanes in the read direction (bit
+                   ``16 + j`` for lane ``j``), bits 15:6 those in the write
+                   direction (bit ``6 + j``), bits 5:0 zero
 ``fail_log``       circular log: entry ``n`` at word ``n mod 256``. Bits 31:28
                    kind (1 narrow lane, 2 byte repaired, 3 byte unrepairable),
                    27:23 PC, 22:21 byte of the PC, 20:17 lane of the byte,
