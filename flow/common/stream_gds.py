@@ -24,8 +24,21 @@ def is_via(cell):
     return cell.name.startswith("VIA_") or cell.name.endswith("_DEF_FILL")
 
 
+def shapes_of(cell):
+    layout = cell.layout()
+    shapes = {}
+    for index in layout.layer_indexes():
+        region = db.Region(cell.begin_shapes_rec(index))
+        if not region.is_empty():
+            # in nanometres, whatever the file's unit
+            info = layout.get_info(index)
+            shapes[(info.layer, info.datatype)] = region.transformed(db.ICplxTrans(layout.dbu / 0.001))
+    return shapes
+
+
 def same_shapes(first, second):
-    return first.bbox() == second.bbox() and first.begin_shapes_rec(0).at_end() == second.begin_shapes_rec(0).at_end()
+    ours, theirs = shapes_of(first), shapes_of(second)
+    return ours.keys() == theirs.keys() and all((ours[key] ^ theirs[key]).is_empty() for key in ours)
 
 
 def fill_cells(layout, gds_file, waiting):
@@ -41,15 +54,19 @@ def fill_cells(layout, gds_file, waiting):
     below = set()
     for cell in wanted:
         below.update(cell.called_cells())
+    created = []
     for index in below:
         cell = source.cell(index)
         target = layout.cell(cell.name)
         if target is None:
             target = layout.create_cell(cell.name)
+            created.append(cell)
         elif cell.name in waiting:
             waiting.discard(cell.name)
+            created.append(cell)
         elif is_via(target) and not same_shapes(target, cell):
             target = layout.create_cell(f"{source.top_cell().name}_{cell.name}")
+            created.append(cell)
         else:
             cell.clear()
         mapping.map(index, target.cell_index())
@@ -57,6 +74,17 @@ def fill_cells(layout, gds_file, waiting):
         mapping.map(cell.cell_index(), layout.cell(cell.name).cell_index())
         waiting.discard(cell.name)
     layout.copy_tree_shapes(source, mapping)
+
+    # the shapes are copied above, the instances of subcells here
+    scale = db.ICplxTrans(source.dbu / layout.dbu)
+    for cell in wanted + created:
+        target = layout.cell(mapping.cell_mapping(cell.cell_index()))
+        for inst in cell.each_inst():
+            array = inst.cell_inst.dup()
+            array.cell_index = mapping.cell_mapping(array.cell_index)
+            if source.dbu != layout.dbu:
+                array.transform(scale)
+            target.insert(array)
     return [cell.name for cell in wanted]
 
 
