@@ -41,6 +41,8 @@ module repair_mapper
 
   typedef enum logic [2:0] {
     B_IDLE,
+    B_FETCH,
+    B_MERGE,
     B_REPAIR,
     B_NARROW,
     B_BYTES,
@@ -66,7 +68,7 @@ module repair_mapper
   logic [2:0]             m1_done_pc;
   logic [1:0]             m1_done_directions;
 
-  logic [3:0][39:0]       narrow;
+  logic [3:0][1:0][39:0]  narrow;
   logic [3:0][1:0][39:0][7:0] span;
   logic [7:0]             narrow_limit;
 
@@ -81,6 +83,7 @@ module repair_mapper
   logic [1:0]             item;
   logic [1:0]             drain;
   logic [39:0]            work;
+  logic [1:0][39:0]       mask;
   logic [3:0]             byte_repaired;
   logic [3:0]             byte_unrepairable;
   logic [3:0][3:0]        byte_lane;
@@ -101,7 +104,7 @@ module repair_mapper
   logic [1:0]             op_byte;
   logic [39:0]            op_lane;
   logic [3:0]             op_lane_in_byte;
-  logic [9:0]             op_narrow;
+  logic [1:0][9:0]        op_mask;
   logic                   op_repaired;
   logic                   op_unrepairable;
   logic [3:0]             op_replaced;
@@ -111,7 +114,7 @@ module repair_mapper
   op_t                    sel_kind;
   logic [1:0]             sel_byte;
   logic [3:0]             sel_lane_in_byte;
-  logic [9:0]             sel_narrow;
+  logic [1:0][9:0]        sel_mask;
   logic                   sel_repaired;
   logic                   sel_unrepairable;
   logic [3:0]             sel_replaced;
@@ -121,18 +124,17 @@ module repair_mapper
   op_t                    out_kind;
   logic [1:0]             out_byte;
   logic [3:0]             out_lane_in_byte;
-  logic [9:0]             out_narrow;
+  logic [1:0][9:0]        out_mask;
   logic                   out_repaired;
   logic                   out_unrepairable;
   logic [3:0]             out_replaced;
   logic [7:0]             out_read_width;
   logic [7:0]             out_write_width;
-  logic [7:0]             spare_width;
   logic [1:0]             log_kind;
 
   logic                   map_write;
   logic                   log_write;
-  logic [23:0]            map_word;
+  logic [25:0]            map_word;
   logic [28:0]            log_word;
 
   send_state_t            send_state;
@@ -148,11 +150,16 @@ module repair_mapper
   logic [1:0]             word_byte;
   logic                   word_enable;
   logic [3:0]             word_lane;
-  logic [23:0]            map_data_q;
+  logic [25:0]            map_data_q;
   logic [28:0]            log_data_q;
   logic                   send_d1;
   logic                   send_d2;
   logic                   send_d3;
+  logic                   fetch_issue;
+  logic                   fetch_d1;
+  logic                   fetch_d2;
+  logic [1:0]             fetch_byte_d1;
+  logic [1:0]             fetch_byte_d2;
 
   logic                   dec_pending;
   logic                   dec_select_q;
@@ -220,8 +227,8 @@ module repair_mapper
     );
   end
 
-  // byte judgement
-  assign byte_narrow = work[9:0];
+  // byte judgement over both directions
+  assign byte_narrow = mask[0][9:0] | mask[1][9:0];
   assign data_narrow = byte_narrow[8:0];
   assign single = (data_narrow != 9'd0) && ((data_narrow & (data_narrow - 9'd1)) == 9'd0);
   assign repaired = single && !byte_narrow[9];
@@ -236,7 +243,7 @@ module repair_mapper
     end
   end
 
-  // the work copy turns by a byte, and the byte at hand is always its low ten bits
+  // the work copy and the masks turn by a byte, and the byte at hand is always their low ten bits
   assign byte_work = work[9:0];
   assign first_in_byte = lowest_lane(byte_work);
   assign first_hot = byte_work & ~(byte_work - 10'd1);
@@ -276,17 +283,32 @@ module repair_mapper
       unique case (back_state)
         B_IDLE: begin
           if (waiting != 4'd0) begin
-            work               <= narrow[next_part];
+            work               <= narrow[next_part][0] | narrow[next_part][1];
             waiting[next_part] <= 1'b0;
-            back_state         <= B_REPAIR;
+            back_state         <= (waiting_directions[next_part] == 2'b11) ? B_REPAIR : B_FETCH;
             item               <= '0;
+          end
+        end
+
+        // a direction not in the run keeps the masks of its last run, read from the map
+        B_FETCH: begin
+          item <= item + 2'd1;
+
+          if (item == 2'd3) begin
+            back_state <= B_MERGE;
+          end
+        end
+
+        // the last word lands as this state ends
+        B_MERGE: begin
+          if (!fetch_d1) begin
+            back_state <= B_REPAIR;
           end
         end
 
         B_REPAIR: begin
           op_valid <= 1'b1;
           item     <= item + 2'd1;
-          work     <= {work[9:0], work[39:10]};
 
           if (item == 2'd3) begin
             back_state <= B_NARROW;
@@ -340,6 +362,22 @@ module repair_mapper
       part       <= next_part;
       pc         <= {next_part, waiting_pc[next_part]};
       directions <= waiting_directions[next_part];
+      mask       <= narrow[next_part];
+    end else if (back_state == B_REPAIR) begin
+      mask[0] <= {mask[0][9:0], mask[0][39:10]};
+      mask[1] <= {mask[1][9:0], mask[1][39:10]};
+    end else if (fetch_d2) begin
+      for (int b = 0; b < 4; b++) begin
+        if (fetch_byte_d2 == 2'(b)) begin
+          if (!directions[0]) begin
+            mask[0][10 * b +: 10] <= ram_read_data[0][25:16];
+          end
+
+          if (!directions[1]) begin
+            mask[1][10 * b +: 10] <= ram_read_data[0][15:6];
+          end
+        end
+      end
     end
 
     if (back_state == B_REPAIR) begin
@@ -347,7 +385,6 @@ module repair_mapper
       byte_unrepairable[item] <= unrepairable;
       byte_lane[item]         <= replaced;
     end
-
 
     if (m1_done) begin
       waiting_pc[m1_done_partition]         <= m1_done_pc;
@@ -361,7 +398,7 @@ module repair_mapper
         op_kind         <= OP_REPAIR;
         op_byte         <= item;
         op_lane         <= 40'h200 << (10 * item);
-        op_narrow       <= byte_narrow;
+        op_mask         <= {mask[1][9:0], mask[0][9:0]};
         op_repaired     <= repaired;
         op_unrepairable <= unrepairable;
         op_replaced     <= replaced;
@@ -418,7 +455,7 @@ module repair_mapper
       sel_kind         <= op_kind;
       sel_byte         <= op_byte;
       sel_lane_in_byte <= op_lane_in_byte;
-      sel_narrow       <= op_narrow;
+      sel_mask         <= op_mask;
       sel_repaired     <= op_repaired;
       sel_unrepairable <= op_unrepairable;
       sel_replaced     <= op_replaced;
@@ -429,7 +466,7 @@ module repair_mapper
       out_kind         <= sel_kind;
       out_byte         <= sel_byte;
       out_lane_in_byte <= sel_lane_in_byte;
-      out_narrow       <= sel_narrow;
+      out_mask         <= sel_mask;
       out_repaired     <= sel_repaired;
       out_unrepairable <= sel_unrepairable;
       out_replaced     <= sel_replaced;
@@ -439,18 +476,10 @@ module repair_mapper
   end
 
   // memory words
-  always_comb begin
-    unique case (directions)
-      2'b01: spare_width = out_read_width;
-      2'b10: spare_width = out_write_width;
-      default: spare_width = (out_read_width < out_write_width) ? out_read_width : out_write_width;
-    endcase
-  end
-
   assign log_kind = out_repaired ? LOG_REPAIRED[1:0] : LOG_UNREPAIRABLE[1:0];
   assign map_write = out_valid && (out_kind == OP_REPAIR);
   assign log_write = out_valid && (out_kind != OP_REPAIR);
-  assign map_word = {out_repaired, out_unrepairable, out_repaired ? out_replaced : 4'd0, out_narrow, spare_width};
+  assign map_word = {out_repaired, out_unrepairable, out_repaired ? out_replaced : 4'd0, out_mask[0], out_mask[1]};
   assign log_word = (out_kind == OP_NARROW)
                   ? {LOG_NARROW[1:0], pc, out_byte, out_lane_in_byte, out_read_width, out_write_width}
                   : {log_kind, pc, out_byte, out_repaired ? out_replaced : 4'd0, out_read_width, out_write_width};
@@ -543,8 +572,10 @@ module repair_mapper
   assign complete_pc = send_pc;
 
   // memory port priority
-  assign send_issue = (send_state == P_READ) && !map_write;
-  assign dec_issue[0] = dec_pending && !dec_select_q && !map_write && (send_state != P_READ);
+  // a run's map writes end before the next run fetches, so a fetch never waits
+  assign fetch_issue = (back_state == B_FETCH);
+  assign send_issue = (send_state == P_READ) && !map_write && !fetch_issue;
+  assign dec_issue[0] = dec_pending && !dec_select_q && !map_write && !fetch_issue && (send_state != P_READ);
   assign dec_issue[1] = dec_pending && dec_select_q && !log_write;
 
   always_ff @(posedge clk) begin
@@ -574,8 +605,10 @@ module repair_mapper
       send_d1    <= 1'b0;
       send_d2    <= 1'b0;
       send_d3    <= 1'b0;
+      fetch_d1   <= 1'b0;
+      fetch_d2   <= 1'b0;
     end else begin
-      ram_enable[0] <= map_write || send_issue || dec_issue[0];
+      ram_enable[0] <= map_write || fetch_issue || send_issue || dec_issue[0];
       ram_enable[1] <= log_write || dec_issue[1];
       ram_write[0]  <= map_write;
       ram_write[1]  <= log_write;
@@ -585,6 +618,18 @@ module repair_mapper
       send_d1       <= send_issue;
       send_d2       <= send_d1;
       send_d3       <= send_d2;
+      fetch_d1      <= fetch_issue;
+      fetch_d2      <= fetch_d1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_issue) begin
+      fetch_byte_d1 <= item;
+    end
+
+    if (fetch_d1) begin
+      fetch_byte_d2 <= fetch_byte_d1;
     end
   end
 
@@ -592,6 +637,8 @@ module repair_mapper
     if (map_write) begin
       ram_address[0] <= {1'b0, pc, out_byte};
       map_data_q     <= map_word;
+    end else if (fetch_issue) begin
+      ram_address[0] <= {1'b0, pc, item};
     end else if (send_issue) begin
       ram_address[0] <= {1'b0, send_pc, send_byte};
     end else if (dec_issue[0]) begin
@@ -618,7 +665,7 @@ module repair_mapper
   assign dec_data = dec_data_q;
 
   // bits that no word sets stay out of the write registers
-  assign ram_write_data[0] = {map_data_q, 8'b0};
+  assign ram_write_data[0] = {map_data_q, 6'b0};
   assign ram_write_data[1] = {2'b0, log_data_q[28:16], 1'b0, log_data_q[15:0]};
 
 endmodule

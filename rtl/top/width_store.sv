@@ -11,7 +11,7 @@ module width_store (
   input  logic [31:0]           fields,
   input  logic                  clear,
 
-  output logic [39:0]           narrow,
+  output logic [1:0][39:0]      narrow,
   output logic [1:0][39:0][7:0] span
 );
 
@@ -113,7 +113,7 @@ module width_store (
     end
   end
 
-  // narrow lanes
+  // narrow lanes of each direction
   always_comb begin
     store_narrow = '0;
     for (int q = 0; q < 10; q++) begin
@@ -125,11 +125,13 @@ module width_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      narrow <= '0;
-    end else begin
-      narrow <= narrow | store_narrow;
+  for (genvar d = 0; d < 2; d++) begin : g_narrow
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        narrow[d] <= '0;
+      end else if (store_valid && (store_direction == 1'(d))) begin
+        narrow[d] <= narrow[d] | store_narrow;
+      end
     end
   end
 
