@@ -201,6 +201,28 @@ def repair_case():
     return Case("repair", registers, phy)
 
 
+def repair_one_direction_case():
+    rng = random.Random(20)
+    phy = Phy(32, 2)
+    realistic(phy, rng)
+    phy.set_all_steps(0, 0, 3, eye(62, 65))
+    phy.set_all_steps(0, 1, 3, eye(50, 79))
+    phy.set_all_steps(0, 0, 21, eye(60, 64))
+    phy.set_all_steps(0, 1, 24, eye(62, 67))
+    phy.set_all_steps(0, 1, 31, eye(60, 68))
+    phy.set_all_steps(0, 0, 39, eye(61, 65))
+    phy.set_all_steps(12, 0, 15, eye(45, 80))
+    phy.set_all_steps(12, 1, 15, eye(58, 64))
+    registers = Registers(vref_steps=2, vref_start=14, vref_inc=8, min_width=12,
+                          pat_seed=0x2A5C3F1)
+    requests = [
+        train(),
+        retrain(1 << 0, WRITE),
+        retrain(1 << 12, READ, AFTER_RESPONSE),
+        checkpoint(),
+    ]
+    return Case("repair_one_direction", registers, phy, requests)
+
 def threshold_case(name, threshold, dwell, lanes):
     rng = random.Random(15 + threshold)
     phy = Phy(32, 2)
@@ -286,6 +308,7 @@ def all_cases():
         best_step_case(),
         eyes_case(),
         repair_case(),
+        repair_one_direction_case(),
         threshold_case("threshold_0", 0, 32, {0: DEAD, 11: eye(44, 84, noise=1),
                                               22: eye(44, 84)}),
         threshold_case("threshold_10", 10, 32, {0: DEAD, 11: eye(44, 84, noise=10),

@@ -2,6 +2,8 @@ from dataclasses import dataclass
 
 SPARE = 9
 LANES_PER_BYTE = 10
+BYTE_MASK = (1 << LANES_PER_BYTE) - 1
+MASK_SHIFT = (16, 6)
 
 KIND_NARROW = 1
 KIND_REPAIRED = 2
@@ -10,28 +12,37 @@ KIND_UNREPAIRABLE = 3
 
 @dataclass(frozen=True)
 class ByteRepair:
-    narrow: tuple
+    masks: tuple
     repaired: bool
     unrepairable: bool
     lane: int
-    spare_width: int
+
+    @property
+    def narrow(self):
+        joined = self.masks[0] | self.masks[1]
+        return tuple(lane for lane in range(LANES_PER_BYTE) if joined >> lane & 1)
 
     def map_word(self):
-        narrow_bits = sum(1 << lane for lane in self.narrow)
-        return ((int(self.repaired) << 31) | (int(self.unrepairable) << 30)
-                | (self.lane << 26) | (narrow_bits << 16) | (self.spare_width << 8))
+        return ((int(self.repaired) << 31) | (int(self.unrepairable) << 30) | (self.lane << 26)
+                | (self.masks[0] << MASK_SHIFT[0]) | (self.masks[1] << MASK_SHIFT[1]))
 
 
-def judge_byte(widths_by_direction, min_width):
-    narrow = tuple(lane for lane in range(LANES_PER_BYTE)
-                   if any(widths[lane] < min_width for widths in widths_by_direction))
-    spare_width = min(widths[SPARE] for widths in widths_by_direction)
-    data = [lane for lane in narrow if lane != SPARE]
+def narrow_mask(widths, min_width):
+    return sum(1 << lane for lane, width in enumerate(widths) if width < min_width)
+
+
+def stored_mask(word, direction):
+    return word >> MASK_SHIFT[direction] & BYTE_MASK
+
+
+def judge_byte(masks):
+    narrow = masks[0] | masks[1]
+    data = [lane for lane in range(SPARE) if narrow >> lane & 1]
     if not data:
-        return ByteRepair(narrow, False, False, 0, spare_width)
-    if len(data) == 1 and SPARE not in narrow:
-        return ByteRepair(narrow, True, False, data[0], spare_width)
-    return ByteRepair(narrow, False, True, 0, spare_width)
+        return ByteRepair(tuple(masks), False, False, 0)
+    if len(data) == 1 and not narrow >> SPARE & 1:
+        return ByteRepair(tuple(masks), True, False, data[0])
+    return ByteRepair(tuple(masks), False, True, 0)
 
 
 def log_entry(kind, pc, byte, lane, read_width, write_width):
@@ -39,23 +50,34 @@ def log_entry(kind, pc, byte, lane, read_width, write_width):
             | (read_width << 8) | write_width)
 
 
-def judge_pc(pc, widths, min_width):
-    directions = sorted(widths)
+def judge_pc(pc, widths, min_width, stored_words):
     repairs = []
+    run_narrow = []
     for byte in range(4):
         first = byte * LANES_PER_BYTE
-        repairs.append(judge_byte(
-            [widths[direction][first:first + LANES_PER_BYTE] for direction in directions],
-            min_width))
+        masks = []
+        for direction in (0, 1):
+            if direction in widths:
+                masks.append(narrow_mask(widths[direction][first:first + LANES_PER_BYTE],
+                                         min_width))
+            elif stored_words[byte] is None:
+                raise ValueError(f"PC {pc}: a run of one direction before its "
+                                 "repair_map words were written")
+            else:
+                masks.append(stored_mask(stored_words[byte], direction))
+        repairs.append(judge_byte(masks))
+        run_narrow.append((masks[0] if 0 in widths else 0) | (masks[1] if 1 in widths else 0))
 
     def width_pair(lane):
         return tuple(widths[direction][lane] if direction in widths else 0 for direction in (0, 1))
 
+    # narrow-lane entries come from the run's own directions only
     entries = []
-    for byte, repair in enumerate(repairs):
-        for lane in repair.narrow:
-            entries.append(log_entry(KIND_NARROW, pc, byte, lane,
-                                     *width_pair(byte * LANES_PER_BYTE + lane)))
+    for byte, mask in enumerate(run_narrow):
+        for lane in range(LANES_PER_BYTE):
+            if mask >> lane & 1:
+                entries.append(log_entry(KIND_NARROW, pc, byte, lane,
+                                         *width_pair(byte * LANES_PER_BYTE + lane)))
     for byte, repair in enumerate(repairs):
         spare = width_pair(byte * LANES_PER_BYTE + SPARE)
         if repair.repaired:

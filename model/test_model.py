@@ -7,7 +7,7 @@ from lane_search import probe_passes, search_step
 from phy import DEAD, LANES, NO_EYE, Phy, eye, split_eye
 from prbs import prbs_bits
 from registers import Registers
-from repair import judge_byte, judge_pc
+from repair import judge_byte, judge_pc, narrow_mask
 from sequencer import READ, WRITE, Sequencer
 from step_figure import best_step, step_figure
 from trn_model import BAD, BUSY, OK, Engine, train_direction
@@ -113,26 +113,37 @@ def test_repair_rules():
     wide = [40] * 10
     one = list(wide)
     one[4] = 8
-    repair = judge_byte([one], 12)
-    assert repair.repaired and repair.lane == 4 and repair.map_word() == 0x90102800
+    repair = judge_byte([narrow_mask(one, 12), 0])
+    assert repair.repaired and repair.lane == 4 and repair.map_word() == 0x90100000
     two = list(one)
     two[6] = 0
-    repair = judge_byte([two], 12)
+    repair = judge_byte([narrow_mask(two, 12), 0])
     assert repair.unrepairable and not repair.repaired and repair.narrow == (4, 6)
     weak_spare = list(one)
     weak_spare[9] = 6
-    repair = judge_byte([weak_spare], 12)
-    assert repair.unrepairable and repair.map_word() == 0x42100600
+    repair = judge_byte([narrow_mask(weak_spare, 12), 0])
+    assert repair.unrepairable and repair.map_word() == 0x42100000
     spare_only = list(wide)
     spare_only[9] = 10
-    repair = judge_byte([spare_only], 12)
-    assert not repair.repaired and not repair.unrepairable and repair.map_word() == 0x02000A00
+    repair = judge_byte([0, narrow_mask(spare_only, 12)])
+    assert not repair.repaired and not repair.unrepairable and repair.map_word() == 0x00008000
     write_narrow = list(wide)
     write_narrow[7] = 9
-    assert judge_byte([wide, write_narrow], 12).lane == 7
+    repair = judge_byte([0, narrow_mask(write_narrow, 12)])
+    assert repair.lane == 7 and repair.map_word() == 0x9C002000
     edge = list(wide)
     edge[0] = 12
-    assert judge_byte([edge], 12).narrow == ()
+    assert judge_byte([narrow_mask(edge, 12), 0]).narrow == ()
+
+
+def test_repair_joins_both_directions():
+    read = [40] * 10
+    read[2] = 5
+    write = [40] * 10
+    write[9] = 0
+    repair = judge_byte([narrow_mask(read, 12), narrow_mask(write, 12)])
+    assert repair.unrepairable and repair.narrow == (2, 9)
+    assert repair.map_word() == 0x40048000
 
 
 def test_fail_log_order():
@@ -140,7 +151,7 @@ def test_fail_log_order():
     widths[4] = 8
     widths[16] = 5
     widths[11] = 0
-    _, entries = judge_pc(3, {0: widths}, 12)
+    _, entries = judge_pc(3, {0: widths}, 12, [0] * 4)
     assert [entry >> 28 for entry in entries] == [1, 1, 1, 2, 3]
     assert entries[0] == (1 << 28) | (3 << 23) | (0 << 21) | (4 << 17) | (8 << 8)
     assert entries[1] >> 17 & 0xF == 1 and entries[2] >> 17 & 0xF == 6
@@ -262,6 +273,37 @@ def test_restore_answers():
     assert engine.restore(0, 7) != OK and engine.restore(0xFF, 0) != OK
     assert engine.restore(0xFF, 7) == OK
     assert engine.status() == 0xFF << 32
+
+
+def test_write_run_keeps_read_repair():
+    phy = flat_phy(8, 1, eye(50, 79))
+    phy.set(0, 0, 0, 3, eye(62, 65))
+    phy.set(0, 0, 0, 21, eye(60, 64))
+    phy.set(0, 0, 0, 19, eye(60, 67))
+    phy.set(0, 1, 0, 24, eye(62, 67))
+    engine = Engine(phy, Registers(vref_steps=1, min_width=12), pcs=8)
+    engine.train()
+    engine.wait_idle()
+    boot_words = engine.repair_map[0:4]
+    assert engine.retrain(1 << 0, WRITE) == OK
+    engine.wait_idle()
+    run = engine.grants[-1]
+    assert (run.pc, run.directions) == (0, WRITE)
+
+    # byte 0: lane 3 read 4 wide, write 30, so the spare stays in for the read eye
+    assert engine.phy_repair[0] == (True, 3)
+    assert boot_words[0] == engine.repair_map[0] == 0x8C080000
+
+    # byte 2: lane 1 read 5 wide and lane 4 write 6 wide, unrepairable in both runs
+    assert boot_words[2] == engine.repair_map[2] == 0x40020400
+    assert engine.phy_repair[2] == (False, 0)
+
+    # byte 1: lane 9 narrow in the read direction alone, nothing to repair
+    assert engine.repair_map[1] == 0x02000000
+
+    # the write run logs its own narrow lane with no read width, then the repaired
+    # and unrepairable bytes with the spares' write widths
+    assert list(run.log) == [0x10480006, 0x2006001E, 0x3040001E]
 
 
 def main():

@@ -219,7 +219,11 @@ class Engine:
             starts = self.start_codes(pc, direction, from_trained)
             results.append((direction, train_direction(self.phy, registers, pc, direction, starts)))
         widths = {direction: result.widths for direction, result in results}
-        repairs, log = judge_pc(pc, widths, registers.min_width)
+
+        # only the PC's own runs write its repair_map words, and it has one run at a time,
+        # so the words read at the grant are those that the run's end would read
+        stored_words = self.repair_map[4 * pc:4 * pc + 4]
+        repairs, log = judge_pc(pc, widths, registers.min_width, stored_words)
         window = registers.settle + registers.dwell + 5
         duration = sum(registers.pat_latency + result.probes * window for _, result in results)
         return Run(pc, directions, from_trained, tuple(results), tuple(repairs), tuple(log),
