@@ -143,13 +143,20 @@ Repair
 ------
 
 The repair mapper computes each lane's width in every direction of the run
-from the streamed left and right edges. A lane is narrow if in any of these
-directions it has no eye or is narrower than ``MIN_WIDTH`` (default 12). A
-byte with exactly one narrow lane among lanes 0 to 8 and a spare that is not
-narrow is repaired, and the spare replaces that lane. Any other byte with a
-narrow lane is unrepairable and keeps its lanes. For each byte the mapper
-writes its ``repair_map`` word and its ``fail_log`` entries, and then loads
-the PC's four repairs into the PHY (``LOAD_RPR`` for each byte, then
+from the streamed left and right edges, and from the widths a mask of each
+byte's narrow lanes in each of these directions. A lane is narrow in a
+direction if it has no eye there or is narrower than ``MIN_WIDTH`` (default
+12). The ``repair_map`` word keeps both masks of the byte. A run of one
+direction therefore first reads the PC's four words through the memory's
+single port and takes the other direction's masks from them, because that
+direction may still need the spare. These reads take the port ahead of the
+repair loads and the host's reads, and a run of both directions skips them. A
+lane that is narrow in either mask counts as narrow. A byte with exactly one
+narrow lane among lanes 0 to 8 and a spare that is not narrow is repaired,
+and the spare replaces that lane. Any other byte with a narrow lane is
+unrepairable and keeps its lanes. For each byte the mapper writes its
+``repair_map`` word with both masks and its ``fail_log`` entries, and then
+loads the PC's four repairs into the PHY (``LOAD_RPR`` for each byte, then
 ``APPLY``). The PHY holds the repairs between strobes, so a core reset leaves
 them in place, and ``RESTORE`` reloads them from ``repair_map``.
 
