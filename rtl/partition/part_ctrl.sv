@@ -364,7 +364,9 @@ module part_ctrl
               end
               CMD_LOAD_RPR: begin
                 gap <= 2'd3;
-                repair_load[{head_pc, head[37:36]}] <= 1'b1;
+                if (!pc_busy[head_pc]) begin
+                  repair_load[{head_pc, head[37:36]}] <= 1'b1;
+                end
               end
               CMD_LOAD_CODE: begin
                 if (!tag_load) begin
