@@ -50,8 +50,18 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=counts",
+      "+test=best_step",
+      "+test=eyes",
+      "+test=threshold",
+      "+test=valid_low",
+      "+test=retrain",
+      "+test=saturation",
+      "+test=loads",
+      "+test=reset"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/trn_model.py",
