@@ -23,6 +23,7 @@
     "rtl/top/cfg_framer.sv",
     "rtl/top/cmd_arbiter.sv",
     "rtl/top/link_hold.sv",
+    "rtl/top/link_relay.sv",
     "rtl/top/repair_mapper.sv",
     "rtl/top/res_receiver.sv",
     "rtl/top/result_intake.sv",

@@ -28,6 +28,7 @@ module cfg_decoder
   output logic [3:0]  cmd_valid,
   output logic [46:0] cmd_word,
   input  logic [3:0]  cmd_take,
+  input  logic [3:0]  cmd_pending,
 
   input  logic        read_valid,
   input  logic [1:0]  read_partition,
@@ -118,6 +119,7 @@ module cfg_decoder
   logic           upper_half;
   logic [63:0]    load_data;
   logic           restore_finished;
+  logic           pending;
   logic [46:0]    load_word;
   logic [46:0]    apply_word;
   logic [5:0]     vref_code;
@@ -273,6 +275,16 @@ module cfg_decoder
         default: begin
         end
       endcase
+    end
+  end
+
+  // commands still on their way to the partitions, registered since they
+  // are counted in the arbiters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= (cmd_pending != 4'd0);
     end
   end
 
@@ -441,8 +453,9 @@ module cfg_decoder
           end
         end
 
+        // the answer waits until the last load has left the top for its partition
         S_RESTORE: begin
-          if (restore_finished) begin
+          if (restore_finished && !pending) begin
             state <= S_RESPOND_DATA;
           end
         end
@@ -501,7 +514,7 @@ module cfg_decoder
       phase         <= '0;
       step          <= '0;
       upper_half    <= 1'b0;
-    end else if (state != S_RESTORE || restore_finished) begin
+    end else if (state != S_RESTORE) begin
       restore_state <= R_FIND;
       restore_pc_q  <= '0;
       restore_mask  <= mask;

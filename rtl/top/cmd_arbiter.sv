@@ -9,10 +9,15 @@ module cmd_arbiter (
 
   output logic            cmd_valid,
   output logic [63:0]     cmd_data,
-  input  logic            cmd_ready
+  input  logic            cmd_ready,
+
+  input  logic            cmd_sent,
+  output logic            holding
 );
 
   logic        ready_q;
+  logic        sent_q;
+  logic [3:0]  held;
   logic        valid_q;
   logic [46:0] word_q;
 
@@ -89,7 +94,7 @@ module cmd_arbiter (
     end
   end
 
-  // link registers above the partition's pins
+  // link registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -106,6 +111,19 @@ module cmd_arbiter (
     end
   end
 
+  // words taken, this cycle's too, and not yet seen leaving the relay for the
+  // partition
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_q <= 1'b0;
+      held   <= '0;
+    end else begin
+      sent_q <= cmd_sent;
+      held   <= held + 4'(push) - 4'(sent_q);
+    end
+  end
+
+  assign holding = push || (held != 4'd0);
   assign cmd_valid = valid_q;
   assign cmd_data = {1'b0, word_q[46:44], 16'b0, word_q[43:0]};
 

@@ -14,6 +14,7 @@ module train_seq
   input  logic [4:0]  restore_pc,
   input  logic        complete,
   input  logic [4:0]  complete_pc,
+  input  logic [3:0]  link_pending,
 
   output logic [31:0] pc_busy,
   output logic [31:0] pc_trained,
@@ -47,6 +48,13 @@ module train_seq
   logic [31:0] after_last;
   logic [31:0] granted;
   logic [31:0] completed;
+  logic [3:0]  link_pending_q;
+  logic [31:0] finishing;
+  logic [31:0] can_end;
+  logic        run_end;
+  logic [31:0] ended;
+  logic        run_end_q;
+  logic [31:0] ended_q;
   logic [31:0] restored;
   logic [31:0] read_set;
   logic [31:0] write_set;
@@ -72,6 +80,16 @@ module train_seq
   assign taken = (cmd_take != 4'd0);
   assign granted = grant ? (32'd1 << chosen) : 32'd0;
   assign completed = complete ? (32'd1 << complete_pc) : 32'd0;
+
+  // a run ends once its repair has left the top: its completion waits while
+  // the partition's command link still holds words, and one ends a cycle,
+  // from a register
+  for (genvar p = 0; p < 4; p++) begin : g_end
+    assign can_end[8 * p +: 8] = finishing[8 * p +: 8] & {8{!link_pending_q[p]}};
+  end
+
+  assign run_end = (can_end != 32'd0);
+  assign ended = run_end ? (32'd1 << lowest(can_end)) : 32'd0;
   assign restored = restore_done ? (32'd1 << restore_pc) : 32'd0;
   assign read_set = (request && request_directions[0]) ? request_mask : 32'd0;
   assign write_set = (request && request_directions[1]) ? request_mask : 32'd0;
@@ -83,6 +101,10 @@ module train_seq
       pending_write    <= '0;
       from_trained     <= '0;
       training         <= '0;
+      finishing        <= '0;
+      link_pending_q   <= '0;
+      run_end_q        <= 1'b0;
+      ended_q          <= '0;
       trained          <= '0;
       active           <= '0;
       after_last_mask  <= '0;
@@ -101,9 +123,14 @@ module train_seq
         from_trained <= (from_trained & ~request_mask) | (request_retrain ? request_mask : 32'd0);
       end
 
-      training <= (training | granted) & ~completed;
-      trained  <= trained | completed | restored;
-      active   <= active + 6'(grant) - 6'(complete);
+      link_pending_q <= link_pending;
+      finishing      <= (finishing | completed) & ~ended;
+      run_end_q      <= run_end;
+      ended_q        <= ended;
+
+      training <= (training | granted) & ~ended_q;
+      trained  <= trained | ended_q | restored;
+      active   <= active + 6'(grant) - 6'(run_end_q);
 
       unique case (state)
         PICK: begin

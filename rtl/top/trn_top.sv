@@ -42,7 +42,7 @@ module trn_top
   logic                 core_rst_cfg_n;
   logic                 core_link_up;
   logic                 cfg_link_up;
-  logic                 part_rst_stage;
+  logic [3:0]           part_rst_stage;
   logic [3:0]           part_rst_n;
   logic [3:0]           part_up;
 
@@ -89,6 +89,13 @@ module trn_top
   logic [3:0]           res_valid;
   logic [3:0][63:0]     res_data;
   logic [3:0]           res_ready;
+  logic [3:0]           arbiter_holding;
+  logic [3:0]           part_cmd_valid;
+  logic [3:0][63:0]     part_cmd_data;
+  logic [3:0]           part_cmd_ready;
+  logic [3:0]           part_res_valid;
+  logic [3:0][63:0]     part_res_data;
+  logic [3:0]           part_res_ready;
 
   logic                 lane_valid;
   logic [1:0]           lane_partition;
@@ -169,11 +176,12 @@ module trn_top
     .link_up      (cfg_link_up)
   );
 
-  // partition reset, the last stage beside each partition; the partition registers it once more at its
-  // pin, so the result links open a cycle after that
+  // partition reset, two stages of their own toward each partition, the last
+  // beside it with the link relays, which it also resets; the partition
+  // registers it once more at its pin, so the result links open a cycle after that
   always_ff @(posedge core_clk) begin
-    part_rst_stage <= core_rst_core_n;
-    part_rst_n     <= {4{part_rst_stage}};
+    part_rst_stage <= {4{core_rst_core_n}};
+    part_rst_n     <= part_rst_stage;
     part_up        <= part_rst_n;
   end
 
@@ -249,6 +257,7 @@ module trn_top
     .cmd_valid          (dec_cmd_valid),
     .cmd_word           (dec_cmd_word),
     .cmd_take           (dec_cmd_take),
+    .cmd_pending        (arbiter_holding),
     .read_valid         (read_valid),
     .read_partition     (read_partition),
     .read_high          (read_high),
@@ -278,6 +287,7 @@ module trn_top
     .restore_pc         (restore_pc),
     .complete           (complete),
     .complete_pc        (complete_pc),
+    .link_pending       (arbiter_holding),
     .pc_busy            (pc_busy),
     .pc_trained         (pc_trained),
     .cmd_valid          (seq_cmd_valid),
@@ -403,20 +413,59 @@ module trn_top
       .source_take  ({map_cmd_take[p], dec_cmd_take[p], seq_cmd_take[p]}),
       .cmd_valid    (cmd_valid[p]),
       .cmd_data     (cmd_data[p]),
-      .cmd_ready    (cmd_ready[p])
+      .cmd_ready    (cmd_ready[p]),
+      .cmd_sent     (part_cmd_valid[p]),
+      .holding      (arbiter_holding[p])
     );
+  end
+
+  // link relays above each partition's pins; between their registers and
+  // those of the arbiters and the intake, the north band is crossed by wire
+  // alone, and the relays carry only the bits that the far side uses.  A relay
+  // opens its link a cycle after its reset ends, as the partition does.
+  for (genvar p = 0; p < 4; p++) begin : g_relay
+    logic [46:0] cmd_word;
+    logic [53:0] res_word;
+
+    link_relay #(.WIDTH(47)) u_cmd_relay (
+      .clk       (core_clk),
+      .rst_n     (part_rst_n[p]),
+      .scan_en   (scan_en),
+      .in_valid  (cmd_valid[p]),
+      .in_data   ({cmd_data[p][62:60], cmd_data[p][43:0]}),
+      .in_ready  (cmd_ready[p]),
+      .out_valid (part_cmd_valid[p]),
+      .out_data  (cmd_word),
+      .out_ready (part_cmd_ready[p])
+    );
+
+    assign part_cmd_data[p] = {1'b0, cmd_word[46:44], 16'b0, cmd_word[43:0]};
+
+    link_relay #(.WIDTH(54)) u_res_relay (
+      .clk       (core_clk),
+      .rst_n     (part_rst_n[p]),
+      .scan_en   (scan_en),
+      .in_valid  (part_res_valid[p]),
+      .in_data   ({part_res_data[p][63:50], part_res_data[p][47:42], part_res_data[p][33:0]}),
+      .in_ready  (part_res_ready[p]),
+      .out_valid (res_valid[p]),
+      .out_data  (res_word),
+      .out_ready (res_ready[p])
+    );
+
+    assign res_data[p] = {res_word[53:40], 2'b0, res_word[39:34], 8'b0, res_word[33:0]};
   end
 
   // partitions, west to east
   trn_partition u_part0 (
     .core_clk        (core_clk),
     .core_srst_n     (part_rst_n[0]),
-    .cmd_valid       (cmd_valid[0]),
-    .cmd_data        (cmd_data[0]),
-    .cmd_ready       (cmd_ready[0]),
-    .res_valid       (res_valid[0]),
-    .res_data        (res_data[0]),
-    .res_ready       (res_ready[0]),
+    .cmd_valid       (part_cmd_valid[0]),
+    .cmd_data        (part_cmd_data[0]),
+    .cmd_ready       (part_cmd_ready[0]),
+    .res_valid       (part_res_valid[0]),
+    .res_data        (part_res_data[0]),
+    .res_ready       (part_res_ready[0]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[15:0]),
     .scan_out        (scan_out[15:0]),
@@ -441,12 +490,12 @@ module trn_top
   trn_partition u_part1 (
     .core_clk        (core_clk),
     .core_srst_n     (part_rst_n[1]),
-    .cmd_valid       (cmd_valid[1]),
-    .cmd_data        (cmd_data[1]),
-    .cmd_ready       (cmd_ready[1]),
-    .res_valid       (res_valid[1]),
-    .res_data        (res_data[1]),
-    .res_ready       (res_ready[1]),
+    .cmd_valid       (part_cmd_valid[1]),
+    .cmd_data        (part_cmd_data[1]),
+    .cmd_ready       (part_cmd_ready[1]),
+    .res_valid       (part_res_valid[1]),
+    .res_data        (part_res_data[1]),
+    .res_ready       (part_res_ready[1]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[31:16]),
     .scan_out        (scan_out[31:16]),
@@ -471,12 +520,12 @@ module trn_top
   trn_partition u_part2 (
     .core_clk        (core_clk),
     .core_srst_n     (part_rst_n[2]),
-    .cmd_valid       (cmd_valid[2]),
-    .cmd_data        (cmd_data[2]),
-    .cmd_ready       (cmd_ready[2]),
-    .res_valid       (res_valid[2]),
-    .res_data        (res_data[2]),
-    .res_ready       (res_ready[2]),
+    .cmd_valid       (part_cmd_valid[2]),
+    .cmd_data        (part_cmd_data[2]),
+    .cmd_ready       (part_cmd_ready[2]),
+    .res_valid       (part_res_valid[2]),
+    .res_data        (part_res_data[2]),
+    .res_ready       (part_res_ready[2]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[47:32]),
     .scan_out        (scan_out[47:32]),
@@ -501,12 +550,12 @@ module trn_top
   trn_partition u_part3 (
     .core_clk        (core_clk),
     .core_srst_n     (part_rst_n[3]),
-    .cmd_valid       (cmd_valid[3]),
-    .cmd_data        (cmd_data[3]),
-    .cmd_ready       (cmd_ready[3]),
-    .res_valid       (res_valid[3]),
-    .res_data        (res_data[3]),
-    .res_ready       (res_ready[3]),
+    .cmd_valid       (part_cmd_valid[3]),
+    .cmd_data        (part_cmd_data[3]),
+    .cmd_ready       (part_cmd_ready[3]),
+    .res_valid       (part_res_valid[3]),
+    .res_data        (part_res_data[3]),
+    .res_ready       (part_res_ready[3]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[63:48]),
     .scan_out        (scan_out[63:48]),
