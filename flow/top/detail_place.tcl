@@ -8,6 +8,20 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# buffers that the repair put into a link relay's group leave it, as in
+# global placement, so that they stay on their wires
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    if {![string match link_relay_* [$group getName]]} {
+        continue
+    }
+    foreach inst [$group getInsts] {
+        if {![regexp {^(g_relay\[\d+\]\.u_(cmd|res)_relay/|part_rst_n\[\d+\])} [string map {\\ {}} [$inst getName]]]} {
+            $group removeInst $inst
+        }
+    }
+}
+
 detailed_placement
 improve_placement
 check_placement
