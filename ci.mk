@@ -9,7 +9,7 @@ CI_LEVELS := trn_partition trn_top
 # targets that the rest of the Makefile provides
 CI_FLOW_TARGET ?= flow-ci
 CI_EQUIV_TARGET ?= eqcheck-ci
-CI_HALF_RATE_TARGET ?= test-half-rate
+CI_HALF_RATE_TARGET ?= bench-half
 
 # what the flow leaves for each level
 CI_FLOW_trn_partition := flow/partition
@@ -24,10 +24,13 @@ CI_BAD_CASE := tests/cases/floorplan_bad_partition.json
 
 signoff_run = signoff run signoff/$(1).toml -j $(CI_CORES) $(if $(filter trn_top,$(1)),-D abstract=$(CI_ABSTRACT))
 
-# sources: lock, design and the benches on RTL
+# sources: lock, design and the benches on RTL, with mutants at each level
+# whose bench passes
+CI_SOURCE_CHECKS_trn_partition ?= lock,design,bench,mutants
+CI_SOURCE_CHECKS_trn_top ?= lock,design,bench
 define ci_sources
 CI_STEPS += bench-$(1)
-CI_CMD_bench-$(1) = $(call signoff_run,$(1)) --only lock,design,bench --out $(CI_OUT)/so-$(1)-bench
+CI_CMD_bench-$(1) = $(call signoff_run,$(1)) --only $(CI_SOURCE_CHECKS_$(1)) --out $(CI_OUT)/so-$(1)-bench
 endef
 
 # each level's placed DEF: constraints and taps, macros, supplies and clock
@@ -52,7 +55,7 @@ $(foreach level,$(CI_LEVELS),$(eval $(call ci_layout,$(level))))
 
 CI_CMD_flow = $(MAKE) --no-print-directory $(CI_FLOW_TARGET)
 CI_CMD_equivalence = $(MAKE) --no-print-directory $(CI_EQUIV_TARGET)
-CI_CMD_half-rate = $(MAKE) --no-print-directory $(CI_HALF_RATE_TARGET)
+CI_CMD_half-rate = $(MAKE) --no-print-directory -f tb/half.mk $(CI_HALF_RATE_TARGET)
 
 # the floorplan check must still catch a deliberately bad partition
 CI_CMD_floorplan-bad-input = python3 scripts/check_floorplan.py --placed $(CI_PLACED_trn_partition) \
