@@ -1,6 +1,6 @@
 import random
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -9,7 +9,7 @@ from phy import DEAD, LANES, NO_EYE, Phy, eye, split_eye
 from prbs import pattern_cycles
 from registers import CONFIG_ORDER, Registers, address_of
 from sequencer import READ, WRITE
-from trn_model import Engine
+from trn_model import Engine, pcs_of
 from words import BANK_WORDS, QUADS
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -66,6 +66,9 @@ class Case:
     registers: Registers
     phy: Phy
     requests: list = field(default_factory=lambda: [train(), checkpoint()])
+    read_counters: tuple = ()
+    read_results: tuple = ()
+    read_summaries: tuple = ()
 
 
 # eye builders
@@ -75,11 +78,11 @@ def clipped_eye(center, width):
     return eye(left, left + width - 1)
 
 
-def realistic(phy, rng, pcs=None):
+def realistic(phy, rng, pcs=None, centers=(50, 78)):
     for pc in pcs if pcs is not None else range(phy.pcs):
         for direction in (0, 1):
             for lane in range(LANES):
-                center = rng.uniform(50, 78)
+                center = rng.uniform(*centers)
                 slope = rng.uniform(-5, 5)
                 width = rng.randint(28, 60)
                 peak = rng.uniform(0, phy.steps - 1)
@@ -95,19 +98,69 @@ def fill(phy, pc, direction, step, lane_eye):
         phy.set(pc, direction, step, lane, lane_eye)
 
 
-# cases
+# lane patterns shared by several cases
 
-def workload_case(name, pcs, seed, pattern):
+EYE_SHAPES = {
+    5: eye(70, 110),
+    12: split_eye((20, 33), (64, 70)),
+    23: eye(10, 20),
+    31: eye(0, 70),
+    36: eye(120, 127),
+    39: eye(0, 127),
+}
+
+# per step: the eye of every lane, then lanes that differ from it
+STEP_RANKINGS = {
+    "lanes_first": [(NO_EYE, {0: eye(40, 89), 1: eye(40, 89)}), (eye(50, 79), {}),
+                    (eye(52, 77), {})],
+    "tie": [(eye(45, 79), {}), (eye(50, 84), {}), (eye(47, 76), {})],
+    "narrowest_of_ten": [(eye(52, 76), {}), (eye(44, 84), {3: eye(58, 69), 9: eye(59, 68)}),
+                         (eye(44, 83), {})],
+}
+
+
+def eye_shapes(phy, pc, directions):
+    for direction in directions:
+        for lane, lane_eye in EYE_SHAPES.items():
+            phy.set_all_steps(pc, direction, lane, lane_eye)
+
+
+def step_ranking(phy, pc, name, steps):
+    for step, (fill_eye, lanes) in enumerate(STEP_RANKINGS[name][step] for step in steps):
+        for direction in (0, 1):
+            fill(phy, pc, direction, step, fill_eye)
+            for lane, lane_eye in lanes.items():
+                phy.set(pc, direction, step, lane, lane_eye)
+
+
+def noisy_lanes(phy, rng, pc, steps):
+    for direction in (0, 1):
+        for lane in rng.sample(range(LANES), 4):
+            for step in range(steps):
+                base = phy.lane_eye(pc, direction, step, lane)
+                phy.set(pc, direction, step, lane,
+                        eye(*base.intervals[0], noise=rng.randint(1, 6)))
+
+
+def both_directions(phy, pc, lanes):
+    for direction in (0, 1):
+        for lane, lane_eye in lanes.items():
+            phy.set_all_steps(pc, direction, lane, lane_eye)
+
+
+# cases the partition testbench reads
+
+def workload_case(name, pcs, seed, pattern, dwell=32, steps=3, centers=(50, 78)):
     rng = random.Random(seed)
-    phy = Phy(pcs, 3)
-    realistic(phy, rng)
+    phy = Phy(pcs, steps)
+    realistic(phy, rng, centers=centers)
     narrow = [(1, 0, 14), (6, 1, 3), (pcs - 1, 0, 27), (pcs // 2, 1, 38), (pcs // 2 + 1, 0, 9)]
     for pc, direction, lane in narrow:
         width = rng.randint(6, 10)
         phy.set_all_steps(pc, direction, lane, clipped_eye(64, width))
     mode, pattern_seed = pattern
-    registers = Registers(vref_steps=3, vref_start=20, vref_inc=4, pat_mode=mode,
-                          pat_seed=pattern_seed, max_active=32)
+    registers = Registers(dwell=dwell, vref_steps=steps, vref_start=20, vref_inc=4,
+                          pat_mode=mode, pat_seed=pattern_seed, max_active=32)
     return Case(name, registers, phy)
 
 
@@ -116,12 +169,7 @@ def counts_case():
     phy = Phy(32, 3)
     realistic(phy, rng)
     for pc in range(32):
-        for direction in (0, 1):
-            for lane in rng.sample(range(LANES), 4):
-                for step in range(3):
-                    base = phy.lane_eye(pc, direction, step, lane)
-                    phy.set(pc, direction, step, lane,
-                            eye(*base.intervals[0], noise=rng.randint(1, 6)))
+        noisy_lanes(phy, rng, pc, 3)
     for pc in range(0, 32, 4):
         phy.set_all_steps(pc, pc // 4 % 2, rng.randrange(LANES), DEAD)
     registers = Registers(dwell=32, settle=24, threshold=4, vref_steps=3, vref_start=5,
@@ -134,25 +182,9 @@ def best_step_case():
     rng = random.Random(12)
     phy = Phy(32, 3)
     realistic(phy, rng)
-    for pc in (0, 17):
-        for direction in (0, 1):
-            fill(phy, pc, direction, 0, NO_EYE)
-            phy.set(pc, direction, 0, 0, eye(40, 89))
-            phy.set(pc, direction, 0, 1, eye(40, 89))
-            fill(phy, pc, direction, 1, eye(50, 79))
-            fill(phy, pc, direction, 2, eye(52, 77))
-    for pc in (1, 26):
-        for direction in (0, 1):
-            fill(phy, pc, direction, 0, eye(45, 79))
-            fill(phy, pc, direction, 1, eye(50, 84))
-            fill(phy, pc, direction, 2, eye(47, 76))
-    for pc in (2, 11):
-        for direction in (0, 1):
-            fill(phy, pc, direction, 0, eye(52, 76))
-            fill(phy, pc, direction, 1, eye(44, 84))
-            phy.set(pc, direction, 1, 3, eye(58, 69))
-            phy.set(pc, direction, 1, 9, eye(59, 68))
-            fill(phy, pc, direction, 2, eye(44, 83))
+    for name, pcs in (("lanes_first", (0, 17)), ("tie", (1, 26)), ("narrowest_of_ten", (2, 11))):
+        for pc in pcs:
+            step_ranking(phy, pc, name, range(3))
     registers = Registers(vref_steps=3, vref_start=40, vref_inc=5, min_width=20,
                           pat_mode=1, pat_seed=0x1234)
     return Case("best_step", registers, phy)
@@ -162,75 +194,18 @@ def eyes_case():
     rng = random.Random(13)
     phy = Phy(32, 2)
     realistic(phy, rng)
-    special = {
-        5: eye(70, 110),
-        12: split_eye((20, 33), (64, 70)),
-        23: eye(10, 20),
-        31: eye(0, 70),
-        36: eye(120, 127),
-        39: eye(0, 127),
-    }
     for pc, directions in ((0, (0, 1)), (13, (0,)), (22, (1,))):
-        for direction in directions:
-            for lane, lane_eye in special.items():
-                phy.set_all_steps(pc, direction, lane, lane_eye)
+        eye_shapes(phy, pc, directions)
     registers = Registers(vref_steps=2, vref_start=33, vref_inc=9, pat_seed=0x2468ACE)
     return Case("eyes", registers, phy)
 
-
-def repair_case():
-    rng = random.Random(14)
-    phy = Phy(32, 2)
-    realistic(phy, rng)
-    for pc in (0, 30):
-        for direction in (0, 1):
-            phy.set_all_steps(pc, direction, 4, eye(60, 67))
-            phy.set_all_steps(pc, direction, 11, eye(61, 66))
-            phy.set_all_steps(pc, direction, 16, NO_EYE)
-            phy.set_all_steps(pc, direction, 23, eye(60, 69))
-            phy.set_all_steps(pc, direction, 29, eye(61, 66))
-            phy.set_all_steps(pc, direction, 39, eye(60, 69))
-    phy.set_all_steps(1, 0, 7, eye(44, 83))
-    phy.set_all_steps(1, 1, 7, eye(60, 68))
-    for direction in (0, 1):
-        phy.set_all_steps(1, direction, 28, DEAD)
-        phy.set_all_steps(2, direction, 0, eye(58, 69))
-        phy.set_all_steps(2, direction, 10, eye(59, 69))
-    registers = Registers(vref_steps=2, vref_start=10, vref_inc=6, min_width=12,
-                          pat_seed=0x13579BD)
-    return Case("repair", registers, phy)
-
-
-def repair_one_direction_case():
-    rng = random.Random(20)
-    phy = Phy(32, 2)
-    realistic(phy, rng)
-    phy.set_all_steps(0, 0, 3, eye(62, 65))
-    phy.set_all_steps(0, 1, 3, eye(50, 79))
-    phy.set_all_steps(0, 0, 21, eye(60, 64))
-    phy.set_all_steps(0, 1, 24, eye(62, 67))
-    phy.set_all_steps(0, 1, 31, eye(60, 68))
-    phy.set_all_steps(0, 0, 39, eye(61, 65))
-    phy.set_all_steps(12, 0, 15, eye(45, 80))
-    phy.set_all_steps(12, 1, 15, eye(58, 64))
-    registers = Registers(vref_steps=2, vref_start=14, vref_inc=8, min_width=12,
-                          pat_seed=0x2A5C3F1)
-    requests = [
-        train(),
-        retrain(1 << 0, WRITE),
-        retrain(1 << 12, READ, AFTER_RESPONSE),
-        checkpoint(),
-    ]
-    return Case("repair_one_direction", registers, phy, requests)
 
 def threshold_case(name, threshold, dwell, lanes):
     rng = random.Random(15 + threshold)
     phy = Phy(32, 2)
     realistic(phy, rng)
     for pc in (0, 19):
-        for direction in (0, 1):
-            for lane, lane_eye in lanes.items():
-                phy.set_all_steps(pc, direction, lane, lane_eye)
+        both_directions(phy, pc, lanes)
     registers = Registers(dwell=dwell, threshold=threshold, vref_steps=2, vref_start=20,
                           vref_inc=11)
     return Case(name, registers, phy)
@@ -245,16 +220,19 @@ def valid_low_case():
     return Case("valid_low", registers, phy)
 
 
+# read eyes of a PC whose lane 0 has two intervals at step 0 and a wide eye later
+def split_eye_retrain(phy, pc, steps):
+    fills = [eye(55, 74), eye(50, 79), eye(52, 77)]
+    for step in range(steps):
+        fill(phy, pc, 0, step, fills[step])
+        phy.set(pc, 0, step, 0, eye(60, 90) if step else split_eye((20, 33), (64, 70)))
+
+
 def retrain_case():
     rng = random.Random(17)
     phy = Phy(32, 3)
     realistic(phy, rng)
-    fill(phy, 5, 0, 0, eye(55, 74))
-    phy.set(5, 0, 0, 0, split_eye((20, 33), (64, 70)))
-    fill(phy, 5, 0, 1, eye(50, 79))
-    fill(phy, 5, 0, 2, eye(52, 77))
-    phy.set(5, 0, 1, 0, eye(60, 90))
-    phy.set(5, 0, 2, 0, eye(60, 90))
+    split_eye_retrain(phy, 5, 3)
     registers = Registers(vref_steps=3, vref_start=12, vref_inc=3, pat_seed=0x3C5A7E1)
     requests = [
         train(),
@@ -265,28 +243,6 @@ def retrain_case():
         checkpoint(),
     ]
     return Case("retrain", registers, phy, requests)
-
-
-def restore_case():
-    rng = random.Random(18)
-    phy = Phy(32, 2)
-    realistic(phy, rng)
-    for direction in (0, 1):
-        phy.set_all_steps(4, direction, 14, eye(60, 67))
-        phy.set_all_steps(21, direction, 3, NO_EYE)
-    registers = Registers(vref_steps=2, vref_start=50, vref_inc=6, pat_seed=0x7654321)
-    requests = [
-        train(),
-        restore(ALL_PCS, 7, AFTER_RESPONSE),
-        core_reset(),
-        restore(0, 7),
-        restore(0x0000FFFF, 3),
-        restore(0xFFFF0000, 5, AFTER_RESPONSE),
-        restore(0xFFFF0000, 2, AFTER_RESPONSE),
-        restore(0x0000FFFF, 4, AFTER_RESPONSE),
-        checkpoint(),
-    ]
-    return Case("restore", registers, phy, requests)
 
 
 def saturation_case():
@@ -300,30 +256,131 @@ def saturation_case():
     return Case("saturation", registers, phy)
 
 
+# cases of the top testbench, several findings on the PCs of one training
+
+def top_workload_case():
+    case = workload_case("workload", 32, 1, (2, 0x5A5A5A5), dwell=200, steps=1, centers=(52, 76))
+    return replace(case, read_counters=(1,), read_summaries=(1, 6, 31))
+
+
+def search_case():
+    rng = random.Random(21)
+    phy = Phy(32, 2)
+    realistic(phy, rng)
+    for name, pcs, steps in (("lanes_first", (0, 17), (0, 1)), ("tie", (1, 26), (0, 1)),
+                             ("narrowest_of_ten", (2, 11), (1, 2))):
+        for pc in pcs:
+            step_ranking(phy, pc, name, steps)
+    for pc, directions in ((4, (0, 1)), (13, (0,)), (22, (1,))):
+        eye_shapes(phy, pc, directions)
+    split_eye_retrain(phy, 5, 2)
+    for pc in (3, 8, 14, 20, 29, 31):
+        noisy_lanes(phy, rng, pc, 2)
+    for pc, direction in ((8, 0), (20, 1), (31, 0)):
+        phy.set_all_steps(pc, direction, rng.randrange(LANES), DEAD)
+    registers = Registers(threshold=4, vref_steps=2, vref_start=5, vref_inc=7, pat_mode=0,
+                          pat_seed=0x3B, pat_latency=6)
+    requests = [train(), checkpoint(), retrain(1 << 5 | 1 << 8 | 1 << 31, READ), checkpoint()]
+    return Case("search", registers, phy, requests, read_counters=(8,), read_results=(4,),
+                read_summaries=(0, 2, 5, 13, 17, 22))
+
+
+def service_case():
+    rng = random.Random(22)
+    phy = Phy(32, 1)
+    realistic(phy, rng)
+
+    # repairs: one byte repaired, two unrepairable and a narrow spare alone
+    for pc in (0, 30):
+        both_directions(phy, pc, {4: eye(60, 67), 11: eye(61, 66), 16: NO_EYE, 23: eye(60, 69),
+                                  29: eye(61, 66), 39: eye(60, 69)})
+    phy.set_all_steps(1, 0, 7, eye(44, 83))
+    phy.set_all_steps(1, 1, 7, eye(60, 68))
+    both_directions(phy, 1, {28: DEAD})
+    both_directions(phy, 2, {0: eye(58, 69), 10: eye(59, 69)})
+    phy.set_all_steps(7, 1, 19, eye(60, 67))
+
+    # repairs of one-direction runs
+    phy.set_all_steps(5, 0, 3, eye(62, 65))
+    phy.set_all_steps(5, 1, 3, eye(50, 79))
+    phy.set_all_steps(5, 0, 21, eye(60, 64))
+    phy.set_all_steps(5, 1, 24, eye(62, 67))
+    phy.set_all_steps(5, 1, 31, eye(60, 68))
+    phy.set_all_steps(5, 0, 39, eye(61, 65))
+    phy.set_all_steps(12, 0, 15, eye(45, 80))
+    phy.set_all_steps(12, 1, 15, eye(58, 64))
+
+    # thresholds 254 (boot), 0 and 10 (retrains)
+    both_directions(phy, 27, {0: DEAD, 11: eye(44, 84, noise=254), 22: eye(44, 84, noise=255),
+                              33: eye(44, 84, noise=200)})
+    both_directions(phy, 19, {0: DEAD, 11: eye(44, 84, noise=1), 22: eye(44, 84)})
+    both_directions(phy, 29, {0: DEAD, 11: eye(44, 84, noise=10), 22: eye(44, 84, noise=11)})
+
+    # restored repair and eyeless lane
+    both_directions(phy, 4, {14: eye(60, 67)})
+    both_directions(phy, 21, {3: NO_EYE})
+    phy.valid_low.add(17)
+
+    registers = Registers(dwell=64, threshold=254, vref_steps=1, vref_start=50, vref_inc=6,
+                          pat_mode=1, pat_seed=0x1234)
+    requests = [
+        train(),
+        restore(ALL_PCS, 7, AFTER_RESPONSE),
+        checkpoint(),
+        register_write("dwell", 32),
+        register_write("threshold", 0),
+        retrain(1 << 5, WRITE),
+        retrain(1 << 12, READ, AFTER_RESPONSE),
+        retrain(1 << 19, READ, AFTER_RESPONSE),
+        checkpoint(),
+        register_write("threshold", 10),
+        register_write("max_active", 2),
+        retrain(1 << 24 | 1 << 26 | 1 << 29, READ),
+        retrain(1 << 24, WRITE, AFTER_START),
+        retrain(1 << 29, READ, AFTER_RESPONSE),
+        checkpoint(),
+        core_reset(),
+        restore(0, 7),
+        restore(0x0000FFFF, 3),
+        restore(0xFFFF0000, 5, AFTER_RESPONSE),
+        restore(0xFFFF0000, 2, AFTER_RESPONSE),
+        restore(0x0000FFFF, 4, AFTER_RESPONSE),
+        checkpoint(),
+    ]
+    return Case("service", registers, phy, requests, read_counters=(27,),
+                read_summaries=(0, 1, 2, 4, 5, 12, 17, 19, 21, 29))
+
+
 def all_cases():
     return [
-        workload_case("workload", 32, 1, (2, 0x5A5A5A5)),
+        top_workload_case(),
         workload_case("workload_partition", 8, 2, (2, 0x2C0F1E5)),
         counts_case(),
         best_step_case(),
         eyes_case(),
-        repair_case(),
-        repair_one_direction_case(),
         threshold_case("threshold_0", 0, 32, {0: DEAD, 11: eye(44, 84, noise=1),
                                               22: eye(44, 84)}),
-        threshold_case("threshold_10", 10, 32, {0: DEAD, 11: eye(44, 84, noise=10),
-                                                22: eye(44, 84, noise=11)}),
         threshold_case("threshold_254", 254, 64, {0: DEAD, 11: eye(44, 84, noise=254),
                                                   22: eye(44, 84, noise=255),
                                                   33: eye(44, 84, noise=200)}),
         valid_low_case(),
         retrain_case(),
-        restore_case(),
         saturation_case(),
+        search_case(),
+        service_case(),
     ]
 
 
 # model run
+
+# The PHY model can only show as many errors as a window has UI, so a noisy lane must never
+# train with a shorter window than its noise count needs.
+def check_noise(case, pcs, dwell):
+    for (pc, _, _, lane), lane_eye in case.phy.eyes.items():
+        if pc in pcs and lane_eye.noise > 4 * dwell:
+            raise ValueError(f"{case.name}: PC {pc} lane {lane} trains with noise "
+                             f"{lane_eye.noise} at DWELL {dwell}")
+
 
 def play(case):
     engine = Engine(case.phy, case.registers, case.phy.pcs)
@@ -342,8 +399,10 @@ def play(case):
         elif request.opcode == OPCODES["REG_WR"]:
             status = engine.write_register(request.address, request.data)
         elif request.opcode == OPCODES["TRAIN"]:
+            check_noise(case, range(engine.pcs), engine.registers.dwell)
             status = engine.train()
         elif request.opcode == OPCODES["RETRAIN"]:
+            check_noise(case, pcs_of(request.data & ALL_PCS, engine.pcs), engine.registers.dwell)
             status = engine.retrain(request.data & ALL_PCS, request.data >> 32 & 3)
         elif request.opcode == OPCODES["RESTORE"]:
             status = engine.restore(request.data & ALL_PCS, request.data >> 32 & 7)
@@ -453,6 +512,10 @@ def write_case(case):
         write(folder, "repair_map.hex", case, hex_lines(engine.repair_map, 8))
         write(folder, "fail_log.hex", case, hex_lines(
             [entry for run in engine.grants for entry in run.log], 8))
+    readback = (case.read_counters, case.read_results, case.read_summaries)
+    if any(readback):
+        write(folder, "focus.hex", case, hex_lines([sum(1 << pc for pc in pcs)
+                                                     for pcs in readback], 8))
     return engine
 
 
