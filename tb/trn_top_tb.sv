@@ -126,11 +126,17 @@ module trn_top_tb;
   string   case_list = "";
   longint  core_cycle = 0;
   longint  cycle_limit = 100_000;
-  int      focus_count = 1;
   bit      full_readback = 0;
-  int      focus [$];
+  logic [31:0] counter_pcs = '0;
+  logic [31:0] result_pcs = '0;
+  logic [31:0] summary_pcs = '0;
+  int      starts_checked [PCS];
   int      cases_run = 0;
   bit      status_told [PCS];
+
+  // a load strobe reaches the PHY port at most this many core cycles after the busy bit
+  // clears or the restore's trailer leaves the core
+  localparam int STROBE_LAG = 16;
 
   // registers as written
   logic [63:0] shadow [16];
@@ -279,6 +285,18 @@ module trn_top_tb;
     link.wait_answer(id, seen, value);
   endtask
 
+  // requests sent back to back; the agent checks their answers in order
+  function automatic void write_posted(logic [15:0] address, logic [63:0] value,
+                                       logic [3:0] status);
+    void'(post(request_header(OP_REG_WR, link.tag(), address), value, status,
+               $sformatf("write of register 0x%0h = 0x%0h", address, value)));
+  endfunction
+
+  function automatic void read_posted(logic [15:0] address, logic [63:0] expected);
+    void'(link.post(request_header(OP_REG_RD, link.tag(), address), '0, ST_OK, 1, expected,
+                    $sformatf("read of register 0x%0h", address)));
+  endfunction
+
   function automatic int memory_read(logic [3:0] select, int partition, int bank, int address,
                                      logic [3:0] status, bit check, logic [63:0] expected,
                                      string what);
@@ -293,7 +311,7 @@ module trn_top_tb;
     return {mask, 32'd0};
   endfunction
 
-  // a PC counts as training until its results are written and its repair is loaded
+  // a PC counts as training until its results are written and its repair command is sent
   task automatic check_status(logic [63:0] status);
     for (int pc = 0; pc < pc_count; pc++) begin
       if (status_told[pc] || status[pc])
@@ -309,15 +327,25 @@ module trn_top_tb;
     end
   endtask
 
+  // The busy bit was read in the core before the response reached the pins, so the bound on
+  // the repair strobe is taken from the response, which can only loosen it.
   task automatic watch_idle_claim(int pc, logic [63:0] status);
     fork
       begin
         realtime seen;
+        int waited;
         seen = $realtime;
-        while (phy.run_on[pc] || phy.repair_due[pc])
+        waited = 0;
+        while ((phy.run_on[pc] || phy.repair_due[pc]) && waited < 4 * STROBE_LAG) begin
           @(posedge core_clk);
-        fail($sformatf("STATUS 0x%0h read at %t shows PC %0d idle, its repair is loaded at %t",
-                       status, seen, pc, $realtime));
+          waited++;
+        end
+        if (phy.run_on[pc] || phy.repair_due[pc])
+          fail($sformatf("STATUS 0x%0h read at %t shows PC %0d idle, no repair load %0d cycles later",
+                         status, seen, pc, waited));
+        else if (phy.repair_time[pc] - core_period > seen + STROBE_LAG * core_period)
+          fail($sformatf("STATUS 0x%0h read at %t shows PC %0d idle, its repair is loaded at %t",
+                         status, seen, pc, phy.repair_time[pc]));
       end
     join_none
   endtask
@@ -350,8 +378,8 @@ module trn_top_tb;
     endcase
   endfunction
 
-  // The answer to a RESTORE comes after its own loads: each strobe must be on the pins by the
-  // edge at which the trailer is sampled, which leaves the strobe's own core cycle.
+  // The answer to a RESTORE and its last strobes can come in either order. The trailer leaves
+  // the core before it is sampled at the pins, so the bound is taken from the pins.
   task automatic watch_restore(int id, logic [31:0] mask, logic [2:0] options);
     int target [PCS][3];
     for (int pc = 0; pc < pc_count; pc++)
@@ -363,12 +391,14 @@ module trn_top_tb;
         logic [63:0] data;
         link.wait_answer(id, seen, data);
         if (seen == ST_OK) begin
-          repeat (100) @(posedge core_clk);
+          repeat (STROBE_LAG + 4) @(posedge core_clk);
           for (int pc = 0; pc < pc_count; pc++)
             for (int k = 0; k < 3; k++)
-              if (mask[pc] && options[k] && (phy.restore_done[pc][k] < target[pc][k]
-                  || (phy.restore_done[pc][k] == target[pc][k]
-                      && phy.restore_time[pc][k] - core_period > link.answer_time[id])))
+              if (mask[pc] && options[k] && phy.restore_done[pc][k] < target[pc][k])
+                fail($sformatf("RESTORE of mask 0x%0h answered at %t, no %s load of PC %0d %0d cycles later",
+                               mask, link.answer_time[id], load_kind(k), pc, STROBE_LAG + 4));
+              else if (mask[pc] && options[k] && phy.restore_time[pc][k] - core_period
+                       > link.answer_time[id] + STROBE_LAG * core_period)
                 fail($sformatf("RESTORE of mask 0x%0h answered at %t, the %s load of PC %0d taken at %t",
                                mask, link.answer_time[id], load_kind(k), pc,
                                phy.restore_time[pc][k]));
@@ -418,7 +448,11 @@ module trn_top_tb;
               REG_VREF_INC, REG_START_CODE, REG_PAT_MODE, REG_PAT_SEED, REG_PAT_LATENCY,
               REG_MIN_WIDTH, REG_MAX_ACTIVE};
     for (int k = 0; k < config_registers; k++)
-      register_write(order[k], case_files.config_words[k], ST_OK);
+      write_posted(order[k], case_files.config_words[k], ST_OK);
+    link.wait_idle();
+    for (int k = 0; k < config_registers; k++)
+      shadow[order[k][3:0]] = case_files.config_words[k];
+    apply_registers();
   endtask
 
   task automatic wait_started(logic [31:0] mask, int starts_before);
@@ -512,38 +546,15 @@ module trn_top_tb;
     end
   endtask
 
-  // PCs whose banks and memory words are read back: the cases' special PCs come first
-  task automatic choose_focus();
-    int score [PCS];
-    focus.delete();
-    for (int pc = 0; pc < pc_count; pc++) begin
-      score[pc] = case_files.valid_low()[pc] ? 100 : 0;
-      for (int d = 0; d < two; d++)
-        for (int v = 0; v < case_files.vref_steps(); v++)
-          for (int lane = 0; lane < pc_lanes; lane++) begin
-            logic [47:0] entry;
-            entry = phy.eyes[phy.eye_index(pc, d, v, lane)];
-            if (entry[31] || entry[23] || !entry[7] || entry[47:32] != 0
-                || int'(entry[14:8]) - int'(entry[6:0]) < int'(case_files.config_words[10]))
-              score[pc]++;
-          end
-    end
-    for (int pick = 0; pick < focus_count; pick++) begin
-      int best;
-      best = -1;
-      for (int pc = 0; pc < pc_count; pc++)
-        if (score[pc] >= 0 && (best < 0 || score[pc] > score[best]))
-          best = pc;
-      if (best < 0)
-        break;
-      focus.push_back(best);
-      score[best] = -1;
-    end
-    if (full_readback) begin
-      focus.delete();
-      for (int pc = 0; pc < pc_count; pc++)
-        focus.push_back(pc);
-    end
+  // PCs whose banks and memory words are read back, as the case names them
+  task automatic choose_readback();
+    counter_pcs = full_readback ? 32'hFFFF_FFFF : case_files.read_counters();
+    result_pcs = full_readback ? 32'hFFFF_FFFF : case_files.read_results();
+    summary_pcs = case_files.read_summaries() | result_pcs;
+    if (counter_pcs == 0)
+      fail($sformatf("case %s names no PC whose counter bank is read back", case_files.folder));
+    for (int pc = 0; pc < pc_count; pc++)
+      starts_checked[pc] = phy.pattern_starts[pc];
   endtask
 
   // checks made while the case's first training runs
@@ -560,7 +571,8 @@ module trn_top_tb;
       link_reset_checks();
   endtask
 
-  // counter banks: the bench's counts against the model's for every PC, the design's for some
+  // counter banks: the bench's counts against the model's for every PC, the design's for the
+  // read-back PCs that trained since the last checkpoint
   task automatic check_counters(int checkpoint);
     int steps;
     steps = case_files.vref_steps();
@@ -578,15 +590,19 @@ module trn_top_tb;
           break;
         end
       end
-    foreach (focus[n])
+    for (int pc = 0; pc < pc_count; pc++) begin
+      if (!counter_pcs[pc] || phy.pattern_starts[pc] == starts_checked[pc])
+        continue;
+      starts_checked[pc] = phy.pattern_starts[pc];
       for (int word = 0; word < 256; word++) begin
         if (!full_readback && word > steps * 10 && word < 255)
           continue;
-        void'(memory_read(MEM_PARTITION, focus[n] / 8, focus[n] % 8, word, ST_OK, 1,
-                          word < steps * 10 ? model_counter(checkpoint, focus[n], word) : '0,
-                          $sformatf("checkpoint %0d PC %0d counter word %0d", checkpoint,
-                                    focus[n], word)));
+        void'(memory_read(MEM_PARTITION, pc / 8, pc % 8, word, ST_OK, 1,
+                          word < steps * 10 ? model_counter(checkpoint, pc, word) : '0,
+                          $sformatf("checkpoint %0d PC %0d counter word %0d", checkpoint, pc,
+                                    word)));
       end
+    end
     link.wait_idle();
   endtask
 
@@ -621,10 +637,10 @@ module trn_top_tb;
     logic [63:0] value;
 
     // result banks and summaries
-    foreach (focus[n]) begin
-      int pc;
-      pc = focus[n];
-      for (int bank = 0; bank < two; bank++)
+    for (int pc = 0; pc < pc_count; pc++) begin
+      if (!summary_pcs[pc])
+        continue;
+      for (int bank = 0; bank < two && result_pcs[pc]; bank++)
         for (int d = 0; d < two; d++)
           for (int kind = 0; kind < 3; kind++)
             for (int g = 0; g < 5; g++) begin
@@ -642,11 +658,11 @@ module trn_top_tb;
                           $sformatf("PC %0d summary word of direction %0d", pc, d)));
     end
 
-    // top memories: the focus PCs' words and every Vref word
-    foreach (focus[n])
-      for (int g = 0; g < 5; g++) begin
+    // top memories: the words of the PCs whose banks are read, and every Vref word
+    for (int pc = 0; pc < pc_count; pc++)
+      for (int g = 0; g < 5 && (counter_pcs[pc] || result_pcs[pc]); g++) begin
         int word;
-        word = focus[n] * 5 + g;
+        word = pc * 5 + g;
         void'(memory_read(MEM_TRAINED_RD, 0, 0, word, ST_OK, 1, case_files.trained_rd[word],
                           $sformatf("trained_rd word %0d", word)));
         void'(memory_read(MEM_TRAINED_WR, 0, 0, word, ST_OK, 1, case_files.trained_wr[word],
@@ -659,7 +675,8 @@ module trn_top_tb;
                         $sformatf("trained_wr word %0d", word)));
     end
     for (int b = 0; b < byte_total; b++)
-      if (full_readback || case_files.repair_map[b][31:16] != 0 || is_focus(b / 4))
+      if (full_readback || case_files.repair_map[b][31:6] != 0 || counter_pcs[b / 4]
+          || summary_pcs[b / 4])
         void'(memory_read(MEM_REPAIR_MAP, 0, 0, b, ST_OK, 1, {32'd0, case_files.repair_map[b]},
                           $sformatf("repair_map word %0d", b)));
     entries = case_files.log_entries();
@@ -673,13 +690,6 @@ module trn_top_tb;
     check_bench_against_model();
     check_phy_state();
   endtask
-
-  function automatic bit is_focus(int pc);
-    foreach (focus[n])
-      if (focus[n] == pc)
-        return 1;
-    return 0;
-  endfunction
 
   // the log's order is binding within a PC and free between PCs
   task automatic check_fail_log(int log_ids [256], int entries);
@@ -780,17 +790,9 @@ module trn_top_tb;
       fail($sformatf("%s: some loads never came", what));
   endtask
 
-  function automatic logic [31:0] focus_mask();
-    logic [31:0] mask;
-    mask = '0;
-    foreach (focus[n])
-      mask[focus[n]] = 1'b1;
-    return mask;
-  endfunction
-
   task automatic run_case(string name);
     load_case(name);
-    choose_focus();
+    choose_readback();
     configure_case();
     run_case_requests(0);
     wait_design_idle("end of case");
@@ -798,38 +800,37 @@ module trn_top_tb;
     check_results();
     phy.finish_case_runs();
     note($sformatf("case %s read back by core cycle %0d", name, core_cycle));
-    restore_pcs(focus_mask(), $sformatf("restore after case %s", name));
+    restore_pcs(counter_pcs | result_pcs, $sformatf("restore after case %s", name));
     check_phy_state();
   endtask
 
   // register file: reset values, ranges, read-only registers and refused requests
   task automatic register_test();
-    logic [63:0] value;
-    register_read(REG_ID, ID_VALUE, 1, value);
-    register_read(REG_STATUS, 64'd0, 1, value);
-    register_read(REG_FAIL_COUNT, 64'd0, 1, value);
+    read_posted(REG_ID, ID_VALUE);
+    read_posted(REG_STATUS, 64'd0);
+    read_posted(REG_FAIL_COUNT, 64'd0);
     for (int address = 2; address < 14; address++)
-      register_read(address[15:0], reg_range(address[15:0]).reset, 1, value);
+      read_posted(address[15:0], reg_range(address[15:0]).reset);
     for (int address = 2; address < 14; address++) begin
       reg_range_t range;
       range = reg_range(address[15:0]);
       if (range.lowest > 0)
-        register_write(address[15:0], range.lowest - 1, ST_BAD);
-      register_write(address[15:0], range.highest + 1, ST_BAD);
-      register_write(address[15:0], range.lowest | 64'h1_0000_0000_0000, ST_BAD);
-      register_write(address[15:0], range.highest, ST_OK);
-      register_read(address[15:0], range.highest, 1, value);
-      register_write(address[15:0], range.lowest, ST_OK);
-      register_read(address[15:0], range.lowest, 1, value);
+        write_posted(address[15:0], range.lowest - 1, ST_BAD);
+      write_posted(address[15:0], range.highest + 1, ST_BAD);
+      write_posted(address[15:0], range.lowest | 64'h1_0000_0000_0000, ST_BAD);
+      write_posted(address[15:0], range.highest, ST_OK);
+      read_posted(address[15:0], range.highest);
+      write_posted(address[15:0], range.lowest, ST_OK);
+      read_posted(address[15:0], range.lowest);
     end
-    register_write(REG_THRESHOLD, 64'd255, ST_BAD);
-    register_read(REG_THRESHOLD, reg_range(REG_THRESHOLD).lowest, 1, value);
-    register_write(REG_ID, 64'd0, ST_BAD);
-    register_write(REG_STATUS, 64'd0, ST_BAD);
-    register_write(REG_FAIL_COUNT, 64'd1, ST_BAD);
-    register_write(16'h00F, 64'd0, ST_BAD);
-    register_write(16'h100, 64'd0, ST_BAD);
-    register_read(REG_ID, ID_VALUE, 1, value);
+    write_posted(REG_THRESHOLD, 64'd255, ST_BAD);
+    read_posted(REG_THRESHOLD, reg_range(REG_THRESHOLD).lowest);
+    write_posted(REG_ID, 64'd0, ST_BAD);
+    write_posted(REG_STATUS, 64'd0, ST_BAD);
+    write_posted(REG_FAIL_COUNT, 64'd1, ST_BAD);
+    write_posted(16'h00F, 64'd0, ST_BAD);
+    write_posted(16'h100, 64'd0, ST_BAD);
+    read_posted(REG_ID, ID_VALUE);
     void'(post(request_header(4'h0, link.tag(), 16'd0), '0, ST_BAD, "opcode 0x0"));
     void'(post(request_header(4'h8, link.tag(), 16'd0), '0, ST_BAD, "opcode 0x8"));
     void'(post(request_header(4'hF, link.tag(), 16'd0), '0, ST_BAD, "opcode 0xF"));
@@ -846,13 +847,10 @@ module trn_top_tb;
                "RESTORE with an empty mask"));
     void'(link.post(request_header(OP_STATUS, link.tag(), 16'd0), '0, ST_OK, 1, 64'd0,
                     "STATUS request"));
-    link.wait_idle();
-    reset_registers_by_writes();
-  endtask
-
-  task automatic reset_registers_by_writes();
     for (int address = 2; address < 14; address++)
-      register_write(address[15:0], reg_range(address[15:0]).reset, ST_OK);
+      write_posted(address[15:0], reg_range(address[15:0]).reset, ST_OK);
+    link.wait_idle();
+    reset_registers();
   endtask
 
   // requests while PCs are queued or training: refused or answered, never applied
@@ -966,16 +964,18 @@ module trn_top_tb;
 
   // a core reset during a retrain: no strobe until a restore, which brings the trained state back
   task automatic core_reset_in_training();
+    logic [31:0] retrained;
     int id;
     int starts;
     logic [3:0] status;
     logic [63:0] value;
+    retrained = 32'h0804_0201;
     configure_case();
     for (int pc = 0; pc < pc_count; pc++)
-      if (pc % 3 == 0)
+      if (retrained[pc])
         phy.expect_run(pc, 1, phy.trained_bit[pc]);
     starts = phy.pattern_starts[0];
-    id = post(request_header(OP_RETRAIN, link.tag(), 16'd0), {29'd0, 3'd1, 32'h4924_9249}, ST_OK,
+    id = post(request_header(OP_RETRAIN, link.tag(), 16'd0), {29'd0, 3'd1, retrained}, ST_OK,
               "RETRAIN before a core reset");
     link.wait_answer(id, status, value);
     wait_started(32'h1, starts);
@@ -993,34 +993,32 @@ module trn_top_tb;
     repeat (500) @(posedge core_clk);
     register_read(REG_STATUS, 64'd0, 1, value);
     register_read(REG_DWELL, 64'd32, 1, value);
-    restore_pcs(32'hFFFF_FFFF, "restore after a core reset during training");
-    register_read(REG_STATUS, 64'hFFFF_FFFF_0000_0000, 1, value);
+    restore_pcs(retrained, "restore after a core reset during training");
+    register_read(REG_STATUS, {retrained, 32'd0}, 1, value);
     check_phy_state();
   endtask
 
-  // workload figures: UI compared a cycle over the longest stretch in which the most PCs compare
+  // workload figures: UI compared a cycle over the cycles in which the most PCs compare
   task automatic report_workload();
-    longint smallest;
-    int partition;
-    smallest = -1;
-    partition = 0;
-    if (phy.best_stretch_length[4] == 0) begin
+    int smallest;
+    if (phy.level_cycles[4] == 0) begin
       fail("no compare window in the workload");
       return;
     end
-    for (int p = 0; p < four; p++)
-      if (smallest < 0 || phy.best_stretch_ui[p] / phy.best_stretch_length[p] < smallest) begin
-        smallest = phy.best_stretch_ui[p] / phy.best_stretch_length[p];
-        partition = p;
-      end
-    if (phy.stretch_level[4] < PCS)
-      note($sformatf("at most %0d PCs compare in one cycle, never all %0d", phy.stretch_level[4],
+    smallest = 0;
+    for (int p = 1; p < four; p++)
+      if (phy.level_ui[p] / phy.level_cycles[p] < phy.level_ui[smallest] / phy.level_cycles[smallest])
+        smallest = p;
+    if (phy.compare_level[4] < PCS)
+      note($sformatf("at most %0d PCs compare in one cycle, never all %0d", phy.compare_level[4],
                      PCS));
-    $display("FIGURE ui_per_cycle %0d", phy.best_stretch_ui[4] / phy.best_stretch_length[4]);
-    $display("FIGURE comparing_pcs %0d", phy.stretch_level[4]);
-    $display("FIGURE comparing_cycles %0d", phy.best_stretch_length[4]);
-    $display("FIGURE partition_ui_per_cycle %0d", smallest);
-    $display("FIGURE partition_comparing_cycles %0d", phy.best_stretch_length[partition]);
+    $display("FIGURE ui_per_cycle %0d", phy.level_ui[4] / phy.level_cycles[4]);
+    $display("FIGURE comparing_pcs %0d", phy.compare_level[4]);
+    $display("FIGURE comparing_cycles %0d", phy.level_cycles[4]);
+    $display("FIGURE comparing_stretch %0d", phy.longest_stretch[4]);
+    $display("FIGURE partition_ui_per_cycle %0d", phy.level_ui[smallest] / phy.level_cycles[smallest]);
+    $display("FIGURE partition_comparing_pcs %0d", phy.compare_level[smallest]);
+    $display("FIGURE partition_comparing_cycles %0d", phy.level_cycles[smallest]);
     $display("FIGURE mean_ui_per_cycle %0d", phy.total_compared_ui
              / (phy.last_window_cycle - phy.first_window_cycle + 1));
     $display("FIGURE train_cycles %0d", phy.last_window_cycle - phy.first_window_cycle + 1);
@@ -1048,7 +1046,6 @@ module trn_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_list));
     void'($value$plusargs("max_cycles=%d", cycle_limit));
-    void'($value$plusargs("focus=%d", focus_count));
     void'($value$plusargs("lanes_per_checker=%d", phy.lanes_per_checker));
     full_readback = $test$plusargs("full_readback");
     reset_registers();

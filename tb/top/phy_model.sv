@@ -135,16 +135,17 @@ module phy_model
   logic        repair_expected_enable [BYTES];
   logic [3:0]  repair_expected_lane [BYTES];
   bit          repair_due [PCS];
+  realtime     repair_time [PCS];
   int          restore_asked [PCS][3];
   int          restore_done [PCS][3];
   realtime     restore_time [PCS][3];
 
-  // throughput: the longest stretch with the most PCs comparing, for the top and each partition
-  int          stretch_level [5];
+  // throughput over the cycles in which the most PCs compare, for the top and each partition
+  int          compare_level [5];
+  longint      level_cycles [5];
+  longint      level_ui [5];
   longint      stretch_length [5];
-  longint      stretch_ui [5];
-  longint      best_stretch_length [5];
-  longint      best_stretch_ui [5];
+  longint      longest_stretch [5];
   longint      cycle = 0;
   longint      total_compared_ui = 0;
   longint      first_window_cycle = -1;
@@ -207,11 +208,11 @@ module phy_model
     for (int k = 0; k < lane_total * step_total; k++)
       step_errors[k] = 0;
     for (int s = 0; s < 5; s++) begin
-      stretch_level[s] = 0;
+      compare_level[s] = 0;
+      level_cycles[s] = 0;
+      level_ui[s] = 0;
       stretch_length[s] = 0;
-      stretch_ui[s] = 0;
-      best_stretch_length[s] = 0;
-      best_stretch_ui[s] = 0;
+      longest_stretch[s] = 0;
     end
   end
 
@@ -768,9 +769,10 @@ module phy_model
     end
     if (trace)
       note($sformatf("PC %0d: phy_rpr_load %s", pc, by_run ? "after its run" : "of a restore"));
-    if (by_run)
+    if (by_run) begin
       repair_due[pc] = 0;
-    else begin
+      repair_time[pc] = $realtime;
+    end else begin
       restore_done[pc][2]++;
       restore_time[pc][2] = $realtime;
     end
@@ -972,23 +974,21 @@ module phy_model
       longint ui;
       count = s == 4 ? in_window_pcs : partition_pcs[s];
       ui = s == 4 ? cycle_ui : partition_ui[s];
-      if (count > stretch_level[s]) begin
-        stretch_level[s] = count;
-        best_stretch_length[s] = 0;
-        best_stretch_ui[s] = 0;
+      if (count > compare_level[s]) begin
+        compare_level[s] = count;
+        level_cycles[s] = 0;
+        level_ui[s] = 0;
+        longest_stretch[s] = 0;
         stretch_length[s] = 0;
-        stretch_ui[s] = 0;
       end
-      if (count > 0 && count == stretch_level[s]) begin
+      if (count > 0 && count == compare_level[s]) begin
+        level_cycles[s]++;
+        level_ui[s] += ui;
         stretch_length[s]++;
-        stretch_ui[s] += ui;
-        if (stretch_length[s] > best_stretch_length[s]) begin
-          best_stretch_length[s] = stretch_length[s];
-          best_stretch_ui[s] = stretch_ui[s];
-        end
+        if (stretch_length[s] > longest_stretch[s])
+          longest_stretch[s] = stretch_length[s];
       end else begin
         stretch_length[s] = 0;
-        stretch_ui[s] = 0;
       end
     end
 

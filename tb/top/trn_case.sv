@@ -17,6 +17,7 @@ module trn_case;
   logic [31:0]  repair_map [128];
   logic [31:0]  fail_log [256];
   logic [39:0]  pattern [64];
+  logic [31:0]  readback [3];
 
   // config.hex lines
   function automatic int vref_steps();     return int'(config_words[3]);  endfunction
@@ -29,6 +30,11 @@ module trn_case;
   function automatic int checkpoints();    return int'(config_words[18]); endfunction
   function automatic logic [63:0] status(); return config_words[19]; endfunction
 
+  // focus.hex: PCs whose counter banks, result banks and summary words are read back
+  function automatic logic [31:0] read_counters(); return readback[0]; endfunction
+  function automatic logic [31:0] read_results(); return readback[1]; endfunction
+  function automatic logic [31:0] read_summaries(); return readback[2]; endfunction
+
   task automatic load(string name);
     folder = {"tests/cases/", name};
     $readmemh({folder, "/config.hex"}, config_words);
@@ -40,6 +46,8 @@ module trn_case;
     $readmemh({folder, "/counters.hex"}, counters, 0,
               checkpoints() * pcs() * vref_steps() * 10 - 1);
     $readmemh({folder, "/pattern.hex"}, pattern);
+    readback = '{32'd0, 32'd0, 32'd0};
+    $readmemh({folder, "/focus.hex"}, readback);
     if (pcs() == 32) begin
       $readmemh({folder, "/trained_rd.hex"}, trained_rd);
       $readmemh({folder, "/trained_wr.hex"}, trained_wr);
