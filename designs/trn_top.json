@@ -77,8 +77,11 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=cases +cases=search +registers +busy +link_resets",
+      "+test=cases +cases=service +core_resets +reset_in_training"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/trn_model.py",
