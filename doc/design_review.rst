@@ -31,10 +31,14 @@ relay stages on the partition links) and found faults 16 to 26, each with a
 worked case. It used the kit's wire and buffer data for the hauls of fault 22
 and a small model of the link rule for its buffer depth.
 
-A run named in the table is the run of that name in the top testbench, and
-in the partition testbench too where the fault lies in the partition. A
-check named in the table is a check of the sign-off command at both levels.
-Every row is planned, since no run has been made yet.
+The top testbench has three runs: workload, search (step choice, eye shapes,
+counts, a retrain from split eyes, register checks and link resets) and
+service (repairs, one-direction runs, thresholds, a PC with
+``phy_rx_valid`` low, retrain merging, core resets and restores). The
+partition testbench has ten runs named after what they test. A check named in
+the table is a check of the sign-off command at both levels. A row marked
+"passes" is covered by runs that pass on the RTL of the commit that the
+README names.
 
 .. list-table::
    :header-rows: 1
@@ -54,16 +58,16 @@ Every row is planned, since no run has been made yet.
      - The boundary loads at cycle 5 like any probe. The settle time covers
        the flush round, and results drain from the search units in the
        background.
-     - runs workload, counts
-     - planned
+     - top workload and search, partition counts
+     - passes
    * - DR-2
      - A step with two lanes 50 codes wide and 38 lanes without an eye
        outranked a step with all 40 lanes 30 wide.
      - high
      - Steps are ranked by the number of data lanes with an eye, then by
        the smallest data-lane width. The earlier step wins a tie.
-     - run best_step
-     - planned
+     - top search, partition best_step
+     - passes
    * - DR-3
      - After a sweep whose best step was 12 of 25, the PHY kept step 24's
        Vref, the write sweep overwrote the read Vref, and no trained Vref was
@@ -72,8 +76,8 @@ Every row is planned, since no run has been made yet.
      - The best step's Vref is loaded with its centers. ``phy_vref_target``
        gives the direction, and the trained Vref codes are kept in
        ``trained_rd`` and ``trained_wr``.
-     - runs best_step, restore
-     - planned
+     - top search and service, partition loads
+     - passes
    * - DR-4
      - From a fixed start at 64, a lane with an eye from 70 to 110 had none.
        A split pass set (20 to 33 and 64 to 70) gave a center of 45, which
@@ -81,16 +85,16 @@ Every row is planned, since no run has been made yet.
      - medium
      - Each step starts from the last center, a failed start makes a coarse
        scan of eight codes, and a last probe checks the center.
-     - run eyes
-     - planned
+     - top search, partition eyes
+     - passes
    * - DR-5
      - Only centers reached the top, so a lane 6 codes wide was never found
        narrow and the spare's width was never checked.
      - medium
      - The partition streams left, right and center of both directions, and
        the mapper computes the widths.
-     - run repair
-     - planned
+     - top service
+     - passes
    * - DR-6
      - A core reset in mid-response lost the second word on a link whose far
        end was not reset. A cut request's data word was later taken as a
@@ -99,23 +103,23 @@ Every row is planned, since no run has been made yet.
      - Framing lives in the ``cfg_clk`` domain and is reset only by
        ``cfg_rst_n``. Cut packets are completed, and a link reset makes the
        decoder discard the responses owed before it.
-     - run resets
-     - planned
+     - top search and service
+     - passes
    * - DR-7
      - The repairs were levels from reset registers, so a core reset in
        service put a repaired byte back on its failing lane.
      - high
      - The PHY takes repairs only on ``phy_rpr_load``, which stays low in
        reset. ``RESTORE`` reloads them from ``repair_map``.
-     - runs resets, restore
-     - planned
+     - top service
+     - passes
    * - DR-8
      - A lane that fails every UI saturates its count at 255 and passed at a
        threshold of 255.
      - medium
      - A saturated count always fails, and the threshold is 0 to 254.
-     - run threshold
-     - planned
+     - top service, partition threshold
+     - passes
    * - DR-9
      - Only the Gray pointers had exceptions, so the 1,024 FIFO word paths
        were checked in one cycle between edges of the two clocks that come
@@ -125,7 +129,7 @@ Every row is planned, since no run has been made yet.
      - Every path between the clocks gets a maximum delay of one core period,
        without clock latency, and no hold check, in both modes.
      - checks sdc, constrained, exceptions, crossings
-     - planned
+     - passes at placement (early run); the whole run is open
    * - DR-10
      - About 3,976 partition ports had no buffer, which the electrical check
        fails. A buffer at SS takes 24 to 30 ps on an input and about 60 ps on
@@ -134,7 +138,7 @@ Every row is planned, since no run has been made yet.
      - Every port of both levels has a buffer. The partition's PHY budgets
        are 320 ps in and 340 ps out.
      - check electrical, flat-timing script
-     - planned
+     - electrical passes on the routed partition; flat timing is open
    * - 11
      - The best-step figure always left out the spare, so a step at which the
        spare is dead and a data lane narrow, which makes a healthy byte
@@ -142,16 +146,16 @@ Every row is planned, since no run has been made yet.
      - medium
      - The narrowest of all ten lanes of each byte, spare included, is left
        out.
-     - run best_step
-     - planned
+     - top search, partition best_step
+     - passes
    * - 12
      - A retrain request merged into a running run of its PC could lose its
        direction.
      - medium
      - Pending bits for each PC and direction are cleared at the grant and
        set again by any later request.
-     - run retrain
-     - planned
+     - top service, partition retrain
+     - passes
    * - 13
      - A reset asserted between clock edges reached synchronous logic
        directly, could corrupt SRAM contents that must survive, and could end
@@ -159,24 +163,24 @@ Every row is planned, since no run has been made yet.
      - high
      - Every reset synchronizer output passes two plain register stages
        before any synchronous reset, ready or framer uses it.
-     - runs resets, restore
-     - planned
+     - top service, partition reset
+     - passes
    * - 14
      - ``phy_rx_valid`` had no defined effect, so a PC that returned no data
        could train as perfect.
      - high
      - A window cycle with ``phy_rx_valid`` low counts four errors on every
        lane of the PC, and the pattern advances every cycle.
-     - run valid_low
-     - planned
+     - top service, partition valid_low
+     - passes
    * - 15
      - A core reset alone dropped the responses owed, so later responses were
        matched to the wrong requests.
      - high
      - The framer in the ``cfg_clk`` domain keeps the owed requests and
        answers each with ``RESET`` after a core reset.
-     - run resets
-     - planned
+     - top service
+     - passes
    * - 16
      - The first synthesis gave 167,000 to 184,000 cells at 320 checkers. The
        160-checker build keeps both lanes' search state and came to about the
@@ -188,7 +192,7 @@ Every row is planned, since no run has been made yet.
        parameter fits. The cells are cut where the function allows, and the
        partition's whole sign-off run at its final size decides whether the
        machine serves.
-     - runs/ synthesis records, whole sign-off run
+     - synthesis records in runs/, whole sign-off run
      - open
    * - 17
      - The floorplan was derived from 69,000 cells. At the measured count the
@@ -197,15 +201,15 @@ Every row is planned, since no run has been made yet.
      - The flow sizes both outlines from the synthesized area at 63%, and the
        specification gives the derivation.
      - floorplan check
-     - fixed
+     - passes
    * - 18
      - A run of one direction judged only that direction, so a retrain of the
        write direction removed a repair that the read direction still needed.
      - high
      - Each ``repair_map`` word keeps the narrow lanes of each direction, and
        a run uses the stored mask of the direction that it does not train.
-     - run repair
-     - in progress
+     - top service
+     - passes
    * - 19
      - Each direction leaves out its own narrowest lane in the best-step
        figure, but one spare serves both directions, so the two directions
@@ -232,8 +236,8 @@ Every row is planned, since no run has been made yet.
      - medium
      - A link reset must restart the far end's framing in both directions,
        which the interface manual states as an integration rule.
-     - run resets
-     - fixed
+     - top search
+     - passes
    * - 22
      - A receiver that keeps ready high with three places free can lose a
        word, and the plan's registers above the partition pins failed
@@ -242,36 +246,36 @@ Every row is planned, since no run has been made yet.
      - Ready stays high only with four places free plus two for each further
        stage, and relay stages carry the partition links across the north
        band.
-     - run workload, the relay's own test, placement
-     - in progress
+     - top workload, the relay's own test, placement record
+     - passes
    * - 23
      - A reset that falls in the setup window of the first plain stage
        reaches the partitions one edge later than the plan said.
      - low
      - The interface manual gives the eighth edge as the latest, so a load
        strobe can rise in the first seven cycles.
-     - run resets
-     - fixed
+     - top service, partition reset
+     - passes
    * - 24
      - Result words that a partition sends between the top's reset and its
        own arrive while the top's logic is in reset.
      - low
      - The outcome is stated: the top discards them. The partition's run is
        aborted by the same reset.
-     - run resets
-     - fixed
+     - top service
+     - passes
    * - 25
      - The fields of a lane with no eye after a coarse scan could take either
        the start code or the first passing coarse code.
      - low
      - They take the start code as it was before the coarse scan.
-     - run eyes
-     - fixed
+     - top search, partition eyes
+     - passes
    * - 26
      - The load of the best centers at the end of a direction comes up to 256
        cycles after the last window, beyond the 7-cycle step budget.
      - low
      - The 7-cycle budget binds a lane's search steps, that is every probe
        load. The end-of-direction load is bounded at 256 cycles.
-     - runs workload, counts
-     - fixed
+     - top workload and search, partition counts
+     - passes
