@@ -130,9 +130,11 @@ register tests and busy answers, counts, retrain, restore (two seeds, one with
 a core reset during training), repair, four runs with core and link resets,
 and the workload. Before the repair mapper's fix, both builds gave the same
 failure lines in each of the first six runs (its ``repair_map`` faults). With
-the fix and the relays, all eleven runs passed. A checker bound to all eight
-relays saw the rule hold on both sides of each relay and every word that
-entered it leave it.
+the fix and the relays, all eleven runs passed. The three runs that the
+sign-off takes from the testbench of commit ``56a67b6`` (workload, search with
+link resets, service with core resets) pass with the relays too. In all these
+runs a checker bound to the eight relays saw the rule hold on both sides of
+each relay and every word that entered it leave it.
 
 Not checked
 -----------
