@@ -256,6 +256,45 @@ def saturation_case():
     return Case("saturation", registers, phy)
 
 
+# Each sweep step leaves four lanes of every byte without an eye, so all steps have 24 data lanes
+# with an eye and one eyeless lane counted as open changes the best step or its summary. The
+# position is the lane of the byte shifted by PC and byte.
+SWEEP_DEAD = ({0, 1, 2, 3}, {4, 5, 6, 7}, {8, 9, 0, 1})
+
+
+def sweep_case():
+    steps = len(SWEEP_DEAD)
+    phy = Phy(8, steps)
+    registers = Registers(vref_steps=steps, vref_start=7, vref_inc=23, pat_mode=1,
+                          pat_seed=0x5A3C)
+    for pc in range(8):
+        for direction in (0, 1):
+            best = (pc + 1) % steps
+            starts = [registers.start_code] * LANES
+            for step in range(steps):
+                base = 30 if step == best else 18 + (step + pc) % 4
+                for lane in range(LANES):
+                    position = (lane - pc - lane // 10) % 10
+                    if position in SWEEP_DEAD[step]:
+                        phy.set(pc, direction, step, lane, DEAD if lane % 2 else NO_EYE)
+                        continue
+                    width = base + (7 * lane + 3 * step + direction) % 6
+                    start = starts[lane]
+
+                    # positions 3 and 7 keep their start code at the last step
+                    if position in (3, 7) and step == steps - 1:
+                        left = min(max(0, start - width // 3), 128 - width)
+                    else:
+                        rotation = (3 * lane + 5 * step + pc + 4 * direction) % 8
+                        for k in range(8):
+                            left = 2 + 13 * ((rotation + k) % 8)
+                            if left + width <= 128 and not left <= start < left + width:
+                                break
+                    phy.set(pc, direction, step, lane, eye(left, left + width - 1))
+                    starts[lane] = left + (width - 1) // 2
+    return Case("sweep", registers, phy)
+
+
 # cases of the top testbench, several findings on the PCs of one training
 
 def top_workload_case():
@@ -366,6 +405,7 @@ def all_cases():
         valid_low_case(),
         retrain_case(),
         saturation_case(),
+        sweep_case(),
         search_case(),
         service_case(),
     ]
