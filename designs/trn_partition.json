@@ -58,6 +58,7 @@
       "+test=valid_low",
       "+test=retrain",
       "+test=saturation",
+      "+test=sweep",
       "+test=loads",
       "+test=reset"
     ],

@@ -35,7 +35,7 @@ The top testbench has three runs: workload, search (step choice, eye shapes,
 counts, a retrain from split eyes, register checks and link resets) and
 service (repairs, one-direction runs, thresholds, a PC with
 ``phy_rx_valid`` low, retrain merging, core resets and restores). The
-partition testbench has ten runs named after what they test. A check named in
+partition testbench has eleven runs named after what they test. A check named in
 the table is a check of the sign-off command at both levels. A row marked
 "passes" is covered by runs that pass on the RTL of the commit that the
 README names.

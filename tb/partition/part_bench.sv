@@ -490,6 +490,7 @@ module part_bench
     int waited;
     bit probed;
     bit loads_sent;
+    bit retrained [PCS];
     longint first_cycle;
 
     left = 0;
@@ -501,6 +502,7 @@ module part_bench
     for (int c = 0; c < PCS; c++) begin
       current[c] = -1;
       done_seen[c] = u_res.done_count[c];
+      retrained[c] = 0;
     end
     probed = 0;
     loads_sent = 0;
@@ -552,6 +554,15 @@ module part_bench
         loads_during_run();
         loads_sent = 1;
       end
+
+      // TRAIN for a training PC, which the partition ignores
+      if (mode == MODE_BUSY)
+        for (int c = 0; c < PCS; c++)
+          if (current[c] >= 0 && !retrained[c] && u_phy.run_probes[c] >= 3) begin
+            u_cmd.push(train_word(c, 2'b01, 1'b0));
+            u_cmd.push(train_word(c, 2'b10, 1'b1));
+            retrained[c] = 1;
+          end
     end
     if (left > 0)
       fail($sformatf("phase %0d: %0d runs did not finish", phase, left));

@@ -75,7 +75,8 @@ package part_bench_pkg;
   typedef enum int {
     MODE_PLAIN,
     MODE_RESET,
-    MODE_LOADS
+    MODE_LOADS,
+    MODE_BUSY
   } test_mode_t;
 
   // command words

@@ -292,6 +292,10 @@
       "valid_low": cases.push_back("valid_low");
       "retrain": cases.push_back("retrain");
       "saturation": cases.push_back("saturation");
+      "sweep": begin
+        cases.push_back("sweep");
+        mode = MODE_BUSY;
+      end
       "loads": begin
         cases.push_back("eyes");
         pcs = 8'b0000_0001;
