@@ -202,6 +202,8 @@ module trn_partition #(
     logic [279:0] flush_counts;
     logic [9:0]   flush;
     logic         flush_all;
+    logic [39:0]  expected;
+    logic         rx_valid;
 
     pc_ctrl #(
       .PC    (3'(c)),
@@ -276,6 +278,18 @@ module trn_partition #(
       .gated_clk   (lane_clk)
     );
 
+    // every byte of the PC carries the same pattern
+    prbs_gen u_prbs (
+      .clk        (lane_clk),
+      .start      (pattern_start),
+      .mode       (cfg_pat_mode),
+      .seed       (cfg_pat_seed),
+      .latency    (cfg_pat_latency),
+      .rx_valid   (phy_rx_valid[c]),
+      .expected   (expected),
+      .rx_valid_q (rx_valid)
+    );
+
     counter_bank u_bank (
       .clk          (core_clk),
       .rst_n        (pc_reset_n[c]),
@@ -292,8 +306,6 @@ module trn_partition #(
     );
 
     for (genvar b = 0; b < 4; b++) begin : g_byte
-      logic [39:0]    expected;
-      logic           rx_valid;
       logic           window_clear;
       logic           count_enable;
       logic           compare_lane;
@@ -307,17 +319,6 @@ module trn_partition #(
       logic [UNITS-1:0] start_fail;
       logic [LPC-1:0] eval_clk;
       logic [LPC-1:0] final_clk;
-
-      prbs_gen u_prbs (
-        .clk        (lane_clk),
-        .start      (pattern_start),
-        .mode       (cfg_pat_mode),
-        .seed       (cfg_pat_seed),
-        .latency    (cfg_pat_latency),
-        .rx_valid   (phy_rx_valid[c]),
-        .expected   (expected),
-        .rx_valid_q (rx_valid)
-      );
 
       byte_timer #(
         .LANES (LPC),
