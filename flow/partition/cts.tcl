@@ -1,5 +1,6 @@
 set corners {SS FF}
 source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
 
@@ -39,7 +40,7 @@ report_worst_slack -max > $reports/cts_before_repair.txt
 report_worst_slack -min >> $reports/cts_before_repair.txt
 
 # repair at both corners; the fakeram inputs need about 50 ps of hold
-repair_design
+repair_limits
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement

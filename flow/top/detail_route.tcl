@@ -1,6 +1,7 @@
 set corners {SS FF}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
 
 set_routing_layers -signal M2-M7 -clock M6-M7
 set reports $::env(BUILD_DIR)/reports
@@ -16,6 +17,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_worst_slack -max > $reports/detail_route_before_repair.txt
 report_worst_slack -min >> $reports/detail_route_before_repair.txt
 global_route -start_incremental
+repair_limits
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement

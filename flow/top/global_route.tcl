@@ -1,6 +1,7 @@
 set corners {SS FF}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
 
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -14,7 +15,7 @@ global_route -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/global_route_before_repair.txt
 report_worst_slack -min >> $reports/global_route_before_repair.txt
-repair_design
+repair_limits
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
