@@ -34,7 +34,14 @@ module pc_ctrl
 
   output logic         lane_clock_enable,
   output logic         pattern_start,
-  output logic         timer_start,
+  output logic         window_clear,
+  output logic         count_enable,
+  output logic         compare_lane,
+  output logic         count_lane,
+  output logic         eval,
+  output logic         eval_lane,
+  output logic         advance,
+  output logic         advance_lane,
   output logic [2:0]   probe_kind,
   output logic [2:0]   probe_index,
   input  logic [3:0]   byte_fail,
@@ -110,9 +117,8 @@ module pc_ctrl
   logic        direction;
   logic [4:0]  step;
   logic [5:0]  vref;
-  logic [17:0] probe_time;
-  logic [17:0] probe_last;
-  logic [17:0] probe_sum;
+  logic        timer_start;
+  logic [4:0]  probe_clock;
   logic        probe_end;
   logic        step_coarse;
   logic        last_step;
@@ -176,7 +182,7 @@ module pc_ctrl
 
   assign busy = (state != S_IDLE);
   assign any_fail = |byte_fail;
-  assign probe_end = (state == S_PROBE) && (probe_time == probe_last);
+  assign probe_end = (state == S_PROBE) && advance && (advance_lane == 1'(LANES - 1));
   assign last_step = (step == cfg_vref_steps - 5'd1);
   assign stream_directions = directions;
   assign bus_hit = bus_valid && (bus_pc == PC);
@@ -327,7 +333,7 @@ module pc_ctrl
         end
 
         S_PROBE: begin
-          if (probe_kind == PROBE_START && probe_time == 18'd20) begin
+          if (probe_kind == PROBE_START && probe_clock == 5'd20) begin
             bank_step <= step;
           end
           if (probe_end) begin
@@ -422,16 +428,103 @@ module pc_ctrl
     end
   end
 
-  // the next probe load comes LANES + 3 cycles after the window, and the
-  // threshold is copied here to keep its wires inside the PC
+  // the threshold is copied here to keep its wires inside the PC
   always_ff @(posedge clk) begin
     threshold <= cfg_threshold;
-    probe_sum <= {2'd0, cfg_settle} + 18'(LANES) * {2'd0, cfg_dwell};
-    probe_last <= probe_sum + 18'(LANES + 2);
-    if (timer_start_next) begin
-      probe_time <= 18'd0;
+  end
+
+  // probe timer of all four bytes: settle, then the compare window, then one
+  // evaluation cycle a lane; the probe ends at the last lane's search step
+  logic        start_q;
+  logic        settling;
+  logic [16:0] remaining;
+  logic [16:0] window;
+  logic        expired;
+
+  assign expired = (remaining == 17'd0);
+  assign window = (LANES == 2) ? {cfg_dwell, 1'b0} : {1'b0, cfg_dwell};
+  assign window_clear = start_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+      settling <= 1'b0;
+      count_enable <= 1'b0;
+      eval <= 1'b0;
     end else begin
-      probe_time <= probe_time + 18'd1;
+      start_q <= timer_start;
+      eval <= count_enable && (remaining < 17'(LANES));
+      if (start_q) begin
+        settling <= 1'b1;
+      end else if (settling && expired) begin
+        settling <= 1'b0;
+      end
+      if (settling && expired && !start_q) begin
+        count_enable <= 1'b1;
+      end else if (count_enable && expired) begin
+        count_enable <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_q) begin
+      remaining <= {1'b0, cfg_settle} - 17'd1;
+    end else if (settling && expired) begin
+      remaining <= window - 17'd1;
+    end else begin
+      remaining <= remaining - 17'd1;
+    end
+  end
+
+  // lanes of a shared checker alternate, the first one at the window's first cycle
+  if (LANES == 2) begin : g_alternate
+    always_ff @(posedge clk) begin
+      if (settling && remaining == 17'd1) begin
+        compare_lane <= 1'b0;
+      end else begin
+        compare_lane <= !compare_lane;
+      end
+      count_lane <= compare_lane;
+      eval_lane <= expired;
+    end
+  end else begin : g_single
+    assign compare_lane = 1'b0;
+    assign count_lane = 1'b0;
+    assign eval_lane = 1'b0;
+  end
+
+  // search step LANES cycles after the evaluation, so that the start probe's
+  // outcome of the whole PC is known
+  logic [LANES-1:0] advance_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance_q <= '0;
+    end else begin
+      advance_q <= LANES'({advance_q, eval});
+    end
+  end
+
+  assign advance = advance_q[LANES-1];
+
+  if (LANES == 2) begin : g_advance_lane
+    logic [1:0] lane_q;
+
+    always_ff @(posedge clk) begin
+      lane_q <= {lane_q[0], eval_lane};
+    end
+    assign advance_lane = lane_q[1];
+  end else begin : g_advance_single
+    assign advance_lane = 1'b0;
+  end
+
+  // cycles since the probe's load, counted to the bank step's update
+  always_ff @(posedge clk) begin
+    if (timer_start_next) begin
+      probe_clock <= 5'd0;
+    end else if (probe_clock != 5'd21) begin
+      probe_clock <= probe_clock + 5'd1;
     end
   end
 

@@ -9,6 +9,8 @@ module search_unit
   input  logic [LANES-1:0]      final_clk,
   input  logic                  eval,
   input  logic                  eval_lane,
+  input  logic                  advance,
+  input  logic                  advance_lane,
   input  logic [4:0]            probe_kind,
   input  logic                  probe_last,
   input  logic                  left_next,
@@ -35,7 +37,6 @@ module search_unit
   logic [LANES-1:0]      eye;
   logic [LANES-1:0]      coarse;
   logic [LANES-1:0]      probing;
-  logic [LANES-1:0]      advance;
 
   logic       lane;
   logic [7:0] count;
@@ -158,26 +159,8 @@ module search_unit
     end
   end
 
-  // next code, LANES cycles after the evaluation so that the start probe's
-  // outcome of the whole PC is known
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      advance <= '0;
-    end else begin
-      advance <= LANES'({advance, eval});
-    end
-  end
-
-  if (LANES == 2) begin : g_alternate
-    logic [1:0] advance_lane;
-
-    always_ff @(posedge clk) begin
-      advance_lane <= {advance_lane[0], eval_lane};
-    end
-    assign step_lane = advance_lane[1];
-  end else begin : g_single
-    assign step_lane = 1'b0;
-  end
+  // next code of the lane that this step serves
+  assign step_lane = (LANES == 2) ? advance_lane : 1'b0;
   assign current = code[step_lane];
 
   always_comb begin
@@ -229,7 +212,7 @@ module search_unit
 
   for (genvar l = 0; l < LANES; l++) begin : g_code
     always_ff @(posedge clk) begin
-      if (advance[LANES-1] && step_lane == 1'(l)) begin
+      if (advance && step_lane == 1'(l)) begin
         probing[l] <= searching;
       end
     end
@@ -239,7 +222,7 @@ module search_unit
         code[l] <= 7'd0;
       end else if (load_code[l]) begin
         code[l] <= load_value[l];
-      end else if (advance[LANES-1] && step_lane == 1'(l)) begin
+      end else if (advance && step_lane == 1'(l)) begin
         code[l] <= code_next;
       end
     end

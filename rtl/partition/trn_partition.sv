@@ -182,7 +182,14 @@ module trn_partition #(
     logic         lane_clk;
     logic         lane_clock_enable;
     logic         pattern_start;
-    logic         timer_start;
+    logic         window_clear;
+    logic         count_enable;
+    logic         compare_lane;
+    logic         count_lane;
+    logic         eval;
+    logic         eval_lane;
+    logic         advance;
+    logic         advance_lane;
     logic [2:0]   probe_kind;
     logic [2:0]   probe_index;
     logic [3:0]   byte_fail;
@@ -235,7 +242,14 @@ module trn_partition #(
       .phy_rpr_load      (phy_rpr_load[c]),
       .lane_clock_enable (lane_clock_enable),
       .pattern_start     (pattern_start),
-      .timer_start       (timer_start),
+      .window_clear      (window_clear),
+      .count_enable      (count_enable),
+      .compare_lane      (compare_lane),
+      .count_lane        (count_lane),
+      .eval              (eval),
+      .eval_lane         (eval_lane),
+      .advance           (advance),
+      .advance_lane      (advance_lane),
       .probe_kind        (probe_kind),
       .probe_index       (probe_index),
       .byte_fail         (byte_fail),
@@ -306,12 +320,6 @@ module trn_partition #(
     );
 
     for (genvar b = 0; b < 4; b++) begin : g_byte
-      logic           window_clear;
-      logic           count_enable;
-      logic           compare_lane;
-      logic           count_lane;
-      logic           eval;
-      logic           eval_lane;
       logic [4:0]     byte_kind;
       logic           byte_last;
       logic           byte_left_next;
@@ -327,18 +335,11 @@ module trn_partition #(
         .clk           (core_clk),
         .rst_n         (pc_reset_n[c]),
         .scan_en       (scan_en),
-        .start         (timer_start),
-        .settle        (cfg_settle),
-        .dwell         (cfg_dwell),
+        .eval          (eval),
+        .eval_lane     (eval_lane),
         .probe_kind    (probe_kind),
         .probe_index   (probe_index),
         .start_fail    (start_fail),
-        .window_clear  (window_clear),
-        .count_enable  (count_enable),
-        .compare_lane  (compare_lane),
-        .count_lane    (count_lane),
-        .eval          (eval),
-        .eval_lane     (eval_lane),
         .probe_kind_q  (byte_kind),
         .probe_last_q  (byte_last),
         .left_next_q   (byte_left_next),
@@ -405,6 +406,8 @@ module trn_partition #(
           .final_clk    (final_clk),
           .eval         (eval),
           .eval_lane    (eval_lane),
+          .advance      (advance),
+          .advance_lane (advance_lane),
           .probe_kind   (byte_kind),
           .probe_last   (byte_last),
           .left_next    (byte_left_next),
