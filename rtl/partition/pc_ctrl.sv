@@ -151,7 +151,6 @@ module pc_ctrl
   logic [7:0][6:0] word_left;
   logic [7:0][6:0] word_right;
   logic [7:0][6:0] word_start;
-  logic [7:0][7:0] word_middle;
   logic [7:0]  word_valid;
   logic [3:0]  lane_valid;
   logic [3:0][7:0] staged_width;
@@ -592,7 +591,9 @@ module pc_ctrl
   assign better = (drain_step == 5'd0) || (figure_count > best_count) ||
                   (figure_count == best_count && figure_width > best_width);
 
-  // result words of the finished step, where a lane without an eye reports its start code
+  // result words of the finished step, where a lane without an eye reports its
+  // start code; a lane with an eye took its center as its start code at the
+  // center probe, so the center words are the start codes
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       word_left[k] = 7'd0;
@@ -611,11 +612,10 @@ module pc_ctrl
         word_left[k] = word_start[k];
         word_right[k] = word_start[k];
       end
-      word_middle[k] = {1'b0, word_left[k]} + {1'b0, word_right[k]};
       case (fetch_kind)
         KIND_LEFT:  drain_word[8 * k +: 8] = {word_valid[k], word_left[k]};
         KIND_RIGHT: drain_word[8 * k +: 8] = {word_valid[k], word_right[k]};
-        default:    drain_word[8 * k +: 8] = {word_valid[k], word_middle[k][7:1]};
+        default:    drain_word[8 * k +: 8] = {word_valid[k], word_start[k]};
       endcase
     end
   end
