@@ -14,7 +14,7 @@ module pc_ctrl
   input  logic [5:0]   cfg_vref_inc,
   input  logic [6:0]   cfg_start_code,
   input  logic [7:0]   cfg_threshold,
-  output logic [7:0]   threshold,
+  output logic [7:0]   error_limit,
 
   input  logic         cmd_valid,
   input  logic [3:0]   cmd_opcode,
@@ -427,9 +427,10 @@ module pc_ctrl
     end
   end
 
-  // the threshold is copied here to keep its wires inside the PC
+  // the least count that fails a probe, registered here so that its wires stay
+  // inside the PC; a saturated count of 255 fails at any threshold
   always_ff @(posedge clk) begin
-    threshold <= cfg_threshold;
+    error_limit <= (cfg_threshold == 8'hFF) ? 8'hFF : cfg_threshold + 8'd1;
   end
 
   // probe timer of all four bytes: settle, then the compare window, then one

@@ -4,13 +4,15 @@ module pre_counter (
   input  logic       count_enable,
   input  logic       window_clear,
   input  logic       flush,
+  input  logic [7:0] error_limit,
   output logic [6:0] flush_count,
-  output logic [7:0] window_count
+  output logic       window_pass
 );
 
   logic [2:0] added;
   logic [7:0] flush_sum;
-  logic [8:0] window_sum;
+  logic [7:0] budget;
+  logic [8:0] budget_left;
 
   always_comb begin
     added = 3'd0;
@@ -20,7 +22,7 @@ module pre_counter (
   end
 
   assign flush_sum = {1'b0, flush_count} + {5'd0, added};
-  assign window_sum = {1'b0, window_count} + {6'd0, added};
+  assign budget_left = {1'b0, budget} - {6'd0, added};
 
   // count since the last flush, whose register takes the old value
   always_ff @(posedge clk) begin
@@ -33,15 +35,19 @@ module pre_counter (
     end
   end
 
-  // count of the compare window
+  // errors the window can still take and pass, counted down from the limit.
+  // The limit is taken at the window's start, which is safe because the
+  // configuration is written only while no PC trains.
   always_ff @(posedge clk) begin
     if (window_clear) begin
-      window_count <= 8'd0;
-    end else if (window_sum[8]) begin
-      window_count <= 8'hFF;
+      budget <= error_limit;
+    end else if (budget_left[8]) begin
+      budget <= 8'd0;
     end else begin
-      window_count <= window_sum[7:0];
+      budget <= budget_left[7:0];
     end
   end
+
+  assign window_pass = (budget != 8'd0);
 
 endmodule

@@ -15,8 +15,7 @@ module search_unit
   input  logic                  probe_last,
   input  logic                  left_next,
   input  logic [2:0]            coarse_step,
-  input  logic [7:0]            threshold,
-  input  logic [LANES-1:0][7:0] window_count,
+  input  logic [LANES-1:0]      window_pass,
   input  logic                  any_fail,
   input  logic [LANES-1:0]      load_start,
   input  logic [LANES-1:0]      load_code,
@@ -39,7 +38,6 @@ module search_unit
   logic [LANES-1:0]      probing;
 
   logic       lane;
-  logic [7:0] count;
   logic       pass;
   logic       found;
   logic       hit;
@@ -69,8 +67,7 @@ module search_unit
 
   // probe result of the lane under evaluation
   assign lane = (LANES == 2) ? eval_lane : 1'b0;
-  assign count = window_count[lane];
-  assign pass = (count <= threshold) && (count != 8'hFF);
+  assign pass = window_pass[lane];
   assign start_fail = !pass;
   assign found = eye[lane] && pass;
   assign hit = probing[lane] && pass;

@@ -194,7 +194,7 @@ module trn_partition #(
     logic [2:0]   probe_index;
     logic [3:0]   byte_fail;
     logic         any_fail;
-    logic [7:0]   threshold;
+    logic [7:0]   error_limit;
     logic [279:0] left_final;
     logic [279:0] right_final;
     logic [39:0]  valid_final;
@@ -225,7 +225,7 @@ module trn_partition #(
       .cfg_vref_inc      (cfg_vref_inc),
       .cfg_start_code    (cfg_start_code),
       .cfg_threshold     (cfg_threshold),
-      .threshold         (threshold),
+      .error_limit       (error_limit),
       .cmd_valid         (pc_cmd_valid[c]),
       .cmd_opcode        (pc_cmd_opcode),
       .cmd_target        (pc_cmd_target),
@@ -365,7 +365,7 @@ module trn_partition #(
         localparam int I = 40 * c + J;
 
         logic [3:0]            errors;
-        logic [LPC-1:0][7:0]   window_count;
+        logic [LPC-1:0]        window_pass;
         logic [LPC-1:0]        load_start;
         logic [LPC-1:0]        load_code;
         logic [LPC-1:0][6:0]   load_value;
@@ -388,8 +388,9 @@ module trn_partition #(
             .count_enable (count_enable && (count_lane == 1'(l))),
             .window_clear (window_clear),
             .flush        (flush[(J + l) / 4] || flush_all),
+            .error_limit  (error_limit),
             .flush_count  (flush_counts[7 * (J + l) +: 7]),
-            .window_count (window_count[l])
+            .window_pass  (window_pass[l])
           );
 
           assign load_start[l] = lane_load[J + l] && lane_to_start;
@@ -412,8 +413,7 @@ module trn_partition #(
           .probe_last   (byte_last),
           .left_next    (byte_left_next),
           .coarse_step  (byte_coarse_step),
-          .threshold    (threshold),
-          .window_count (window_count),
+          .window_pass  (window_pass),
           .any_fail     (any_fail),
           .load_start   (load_start),
           .load_code    (load_code),
