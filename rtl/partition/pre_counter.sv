@@ -10,7 +10,7 @@ module pre_counter (
 );
 
   logic [2:0] added;
-  logic [7:0] flush_sum;
+  logic [6:0] flush_sum;
   logic [7:0] budget;
   logic [8:0] budget_left;
 
@@ -21,17 +21,17 @@ module pre_counter (
     end
   end
 
-  assign flush_sum = {1'b0, flush_count} + {5'd0, added};
+  assign flush_sum = flush_count + {4'd0, added};
   assign budget_left = {1'b0, budget} - {6'd0, added};
 
-  // count since the last flush, whose register takes the old value
+  // count since the last flush, whose register takes the old value. It needs
+  // no saturation: the bank flushes every lane within 20 cycles, so the count
+  // stays below 81.
   always_ff @(posedge clk) begin
     if (flush) begin
       flush_count <= {4'd0, added};
-    end else if (flush_sum[7]) begin
-      flush_count <= 7'h7F;
     end else begin
-      flush_count <= flush_sum[6:0];
+      flush_count <= flush_sum;
     end
   end
 
