@@ -101,3 +101,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched by location after global placement; the RTL only declares the scan ports"
+
+# the partition is a hardened block with a bench and a mutant check of its own
+# at its own level, so the top's draw is kept to the top's own logic
+[[mutants.keep]]
+module = "trn_partition"
+reason = "hardened block: its mutants are drawn and caught by its own bench at its own level"
