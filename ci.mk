@@ -27,7 +27,7 @@ signoff_run = signoff run signoff/$(1).toml -j $(CI_CORES) $(if $(filter trn_top
 # sources: lock, design and the benches on RTL, with mutants at each level
 # whose bench passes
 CI_SOURCE_CHECKS_trn_partition ?= lock,design,bench,goals,mutants
-CI_SOURCE_CHECKS_trn_top ?= lock,design,bench,goals
+CI_SOURCE_CHECKS_trn_top ?= lock,design,bench,goals,mutants
 define ci_sources
 CI_STEPS += bench-$(1)
 CI_CMD_bench-$(1) = $(call signoff_run,$(1)) --only $(CI_SOURCE_CHECKS_$(1)) --out $(CI_OUT)/so-$(1)-bench
