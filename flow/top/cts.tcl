@@ -18,6 +18,15 @@ clock_tree_synthesis \
     -sink_clustering_size 64 \
     -max_skew 25
 puts "clocks given a root buffer: [buffer_bare_clocks BUFx12f_ASAP7_75t_SL]"
+
+# the nets into the partitions' clock pins keep plain width and spacing: the
+# pin lies on M5 among the cmd_ and res_ pins, where the gcell at the
+# partition's edge has one or two tracks, and the double rule overflowed it
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "trn_partition"} {
+        [[$inst findITerm core_clk] getNet] setNonDefaultRule NULL
+    }
+}
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 set attached [open $reports/cts_sram_clocks.txt w]
