@@ -20,7 +20,14 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
+file delete $reports/global_route_congestion.rpt
 global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
+
+# the router writes the congestion report only where overflow is left, and
+# detailed routing starts only without it
+if {[file exists $reports/global_route_congestion.rpt]} {
+    error "global routing left overflow, listed in $reports/global_route_congestion.rpt"
+}
 
 estimate_parasitics -global_routing
 report_clock_latency > $reports/global_route_latency.txt
