@@ -302,6 +302,15 @@ def top_workload_case():
     return replace(case, read_counters=(1,), read_summaries=(1, 6, 31))
 
 
+def wide_writes(phy, pc, flip):
+    # spans of 64 and up in the write direction; the two PCs of a pair differ in each low bit
+    for lane in range(LANES):
+        low = (lane * 23 + 11) % 63
+        span = 64 + (low ^ 63 if flip else low)
+        left = 63 - span // 2
+        phy.set_all_steps(pc, 1, lane, eye(left, left + span))
+
+
 def search_case():
     rng = random.Random(21)
     phy = Phy(32, 2)
@@ -317,9 +326,14 @@ def search_case():
         noisy_lanes(phy, rng, pc, 2)
     for pc, direction in ((8, 0), (20, 1), (31, 0)):
         phy.set_all_steps(pc, direction, rng.randrange(LANES), DEAD)
+    for pc, flip in ((9, False), (10, True), (18, False), (19, True)):
+        wide_writes(phy, pc, flip)
     registers = Registers(threshold=4, vref_steps=2, vref_start=5, vref_inc=7, pat_mode=0,
                           pat_seed=0x3B, pat_latency=6)
-    requests = [train(), checkpoint(), retrain(1 << 5 | 1 << 8 | 1 << 31, READ), checkpoint()]
+
+    # with every lane narrow, each lane's write width reaches the fail log
+    requests = [train(), checkpoint(), retrain(1 << 5 | 1 << 8 | 1 << 31, READ), checkpoint(),
+                register_write("min_width", 128), retrain(0x000C0600, WRITE), checkpoint()]
     return Case("search", registers, phy, requests, read_counters=(8,), read_results=(4,),
                 read_summaries=(0, 2, 5, 13, 17, 22))
 

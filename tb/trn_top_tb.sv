@@ -800,7 +800,8 @@ module trn_top_tb;
     check_results();
     phy.finish_case_runs();
     note($sformatf("case %s read back by core cycle %0d", name, core_cycle));
-    restore_pcs(counter_pcs | result_pcs, $sformatf("restore after case %s", name));
+    // every PC at once, so that the command links of all four partitions back up
+    restore_pcs(32'hFFFF_FFFF, $sformatf("restore after case %s", name));
     check_phy_state();
   endtask
 
@@ -847,10 +848,34 @@ module trn_top_tb;
                "RESTORE with an empty mask"));
     void'(link.post(request_header(OP_STATUS, link.tag(), 16'd0), '0, ST_OK, 1, 64'd0,
                     "STATUS request"));
+    link_word_walk();
     for (int address = 2; address < 14; address++)
       write_posted(address[15:0], reg_range(address[15:0]).reset, ST_OK);
+    for (int address = 2; address < 14; address++)
+      read_posted(address[15:0], reg_range(address[15:0]).reset);
     link.wait_idle();
     reset_registers();
+  endtask
+
+  // Every bit of both request words is set and cleared in every entry of the request FIFO. A
+  // header always lands in an even entry, so each unknown address is sent four times running.
+  task automatic link_word_walk();
+    for (int bit_index = 0; bit_index < 31; bit_index++) begin
+      logic [63:0] single;
+      single = 64'd1 << bit_index;
+      write_posted(REG_PAT_SEED, single, ST_OK);
+      read_posted(REG_PAT_SEED, single);
+      write_posted(REG_PAT_SEED, ~single & 64'h7FFF_FFFF, ST_OK);
+      read_posted(REG_PAT_SEED, ~single & 64'h7FFF_FFFF);
+      read_posted(REG_ID, ID_VALUE);
+    end
+    for (int bit_index = 31; bit_index < 64; bit_index++)
+      write_posted(REG_PAT_SEED, (64'd1 << bit_index) | 64'd5, ST_BAD);
+    read_posted(REG_PAT_SEED, 64'h7FFF_FFFF & ~64'h4000_0000);
+    for (int bit_index = 4; bit_index < 16; bit_index++)
+      for (int k = 0; k < four; k++)
+        void'(post(request_header(OP_REG_RD, link.tag(), 16'd1 << bit_index), '0, ST_BAD,
+                   $sformatf("read of register 0x%0h", 16'd1 << bit_index)));
   endtask
 
   // requests while PCs are queued or training: refused or answered, never applied
