@@ -138,6 +138,15 @@ module trn_top_tb;
   // clears or the restore's trailer leaves the core
   localparam int STROBE_LAG = 16;
 
+  // trained_wr reads made while other PCs' results are written
+  typedef struct {
+    int          id;
+    int          word;
+    logic [31:0] pcs;
+    int          starts [PCS];
+  } shared_read_t;
+  shared_read_t shared_reads [$];
+
   // registers as written
   logic [63:0] shadow [16];
   logic [31:0] previous_mask = '0;
@@ -366,8 +375,59 @@ module trn_top_tb;
                        status, trained_mask()[63:32]));
         finish_run();
       end
-      repeat (60) @(posedge cfg_clk);
+      if ($test$plusargs("shared_reads"))
+        read_while_writing();
+      else
+        repeat (60) @(posedge cfg_clk);
     end
+  endtask
+
+  // Reads of trained_wr meet the intake's writes of other PCs. A word whose PCs were idle when
+  // it was asked for and never run again in the case must read as the case's final word.
+  task automatic read_while_writing();
+    for (int k = 0; k < 8; k++) begin
+      shared_read_t entry;
+      entry.word = int'(random_below(164));
+      entry.pcs = '0;
+      if (entry.word < 160)
+        entry.pcs[entry.word / 5] = 1'b1;
+      else
+        entry.pcs[8 * (entry.word - 160) +: 8] = 8'hFF;
+      for (int pc = 0; pc < pc_count; pc++) begin
+        entry.starts[pc] = phy.pattern_starts[pc];
+        if (entry.pcs[pc] && (phy.run_on[pc] || phy.repair_due[pc]))
+          entry.starts[pc] = -1;
+      end
+      entry.id = link.post(memory_header(link.tag(), MEM_TRAINED_WR, 2'd0, 4'd0, entry.word[7:0]),
+                           '0, ST_OK, 0, '0, $sformatf("trained_wr word %0d while training",
+                                                        entry.word), 1);
+      shared_reads.push_back(entry);
+    end
+    link.wait_idle();
+  endtask
+
+  task automatic check_shared_reads();
+    int checked;
+    checked = 0;
+    foreach (shared_reads[k]) begin
+      logic [3:0] status;
+      logic [63:0] value;
+      bit stable;
+      stable = 1;
+      for (int pc = 0; pc < pc_count; pc++)
+        if (shared_reads[k].pcs[pc] && shared_reads[k].starts[pc] != phy.pattern_starts[pc])
+          stable = 0;
+      link.wait_answer(shared_reads[k].id, status, value);
+      if (!stable || status != ST_OK)
+        continue;
+      checked++;
+      if (value !== case_files.trained_wr[shared_reads[k].word])
+        fail($sformatf("trained_wr word %0d read during training as 0x%0h, expected 0x%0h",
+                       shared_reads[k].word, value, case_files.trained_wr[shared_reads[k].word]));
+    end
+    note($sformatf("%0d of %0d trained_wr reads during training checked", checked,
+                   shared_reads.size()));
+    shared_reads.delete();
   endtask
 
   function automatic string load_kind(int k);
@@ -798,6 +858,7 @@ module trn_top_tb;
     wait_design_idle("end of case");
     note($sformatf("case %s trained by core cycle %0d", name, core_cycle));
     check_results();
+    check_shared_reads();
     phy.finish_case_runs();
     note($sformatf("case %s read back by core cycle %0d", name, core_cycle));
     // every PC at once, so that the command links of all four partitions back up
