@@ -27,6 +27,29 @@ foreach inst [[ord::get_db_block] getInsts] {
         [[$inst findITerm core_clk] getNet] setNonDefaultRule NULL
     }
 }
+# the trunk reaches the inner partitions earlier than the outer ones, so a
+# pin that the clock reaches over 10 ps before the latest one gets a buffer in
+# front of it, until all four are clocked together
+set_propagated_clock [all_clocks]
+set partition_clocks [get_pins -of_objects [get_cells -filter "ref_name == trn_partition"] -filter "name == core_clk"]
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin $partition_clocks {
+        lappend arrivals [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+    set latest [tcl::mathfunc::max {*}[lmap arrival $arrivals {lindex $arrival 1}]]
+    set early [lmap arrival $arrivals {expr {$latest - [lindex $arrival 1] > 10.0 ? [lindex $arrival 0] : [continue]}}]
+    puts "partition clock pins, round $round: $arrivals"
+    if {![llength $early]} {
+        break
+    }
+    foreach pin $early {
+        set name [regsub -all {[^A-Za-z0-9_]} $pin _]_delay$round
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx12f_ASAP7_75t_SL -buffer_name $name -net_name $name
+    }
+}
+
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 set attached [open $reports/cts_sram_clocks.txt w]
