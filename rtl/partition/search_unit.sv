@@ -5,6 +5,7 @@ module search_unit
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [LANES-1:0]      eval_clk,
   input  logic [LANES-1:0]      final_clk,
   input  logic                  eval,
@@ -50,6 +51,11 @@ module search_unit
   logic [6:0] anchor_next;
   logic       eye_next;
   logic       coarse_next;
+  logic       edge_probe;
+  logic       coarse_found;
+  logic       pass_load;
+  logic       anchor_load;
+  logic       fail_load;
 
   logic       step_lane;
   logic [7:0] operand_a;
@@ -73,61 +79,83 @@ module search_unit
   assign hit = probing[lane] && pass;
   assign miss = probing[lane] && !pass;
 
+  assign edge_probe = probe_kind[PROBE_LEFT] || probe_kind[PROBE_RIGHT];
+  assign coarse_found = probe_kind[PROBE_COARSE] && coarse[lane] && !eye[lane] && pass;
+
+  // what the evaluation loads, and which bounds move
+  assign pass_next = last_left ? anchor[lane] : code[lane];
+  assign anchor_next = (last_left && !hit) ? pass_bound[lane] : code[lane];
+  assign fail_next = last_left ? 8'h80 : (edge_probe ? {1'b0, code[lane]} : 8'hFF);
+  assign pass_load = probe_kind[PROBE_START] || coarse_found || (edge_probe && hit) || last_left;
+  assign anchor_load = probe_kind[PROBE_START] || coarse_found || last_left;
+  assign fail_load = probe_kind[PROBE_START] || coarse_found || (edge_probe && miss) || last_left;
+
   always_comb begin
-    pass_next = pass_bound[lane];
-    fail_next = fail_bound[lane];
-    anchor_next = anchor[lane];
     eye_next = eye[lane];
     coarse_next = coarse[lane];
-    case (1'b1)
-      probe_kind[PROBE_START]: begin
-        eye_next = pass;
-        coarse_next = !pass;
-        anchor_next = code[lane];
-        pass_next = code[lane];
-        fail_next = 8'hFF;
-      end
-      probe_kind[PROBE_COARSE]: begin
-        if (coarse[lane] && !eye[lane] && pass) begin
-          eye_next = 1'b1;
-          anchor_next = code[lane];
-          pass_next = code[lane];
-          fail_next = 8'hFF;
-        end
-      end
-      probe_kind[PROBE_LEFT], probe_kind[PROBE_RIGHT]: begin
-        if (hit) begin
-          pass_next = code[lane];
-        end
-        if (miss) begin
-          fail_next = {1'b0, code[lane]};
-        end
-        if (last_left) begin
-          anchor_next = hit ? code[lane] : pass_bound[lane];
-          pass_next = anchor[lane];
-          fail_next = 8'h80;
-        end
-      end
-      default: begin
-      end
-    endcase
+    if (probe_kind[PROBE_START]) begin
+      eye_next = pass;
+      coarse_next = !pass;
+    end else if (coarse_found) begin
+      eye_next = 1'b1;
+    end
   end
 
-  // state of each lane, clocked only in its evaluation cycle
+  // state of each lane, clocked only in its evaluation cycle and each bound
+  // only when it moves
   for (genvar l = 0; l < LANES; l++) begin : g_state
-    logic [6:0] pass_q;
-    logic [7:0] fail_q;
-    logic [6:0] anchor_q;
+    logic       evaluated;
+    logic       pass_clk;
+    logic       anchor_clk;
+    logic       fail_clk;
+    logic       start_clk;
+    logic [6:0] pass_n;
+    logic [7:0] fail_n;
+    logic [6:0] anchor_n;
     logic       eye_q;
     logic       coarse_q;
     logic [6:0] left_q;
     logic [6:0] right_q;
     logic       valid_q;
 
+    assign evaluated = eval && lane == 1'(l);
+
+    clock_gate u_pass_gate (
+      .clk         (clk),
+      .enable      (evaluated && pass_load),
+      .test_enable (scan_en),
+      .gated_clk   (pass_clk)
+    );
+
+    clock_gate u_anchor_gate (
+      .clk         (clk),
+      .enable      (evaluated && anchor_load),
+      .test_enable (scan_en),
+      .gated_clk   (anchor_clk)
+    );
+
+    clock_gate u_fail_gate (
+      .clk         (clk),
+      .enable      (evaluated && fail_load),
+      .test_enable (scan_en),
+      .gated_clk   (fail_clk)
+    );
+
+    // the bounds are stored inverted: the library's flip-flops have only an
+    // inverted output, and the bounds' readers want them true
+    always_ff @(posedge pass_clk) begin
+      pass_n <= ~pass_next;
+    end
+
+    always_ff @(posedge anchor_clk) begin
+      anchor_n <= ~anchor_next;
+    end
+
+    always_ff @(posedge fail_clk) begin
+      fail_n <= ~fail_next;
+    end
+
     always_ff @(posedge eval_clk[l]) begin
-      pass_q <= pass_next;
-      fail_q <= fail_next;
-      anchor_q <= anchor_next;
       eye_q <= eye_next;
       coarse_q <= coarse_next;
     end
@@ -138,21 +166,24 @@ module search_unit
       valid_q <= found;
     end
 
-    assign pass_bound[l] = pass_q;
-    assign fail_bound[l] = fail_q;
-    assign anchor[l] = anchor_q;
+    assign pass_bound[l] = ~pass_n;
+    assign fail_bound[l] = ~fail_n;
+    assign anchor[l] = ~anchor_n;
     assign eye[l] = eye_q;
     assign coarse[l] = coarse_q;
     assign left_final[l] = left_q;
     assign right_final[l] = right_q;
     assign valid_final[l] = valid_q;
 
-    always_ff @(posedge clk) begin
-      if (load_start[l]) begin
-        start_code[l] <= load_value[l];
-      end else if (eval && lane == 1'(l) && probe_kind[PROBE_CENTER] && found) begin
-        start_code[l] <= code[l];
-      end
+    clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      (load_start[l] || (evaluated && probe_kind[PROBE_CENTER] && found)),
+      .test_enable (scan_en),
+      .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      start_code[l] <= load_start[l] ? load_value[l] : code[l];
     end
   end
 

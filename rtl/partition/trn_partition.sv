@@ -403,6 +403,7 @@ module trn_partition #(
         ) u_search (
           .clk          (core_clk),
           .rst_n        (pc_reset_n[c]),
+          .scan_en      (scan_en),
           .eval_clk     (eval_clk),
           .final_clk    (final_clk),
           .eval         (eval),
