@@ -11,17 +11,21 @@ module lane_checker #(
 
   logic [LANES-1:0][3:0] data_q;
   logic                  lane;
+  logic [3:0]            errors_n;
 
   // capture at the pins
   always_ff @(posedge clk) begin
     data_q <= rx_data;
   end
 
-  // a cycle without valid data counts as four errors
+  // a cycle without valid data counts as four errors. The errors are stored
+  // inverted, which the inverted flip-flop output turns back for the counters.
   assign lane = (LANES == 2) ? compare_lane : 1'b0;
 
   always_ff @(posedge clk) begin
-    errors <= (data_q[lane] ^ expected[lane]) | {4{~rx_valid}};
+    errors_n <= ~((data_q[lane] ^ expected[lane]) | {4{~rx_valid}});
   end
+
+  assign errors = ~errors_n;
 
 endmodule

@@ -12,6 +12,7 @@ module pre_counter (
   logic [2:0] added;
   logic [6:0] flush_sum;
   logic [7:0] budget;
+  logic [7:0] budget_n;
   logic [8:0] budget_left;
 
   always_comb begin
@@ -35,18 +36,20 @@ module pre_counter (
     end
   end
 
-  // errors the window can still take and pass, counted down from the limit.
-  // The limit is taken at the window's start, which is safe because the
-  // configuration is written only while no PC trains.
+  // errors the window can still take and pass, counted down from the limit
+  // and stored inverted. The limit is taken at the window's start, which is
+  // safe because the configuration is written only while no PC trains.
   always_ff @(posedge clk) begin
     if (window_clear) begin
-      budget <= error_limit;
+      budget_n <= ~error_limit;
     end else if (budget_left[8]) begin
-      budget <= 8'd0;
+      budget_n <= 8'hFF;
     end else begin
-      budget <= budget_left[7:0];
+      budget_n <= ~budget_left[7:0];
     end
   end
+
+  assign budget = ~budget_n;
 
   assign window_pass = (budget != 8'd0);
 
