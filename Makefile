@@ -175,9 +175,9 @@ EQUIV_OPTIONS_partition := --clock core_clk
 EQUIV_OPTIONS_top := --clock core_clk --clock cfg_clk --blackbox trn_partition
 EQUIV_SOURCES_partition := $(RTL_partition)
 EQUIV_SOURCES_top := $(RTL_top) $(filter-out $(RTL_COMMON),$(RTL_partition))
-equivalence-partition equivalence-top: equivalence-%: $(BUILD)/%/detail_place.odb
+equivalence-partition equivalence-top: equivalence-%: $(BUILD)/%/final.odb
 	@echo "equivalence of $(DESIGN_$*)"
-	@$(call equivalence,$(DESIGN_$*),$(BUILD)/$*/detail_place.v,$(BUILD)/$*/stages,$(BUILD)/$*/equivalence,$(EQUIV_OPTIONS_$*),$(EQUIV_SOURCES_$*))
+	@$(call equivalence,$(DESIGN_$*),$(BUILD)/$*/final.v,$(BUILD)/$*/stages,$(BUILD)/$*/equivalence,$(EQUIV_OPTIONS_$*),$(EQUIV_SOURCES_$*))
 equivalence-ci: equivalence-partition equivalence-top
 
 # sign-off: every level rebuilt to GDS from nothing, the sign-off command

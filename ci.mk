@@ -15,6 +15,10 @@ CI_HALF_RATE_TARGET ?= bench-half
 CI_FLOW_trn_partition := flow/partition
 CI_FLOW_trn_top := flow/top
 CI_PLACED_trn_partition ?= build/partition/detail_place.def
+CI_ROUTED_trn_partition ?= build/partition/final.def
+CI_ROUTED_trn_top ?= build/top/final.def
+CI_SPEF_trn_partition ?= build/partition/final.spef
+CI_SPEF_trn_top ?= build/top/final.spef
 CI_PLACED_trn_top ?= build/top/detail_place.def
 CI_FLOORPLAN_trn_partition ?= build/partition/floorplan.def
 CI_ABSTRACT ?= build/partition/abstract
@@ -38,14 +42,14 @@ endef
 define ci_layout
 CI_STEPS += early-$(1) layout-$(1) floorplan-$(1) slack-$(1)-func slack-$(1)-shift
 CI_CMD_early-$(1) = $(call signoff_run,$(1)) --early $(CI_PLACED_$(1)) --out $(CI_OUT)/so-$(1)-early
-CI_CMD_layout-$(1) = $(call signoff_run,$(1)) -D layout=$(CI_PLACED_$(1)) --only lock,macros,grid,crossings --out $(CI_OUT)/so-$(1)-layout
+CI_CMD_layout-$(1) = $(call signoff_run,$(1)) -D layout=$(CI_ROUTED_$(1)) --only lock,macros,grid,crossings --out $(CI_OUT)/so-$(1)-layout
 CI_CMD_floorplan-$(1) = python3 scripts/check_floorplan.py --placed $(CI_PLACED_$(1)) --flow $(CI_FLOW_$(1)) \
 	$(if $(CI_FLOORPLAN_$(1)),--floorplan $(CI_FLOORPLAN_$(1))) $(addprefix --lef ,$(CI_BLOCK_LEFS_$(1)))
 CI_CMD_slack-$(1)-func = $(call slack,$(1),func)
 CI_CMD_slack-$(1)-shift = $(call slack,$(1),shift)
 endef
 
-slack = LEVEL=$(1) MODE=$(2) DEF=$(CI_PLACED_$(1)) SDC=constraints/$(1).$(2).sdc \
+slack = LEVEL=$(1) MODE=$(2) DEF=$(CI_ROUTED_$(1)) SPEF=$(CI_SPEF_$(1)) SDC=constraints/$(1).$(2).sdc \
 	BLOCK_LEFS="$(CI_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(CI_BLOCK_LIBS_$(1))" \
 	openroad -exit -no_init -threads $(CI_CORES) .ci/slack.tcl
 

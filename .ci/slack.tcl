@@ -1,5 +1,5 @@
-# setup slack on a placed DEF with estimated wires; a miss passes only
-# where a pending list names it
+# setup slack on a routed DEF with its extracted parasitics, or on a placed
+# DEF with estimated wires; a miss passes only where a pending list names it
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set level $::env(LEVEL)
@@ -28,9 +28,17 @@ foreach lib $::env(BLOCK_LIBS) {
 }
 
 read_def $::env(DEF)
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    # the port budgets follow the built tree
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(SPEF)
+} else {
+    read_sdc $::env(SDC)
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
 
 set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 report_checks -path_delay max -group_path_count 5

@@ -3,12 +3,12 @@ design = "designs/trn_partition.json"
 
 # CI points layout at the placed database for the early checks
 [vars]
-layout = "build/trn_partition/final.def"
+layout = "build/partition/final.def"
 
 [files]
-synth = "build/trn_partition/synth.v"
+synth = "build/partition/synth.v"
 def = "$layout"
-gds = "build/trn_partition/final.gds"
+gds = "build/partition/final.gds"
 
 [[mode]]
 name = "func"

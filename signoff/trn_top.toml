@@ -4,13 +4,13 @@ design = "designs/trn_top.json"
 # CI points layout at the placed database, and abstract at the partition's
 # views of the same run
 [vars]
-layout = "build/trn_top/final.def"
-abstract = "build/trn_partition/abstract"
+layout = "build/top/final.def"
+abstract = "build/partition/abstract"
 
 [files]
-synth = "build/trn_top/synth.v"
+synth = "build/top/synth.v"
 def = "$layout"
-gds = "build/trn_top/final.gds"
+gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
