@@ -3,7 +3,7 @@ Chittoor-TRN integration notes
 
 ``trn_top`` is the eye-training engine of one HBM3 stack, and the die holds
 eight copies of it, one beside each stack's PHY. The block is a strip of
-about 1,136 x 164 um that abuts the PHY along its south edge and takes its
+1,380.2 x 199.0 um (run 008) that abuts the PHY along its south edge and takes its
 configuration from the control NoC on its north edge. Its design is given in
 Chittoor-TRN specification, and what is seen at its ports in Chittoor-TRN
 interface.
@@ -50,9 +50,11 @@ The two clocks are asynchronous to each other. The ``phy_`` budgets count
 from the mean arrival of ``core_clk`` at the block's registers, so the chip's
 clock tree must bring ``core_clk`` to the PHY's registers and to the block's
 registers at the same time. The block's insertion delay is given in its
-Liberty views, so that the chip's tree can balance it. The partitions take
-at most 200 ps of it, and the top's trunk adds its own. *Measured at the
-first clock tree: not yet run.* In scan shift both clock ports run at 100 MHz
+Liberty views, so that the chip's tree can balance it. On the routed layout
+of run 008 the top's own registers are clocked at a mean of 473 ps at SS
+after the ``core_clk`` port and the partitions' registers at 457 to 474 ps.
+Of this the partitions take 197 ps from their clock pins, and the top's
+trunk brings the pins to 260 to 277 ps. In scan shift both clock ports run at 100 MHz
 as unrelated clocks.
 
 Resets
@@ -93,11 +95,11 @@ Configuration packets and Registers.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the routed databases,
-before and after the ECO, into ``build/handoff/LEVEL/``, where ``LEVEL`` is
-``trn_top``, ``trn_partition``, ``trn_top-eco`` or ``trn_partition-eco``.
-The views after the ECO are the ones to integrate. The partition's views are
-its abstract, for reference. The top's GDS contains the partitions.
+``make handoff`` builds the views of both levels from the routed databases
+into ``build/handoff/LEVEL/``, where ``LEVEL`` is ``top`` or ``partition``.
+The top's views are the ones to integrate, and its GDS contains the
+partitions. The partition's views are its abstract, for reference. No ECO
+has been made, so there is no second set of views.
 
 =====================  ==========================  ==========================
 view                   file                        contents
@@ -105,8 +107,9 @@ view                   file                        contents
 layout                 ``LEVEL.gds``               merged GDS of the level
 abstract               ``LEVEL.lef``               outline, pins,
                                                    obstructions, supply pins
-timing                 ``LEVEL.ss.lib``,           SS (0.63 V, 100 C) and FF
-                       ``LEVEL.ff.lib``            (0.77 V, 0 C) timing models
+timing                 ``LEVEL.ss.lib``,           SS (0.63 V, 100 C), TT and
+                       ``LEVEL.tt.lib``,           FF (0.77 V, 0 C) timing
+                       ``LEVEL.ff.lib``            models
 netlist                ``LEVEL.v``                 the final netlist
 parasitics             ``LEVEL.spef``              extracted from the routed
                                                    layout
@@ -134,10 +137,12 @@ Power
 -----
 
 The block is fed only at VDD and VSS bump sites on M9, at a 40 um pitch for
-each rail, about 28 by 4 sites a rail over the block. The chip's bumps must
+each rail, VSS half a pitch off VDD, about 35 by 5 sites a rail over the
+outline of run 008. The chip's bumps must
 land on these sites. The block's static drop from those sites is within 3%
 per rail, shared as 1.0% inside a partition and 2.0% at the top. The drop
-from the supply to the bump sites is outside the block's share.
+from the supply to the bump sites is outside the block's share. The drop has
+not yet been analysed on the routed block (run 008).
 
 Scan
 ----
@@ -147,36 +152,46 @@ The block has 72 scan chains of mux-D flops, with ``scan_in`` and
 ``p``, chains 64 to 70 are the top's ``core_clk`` chains and chain 71 its
 ``cfg_clk`` chain. No chain crosses a clock domain. In shift, ``scan_en`` is
 1 and both clocks run at 100 MHz. In functional mode ``scan_en`` must be held
-at 0. The reset synchronizer flops are not on any chain. A partition chain is
-estimated at about 1,500 flops. *Measured at the scan step: not yet run.*
+at 0. The reset synchronizer flops are not on any chain. At the flow's last
+build a partition chain has 2,038 or 2,039 flops, the top's ``core_clk``
+chains 1,488 or 1,489 and its ``cfg_clk`` chain 914, so a shift takes 2,039
+cycles (no run record covers that build; run 003 found 2,192 to 2,193 a
+partition chain). The shift mode meets its timing on the routed block
+(run 008), and no scan shift has been simulated.
 
-Estimated figures
------------------
+Measured and estimated figures
+------------------------------
 
-No run of the flow has been made yet, so every figure in these notes is
-derived, and the ones below are estimates.
+Every figure below is from a run of the flow, but those that rest on the
+fakeram views, which are typical-only, are estimates in that share.
 
-===========================  =================  ==============================
-figure                       value              rests on
-===========================  =================  ==============================
-outline                      about 1,136 x 164  the cell estimate and the
-                             um                 fakeram abstracts
-instances                    about 30,000 and   the cell estimate, before the
-                             15,600 port        first synthesis
-                             buffers at the
-                             top, 73,000 a
-                             partition
-SRAM timing                  218 ps access,     the fakeram views, which are
-                             240 ps derated     typical-only (sign-off derates
-                                                them by 10%)
-SRAM power in IR analysis    4 mW a 256x64,     the specification's figures,
-                             2 mW a 256x32      on top of Liberty's clock-pin
-                                                energy
-south-band delay             45 ps in, 65 ps    the SS Liberty, to be checked
-                             out                by the flat-timing script
-insertion delay              at most 200 ps in  the clock tree, not yet built
-                             a partition
-bump sites                   about 28 by 4 a    the outline
-                             rail
-scan chain length            about 1,500 flops  the cell estimate
-===========================  =================  ==============================
+===========================  ======================  ==========================
+figure                       value                   source
+===========================  ======================  ==========================
+outline                      1,380.2 x 199.0 um      run 008, from the
+                                                     synthesized area at 63%;
+                                                     the SRAM area is from the
+                                                     fakeram abstracts
+cells                        27,553 at the top,      run 006 and run 008
+                             146,829 a partition,
+                             at synthesis
+setup and hold at sign-off   +35.4 ps at SS,         run 008, SRAM paths on the
+                             +10.2 ps at FF          typical view derated by
+                                                     10% (estimate)
+SRAM timing                  218 ps access,          the fakeram views
+                             240 ps derated          (estimate)
+SRAM power in IR analysis    4 mW a 256x64,          the specification's
+                             2 mW a 256x32           figures (estimate), not
+                                                     yet used in a run
+south-band delay             45 ps in, 65 ps out     the SS Liberty (estimate),
+                                                     not yet checked flat
+insertion delay              473 ps mean at the      runs 007 and 008
+                             top's registers, 197
+                             ps in a partition
+bump sites                   about 35 by 5 a rail    the power grid of run 008
+scan chain length            2,039 flops at most     the flow's last build
+===========================  ======================  ==========================
+
+No whole sign-off has been run on either level. Routing, antennas, power, IR
+drop, drc, lvs and the rest are unjudged on these layouts, and the top is
+timed through the partition's Liberty views, not flat (run 008).

@@ -14,7 +14,7 @@ the block.
 The block is built on ASAP7 and closes at 1.45 GHz at the SS corner (0.63 V,
 100 C). It is one top level, ``trn_top``, that holds four copies of one
 hardened partition, ``trn_partition`` (instances ``u_part0`` to ``u_part3``,
-west to east), and about 30,000 instances of its own. Partition ``p`` serves
+west to east), and 27,553 cells of its own at synthesis (run 006). Partition ``p`` serves
 channels ``4p`` to ``4p + 3``.
 
 What is seen at the ports (signals, the link protocol, packets, registers,
@@ -37,7 +37,8 @@ and numbering.
 Each lane delivers 4 UI a cycle from the PHY capture port, so a partition
 checks 1,280 UI a cycle and the block 5,120 while every PC is in a compare
 window. The workload run of the testbench measures these figures over the
-cycles in which every PC of the level is in a compare window.
+cycles in which every PC of the level is in a compare window, and found
+5,120 UI a cycle at the top (run 006).
 
 Training
 --------
@@ -54,7 +55,10 @@ A probe loads the PC's 40 codes with one strobe, waits ``SETTLE`` cycles (at
 least 24, which covers the settling of the PHY's delay and Vref) and then
 counts each lane's errors over a compare window of ``DWELL`` cycles (at least
 32). A lane passes when its count is at most ``THRESHOLD`` (0 to 254) and has
-not saturated at 255, so a lane that fails every UI never passes. A window
+not saturated at 255, so a lane that fails every UI never passes. As built,
+each lane counts a budget down from the PC's failing limit (``THRESHOLD + 1``,
+or 255 at a ``THRESHOLD`` of 255) and passes while the budget is not zero,
+which gives the same outcome. A window
 cycle in which the PC's ``phy_rx_valid`` is low counts four errors on every
 lane of the PC, and the expected pattern advances in every cycle whatever
 ``phy_rx_valid`` is. A PC that returns no data therefore fails every probe.
@@ -101,8 +105,8 @@ End of a direction
 
 When the last step's figure is known, the best step's centers and its Vref
 code are loaded into the PHY in one strobe cycle, with the target set to the
-direction. This load is not a probe load and is not bound by the 7-cycle
-limit of a probe. It waits for the last step's drain and summary word and for
+direction. This load is not a probe load, so the specification's 7-cycle
+limit does not bind it (see Lane path). It waits for the last step's drain and summary word and for
 the best centers to be read back from result bank 1. When all eight PCs of a
 partition end a direction together, bank 1 carries at most 8 x 16 writes and
 8 x 5 reads, 168 cycles, so the load comes within 256 cycles of the last
@@ -113,7 +117,7 @@ Length of a run
 
 The next probe's load comes 5 cycles after the last window cycle (see Lane
 path), so a probe lasts ``SETTLE + DWELL + 4`` cycles, 60 at the reset
-values. A step then takes 960 cycles, or 1,440 with the coarse scan, and a
+values (derived, not measured). A step then takes 960 cycles, or 1,440 with the coarse scan, and a
 direction of 25 steps 24,000 to 36,000. With the counter-bank clear, the
 pattern latency and the final load of each direction, a boot run of both
 directions without a coarse scan takes about 49,000 cycles (34 us). At boot
@@ -157,7 +161,8 @@ and the spare replaces that lane. Any other byte with a narrow lane is
 unrepairable and keeps its lanes. For each byte the mapper writes its
 ``repair_map`` word with both masks and its ``fail_log`` entries, and then
 loads the PC's four repairs into the PHY (``LOAD_RPR`` for each byte, then
-``APPLY``). The PHY holds the repairs between strobes, so a core reset leaves
+``APPLY``). The ``fail_log`` entries of a run are those of its own
+directions. The rule is that of Chittoor-TRN interface, Training (Repair). The PHY holds the repairs between strobes, so a core reset leaves
 them in place, and ``RESTORE`` reloads them from ``repair_map``.
 
 Partition
@@ -166,53 +171,82 @@ Partition
 The lanes run west to east in lane order. A lane's checker, pre-counter and
 search unit stand directly north of its PHY pins, and the eight counter
 banks and the two result banks stand in a row along the north edge. There is
-no central dwell-end signal. Each ``pc_ctrl`` starts its four byte timers
-through two register stages before a dwell, and each timer ends the dwell for
-its ten lanes, all in the same cycle, so no signal has to reach 320 search
-units in one cycle.
+no central dwell-end signal. Each ``pc_ctrl`` has one probe timer for its
+four bytes, which counts the settle time, the compare window and one
+evaluation cycle a lane, and the PC takes its search step once for all its
+lanes. The timer's signals therefore stay within the PC's own 40 lanes.
 
 =================  =====  ===================================================
 unit               count  function
 =================  =====  ===================================================
-``lane_checker``   320    registers the lane's 4 UI and ``phy_rx_valid``,
-                          compares them with the byte's pattern, registers 4
-                          error bits a cycle
-``prbs_gen``       32     one for each byte: 40 expected bits a cycle, PRBS-7,
-                          -15 or -31, from the pattern start and
+``lane_checker``   320    registers the lane's 4 UI, compares them with the
+                          PC's pattern and registers 4 error bits a cycle,
+                          a cycle with ``phy_rx_valid`` low counting as four
+                          errors
+``prbs_gen``       8      one for each PC, shared by its four bytes, which
+                          carry the same pattern: 40 expected bits a cycle,
+                          PRBS-7, -15 or -31, from the pattern start and
                           ``PAT_LATENCY``
-``pre_counter``    320    7-bit saturating count since the last flush, 8-bit
-                          saturating count of the probe, the step index of
-                          its counts
-``counter_bank``   8      one for each PC: a 256x64 SRAM and its
-                          read-modify-write pipeline
-``search_unit``    320    the lane's search state, its code register, and the
-                          finished step's left, right and center, kept until
-                          the next step's are final
-``byte_timer``     32     settle and dwell counters of one byte, which open
-                          and close the compare window for its ten lanes
-``pc_ctrl``        8      Vref sweep, probe sequence, step figure and best
-                          step, pattern start, and the delay, Vref and
-                          repair load strobes of one PC
+``pre_counter``    320    7-bit count since the last flush, which wraps, and
+                          the window budget counted down from the PC's
+                          failing limit
+``counter_bank``   8      one for each PC: a 256x64 SRAM, its flush registers
+                          and its read-modify-write pipeline
+``search_unit``    320    the lane's search state (pass, fail and anchor
+                          bounds and start code, each behind its own clock
+                          gate), its code register, and the finished step's
+                          left, right and valid bit, kept until the next
+                          step's are final
+``byte_timer``     32     the probe kind of the window decoded for the
+                          byte's ten search units, the byte's start-probe
+                          failure, and the clock gates of their evaluation
+                          and finished-step registers
+``pc_ctrl``        8      probe timer, failing limit, search step, Vref
+                          sweep, step figure and best step, result drain,
+                          pattern start, and the delay, Vref and repair load
+                          strobes of one PC
 ``result_bank``    2      256x64 SRAMs, bank 0 the last finished step, bank 1
                           the best step and the summary words
 ``part_ctrl``      1      ``cmd_`` decoder, configuration registers, result
                           streamer on ``res_``, result-bank arbitration
 ``repair_regs``    32     one for each byte: the replaced lane and enable on
                           ``phy_rpr_lane`` and ``phy_rpr_en``
+``clock_gate``     1,352  one for each PC's lane path, two in each byte timer
+                          and four in each search unit
 =================  =====  ===================================================
+
+The partition registers ``core_srst_n`` at its pin and gives each
+``pc_ctrl`` and ``part_ctrl`` its own registered copy. The bounds, the window
+budget and the error bits are stored inverted, because the library's flip-flops
+have only an inverted output and their readers want the true value.
 
 The number of lane checkers is the sizing parameter, 320 or 160
 (``LANES_PER_CHECKER`` 1 or 2). At 160 a checker and a search unit serve two
 lanes on alternate cycles and keep both lanes' state, and a probe's window is
-twice as long (Chittoor-TRN interface, Training). 320 is the planned size,
-because it is the only value that checks 1,280 UI a cycle. If the first
-synthesis at 320 gives more cells than the sign-off machine fits (about
-110,000 a level), the parameter goes to 160 and the throughput target stays
-open.
+twice as long (Chittoor-TRN interface, Training). The parameter is 320,
+because it is the only value that checks 1,280 UI a cycle. Halving it does
+not make the partition smaller. Each lane's search state sets the size and
+not its checker, and a synthesis of the 160-checker build came to 150,037
+cells against 152,606 at 320 under the same settings (no run record was
+written for it). The cells were therefore cut where the function allows:
 
-The estimate is 24,000 scan flops and 45,000 other cells, about 69,000 cells
-before the 4,000 port buffers. *Measured at the first synthesis:
-not yet run.*
+===============================================  ==========  =================
+build                                            cells       source
+===============================================  ==========  =================
+plan estimate (24,000 scan flops, 45,000         69,000      estimate
+others, before 4,000 port buffers)
+RTL of commit ``1bd0374``                        184,069     run 001
+RTL of commit ``ea9a72b``                        167,263     run 003
+RTL of commit ``80d85bb``                        146,829     run 008
+RTL of commit ``f6c71c5``                        136,680     synthesis only,
+                                                             no run record
+===============================================  ==========  =================
+
+The first synthesis had 34,205 registers (run 001), and the search units
+took 112,300 of its cells. The partition is still over the roughly 110,000
+cells a level that the sign-off machine is known to fit. Whether its whole
+sign-off run fits on that machine has not been tried (Chittoor-TRN design
+review, fault 16).
 
 Counter banks
 ~~~~~~~~~~~~~
@@ -222,8 +256,9 @@ saturating error counts of one quad at Vref step ``v`` (250 words). A lane's
 pre-counter collects its errors and is flushed into the bank. The quads of a
 PC are flushed two at a time in a fixed schedule of four cycles, so each quad
 is flushed every 20 cycles and gathers at most 80 errors between flushes,
-which the 7-bit pre-counter holds. In its flush cycle a pre-counter restarts
-from that cycle's errors, so that no error is lost.
+which the 7-bit pre-counter holds. The count therefore wraps and needs no
+saturation. In its flush cycle a pre-counter restarts from that cycle's
+errors, so that no error is lost.
 
 Each flushed quad's counts and step index are held in a flush register beside
 the bank. The read data is registered at the macro's pins, and only the four
@@ -254,7 +289,12 @@ Lane path
 ~~~~~~~~~
 
 The path from the last UI of a window to the next code at the PHY port is at
-most 7 cycles for every lane (the specification's limit). It takes 5.
+most 7 cycles for every lane (the specification's limit). It takes 5. The
+limit binds every probe load, at Vref step boundaries too. The load of the
+best centers at the end of a direction is no probe load, and the project
+reads the limit as not binding it. That load is bounded at 256 cycles
+instead (Chittoor-TRN design review, fault 26), as Chittoor-TRN interface,
+Training, states. Both testbenches check both bounds on every load.
 
 =====  ==============================================================
 cycle  step
@@ -262,8 +302,9 @@ cycle  step
 0      last window cycle at the ``phy_rx_data`` pins
 1      input register, after the port buffer
 2      compare with the expected pattern, error register
-3      probe count updated
-4      pass or fail, next code in the search state
+3      window budget updated
+4      pass or fail into the search state, and the PC's search step
+       chooses the next code
 5      code register drives ``phy_dly_code`` through its port buffer,
        and ``pc_ctrl`` raises ``phy_dly_load`` in the same cycle
 =====  ==============================================================
@@ -281,7 +322,9 @@ Result banks and streaming
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The finished step's results drain from the search units to bank 0, and to
-bank 1 when the step is the new best, followed by the summary word at the
+bank 1 when the step is the new best. The center words are the lanes' start
+codes, which a lane with an eye takes from its center probe, and a lane
+without an eye reports its start code. The drain is followed by the summary word at the
 end of a direction. A bank takes at most 8 x 15 drain writes a step, against
 the next step's 16 probes of at least 60 cycles each. ``part_ctrl``
 arbitrates each result bank's one port among these writes, the reads of the
@@ -295,8 +338,10 @@ Top
 
 The top's logic lies in the north band above the partitions: the link pins,
 the FIFOs, the framer and the decoder at the north-edge center, the
-sequencer, result intake and repair mapper beside them, and the four SRAMs
-on either side with their pins facing the center.
+sequencer, command arbiters, result intake and repair mapper beside them,
+and the four SRAMs on either side with their pins facing the center. The
+link relays and the reset stage of each partition stand directly above that
+partition's ``cmd_`` and ``res_`` pins.
 
 ===================  =====  =================================================
 unit                 count  function
@@ -324,13 +369,39 @@ unit                 count  function
 ``repair_map``       1      256x32 SRAM, one word a byte
 ``fail_log``         1      256x32 SRAM, circular log of narrow lanes and
                             bytes
+``cmd_arbiter``      4      one for each partition: the ``cmd_`` link's
+                            register stage, arbitration among the sequencer,
+                            decoder and mapper, and the count of words still
+                            in the relay
+``link_relay``       8      one on each ``cmd_`` and ``res_`` link, above the
+                            partition's pins: both sides registered and a
+                            four-word queue
+``res_receiver``     4      in ``result_intake``, one for each ``res_`` link
+``width_store``      4      in ``repair_mapper``, one for each partition
 ``reset_sync``       4      each reset into each clock domain
+``link_hold``        2      each FIFO side held down after both resets
+reset stage          4      two register stages toward each partition, the
+                            last (``part_rst_n``) beside its relays
 ``trn_partition``    4      the hardened partitions
 ===================  =====  =================================================
 
 Each partition's ``cmd_`` and ``res_`` links are registered at the
-partition's pins and again at the top, in the north band directly above the
-partition's pins. The decoder, the sequencer and the mapper share a
+partition's pins and at the relay's pins, with nothing between. The haul
+across the north band runs from the relay's registers to the link registers
+of the arbiter or the receiver near the center, as a register-to-register
+wire. One register stage there could not stand above the pins, because a
+cycle would then have to carry the signal across the band with logic behind
+it (run 004). A relay keeps ``ready`` high toward its sender only while its
+queue has room for every word that its ``ready`` of the last three cycles
+may still bring, and one more, which is the four free places of the link
+rule, and starts a word toward its receiver only on a ``ready`` that it
+registered two cycles before. Each further stage on a haul would add two
+places to the receiver's buffer (Chittoor-TRN interface, Link protocol). The
+relays carry only the 47 command bits and 54 result bits that the far side
+uses. A relay adds three cycles each way, so each arbiter counts the words
+that it has taken until its relay has sent them, and the decoder answers
+``RESTORE`` and the sequencer ends a PC's run only when that count is zero
+(run 006). The decoder, the sequencer and the mapper share a
 partition's ``cmd_`` link. Because the top never sends ``TRAIN``, ``LOAD_*``
 or ``APPLY`` for a PC that is training, their order on the link matters only
 between commands for one PC, and these follow from the sequencer's rule
@@ -416,14 +487,18 @@ plain register stages. Every synchronous reset, the link's ready and the
 framer see a reset only through those plain stages, so a reset that arrives
 between clock edges cannot upset an SRAM access or end a link transfer at one
 side only. All other registers use synchronous reset, because ASAP7's scan
-flops have no asynchronous reset. The partitions' ``core_srst_n`` comes from
-the core domain's reset through two further register stages, and the partition
-registers it at its pin.
+flops have no asynchronous reset. Each partition's ``core_srst_n`` comes from
+the core domain's reset through two further register stages of its own, the
+last of which (``part_rst_n``) stands beside the partition's relays and
+resets them too. The partition registers it once more at its pin.
 
 With the clocks running, a core reset reaches the top's core registers at the
-third ``core_clk`` edge after ``core_rst_n`` falls and the partitions'
-registers at the sixth. Until then a run can still raise a load strobe at the
-PHY ports. After release the top's core logic runs from the fifth edge and
+third ``core_clk`` edge after ``core_rst_n`` falls, the relays and the
+partitions' pin registers at the fifth and the partitions' other registers
+at the sixth, each one edge later when the reset falls in the setup window
+of the first plain stage. Chittoor-TRN interface, Resets, gives the eighth
+edge as the bound. Until then a run can still raise a load strobe at the PHY
+ports. After release the top's core logic runs from the fifth edge and
 the partitions from the eighth, one edge later when the synchronizer resolves
 late. Each reset must be held low for at least
 eight cycles of both clocks, with both clocks running.
@@ -480,7 +555,11 @@ register's clock-to-output, after the macro's derated setup of 55 ps.
 
 The frozen design should close with about 15 ps of setup margin at SS, so
 that the kit update's 10% rise of M2 to M5 capacitance can be absorbed by
-resizing no more than 4% of the instances.
+resizing no more than 4% of the instances. Sign-off's slack check on the
+routed levels found +27.9 ps in the partition and +35.4 ps at the top, with
+hold met by +9.5 and +10.2 ps at FF (run 008). Both rest on the SRAMs'
+typical view, so they are estimates where a path touches an SRAM. The
+resizing for the kit update has not been tried.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -488,12 +567,44 @@ Clock latency
 The partition's insertion delay on ``core_clk`` is at most 200 ps at SS. At
 the top ``core_clk`` enters at the north-edge center and runs as a balanced
 trunk along the north band to each partition's clock pin, which is at the
-center of the partition's north edge, 143 um (inner partitions) or 429 um
-(outer partitions) from the entry. The top's own registers are balanced to a
-partition's pin arrival plus the partition's insertion delay, within 30 ps,
-so that registers on both sides of a ``cmd_`` or ``res_`` link see the clock
-together. The partition's abstract carries its insertion delay, and the top's
-tree treats each partition clock pin as a sink that is that much late.
+center of the partition's north edge, about 173 um (inner partitions) or
+520 um (outer partitions) from the entry at the dies of run 008. The top's
+own registers are balanced to a partition's pin arrival plus the partition's
+insertion delay, within 30 ps, so that registers on both sides of a ``cmd_``
+or ``res_`` link see the clock together. The partition's abstract carries
+its insertion delay, and the top's tree treats each partition clock pin as a
+sink that is that much late.
+
+The partition's mean arrival at its registers at SS is 197 ps from its pin
+by its abstract (181 ps early, 213 ps late), which meets the 200 ps with
+3 ps to spare, and 219 ps from the ``BUFx4`` with which the constraints drive
+the port, which misses it by 19 ps (run 008). Over the partition RTL of runs
+005 to 008 the figure from the pin moved between 197 and 219 ps. The tree is
+of SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, and its depth is set by the
+gated branches, four buffers to a clock gate, the gate and two buffers under
+it (run 005, 008). Each SRAM gets a clock buffer of its own, because its
+25 fF pin on a register leaf slowed that leaf by about 30 ps (run 005).
+
+The top's trunk is seven or eight SLVT buffers from a root at x 700 um along
+the bottom of the north band. A partition clock pin that the trunk reaches
+over 10 ps before the latest one gets a buffer in front of it, and the inner
+two get two each. The nets into the partitions' clock pins keep the plain
+routing rule, because the double-width, double-spacing rule overflowed the
+gcells at two partition edges (run 007). The measured balance at SS, routed,
+is the following (runs 007 and 008):
+
+=====================================================  ============
+arrival, midway, at SS                                 ps
+=====================================================  ============
+partition clock pins                                   260 to 277
+partitions' registers (pin + 197 ps)                   457 to 474
+top's own registers, mean                              473
+largest gap of a partition's registers to the top's    16
+=====================================================  ============
+
+The largest gap is 12 ps at FF. ``cfg_clk`` has a tree of its own, with its
+918 sinks between 124 and 127 ps at SS (run 007). The partitions' internal
+tree enters the top's figures only as the abstract's early and late values.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -523,7 +634,8 @@ Threshold voltages
 
 Synthesis and timing repair use RVT, LVT and SLVT cells. SLVT is at most 25%
 of each level's cells (the specification's limit) and goes only to the paths
-that need it. LVT has no limit.
+that need it. LVT has no limit. The routed levels have 8.5% SLVT in the
+partition and 14.8% among the top's own cells (run 008).
 
 Floorplan
 ---------
@@ -531,62 +643,63 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is about 5:2 at 63% starting utilization, counting standard
-cells and macros over the core. The cell estimate gives its outline:
+Both outlines are sized from the synthesized area at 63% starting
+utilization, counting standard cells, one ``BUFx2`` for each port but the
+clock, and the macros over the core (Chittoor-TRN design review, fault 17).
+At the first synthesis this gave (run 001):
 
-=======================  ======  ==========  ==========
-item                     count   each        area
-=======================  ======  ==========  ==========
-scan flops               24,000  0.36 um2    8,640 um2
-other cells              45,000  0.08 um2    3,600 um2
-port buffers             4,000   0.07 um2    280 um2
-SRAMs (16.72 x 42 um)    10      702 um2     7,022 um2
-total                                        19,542 um2
-=======================  ======  ==========  ==========
+    (25,028.9 + 290.9 + 7,022.4) / 0.63 = 51,337 um2
 
-At 63% the core is about 31,000 um2, which at 5:2 is 278 x 111 um. The SRAM
-area comes from the fakeram abstract, so the outline and the channel widths
-below are estimates.
-*Measured at the first floorplan: not yet run.*
+The core is then about 5:2, its width rounded up to a whole number of
+0.432 um steps (the common step of the sites and of the M3 and M5 tracks), so
+that copies of the partition put their pins on the top's tracks, with
+margins of 1.08 um. The SRAM area comes from the fakeram abstract, so every
+outline is an estimate in that share. The die of run 008 is 338.3 x 136.6 um.
+The plan's estimate, from 69,000 cells, was 278 x 111 um, and the measured
+cell count made it too small.
 
-The ``phy_`` ports sit on the south edge in lane order, each lane's pins
-directly south of its checker and code register, and each byte's and PC's pins
-among their lanes. There are 3,825 of them over 278 um, about one every 70 nm
-(72.7 nm). They alternate between M3 and M5, so each layer has a pin every 145
-nm, on every fourth M3 track and every third M5 track. The 167 north-edge pins
-(``core_clk``, ``core_srst_n``, ``cmd_``, ``res_`` and scan) sit on M5 at
-0.384 um around the middle SRAM pair, the clock pin at the center.
+The ``phy_`` ports sit on the south edge in lane order, spread evenly over
+the core width and alternating between M3 and M5, each lane's pins directly
+south of its checker and code register. At the die of run 008 the 3,825 pins
+lie about 88 nm apart, so each layer has a pin about every 176 nm. The 167
+north-edge pins (``core_clk``, ``core_srst_n``, ``cmd_``, ``res_`` and scan)
+sit on M5 at 0.384 um around the middle SRAM pair, the clock pin at the
+center.
 
 The ten SRAMs stand flush with the north core edge in five back-to-back pairs,
 the west macro of a pair R0 and the east one MY, so that both face their pins
-outward into the channels. Each pair of counter banks stands over the two PC
-columns it serves (a PC column is 34.75 um wide), and the result banks form
-the middle pair. The pairs take 5 x 33.44 = 167.2 um of the 278 um, which
-leaves 110.8 um for six channels. A channel must be at least 16 um wide,
-because narrower rows get no tap cells. Kept 16 um from the middle pair, the
-inner counter-bank pairs move 14.7 um toward the edges, so the channels come
-out at 18.0, 21.4, 16.0, 16.0, 21.4 and 18.0 um, west to east. The channels
-hold each bank's read-modify-write logic next to its pins. The lanes fill the
-69 um below the SRAM row.
+outward into the channels. Each pair of counter banks stands over the centers
+of the two PC columns it serves, and the result banks form the middle pair.
+The pairs next to the middle one are moved outward until their channel to it
+is 16 um, because narrower rows get no tap cells. At the die of run 008 the
+rule gives channels of about 25.3, 43.2, 16.0, 16.0, 43.2 and 25.3 um, west
+to east. The channels hold each bank's read-modify-write logic next to its
+pins, and the lanes fill the rows below the SRAM row.
 
 Top
 ~~~
 
-The top's width is four partitions and three channels of 8 um between them
-(the specification allows 10 um), 4 x 278 + 3 x 8 = 1,136 um. Its height is a
-south band of 5 um, the partitions' 111 um and a north band of 48 um, which
-holds the 42 um SRAMs (from the fakeram abstract, an estimate) and the rows
-beside them. The height is then 164 um, and the top comes out near 6.9:1. All
+The top's core is four partitions and three channels of 8.208 um between them
+(19 steps of 0.432 um, where the specification allows 10 um). Its height is
+the larger of a seventh of the width and the south band of 5 um, the
+partition and a north band of 48 um, which holds the 42 um SRAMs (from the
+fakeram abstract, an estimate) and the rows beside them. The die of run 008
+is 1,380.2 x 199.0 um (6.94:1), where the seventh of the width decides and
+the north band is about 55 um. The plan's estimate was 1,136 x 164 um. All
 partitions are R0, in a row along the south side.
 
 The south band holds a buffer for every PHY port, each directly under its
-partition pin. The 3,825 buffers of 0.27 um under each 278 um partition fill
-about four of the band's 18 rows. The top's ``phy_`` pins line up under the
-partitions' pins. The north band holds the top's logic, with the ``cmd_`` and
-``res_`` registers above each partition's pins. Those buses run horizontally
-on M4 and M6, and no unbuffered wire crosses more than one SRAM pair (35 um).
-The outer partitions' buses run about 430 um to the center. *Measured at the
-first floorplan: not yet run.*
+partition pin, and the top's ``phy_`` pins line up under the partitions'
+pins. In the first placement half of the 15,300 buffers stood within 0.06 um
+of their pin's x and none more than 1.2 um from it (run 002). The north band
+holds the top's logic. Each partition's relays and reset stage, 643 cells,
+are held in a region 59.5 um wide and 12.2 um high right above its ``cmd_``
+and ``res_`` pins, sized so that they fill a third of it, and the arbiters
+and the intake are placed freely (run 006). The buses across the band run
+horizontally on M4 and M6. The longest haul is 506 um, register to register,
+with +84.0 ps after placement (run 006). The plan's bound of 35 um on an
+unbuffered wire is not met, since repair buffers these hauls for timing
+alone, and the longest single net on a haul is 145 um (run 006).
 
 Layers
 ~~~~~~
@@ -612,18 +725,34 @@ partition's current runs only a short way from its M6 pins to its rails. In
 the IR analysis each 256x64 SRAM counts 4 mW and each 256x32 2 mW, on top of
 its Liberty's clock-pin energy, so the drop found is an upper bound. That is
 40 mW of SRAMs in a partition and 12 mW at the top. These SRAM figures are
-estimates.
+estimates. The IR analysis has not been run on either routed level (run 008).
 
 Scan
 ----
 
 The design uses mux-D scan flops (SDFH). Synthesis maps registers to plain
 flops, which are swapped for SDFH after the floorplan and stitched by location
-after global placement. A partition has 16 chains of about 1,500 flops, and
-the top has 72. Top chain ``16p + c`` is chain ``c`` of partition ``p``,
-chains 64 to 70 are the top's ``core_clk`` chains and 71 its ``cfg_clk``
-chain. No chain crosses a clock domain. The top's chains should be no longer
-than the partitions', so that the partitions set the shift time (1,500 cycles
-at 100 MHz, 15 us). Every clock gate (``clock_gate``, an ICGx1) has
-``scan_en`` on its test enable, so that every flop behind it shifts. *Measured
-at the scan step: not yet run.*
+after global placement. A partition has 16 chains and the top has 72. Top
+chain ``16p + c`` is chain ``c`` of partition ``p``, chains 64 to 70 are the
+top's ``core_clk`` chains and 71 its ``cfg_clk`` chain. No chain crosses a
+clock domain. The top's chains must be no longer than the partitions', so
+that the partitions set the shift time. Every clock gate (``clock_gate``, an
+ICGx1) has ``scan_en`` on its test enable, so that every flop behind it
+shifts. The reset synchronizer flops are on no chain.
+
+=============================  ===================  ===================
+build                          partition chains     top's own chains
+=============================  ===================  ===================
+run 002 (RTL ``1bd0374``)      2,137 to 2,138       910 to 993, and one
+                                                    on ``cfg_clk``
+run 003 (RTL ``ea9a72b``)      2,192 to 2,193       72 chains, lengths
+                                                    not recorded
+flow's last build, no run      2,038 to 2,039       1,488 to 1,489, and
+record                                              914 on ``cfg_clk``
+=============================  ===================  ===================
+
+The plan's estimate was about 1,500 flops a chain. At the last build the
+partitions set the shift time, 2,039 cycles at 100 MHz (20.4 us). Shift-mode
+timing on the routed levels meets setup by 4.7 ns in the partition and by
+312 ps at the top, with the same hold figures as the functional mode
+(run 008). No scan shift has been simulated.
