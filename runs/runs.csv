@@ -1,0 +1,18 @@
+run,record,level,rtl_commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,router_drc,std_cell_area_um2,synth_cells,instances
+1,001-first-synthesis,trn_partition,1bd0374,synthesis,,,,,,25029,184069,
+1,001-first-synthesis,trn_top,884d95c,synthesis,,,,,,3568,20308,
+2,002-first-placement,trn_partition,1bd0374,detailed placement,-110.7,-352609,20.3,,,28833,184069,208828
+2,002-first-placement,trn_top,884d95c,detailed placement,27.3,0,20.6,,,5509,20308,49906
+3,003-placement-after-reset-register,trn_partition,bd6590c,detailed placement,-133.1,-421018,22.2,,,,164197,
+3,003-placement-after-reset-register,trn_partition,28b7a47,detailed placement,-6.6,-26.0,20.0,,,,166922,
+3,003-placement-after-reset-register,trn_partition,ea9a72b,detailed placement,7.3,0,20.6,,,,167263,
+3,003-placement-after-reset-register,trn_top,180e0ce,detailed placement,37.0,0,17.7,,,,21029,
+4,004-top-link-registers,trn_top,180e0ce,detailed placement with link registers held,-612.5,,,,,,21029,
+5,005-partition-clock-tree-and-route,trn_partition,50a854e,routed and streamed; sign-off slack,31.9,0,9.1,0,0,35247,,194415
+6,006-top-link-relays,trn_top,d94dda2,routed,11.4,0,,0,0,,,
+6,006-top-link-relays,trn_top,310e97b,routed,4.4,0,,0,0,,,
+7,007-top-clock-tree-and-route,trn_top,310e97b,routed and streamed,6.7,0,10.1,0,0,,,
+8,008-routed-levels-slack-and-electrical,trn_partition,80d85bb,routed; sign-off slack and electrical,27.9,0,9.5,0,0,32392,146829,172125
+8,008-routed-levels-slack-and-electrical,trn_top,310e97b,routed; sign-off slack and electrical,35.4,0,10.2,0,0,,,
+9,009-release-candidate-flow,trn_partition,f6c71c5,routed and streamed,16.1,0,10.4,0,0,,136680,
+9,009-release-candidate-flow,trn_top,310e97b,routed and streamed,10.8,0,9.9,0,0,,27555,
