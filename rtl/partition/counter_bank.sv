@@ -1,7 +1,6 @@
 module counter_bank (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         run,
   input  logic         clear,
   input  logic [4:0]   step,
@@ -152,18 +151,10 @@ module counter_bank (
     end
   end
 
-  logic read_clk;
-
-  // the read word is clocked only when it loads
-  clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_pending),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_data <= macro_data;
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_data;
+    end
   end
 
   // four saturating adds and the merge into the write word

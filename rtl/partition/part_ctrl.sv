@@ -3,7 +3,6 @@ module part_ctrl
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   input  logic         cmd_valid,
   input  logic [63:0]  cmd_data,
@@ -131,19 +130,9 @@ module part_ctrl
   // a word with any of bits 59:44 set is queued as an unknown command and dropped
   assign cmd_opcode_in = (cmd_data_q[59:44] != 16'd0) ? 4'h0 : cmd_data_q[63:60];
 
-  // each entry is clocked only when it is written
-  for (genvar e = 0; e < 8; e++) begin : g_cmd_entry
-    logic entry_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (cmd_valid_q && cmd_write_ptr == 3'(e)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      cmd_queue[e] <= {cmd_opcode_in, cmd_data_q[43:0]};
+  always_ff @(posedge clk) begin
+    if (cmd_valid_q) begin
+      cmd_queue[cmd_write_ptr] <= {cmd_opcode_in, cmd_data_q[43:0]};
     end
   end
 
@@ -180,19 +169,9 @@ module part_ctrl
   assign out_pop = res_ready_q && (out_count != 3'd0);
   assign out_head = out_queue[out_read_ptr];
 
-  // each entry is clocked only when it is written
-  for (genvar e = 0; e < 4; e++) begin : g_out_entry
-    logic entry_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (out_push && out_write_ptr == 2'(e)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      out_queue[e] <= out_word;
+  always_ff @(posedge clk) begin
+    if (out_push) begin
+      out_queue[out_write_ptr] <= out_word;
     end
   end
 

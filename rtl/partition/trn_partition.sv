@@ -102,7 +102,6 @@ module trn_partition #(
   part_ctrl u_ctrl (
     .clk               (core_clk),
     .rst_n             (ctrl_reset_n),
-    .scan_en           (scan_en),
     .cmd_valid         (cmd_valid),
     .cmd_data          (cmd_data),
     .cmd_ready         (cmd_ready),
@@ -308,7 +307,6 @@ module trn_partition #(
     counter_bank u_bank (
       .clk          (core_clk),
       .rst_n        (pc_reset_n[c]),
-      .scan_en      (scan_en),
       .run          (bank_run),
       .clear        (bank_clear),
       .step         (bank_step),
