@@ -16,3 +16,5 @@ run,record,level,rtl_commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,router_
 8,008-routed-levels-slack-and-electrical,trn_top,310e97b,routed; sign-off slack and electrical,35.4,0,10.2,0,0,,,
 9,009-release-candidate-flow,trn_partition,f6c71c5,routed and streamed,16.1,0,10.4,0,0,,136680,
 9,009-release-candidate-flow,trn_top,310e97b,routed and streamed,10.8,0,9.9,0,0,,27555,
+10,010-queue-clock-gates-withdrawn,trn_partition,a55dcf0,routed (withdrawn),6.5,0,10.4,0,0,,134998,
+10,010-queue-clock-gates-withdrawn,trn_top,310e97b,routed (withdrawn),5.7,0,7.9,0,0,,27619,
