@@ -59,7 +59,7 @@ module part_ctrl
   output logic         bus_valid,
   output logic [2:0]   bus_pc,
   output logic [2:0]   bus_group,
-  output logic [1:0]   bus_halves,
+  output logic [7:0]   bus_mask,
   output logic [63:0]  bus_data,
 
   input  logic [7:0]   stream_request,
@@ -439,11 +439,9 @@ module part_ctrl
     pc_cmd_options <= head[34:32];
     pc_cmd_value <= head[5:0];
     bank_address <= head[7:0];
+    repair_lane <= head[3:0];
+    repair_enable <= head[4];
   end
-
-  // the repair fields are bits of the same command value
-  assign repair_lane = pc_cmd_value[3:0];
-  assign repair_enable = pc_cmd_value[4];
 
   // loads to the lanes: recalled center words, or a commanded quad
   always_ff @(posedge clk) begin
@@ -458,12 +456,12 @@ module part_ctrl
     if (tag_load) begin
       bus_pc <= tag_pc[2];
       bus_group <= tag_group[2];
-      bus_halves <= 2'b11;
+      bus_mask <= 8'hFF;
       bus_data <= tag_data;
     end else begin
       bus_pc <= head_pc;
       bus_group <= head[38:36];
-      bus_halves <= head[35] ? 2'b10 : 2'b01;
+      bus_mask <= head[35] ? 8'hF0 : 8'h0F;
       bus_data <= {head[31:0], head[31:0]};
     end
   end

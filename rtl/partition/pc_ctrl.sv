@@ -27,11 +27,13 @@ module pc_ctrl
   output logic         phy_dly_target,
   output logic [5:0]   phy_vref_code,
   output logic         phy_vref_load,
+  output logic         phy_vref_target,
   output logic         phy_pat_start,
   output logic         phy_pat_dir,
   output logic         phy_rpr_load,
 
   output logic         lane_clock_enable,
+  output logic         pattern_start,
   output logic         window_clear,
   output logic         count_enable,
   output logic         compare_lane,
@@ -49,7 +51,7 @@ module pc_ctrl
   input  logic [39:0]  valid_final,
   input  logic [279:0] start_code,
   output logic [55:0]  lane_value,
-  output logic [9:0]   lane_load,
+  output logic [39:0]  lane_load,
   output logic         lane_to_start,
 
   output logic         bank_run,
@@ -69,7 +71,7 @@ module pc_ctrl
   input  logic         bus_valid,
   input  logic [2:0]   bus_pc,
   input  logic [2:0]   bus_group,
-  input  logic [1:0]   bus_halves,
+  input  logic [7:0]   bus_mask,
   input  logic [63:0]  bus_data,
 
   output logic         stream_request,
@@ -233,10 +235,12 @@ module pc_ctrl
       phy_dly_target <= 1'b0;
       phy_vref_code <= 6'd0;
       phy_vref_load <= 1'b0;
+      phy_vref_target <= 1'b0;
       phy_pat_start <= 1'b0;
       phy_pat_dir <= 1'b0;
       phy_rpr_load <= 1'b0;
       lane_clock_enable <= 1'b1;
+      pattern_start <= 1'b0;
       timer_start <= 1'b0;
       probe_kind <= PROBE_START;
       probe_index <= 3'd0;
@@ -254,6 +258,7 @@ module pc_ctrl
       phy_vref_load <= 1'b0;
       phy_pat_start <= 1'b0;
       phy_rpr_load <= 1'b0;
+      pattern_start <= 1'b0;
       timer_start <= 1'b0;
       bank_clear <= 1'b0;
       lane_clock_enable <= (state != S_IDLE);
@@ -285,6 +290,7 @@ module pc_ctrl
                 phy_vref_load <= cmd_value[1];
                 phy_rpr_load <= cmd_value[2];
                 phy_dly_target <= cmd_target;
+                phy_vref_target <= cmd_target;
               end
               default: begin
               end
@@ -296,6 +302,8 @@ module pc_ctrl
           phy_pat_start <= 1'b1;
           phy_pat_dir <= direction;
           phy_dly_target <= direction;
+          phy_vref_target <= direction;
+          pattern_start <= 1'b1;
           bank_run <= 1'b1;
           bank_clear <= 1'b1;
           step <= 5'd0;
@@ -520,21 +528,21 @@ module pc_ctrl
     end
   end
 
-  // quad loads: start codes at a direction's start, recalled or commanded codes
+  // lane loads: start codes at a direction's start, recalled or commanded codes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_load <= 10'd0;
+      lane_load <= 40'd0;
       lane_to_start <= 1'b0;
     end else if (state == S_BEGIN) begin
-      lane_load <= {10{1'b1}};
+      lane_load <= {40{1'b1}};
       lane_to_start <= 1'b1;
     end else if (bus_hit) begin
-      for (int q = 0; q < 10; q++) begin
-        lane_load[q] <= (3'(q / 2) == bus_group) && bus_halves[q % 2];
+      for (int j = 0; j < 40; j++) begin
+        lane_load[j] <= (3'(j / 8) == bus_group) && bus_mask[j % 8];
       end
       lane_to_start <= (state == S_FETCH);
     end else begin
-      lane_load <= 10'd0;
+      lane_load <= 40'd0;
     end
   end
 

@@ -91,7 +91,7 @@ module trn_partition #(
   logic         bus_valid;
   logic [2:0]   bus_pc;
   logic [2:0]   bus_group;
-  logic [1:0]   bus_halves;
+  logic [7:0]   bus_mask;
   logic [63:0]  bus_data;
 
   logic [7:0]   stream_request;
@@ -150,7 +150,7 @@ module trn_partition #(
     .bus_valid         (bus_valid),
     .bus_pc            (bus_pc),
     .bus_group         (bus_group),
-    .bus_halves        (bus_halves),
+    .bus_mask          (bus_mask),
     .bus_data          (bus_data),
     .stream_request    (stream_request),
     .stream_directions (stream_directions),
@@ -181,6 +181,7 @@ module trn_partition #(
   for (genvar c = 0; c < 8; c++) begin : g_pc
     logic         lane_clk;
     logic         lane_clock_enable;
+    logic         pattern_start;
     logic         window_clear;
     logic         count_enable;
     logic         compare_lane;
@@ -199,7 +200,7 @@ module trn_partition #(
     logic [39:0]  valid_final;
     logic [279:0] start_code;
     logic [55:0]  lane_value;
-    logic [9:0]   lane_load;
+    logic [39:0]  lane_load;
     logic         lane_to_start;
     logic         bank_run;
     logic         bank_clear;
@@ -235,10 +236,12 @@ module trn_partition #(
       .phy_dly_target    (phy_dly_target[c]),
       .phy_vref_code     (phy_vref_code[6 * c +: 6]),
       .phy_vref_load     (phy_vref_load[c]),
+      .phy_vref_target   (phy_vref_target[c]),
       .phy_pat_start     (phy_pat_start[c]),
       .phy_pat_dir       (phy_pat_dir[c]),
       .phy_rpr_load      (phy_rpr_load[c]),
       .lane_clock_enable (lane_clock_enable),
+      .pattern_start     (pattern_start),
       .window_clear      (window_clear),
       .count_enable      (count_enable),
       .compare_lane      (compare_lane),
@@ -273,16 +276,13 @@ module trn_partition #(
       .bus_valid         (bus_valid),
       .bus_pc            (bus_pc),
       .bus_group         (bus_group),
-      .bus_halves        (bus_halves),
+      .bus_mask          (bus_mask),
       .bus_data          (bus_data),
       .stream_request    (stream_request[c]),
       .stream_directions (stream_directions[2 * c +: 2]),
       .stream_ack        (stream_ack[c]),
       .done_sent         (done_sent[c])
     );
-
-    // the Vref and delay loads always share their direction
-    assign phy_vref_target[c] = phy_dly_target[c];
 
     // lane path clock, stopped while the PC is idle
     clock_gate u_lane_gate (
@@ -295,7 +295,7 @@ module trn_partition #(
     // every byte of the PC carries the same pattern
     prbs_gen u_prbs (
       .clk        (lane_clk),
-      .start      (phy_pat_start[c]),
+      .start      (pattern_start),
       .mode       (cfg_pat_mode),
       .seed       (cfg_pat_seed),
       .latency    (cfg_pat_latency),
@@ -393,8 +393,8 @@ module trn_partition #(
             .window_pass  (window_pass[l])
           );
 
-          assign load_start[l] = lane_load[(J + l) / 4] && lane_to_start;
-          assign load_code[l] = lane_load[(J + l) / 4];
+          assign load_start[l] = lane_load[J + l] && lane_to_start;
+          assign load_code[l] = lane_load[J + l];
           assign load_value[l] = lane_value[7 * ((J + l) % 8) +: 7];
         end
 
