@@ -18,3 +18,4 @@ run,record,level,rtl_commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,router_
 9,009-release-candidate-flow,trn_top,310e97b,routed and streamed,10.8,0,9.9,0,0,,27555,
 10,010-queue-clock-gates-withdrawn,trn_partition,a55dcf0,routed (withdrawn),6.5,0,10.4,0,0,,134998,
 10,010-queue-clock-gates-withdrawn,trn_top,310e97b,routed (withdrawn),5.7,0,7.9,0,0,,27619,
+11,011-partition-area,trn_partition,c11c265,synthesis,,,,,,26943,133489,
