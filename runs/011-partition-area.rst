@@ -128,9 +128,11 @@ On the lane side, the finished step's left and right edges (14 of the 54
 flops a lane, 4,480 flops in all) are kept because the result words of a step
 can take longer to write than the next start probe leaves, when all eight PCs
 drain at once. A result-bank write port of its own for each PC, or a rule
-that a step's words are written before the next start probe ends, would let
-the drain read the live bounds and drop these flops. That is a change of the
-plan's drain, and its saving was not measured: a trial that read the live
-bounds for the step figure alone lost 2,400 cells in the search units, whose
-bounds then drive the PC's multiplexers as well. The 160-checker build is no
-answer, since it keeps both lanes' state and came to 146,560 cells.
+that a step's words are written before the next start probe is evaluated,
+would let the drain read the live bounds and drop these flops. That is a
+change of the plan's drain. A synthesis of ``c11c265`` with the copies taken
+out and the drain reading the live bounds, which is not correct under the
+present drain and served only to count, came to 129,758 cells (27,873
+registers), and to 118,840 with the three settings above, both meeting the
+clock by the estimate. The 160-checker build is no answer, since it keeps
+both lanes' state and came to 146,560 cells.
