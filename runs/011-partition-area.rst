@@ -102,8 +102,8 @@ Further cells
 At ``c11c265`` the lanes hold about 98,000 cells: 210 a lane in the search
 unit (54 flops), 76 in the pre-counter (15 flops) and 21 in the checker
 (8 flops). The rest is 35,500, of which the PC controllers hold 26,400. A
-count of 120,000 therefore needs either other synthesis settings or a change
-to the lane architecture. Synthesis settings measured on ``c11c265``:
+count of 120,000 takes both other synthesis settings and a change to the
+plan's drain, as measured below. Synthesis settings measured on ``c11c265``:
 
 ==================================================  =======  =========
 synthesis                                           cells    registers
