@@ -28,10 +28,10 @@ CI_BAD_CASE := tests/cases/floorplan_bad_partition.json
 
 signoff_run = signoff run signoff/$(1).toml -j $(CI_CORES) $(if $(filter trn_top,$(1)),-D abstract=$(CI_ABSTRACT))
 
-# sources: lock, design and the benches on RTL, with mutants at each level
-# whose bench passes
-CI_SOURCE_CHECKS_trn_partition ?= lock,design,bench,goals,mutants
-CI_SOURCE_CHECKS_trn_top ?= lock,design,bench,goals,mutants
+# sources: lock, design and the benches on RTL, with mutants and line and
+# branch coverage at each level
+CI_SOURCE_CHECKS_trn_partition ?= lock,design,bench,goals,mutants,coverage
+CI_SOURCE_CHECKS_trn_top ?= lock,design,bench,goals,mutants,coverage
 define ci_sources
 CI_STEPS += bench-$(1)
 CI_CMD_bench-$(1) = $(call signoff_run,$(1)) --only $(CI_SOURCE_CHECKS_$(1)) --out $(CI_OUT)/so-$(1)-bench
