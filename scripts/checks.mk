@@ -1,5 +1,5 @@
-# short checks beside sign-off: four-state outputs after reset, SLVT share
-# and scan shift
+# short checks beside sign-off: four-state outputs after reset, SLVT share,
+# scan shift and flat timing across the hierarchy
 
 include tools/checks_tools.mk
 
@@ -12,9 +12,9 @@ CHECKS_MODELS = $(sort $(wildcard tb/models/*.sv))
 CHECKS_SRAM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
 
 .PHONY: checks xcheck xcheck-partition xcheck-top vt-share vt-share-partition vt-share-top \
-	scan-shift scan-shift-partition scan-shift-top checks-cases
+	scan-shift scan-shift-partition scan-shift-top flat-timing checks-cases
 
-checks: xcheck vt-share scan-shift
+checks: xcheck vt-share scan-shift flat-timing
 
 # control outputs after reset
 XCHECK_SOURCES_partition = $(CHECKS_RTL_COMMON) $(sort $(wildcard rtl/partition/*.sv)) $(CHECKS_MODELS)
@@ -69,6 +69,50 @@ $(foreach level,partition top,$(eval $(call scan_rules,$(level))))
 
 scan-shift: scan-shift-partition scan-shift-top
 
+# timing of the top with every partition copy flat inside it, setup at SS
+# and hold at FF, one session at a time
+FLAT_NETLIST_partition ?= build/partition/final.v
+FLAT_NETLIST_top ?= build/top/final.v
+FLAT_SPEF_partition ?= build/partition/final.spef
+FLAT_SPEF_top ?= build/top/final.spef
+FLAT_COPIES ?= u_part0 u_part1 u_part2 u_part3
+FLAT_SKEW_PS := 30
+FLAT_TIMEOUT := 1800
+FLAT_CORNER_setup := SS
+FLAT_CORNER_hold := FF
+
+# arguments: report folder, mode, corner, SDC, top and block cells, their
+# netlists, their SPEFs, the copies that get the block's SPEF
+flat_timing = ( mkdir -p $(CHECKS_OUT)/$(1); \
+	env FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(4) FLAT_TOP=$(5) FLAT_BLOCK=$(6) \
+		FLAT_NETLIST_TOP=$(7) FLAT_NETLIST_BLOCK=$(8) FLAT_SPEF_TOP=$(9) FLAT_SPEF_BLOCK=$(10) \
+		FLAT_COPIES="$(11)" FLAT_SKEW_PS=$(FLAT_SKEW_PS) FLAT_PENDING=signoff/pending FLAT_REPORTS=$(CHECKS_OUT)/$(1) \
+		/usr/bin/time -v -o $(CHECKS_OUT)/$(1)/time.txt timeout $(FLAT_TIMEOUT) $(CHECKS_TIMER) scripts/flat_timing.tcl \
+		> $(CHECKS_OUT)/$(1)/session.log 2>&1; \
+	status=$$?; \
+	grep -e '^flat-timing ' -e '^PASS ' -e '^FAIL ' $(CHECKS_OUT)/$(1)/session.log; \
+	grep -e 'Elapsed (wall' -e 'Maximum resident' $(CHECKS_OUT)/$(1)/time.txt | sed 's/^[[:space:]]*/$(1): /'; \
+	if [ $$status -eq 0 ] && [ $$(grep -c '^PASS ' $(CHECKS_OUT)/$(1)/session.log) -eq 3 ]; then :; \
+	elif [ $$status -eq 1 ] && grep -q '^FAIL ' $(CHECKS_OUT)/$(1)/session.log; then exit 1; \
+	else tail -5 $(CHECKS_OUT)/$(1)/session.log; echo "FAIL $(1): the timing session ended with exit $$status"; exit 2; fi )
+
+define flat_rules
+flat-timing-$(1)-$(2):
+	@$$(call flat_timing,flat_$(1)_$(2),$(1),$(FLAT_CORNER_$(2)),constraints/trn_top.$(1).sdc,trn_top,trn_partition,$(FLAT_NETLIST_top),$(FLAT_NETLIST_partition),$(FLAT_SPEF_top),$(FLAT_SPEF_partition),$(FLAT_COPIES))
+endef
+$(foreach mode,func shift,$(foreach check,setup hold,$(eval $(call flat_rules,$(mode),$(check)))))
+
+.PHONY: $(foreach mode,func shift,flat-timing-$(mode)-setup flat-timing-$(mode)-hold)
+
+# a session holds the whole design, so a failing one does not stop the rest
+flat-timing:
+	@status=0; \
+	for part in func-setup func-hold shift-setup shift-hold; do \
+		$(MAKE) --no-print-directory -f scripts/checks.mk flat-timing-$$part; result=$$?; \
+		if [ $$result -gt $$status ]; then status=$$result; fi; \
+	done; \
+	exit $$status
+
 # the checks on their own cases: each bad case must fail with a verdict,
 # never with an error
 expect_fail = { $(1) > $(CHECKS_OUT)/$(2).log 2>&1; status=$$?; cat $(CHECKS_OUT)/$(2).log; \
@@ -80,3 +124,8 @@ checks-cases:
 	@$(call expect_fail,python3 scripts/vt_share.py $(CHECKS_CASES)/vt_share_slvt_heavy.v,vt-share-bad-case)
 	@$(call scan_shift,$(CHECKS_CASES)/scan_chain_good.v,2,$(CHECKS_OUT)/scan_case_good)
 	@$(call expect_fail,$(call scan_shift,$(CHECKS_CASES)/scan_chain_swapped.v,2,$(CHECKS_OUT)/scan_case_swapped),scan-shift-bad-case)
+	@$(call flat_timing,flat_case_good_setup,case,SS,$(CHECKS_CASES)/flat_case.sdc,case_top,case_block,$(CHECKS_CASES)/flat_top.v,$(CHECKS_CASES)/flat_block.v,$(CHECKS_CASES)/flat_top.spef,$(CHECKS_CASES)/flat_block.spef,u_part0 u_part1)
+	@$(call flat_timing,flat_case_good_hold,case,FF,$(CHECKS_CASES)/flat_case.sdc,case_top,case_block,$(CHECKS_CASES)/flat_top.v,$(CHECKS_CASES)/flat_block.v,$(CHECKS_CASES)/flat_top.spef,$(CHECKS_CASES)/flat_block.spef,u_part0 u_part1)
+	@$(call expect_fail,$(call flat_timing,flat_case_unannotated,case,SS,$(CHECKS_CASES)/flat_case.sdc,case_top,case_block,$(CHECKS_CASES)/flat_top.v,$(CHECKS_CASES)/flat_block.v,$(CHECKS_CASES)/flat_top.spef,$(CHECKS_CASES)/flat_block.spef,u_part0),flat-timing-bad-case-unannotated)
+	@$(call expect_fail,$(call flat_timing,flat_case_tight,case,SS,$(CHECKS_CASES)/flat_case_tight.sdc,case_top,case_block,$(CHECKS_CASES)/flat_top.v,$(CHECKS_CASES)/flat_block.v,$(CHECKS_CASES)/flat_top.spef,$(CHECKS_CASES)/flat_block.spef,u_part0 u_part1),flat-timing-bad-case-tight-clock)
+	@$(call expect_fail,$(call flat_timing,flat_case_skewed,case,SS,$(CHECKS_CASES)/flat_case.sdc,case_top,case_block,$(CHECKS_CASES)/flat_top.v,$(CHECKS_CASES)/flat_block.v,$(CHECKS_CASES)/flat_top_skewed.spef,$(CHECKS_CASES)/flat_block.spef,u_part0 u_part1),flat-timing-bad-case-skew)

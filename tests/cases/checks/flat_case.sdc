@@ -1,0 +1,10 @@
+create_clock -name core_clk -period 689.6 [get_ports core_clk]
+set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_input_delay -clock core_clk -max 100 [get_ports din]
+set_input_delay -clock core_clk -min 80 [get_ports din]
+set_output_delay -clock core_clk -max 100 [get_ports dout]
+set_output_delay -clock core_clk -min 0 [get_ports dout]
