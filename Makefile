@@ -192,7 +192,9 @@ signoff:
 	signoff run signoff/trn_top.toml -j $(SIGNOFF_JOBS) -D layout=$(BUILD)/top/final.def -D abstract=$(ABSTRACT) || status=1; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks \
 		VT_NETLIST_partition=$(BUILD)/partition/final.v VT_NETLIST_top=$(BUILD)/top/final.v \
-		SCAN_DEF_partition=$(BUILD)/partition/final.def SCAN_DEF_top=$(BUILD)/top/final.def || status=1; \
+		SCAN_DEF_partition=$(BUILD)/partition/final.def SCAN_DEF_top=$(BUILD)/top/final.def \
+		FLAT_NETLIST_partition=$(BUILD)/partition/final.v FLAT_NETLIST_top=$(BUILD)/top/final.v \
+		FLAT_SPEF_partition=$(BUILD)/partition/final.spef FLAT_SPEF_top=$(BUILD)/top/final.spef || status=1; \
 	exit $$status
 
 clean-partition:
