@@ -59,7 +59,8 @@ commit d78b693, unless a row names another run.
 | drc, lvs | no error beyond a stock block's | not run | |
 | mutants caught, partition | 85% of 30, 70% of 20 | 29 of 30 (96.7%) and 17 of 20 (85%) | CI |
 | mutants caught, top | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open) and 19 of 20 (95%) over the top's own logic | CI |
-| coverage | 90% of lines and branches | not measured | |
+| coverage | 90% of lines and branches | partition 99.0% lines, 97.3% branches; top 98.4%, 96.8% | sign-off coverage check on commit 4c6816a's RTL; in CI from here on |
+| flat timing across the hierarchy | no negative slack, top registers within 30 ps | func setup at SS -10.6 ps (311 `phy_` output endpoints launched in the partitions, open), hold at FF +5.5 ps, shift met; skew 23.7 ps at SS, 24.6 ps at FF | `make -f scripts/checks.mk flat-timing` on the routed results of commit 4c6816a |
 | equivalence, routed netlist to RTL | proved | proved at both levels | CI |
 | sign-off | SIGNOFF PASS at every level | not run whole: not signed off | |
 
