@@ -101,7 +101,8 @@ port               dir   width  function
 Top scan chains 0 to 63 are the partitions' (chain ``16p + c`` is chain ``c``
 of partition ``p``), 64 to 70 are the top's ``core_clk`` chains and 71 its
 ``cfg_clk`` chain. In the RTL the scan outputs are driven low and the scan
-inputs are unused; the chains are stitched in the layout.
+inputs are unused; the chains are stitched in the layout, and outside shift
+mode the scan outputs of a laid-out level carry no defined value.
 
 Link protocol
 -------------
@@ -394,7 +395,9 @@ it. The repair strobe reaches the PHY port at most 16 core cycles after the
 PC's busy bit clears.
 
 ``RESTORE`` is answered ``BUSY`` if any PC of its mask is queued or
-training; else it loads, for each PC of the mask, the chosen directions'
+training. It is answered ``BAD`` if the Vref valid bit of a chosen direction
+(data bits 32 and 33) is clear for any PC of its mask, and then loads nothing.
+Otherwise it loads, for each PC of the mask, the chosen directions'
 codes and Vref from ``trained_rd`` or ``trained_wr`` (a direction's codes and
 Vref in one strobe cycle, read before write) and the repairs from
 ``repair_map``, and is answered when all load commands have been sent to the
@@ -414,8 +417,10 @@ memory             contents
                    of the PC's lanes ``8g`` to ``8g + 7``, as in the result
                    banks; words 160 to 163: the read Vref codes, PC ``c`` in
                    word ``160 + c / 8`` at bits ``8(c % 8) + 7 : 8(c % 8)``,
-                   code at bits 5:0, valid at bit 7 (set once the direction
-                   has been trained, with or without an eye)
+                   code at bits 5:0, valid at bit 7 (cleared when a run of
+                   the direction is granted, before the partition is told
+                   to train, and set when the direction's ``SUMMARY`` word
+                   is written, with or without an eye)
 ``trained_wr``     the same for the write direction
 ``repair_map``     word ``B`` (byte 0 to 127): bit 31 repaired, bit 30
                    unrepairable, bits 29:26 replaced lane (0 if none), bits
@@ -532,7 +537,10 @@ clocks running. The top's core registers see a core reset at the third or
 fourth ``core_clk`` edge after it is asserted, and the partitions' at the
 eighth edge at the latest, so a load strobe can still rise in the first seven
 cycles of a reset. Result words that a partition sends between the top's reset and its
-own are discarded by the top.
+own are discarded by the top. A run cut by a core reset leaves its
+directions' Vref valid bits clear, so the top's memories may hold centers of
+two runs, and a ``RESTORE`` of those directions is answered ``BAD`` until a
+later run of the direction ends.
 
 A link reset alone restarts the framing at the block's side only. The far end
 of the link must restart its own framing in both directions with the same
