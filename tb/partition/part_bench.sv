@@ -77,7 +77,6 @@ module part_bench
     .srst_n          (core_srst_n),
     .cmd_ready       (cmd_ready),
     .res_valid       (res_valid),
-    .scan_out        (scan_out),
     .phy_dly_code    (phy_dly_code),
     .phy_dly_load    (phy_dly_load),
     .phy_dly_target  (phy_dly_target),

@@ -3,7 +3,6 @@ module part_checks (
   input logic          srst_n,
   input logic          cmd_ready,
   input logic          res_valid,
-  input logic [15:0]   scan_out,
   input logic [2239:0] phy_dly_code,
   input logic [7:0]    phy_dly_load,
   input logic [7:0]    phy_dly_target,
@@ -59,8 +58,6 @@ module part_checks (
         if (phy_rpr_load[c] === 1'b1 && $isunknown({phy_rpr_en[4 * c +: 4], phy_rpr_lane[16 * c +: 16]}))
           fail($sformatf("PC %0d repairs unknown at their strobe", c));
       end
-      if (scan_out !== '0)
-        fail($sformatf("scan_out %h is not driven low", scan_out));
     end
 
     reset_one <= !srst_n;

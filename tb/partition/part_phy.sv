@@ -297,6 +297,10 @@ module part_phy
     end
   endfunction
 
+  // a netlist starts from a random state, so strobes count only once the
+  // first reset has reached the outputs
+  int first_reset_edges = 0;
+
   always @(posedge clk) begin
     longint now;
     logic [1279:0] data;
@@ -306,12 +310,14 @@ module part_phy
     // strobes of the cycle that just ended
     now = cycle;
     cycle = cycle + 1;
+    if (!srst_n && first_reset_edges < 3)
+      first_reset_edges++;
     if (!srst_n)
       for (int c = 0; c < PCS; c++) begin
         run_open[c] = 0;
         window_probe[c] = 0;
       end
-    for (int c = 0; c < PCS; c++) begin
+    for (int c = 0; c < PCS && first_reset_edges >= 3; c++) begin
       if (phy_pat_start[c] === 1'b1) begin
         if (run_open[c])
           fail($sformatf("PC %0d starts a pattern before the final load of direction %0d", c, pattern_direction[c]));

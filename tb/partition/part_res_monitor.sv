@@ -168,10 +168,16 @@ module part_res_monitor
     endcase
   endfunction
 
+  // a netlist starts from a random state, so the link is judged only once
+  // the first reset has reached the outputs
+  int first_reset_edges = 0;
+
   // ready_two is res_ready of two cycles back when res_valid is sampled
   always @(posedge clk) begin
     ready_one <= res_ready;
     ready_two <= ready_one;
+    if (!srst_n && first_reset_edges < 3)
+      first_reset_edges++;
     if (!srst_n) begin
       cut();
       res_ready <= 1'b0;
@@ -187,7 +193,7 @@ module part_res_monitor
         res_ready <= 1'b1;
       end
     end
-    if (res_valid === 1'b1) begin
+    if (res_valid === 1'b1 && first_reset_edges >= 3) begin
       if (!ready_two)
         fail("res_valid high two cycles after res_ready was low");
       // a READ of a word never written carries unknown data, which the SRAM model gives
