@@ -75,13 +75,17 @@ endef
 $(eval $(call synth_rule,partition))
 $(eval $(call synth_rule,top))
 
+# the top's layout keeps room on its phy outputs for the earlier clock
+# reference of flat timing across the hierarchy
+FLOW_ENV_top := FLOW_PHY_OUTPUT_MARGIN=25
+
 # layout stages: $(1) level, $(2) stage, $(3) the previous stage's result
 define stage_rule
-$(call command_stamp,$(1)-$(2),$(call layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log))
+$(call command_stamp,$(1)-$(2),$(FLOW_ENV_$(1)) $(call layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log))
 $(BUILD)/$(1)/$(2).odb: $(call stamps,flow/$(1)/$(2).tcl $(FLOW_COMMON) $(SDC_INPUTS_$(1)) $(BUILD)/$(1)/$(3) $(BLOCK_VIEWS_$(1))) $(HASH)/$(1)-$(2).cmd
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(2) of $(DESIGN_$(1))"
-	@FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) STAGE_IN=$(basename $(3)) SDC_FILE=$(SDC_$(1)) \
+	@FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) STAGE_IN=$(basename $(3)) SDC_FILE=$(SDC_$(1)) $(FLOW_ENV_$(1)) \
 		BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" \
 		$(call layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log) \
 		|| { grep -E '^(Error|\[ERROR)' $(BUILD)/$(1)/logs/$(2).log | tail -5; rm -f $$@; exit 1; }

@@ -46,7 +46,14 @@ set cfg_outside [at_mean_arrival cfg_clk]
 # phy
 set_input_delay {*}$core_outside -max 275 $phy_inputs
 set_input_delay {*}$core_outside -min 0 $phy_inputs
-set_output_delay {*}$core_outside -max 275 $phy_outputs
+# the layout flow keeps FLOW_PHY_OUTPUT_MARGIN ps more on the outputs, because
+# the mean clock arrival over the partitions' registers as well lies about
+# 19 ps before that over the top's own, as flat timing of the whole block shows
+set phy_output_margin 0
+if {[info exists ::env(FLOW_PHY_OUTPUT_MARGIN)]} {
+  set phy_output_margin $::env(FLOW_PHY_OUTPUT_MARGIN)
+}
+set_output_delay {*}$core_outside -max [expr {275 + $phy_output_margin}] $phy_outputs
 set_output_delay {*}$core_outside -min 0 $phy_outputs
 
 # config link
