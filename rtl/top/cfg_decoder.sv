@@ -24,6 +24,7 @@ module cfg_decoder
   output logic [4:0]  restore_pc,
   input  logic [31:0] pc_busy,
   input  logic [31:0] pc_trained,
+  input  logic [1:0][31:0] vref_valid,
 
   output logic [3:0]  cmd_valid,
   output logic [46:0] cmd_word,
@@ -126,9 +127,14 @@ module cfg_decoder
   logic [3:0]     offer;
   logic [46:0]    offer_word;
   logic           taken;
+  logic           unmarked;
 
   // request fields
   assign mask = data[31:0];
+
+  // a restore of a direction whose Vref valid bit is clear for a PC of the mask is refused
+  assign unmarked = (data[32] && ((mask & ~vref_valid[0]) != 32'd0))
+                 || (data[33] && ((mask & ~vref_valid[1]) != 32'd0));
   assign any_busy = (pc_busy != 32'd0);
   assign taken = (cmd_take != 4'd0);
 
@@ -398,6 +404,8 @@ module cfg_decoder
                 status <= ST_BAD[1:0];
               end else if ((mask & pc_busy) != 32'd0) begin
                 status <= ST_BUSY[1:0];
+              end else if (unmarked) begin
+                status <= ST_BAD[1:0];
               end else begin
                 state <= S_RESTORE;
               end

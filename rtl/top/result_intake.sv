@@ -22,6 +22,11 @@ module result_intake
   output logic [1:0]           done_directions,
   input  logic [3:0]           release_store,
 
+  input  logic                 grant_valid,
+  input  logic [4:0]           grant_pc,
+  input  logic [1:0]           grant_directions,
+  output logic [1:0][31:0]     vref_valid,
+
   output logic                 read_valid,
   output logic [1:0]           read_partition,
   output logic                 read_high,
@@ -101,6 +106,8 @@ module result_intake
   logic [1:0]       dec_d3;
   logic [1:0][63:0] read_q;
   logic [63:0]      dec_data_q;
+  logic [63:0]      dec_word;
+  logic             vref_written;
 
   // result links
   for (genvar p = 0; p < 4; p++) begin : g_link
@@ -321,11 +328,43 @@ module result_intake
     end
   end
 
+  // Vref valid bits, a PC and direction each, in registers with no reset, so that they outlast a
+  // core reset as the memories' words do. A grant clears its directions' bits before its offer,
+  // and a bit is set at the edge where the macro writes its summary's Vref word. A read of words
+  // 160 to 163 takes bit 7 from here at the edge after the macro read it, which sees the bits as
+  // they were at that read, so the word and its valid bits come from the same side of a write.
   always_ff @(posedge clk) begin
-    if (dec_d2[1]) begin
-      dec_data_q <= ram_read_data[1];
-    end else if (dec_d2[0]) begin
-      dec_data_q <= ram_read_data[0];
+    if (!rst_n) begin
+      vref_written <= 1'b0;
+    end else begin
+      vref_written <= (rmw_state == RMW_WRITE);
+    end
+  end
+
+  for (genvar d = 0; d < 2; d++) begin : g_vref
+    for (genvar c = 0; c < 32; c++) begin : g_pc
+      always_ff @(posedge clk) begin
+        if (grant_valid && grant_directions[d] && (grant_pc == 5'(c))) begin
+          vref_valid[d][c] <= 1'b0;
+        end else if (vref_written && (rmw_direction == 1'(d)) && ({rmw_partition, rmw_pc} == 5'(c))) begin
+          vref_valid[d][c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    dec_word = dec_d2[1] ? ram_read_data[1] : ram_read_data[0];
+    if (dec_address_q[7:2] == 6'd40) begin
+      for (int c = 0; c < 8; c++) begin
+        dec_word[8 * c + 7] = vref_valid[dec_select_q][{dec_address_q[1:0], 3'(c)}];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dec_d2 != 2'd0) begin
+      dec_data_q <= dec_word;
     end
   end
 

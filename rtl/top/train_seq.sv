@@ -19,6 +19,10 @@ module train_seq
   output logic [31:0] pc_busy,
   output logic [31:0] pc_trained,
 
+  output logic        grant_valid,
+  output logic [4:0]  grant_pc,
+  output logic [1:0]  grant_directions,
+
   output logic [3:0]  cmd_valid,
   output logic [46:0] cmd_word,
   input  logic [3:0]  cmd_take
@@ -141,7 +145,7 @@ module train_seq
         end
 
         GRANT: begin
-          run_directions   <= {pending_write[chosen], pending_read[chosen]};
+          run_directions   <= grant_directions;
           run_from_trained <= from_trained[chosen] && trained[chosen];
           after_last_mask  <= ~((32'd2 << chosen) - 32'd1);
           state            <= OFFER;
@@ -162,6 +166,11 @@ module train_seq
 
   assign pc_busy = pending_read | pending_write | training;
   assign pc_trained = trained;
+
+  // the grant's PC and directions, whose Vref valid bits the intake clears before the offer
+  assign grant_valid = grant;
+  assign grant_pc = chosen;
+  assign grant_directions = {pending_write[chosen], pending_read[chosen]};
 
   // offer, from a register so that no take waits on the state decode
   always_ff @(posedge clk) begin

@@ -72,6 +72,10 @@ module trn_top
   logic [4:0]           complete_pc;
   logic [31:0]          pc_busy;
   logic [31:0]          pc_trained;
+  logic                 grant_valid;
+  logic [4:0]           grant_pc;
+  logic [1:0]           grant_directions;
+  logic [1:0][31:0]     vref_valid;
 
   logic [3:0]           seq_cmd_valid;
   logic [46:0]          seq_cmd_word;
@@ -254,6 +258,7 @@ module trn_top
     .restore_pc         (restore_pc),
     .pc_busy            (pc_busy),
     .pc_trained         (pc_trained),
+    .vref_valid         (vref_valid),
     .cmd_valid          (dec_cmd_valid),
     .cmd_word           (dec_cmd_word),
     .cmd_take           (dec_cmd_take),
@@ -290,6 +295,9 @@ module trn_top
     .link_pending       (arbiter_holding),
     .pc_busy            (pc_busy),
     .pc_trained         (pc_trained),
+    .grant_valid        (grant_valid),
+    .grant_pc           (grant_pc),
+    .grant_directions   (grant_directions),
     .cmd_valid          (seq_cmd_valid),
     .cmd_word           (seq_cmd_word),
     .cmd_take           (seq_cmd_take)
@@ -314,6 +322,10 @@ module trn_top
     .done_pc         (done_pc),
     .done_directions (done_directions),
     .release_store   (release_store),
+    .grant_valid     (grant_valid),
+    .grant_pc        (grant_pc),
+    .grant_directions(grant_directions),
+    .vref_valid      (vref_valid),
     .read_valid      (read_valid),
     .read_partition  (read_partition),
     .read_high       (read_high),
