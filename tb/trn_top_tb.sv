@@ -808,10 +808,13 @@ module trn_top_tb;
                        case_files.repair_map[b]));
   endtask
 
-  task automatic check_phy_state();
+  // the read direction of the PCs of read_cut is left as a cut run's probes left it
+  task automatic check_phy_state(logic [31:0] read_cut = '0);
     for (int pc = 0; pc < pc_count; pc++) begin
       for (int d = 0; d < two; d++) begin
         logic [5:0] vref;
+        if (d == 0 && read_cut[pc])
+          continue;
         vref = case_files.summary[pc * 2 + d][47:42];
         if (phy.vref_held[d][pc] !== vref)
           fail($sformatf("PHY holds Vref %0d for PC %0d direction %0d, expected %0d",
@@ -837,13 +840,13 @@ module trn_top_tb;
   endtask
 
   // a restore loads the top memories into the PHY, where they are compared
-  task automatic restore_pcs(logic [31:0] mask, string what);
+  task automatic restore_pcs(logic [31:0] mask, string what, logic [2:0] options = 3'd7);
     int id;
     for (int pc = 0; pc < pc_count; pc++)
       if (mask[pc])
-        phy.expect_restore(pc, 7);
-    id = post(request_header(OP_RESTORE, link.tag(), 16'd0), {29'd0, 3'd7, mask}, ST_OK, what);
-    watch_restore(id, mask, 3'd7);
+        phy.expect_restore(pc, int'(options));
+    id = post(request_header(OP_RESTORE, link.tag(), 16'd0), {29'd0, options, mask}, ST_OK, what);
+    watch_restore(id, mask, options);
     link.wait_idle();
     repeat (20) @(posedge core_clk);
     if (phy.restore_pending(mask))
@@ -1048,7 +1051,9 @@ module trn_top_tb;
     link.wait_answer(id, status, value);
   endtask
 
-  // a core reset during a retrain: no strobe until a restore, which brings the trained state back
+  // a core reset during a read retrain: no strobe until a restore; the cut run left the read Vref
+  // valid bits clear, so a restore of the read direction is refused and loads nothing, and one of
+  // the write direction and the repairs brings their trained state back
   task automatic core_reset_in_training();
     logic [31:0] retrained;
     int id;
@@ -1079,9 +1084,14 @@ module trn_top_tb;
     repeat (500) @(posedge core_clk);
     register_read(REG_STATUS, 64'd0, 1, value);
     register_read(REG_DWELL, 64'd32, 1, value);
-    restore_pcs(retrained, "restore after a core reset during training");
+    void'(post(request_header(OP_RESTORE, link.tag(), 16'd0), {29'd0, 3'd7, retrained}, ST_BAD,
+               "restore of the cut direction after a core reset during training"));
+    link.wait_idle();
+    repeat (20) @(posedge core_clk);
+    register_read(REG_STATUS, 64'd0, 1, value);
+    restore_pcs(retrained, "restore after a core reset during training", 3'd6);
     register_read(REG_STATUS, {retrained, 32'd0}, 1, value);
-    check_phy_state();
+    check_phy_state(retrained);
   endtask
 
   // workload figures: UI compared a cycle over the cycles in which the most PCs compare
