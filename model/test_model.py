@@ -275,6 +275,71 @@ def test_restore_answers():
     assert engine.status() == 0xFF << 32
 
 
+def vref_valid_bits(engine, direction):
+    words = engine.trained_memory(direction)[160:160 + engine.pcs // 8]
+    return sum((word >> (8 * k + 7) & 1) << (8 * index + k)
+               for index, word in enumerate(words) for k in range(8))
+
+
+def test_grant_clears_vref_valid():
+    phy = flat_phy(32, 1, eye(50, 79))
+    engine = Engine(phy, Registers(vref_steps=1), pcs=32)
+    engine.train()
+    engine.wait_idle()
+    codes = [word & 0x3F3F3F3F3F3F3F3F for word in engine.trained_memory(0)[160:164]]
+    assert vref_valid_bits(engine, 0) == vref_valid_bits(engine, 1) == 0xFFFFFFFF
+
+    # the grant clears the valid bits of the run's directions alone, and keeps the codes
+    assert engine.retrain(1 << 3, READ) == OK
+    assert engine.retrain(1 << 20, READ | WRITE) == OK
+    assert sorted(engine.running) == [3, 20]
+    assert vref_valid_bits(engine, 0) == 0xFFFFFFFF & ~(1 << 3 | 1 << 20)
+    assert vref_valid_bits(engine, 1) == 0xFFFFFFFF & ~(1 << 20)
+    assert [word & 0x3F3F3F3F3F3F3F3F for word in engine.trained_memory(0)[160:164]] == codes
+
+    # the summary sets them again
+    engine.wait_idle()
+    assert vref_valid_bits(engine, 0) == vref_valid_bits(engine, 1) == 0xFFFFFFFF
+    assert engine.restore(1 << 3 | 1 << 20, 7) == OK
+
+
+def test_restore_after_cut_run():
+    phy = flat_phy(8, 1, eye(50, 79))
+    engine = Engine(phy, Registers(vref_steps=1), pcs=8)
+    engine.train()
+    engine.wait_idle()
+    assert engine.retrain(1 << 1 | 1 << 6, READ) == OK
+    assert sorted(engine.running) == [1, 6]
+    engine.core_reset()
+    assert engine.status() == 0
+    assert vref_valid_bits(engine, 0) == 0xBD and vref_valid_bits(engine, 1) == 0xFF
+
+    # a restore of a cut direction is refused, whatever else it asks for, and loads nothing
+    held = (dict(engine.phy_codes), dict(engine.phy_vref), dict(engine.phy_repair))
+    assert engine.restore(1 << 1, 7) == BAD
+    assert engine.restore(1 << 2 | 1 << 6, READ) == BAD
+    assert engine.restore(0xFF, READ | WRITE) == BAD
+    assert (dict(engine.phy_codes), dict(engine.phy_vref), dict(engine.phy_repair)) == held
+    assert engine.status() == 0
+
+    # the other direction, a PC that was not cut and repairs alone are restored
+    assert engine.restore(1 << 1, WRITE | 4) == OK
+    assert engine.restore(1 << 2, READ) == OK
+    assert engine.restore(1 << 6, 4) == OK
+    assert engine.status() == (1 << 1 | 1 << 2 | 1 << 6) << 32
+    assert engine.phy_codes[(1, 0)] is None and engine.phy_codes[(1, 1)] is not None
+
+    # a busy PC is answered BUSY before its valid bits are looked at
+    engine.core_reset()
+    assert engine.retrain(1 << 1, READ) == OK
+    assert engine.restore(1 << 1 | 1 << 6, READ) == BUSY
+
+    # a later run of the direction that ends marks it again
+    engine.wait_idle()
+    assert engine.restore(1 << 1, 7) == OK and engine.restore(1 << 6, 7) == BAD
+    assert vref_valid_bits(engine, 0) == 0xBF
+
+
 def test_write_run_keeps_read_repair():
     phy = flat_phy(8, 1, eye(50, 79))
     phy.set(0, 0, 0, 3, eye(62, 65))
@@ -312,9 +377,9 @@ def main():
     for test in tests:
         try:
             test()
-        except AssertionError as error:
+        except Exception as error:
             failed += 1
-            print(f"FAIL {test.__name__} {error}")
+            print(f"FAIL {test.__name__} {type(error).__name__} {error}")
     print(f"{len(tests) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

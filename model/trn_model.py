@@ -104,6 +104,9 @@ class Engine:
         # top memories
         self.trained_words = {direction: [None] * VREF_WORD for direction in DIRECTIONS}
         self.trained_vref = {direction: [None] * pcs for direction in DIRECTIONS}
+        # Vref valid bits: None until the direction is first granted (undefined since power-up),
+        # False from a grant of the direction, True once its summary is written
+        self.vref_valid = {direction: [None] * pcs for direction in DIRECTIONS}
         self.repair_map = [None] * REPAIR_WORDS
         self.fail_log = [None] * LOG_WORDS
         self.log_entries = []
@@ -157,6 +160,11 @@ class Engine:
         pcs = pcs_of(mask, self.pcs)
         if any(self.sequencer.busy(pc) for pc in pcs):
             return BUSY
+        valid = [self.vref_valid[direction][pc] for pc in pcs for direction in direction_list(options & 3)]
+        if False in valid:
+            return BAD
+        if None in valid:
+            raise ValueError("restore of a direction whose Vref valid bit is undefined since power-up")
         for pc in pcs:
             for direction in direction_list(options & 3):
                 words = self.trained_words[direction][5 * pc:5 * pc + 5]
@@ -173,8 +181,10 @@ class Engine:
         return OK
 
     def core_reset(self):
-        if self.running:
-            raise ValueError("the model takes a core reset only while every PC is idle")
+        # a run in flight is cut before any of its result words reach the top
+        for _, _, run in self.running.values():
+            self.cut(run)
+        self.running = {}
         self.registers = Registers()
         self.sequencer = Sequencer(self.pcs)
         self.trained = 0
@@ -199,6 +209,8 @@ class Engine:
 
     def grant(self):
         for grant in self.sequencer.grant(self.registers.max_active):
+            for direction in direction_list(grant.directions):
+                self.vref_valid[direction][grant.pc] = False
             from_trained = grant.retrain and bool(self.trained >> grant.pc & 1)
             run = self.train_run(grant.pc, grant.directions, from_trained)
             self.running[grant.pc] = (self.time + run.duration, len(self.grants), run)
@@ -248,7 +260,8 @@ class Engine:
             for group in range(5):
                 self.trained_words[direction][5 * pc + group] = group_word(
                     result.best_fields, "center", group)
-            self.trained_vref[direction][pc] = result.vref_code | 0x80
+            self.trained_vref[direction][pc] = result.vref_code
+            self.vref_valid[direction][pc] = True
             self.phy_codes[(pc, direction)] = [fields["center"] & 0x7F
                                                for fields in result.best_fields]
             self.phy_vref[(pc, direction)] = result.vref_code
@@ -264,16 +277,31 @@ class Engine:
             self.log_entries.append(entry)
         self.trained |= 1 << pc
 
+    def cut(self, run):
+        # The top's memories keep the words of the direction's earlier run, and its Vref valid
+        # bit stays clear from the grant. The partition's banks and the PHY's codes and Vref of
+        # the run's directions are left as the run's probes left them, which the model does not
+        # follow, so they are undefined.
+        pc = run.pc
+        for direction, _ in run.results:
+            self.best.pop((pc, direction), None)
+            self.last.pop((pc, direction), None)
+            self.summary.pop((pc, direction), None)
+            self.phy_codes[(pc, direction)] = None
+            self.phy_vref[(pc, direction)] = None
+        self.counters.pop(pc, None)
+
     # top memory words
 
     def trained_memory(self, direction):
         words = list(self.trained_words[direction])
         for word in range(4):
             vref = self.trained_vref[direction][8 * word:8 * word + 8]
-            if None in vref or len(vref) < 8:
+            valid = self.vref_valid[direction][8 * word:8 * word + 8]
+            if None in vref or None in valid or len(vref) < 8:
                 words.append(None)
             else:
-                words.append(sum(code << (8 * k) for k, code in enumerate(vref)))
+                words.append(sum((code | valid[k] << 7) << (8 * k) for k, code in enumerate(vref)))
         return words
 
 
