@@ -224,11 +224,14 @@ README names.
        of two runs, and a later restore loads centers and a Vref code of
        different runs.
      - medium
-     - None yet. The planned fix clears the Vref word's valid bit at a
-       direction's first result word, sets it last, and answers a restore of
-       an unmarked direction ``BAD``.
-     - none yet
-     - open
+     - Each PC and direction has a Vref valid bit, cleared when a run of the
+       direction is granted and set when its summary's Vref word is
+       written. The 64 bits are registers without reset, so they outlast a
+       core reset as the memories do, and reads of words 160 to 163 show
+       them at bit 7. A restore of a direction whose bit is clear for a PC
+       of its mask is answered ``BAD`` and loads nothing.
+     - top service
+     - passes
    * - 21
      - After a link reset alone, a data word that the far end sends after the
        reset is taken as a header, and a cut response shifts the far end's
