@@ -359,8 +359,8 @@ unit                 count  function
 ``train_seq``        1      pending bits and round-robin grant over the 32
                             PCs, ``TRAIN`` commands on ``cmd_``
 ``result_intake``    1      takes the four ``res_`` streams round-robin,
-                            writes trained codes and Vref codes, passes edges
-                            to the mapper
+                            writes trained codes and Vref codes, keeps the
+                            Vref valid bits, passes edges to the mapper
 ``repair_mapper``    1      lane widths, narrow lanes, repairs, the
                             ``repair_map`` and ``fail_log`` writes, the
                             repair loads
@@ -410,7 +410,11 @@ above.
 ``result_intake`` writes one word a cycle into each memory. A Vref code
 shares its word with seven other PCs' codes, and the SRAMs have no write
 mask, so the intake reads that word and writes it back, and takes no other
-word for that memory in between.
+word for that memory in between. The Vref valid bits of the words are kept
+beside it in 64 registers without reset, which a grant clears for its
+directions and the write of the summary's Vref word sets, with no cycle
+added to the grant; a read of the words takes bit 7 from them (design
+review, fault 20).
 
 Link framing
 ~~~~~~~~~~~~
@@ -504,9 +508,12 @@ late. Each reset must be held low for at least
 eight cycles of both clocks, with both clocks running.
 
 A core reset aborts all training and empties the queue, holds the PHY's load
-strobes and ``phy_pat_start`` low, and keeps every SRAM's contents, so codes,
-Vref and repairs can be restored without training. A link reset alone resets
-the framing and leaves training running. Both FIFOs' pointers are reset on
+strobes and ``phy_pat_start`` low, and keeps every SRAM's contents and the
+Vref valid bits, so codes, Vref and repairs can be restored without
+training. A direction whose run the reset cut before its summary was
+written is the exception: its restore is answered ``BAD`` until a later run
+of the direction ends. A link reset alone resets the framing and leaves
+training running. Both FIFOs' pointers are reset on
 both sides by either reset. What each case shows at the ports is listed in
 Chittoor-TRN interface, Resets.
 
