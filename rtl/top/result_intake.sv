@@ -104,7 +104,7 @@ module result_intake
   logic [1:0]       dec_d1;
   logic [1:0]       dec_d2;
   logic [1:0]       dec_d3;
-  logic [1:0][63:0] read_q;
+  logic [1:0][47:0] read_q;
   logic [63:0]      dec_data_q;
   logic [63:0]      dec_word;
   logic             vref_written;
@@ -252,12 +252,11 @@ module result_intake
     end
   end
 
+  // only the codes are kept in the macro; bits 7:6 of each byte are written zero, as a read
+  // takes bit 7 from the valid bits below
   always_comb begin
-    rmw_word = read_q[rmw_direction];
     for (int c = 0; c < 8; c++) begin
-      if (rmw_pc == 3'(c)) begin
-        rmw_word[8 * c +: 8] = {2'b10, rmw_code};
-      end
+      rmw_word[8 * c +: 8] = {2'b00, (rmw_pc == 3'(c)) ? rmw_code : read_q[rmw_direction][6 * c +: 6]};
     end
   end
 
@@ -323,7 +322,9 @@ module result_intake
     // the macro's output is unknown after a cycle without a read, so it is taken only after one
     always_ff @(posedge clk) begin
       if (read_d2[d] && !dec_d2[d]) begin
-        read_q[d] <= ram_read_data[d];
+        for (int c = 0; c < 8; c++) begin
+          read_q[d][6 * c +: 6] <= ram_read_data[d][8 * c +: 6];
+        end
       end
     end
   end
