@@ -1134,6 +1134,8 @@ module trn_top_tb;
     void'($value$plusargs("max_cycles=%d", cycle_limit));
     void'($value$plusargs("lanes_per_checker=%d", phy.lanes_per_checker));
     full_readback = $test$plusargs("full_readback");
+    foreach (status_told[pc])
+      status_told[pc] = 0;
     reset_registers();
     power_up();
     if ($test$plusargs("registers"))

@@ -60,6 +60,7 @@ module cfg_link_agent
   longint      data_word_cycle;
   int          core_low_cycles = 0;
   int          link_low_cycles = 0;
+  bit          watching = 0;
 
   // driver state
   bit          sending = 0;
@@ -218,9 +219,14 @@ module cfg_link_agent
     if (core_reset_open && core_rst_n && cfg_rx_ready === 1'b1)
       core_reset_open = 0;
 
+    // The response side holds no defined value at power-up, so nothing on it is judged before
+    // the first link reset has reached the framer.
+    if (link_low_cycles > RESET_GRACE)
+      watching = 1;
+
     // response monitor: a word only two cycles after the far end was ready
     tx_ready_history = {tx_ready_history[1:0], cfg_tx_ready};
-    if (cfg_tx_valid === 1'b1) begin
+    if (watching && cfg_tx_valid === 1'b1) begin
       if (!tx_ready_history[2])
         fail("cfg_tx_valid without cfg_tx_ready two cycles earlier");
       if (link_low_cycles > RESET_GRACE)
@@ -235,7 +241,7 @@ module cfg_link_agent
           take_response(data_word, data_word_cycle, cfg_tx_data);
         end
       end
-    end else if (cfg_tx_valid !== 1'b0 && cfg_rst_n && core_rst_n) begin
+    end else if (watching && cfg_tx_valid !== 1'b0 && cfg_rst_n && core_rst_n) begin
       fail("cfg_tx_valid is unknown");
     end
     cfg_tx_ready <= next_tx_ready();

@@ -158,6 +158,8 @@ module phy_model
   // core reset
   longint      reset_abort_cycle = -1;
   bit          reset_pending = 0;
+  int          reset_edges = 0;
+  bit          live = 0;
 
   initial begin
     trace = $test$plusargs("trace");
@@ -899,7 +901,13 @@ module phy_model
       reset_pending = 0;
       core_reset_taken();
     end
-    take_strobes();
+
+    // strobes are undefined from power-up until the first core reset has reached them
+    reset_edges = core_rst_n ? 0 : reset_edges + 1;
+    if (reset_edges > RESET_STROBE_GRACE)
+      live = 1;
+    if (live)
+      take_strobes();
 
     for (int pc = 0; pc < pc_count; pc++)
       if (awaiting_load[pc] && cycle > window_last[pc] + FINAL_LOAD_LIMIT) begin
