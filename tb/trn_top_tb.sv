@@ -363,13 +363,23 @@ module trn_top_tb;
   task automatic wait_design_idle(string what);
     longint limit;
     logic [63:0] status;
+    int mismatches;
     limit = core_cycle + 400_000;
+    mismatches = 0;
     link.wait_idle();
     forever begin
       register_read(REG_STATUS, '0, 0, status);
       check_status(status);
-      if (status[31:0] == 0 && phy.all_idle() && status[63:32] == trained_mask()[63:32])
-        break;
+      if (status[31:0] == 0 && phy.all_idle()) begin
+        if (status[63:32] == trained_mask()[63:32])
+          break;
+        mismatches++;
+        if (mismatches == 3) begin
+          fail($sformatf("%s: idle with STATUS 0x%0h, trained bits expected 0x%0h", what, status,
+                         trained_mask()[63:32]));
+          break;
+        end
+      end
       if (core_cycle > limit) begin
         fail($sformatf("%s: still busy, STATUS 0x%0h, trained bits expected 0x%0h", what,
                        status, trained_mask()[63:32]));
@@ -808,10 +818,12 @@ module trn_top_tb;
                        case_files.repair_map[b]));
   endtask
 
-  task automatic check_phy_state();
+  task automatic check_phy_state(logic [31:0] read_left_out = '0);
     for (int pc = 0; pc < pc_count; pc++) begin
       for (int d = 0; d < two; d++) begin
         logic [5:0] vref;
+        if (d == 0 && read_left_out[pc])
+          continue;
         vref = case_files.summary[pc * 2 + d][47:42];
         if (phy.vref_held[d][pc] !== vref)
           fail($sformatf("PHY holds Vref %0d for PC %0d direction %0d, expected %0d",
@@ -836,18 +848,46 @@ module trn_top_tb;
     end
   endtask
 
-  // a restore loads the top memories into the PHY, where they are compared
-  task automatic restore_pcs(logic [31:0] mask, string what);
-    int id;
+  // a RESTORE is refused while a chosen direction's Vref valid bit is clear for a PC of its mask
+  function automatic logic [3:0] restore_status(logic [31:0] mask, logic [2:0] options,
+                                                string what);
+    logic [3:0] status;
+    status = ST_OK;
     for (int pc = 0; pc < pc_count; pc++)
-      if (mask[pc])
-        phy.expect_restore(pc, 7);
-    id = post(request_header(OP_RESTORE, link.tag(), 16'd0), {29'd0, 3'd7, mask}, ST_OK, what);
-    watch_restore(id, mask, 3'd7);
+      for (int d = 0; d < two; d++)
+        if (mask[pc] && options[d]) begin
+          if (!phy.vref_known[d][pc])
+            fail($sformatf("%s: the bench cannot tell the Vref valid bit of PC %0d direction %0d",
+                           what, pc, d));
+          else if (!phy.vref_valid[d][pc])
+            status = ST_BAD;
+        end
+    return status;
+  endfunction
+
+  // A restore loads the top memories into the PHY, where they are compared. A refused one
+  // must leave every strobe of its PCs low.
+  task automatic restore_pcs(logic [31:0] mask, logic [2:0] options, string what);
+    int id;
+    logic [3:0] status;
+    int strobes [PCS];
+    status = restore_status(mask, options, what);
+    for (int pc = 0; pc < pc_count; pc++) begin
+      strobes[pc] = phy.load_strobes[pc];
+      if (mask[pc] && status == ST_OK)
+        phy.expect_restore(pc, int'(options));
+    end
+    id = post(request_header(OP_RESTORE, link.tag(), 16'd0), {29'd0, options, mask}, status, what);
+    if (status == ST_OK)
+      watch_restore(id, mask, options);
     link.wait_idle();
-    repeat (20) @(posedge core_clk);
-    if (phy.restore_pending(mask))
+    repeat (STROBE_LAG + 4) @(posedge core_clk);
+    if (status == ST_OK && phy.restore_pending(mask))
       fail($sformatf("%s: some loads never came", what));
+    for (int pc = 0; pc < pc_count; pc++)
+      if (mask[pc] && status != ST_OK && phy.load_strobes[pc] != strobes[pc])
+        fail($sformatf("%s: refused, yet PC %0d took %0d load strobes", what, pc,
+                       phy.load_strobes[pc] - strobes[pc]));
   endtask
 
   task automatic run_case(string name);
@@ -862,7 +902,7 @@ module trn_top_tb;
     phy.finish_case_runs();
     note($sformatf("case %s read back by core cycle %0d", name, core_cycle));
     // every PC at once, so that the command links of all four partitions back up
-    restore_pcs(32'hFFFF_FFFF, $sformatf("restore after case %s", name));
+    restore_pcs(32'hFFFF_FFFF, 3'd7, $sformatf("restore after case %s", name));
     check_phy_state();
   endtask
 
@@ -1079,9 +1119,9 @@ module trn_top_tb;
     repeat (500) @(posedge core_clk);
     register_read(REG_STATUS, 64'd0, 1, value);
     register_read(REG_DWELL, 64'd32, 1, value);
-    restore_pcs(retrained, "restore after a core reset during training");
+    restore_pcs(retrained, 3'd6, "restore after a core reset during training");
     register_read(REG_STATUS, {retrained, 32'd0}, 1, value);
-    check_phy_state();
+    check_phy_state(retrained);
   endtask
 
   // workload figures: UI compared a cycle over the cycles in which the most PCs compare

@@ -25,6 +25,9 @@ module phy_model
   localparam int RESET_STROBE_GRACE = 8;
   localparam int STEP_LIMIT = 7;
   localparam int FINAL_LOAD_LIMIT = 256;
+  // A direction's 30 result words precede its SUMMARY at one word a cycle at most, so a core
+  // reset asserted this soon after a run's final load cuts the run before any summary is written.
+  localparam int CUT_WINDOW = 20;
 
   // registers as the design holds them
   int dwell = 32;
@@ -128,12 +131,19 @@ module phy_model
   logic [7:0]  trained_center [2][LANES];
   logic [5:0]  trained_vref [2][PCS];
   bit          trained_known [2][PCS];
+  bit          vref_valid [2][PCS];
+  bit          vref_known [2][PCS];
+  longint      run_end_cycle [PCS];
   int          trained_width [2][LANES];
   bit          trained_bit [PCS];
   logic [9:0]  narrow_lanes [2][BYTES];
   logic        repair_known [BYTES];
   logic        repair_expected_enable [BYTES];
   logic [3:0]  repair_expected_lane [BYTES];
+  logic [9:0]  repair_before_narrow [2][BYTES];
+  logic        repair_before_known [BYTES];
+  logic        repair_before_enable [BYTES];
+  logic [3:0]  repair_before_lane [BYTES];
   bit          repair_due [PCS];
   realtime     repair_time [PCS];
   int          restore_asked [PCS][3];
@@ -154,6 +164,7 @@ module phy_model
   realtime     last_window_time = 0;
 
   bit          trace = 0;
+  int          load_strobes [PCS];
 
   // core reset
   longint      reset_abort_cycle = -1;
@@ -175,6 +186,8 @@ module phy_model
         vref_held[d][pc] = 6'd0;
         trained_vref[d][pc] = 6'd0;
         trained_known[d][pc] = 0;
+        vref_valid[d][pc] = 0;
+        vref_known[d][pc] = 0;
       end
     end
     for (int b = 0; b < byte_total; b++) begin
@@ -200,6 +213,7 @@ module phy_model
         restore_done[pc][k] = 0;
       end
       repair_due[pc] = 0;
+      load_strobes[pc] = 0;
     end
     for (int lane = 0; lane < lane_total; lane++) begin
       pass_now[lane] = 0;
@@ -337,7 +351,38 @@ module phy_model
       restore_done[pc][k] = restore_asked[pc][k];
   endfunction
 
-  function automatic void core_reset_taken();
+  // What a core reset leaves in the top memories. A run in progress or cut within CUT_WINDOW
+  // of its final load keeps its directions' Vref valid bits clear and its old repairs; a run
+  // that ended earlier but whose repair load never came may or may not have been written.
+  function automatic void core_reset_taken(longint asserted);
+    foreach (expected_runs[k])
+      if (!expected_runs[k].matched)
+        for (int d = 0; d < two; d++)
+          if (expected_runs[k].directions[d])
+            vref_known[d][expected_runs[k].pc] = 0;
+    for (int pc = 0; pc < pc_count; pc++) begin
+      if (run_on[pc]) begin
+        for (int d = 0; d < two; d++)
+          if (run_directions[pc][d]) begin
+            vref_valid[d][pc] = 0;
+            vref_known[d][pc] = 1;
+          end
+      end else if (repair_due[pc] && run_end_cycle[pc] >= asserted - CUT_WINDOW) begin
+        for (int d = 0; d < two; d++)
+          if (run_directions[pc][d])
+            settle_run(pc, d, 0);
+      end else if (repair_due[pc]) begin
+        note($sformatf("PC %0d: core reset %0d cycles after its run ended, its results are unknown",
+                       pc, asserted - run_end_cycle[pc]));
+        for (int d = 0; d < two; d++)
+          if (run_directions[pc][d]) begin
+            vref_known[d][pc] = 0;
+            trained_known[d][pc] = 0;
+          end
+        for (int b = pc * 4; b < pc * four + four; b++)
+          repair_known[b] = 0;
+      end
+    end
     for (int pc = 0; pc < pc_count; pc++) begin
       abort_pc(pc);
       fail_mask[pc] = '1;
@@ -346,6 +391,22 @@ module phy_model
       trained_bit[pc] = 0;
     end
     expected_runs.delete();
+  endfunction
+
+  // A run that ended before a core reset, once it is known whether its summary was written.
+  // Without the summary its repairs were not written either.
+  function automatic void settle_run(int pc, int d, bit written);
+    vref_valid[d][pc] = written;
+    vref_known[d][pc] = 1;
+    trained_known[d][pc] = written;
+    if (!written)
+      for (int b = pc * 4; b < pc * four + four; b++) begin
+        narrow_lanes[0][b] = repair_before_narrow[0][b];
+        narrow_lanes[1][b] = repair_before_narrow[1][b];
+        repair_known[b] = repair_before_known[b];
+        repair_expected_enable[b] = repair_before_enable[b];
+        repair_expected_lane[b] = repair_before_lane[b];
+      end
   endfunction
 
   // search prediction
@@ -516,6 +577,11 @@ module phy_model
       int narrow_count;
       int narrow_lane;
       byte_index = pc * 4 + b;
+      repair_before_narrow[0][byte_index] = narrow_lanes[0][byte_index];
+      repair_before_narrow[1][byte_index] = narrow_lanes[1][byte_index];
+      repair_before_known[byte_index] = repair_known[byte_index];
+      repair_before_enable[byte_index] = repair_expected_enable[byte_index];
+      repair_before_lane[byte_index] = repair_expected_lane[byte_index];
       for (int d = 0; d < two; d++)
         if (run_directions[pc][d])
           for (int j = 0; j < ten; j++)
@@ -617,6 +683,11 @@ module phy_model
       run_directions[pc] = expected_runs[found].directions;
       run_from_trained[pc] = expected_runs[found].from_trained;
       run_done_directions[pc] = 0;
+      for (int k = 0; k < two; k++)
+        if (run_directions[pc][k]) begin
+          vref_valid[k][pc] = 0;
+          vref_known[k][pc] = 1;
+        end
     end
     first_direction = run_directions[pc][0] && !run_done_directions[pc][0] ? 0 : 1;
     if (d != first_direction || !run_directions[pc][d] || run_done_directions[pc][d])
@@ -656,7 +727,10 @@ module phy_model
       end
       trained_vref[d][pc] = run_vref[d][pc];
       trained_known[d][pc] = 1;
+      vref_valid[d][pc] = 1;
+      vref_known[d][pc] = 1;
     end
+    run_end_cycle[pc] = cycle;
     if (trace)
       note($sformatf("PC %0d: run ends", pc));
     run_on[pc] = 0;
@@ -835,6 +909,8 @@ module phy_model
       loaded = 0;
       if (phy_pat_start[pc] === 1'b1)
         take_pattern_start(pc);
+      if ((phy_dly_load[pc] | phy_vref_load[pc] | phy_rpr_load[pc]) !== 1'b0)
+        load_strobes[pc]++;
 
       if (phy_dly_load[pc] === 1'b1) begin
         int d;
@@ -899,7 +975,7 @@ module phy_model
     cycle++;
     if (reset_pending && cycle >= reset_abort_cycle) begin
       reset_pending = 0;
-      core_reset_taken();
+      core_reset_taken(reset_abort_cycle - RESET_STROBE_GRACE);
     end
 
     // strobes are undefined from power-up until the first core reset has reached them
