@@ -79,7 +79,7 @@
     "plusargs": [
       "+test=workload",
       "+test=cases +cases=search +registers +busy +link_resets +shared_reads",
-      "+test=cases +cases=service +core_resets +reset_in_training"
+      "+test=cases +cases=service +core_resets +reset_in_training +cut_marking"
     ],
     "timescale": "1ns/1ps"
   },

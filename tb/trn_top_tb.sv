@@ -890,6 +890,39 @@ module trn_top_tb;
                        phy.load_strobes[pc] - strobes[pc]));
   endtask
 
+  // words 160 to 163 of both memories: each PC's Vref valid bit, and its code while valid
+  task automatic check_vref_words(string what);
+    int ids [2][4];
+    for (int d = 0; d < two; d++)
+      for (int word = 0; word < four; word++)
+        ids[d][word] = memory_read(d == 0 ? MEM_TRAINED_RD : MEM_TRAINED_WR, 0, 0, 160 + word,
+                                   ST_OK, 0, '0, $sformatf("%s: %s word %0d", what,
+                                                           d == 0 ? "trained_rd" : "trained_wr",
+                                                           160 + word));
+    for (int d = 0; d < two; d++)
+      for (int word = 0; word < four; word++) begin
+        logic [3:0] status;
+        logic [63:0] value;
+        link.wait_answer(ids[d][word], status, value);
+        if (status != ST_OK)
+          continue;
+        for (int c = 0; c < 8; c++) begin
+          int pc;
+          logic [7:0] field;
+          pc = 8 * word + c;
+          field = value[8 * c +: 8];
+          if (!phy.vref_known[d][pc])
+            continue;
+          if (field[7] !== phy.vref_valid[d][pc])
+            fail($sformatf("%s: Vref valid bit of PC %0d direction %0d is %0b, expected %0b", what,
+                           pc, d, field[7], phy.vref_valid[d][pc]));
+          else if (field[7] && phy.trained_known[d][pc] && field[5:0] !== phy.trained_vref[d][pc])
+            fail($sformatf("%s: Vref code of PC %0d direction %0d is %0d, expected %0d", what, pc,
+                           d, field[5:0], phy.trained_vref[d][pc]));
+        end
+      end
+  endtask
+
   task automatic run_case(string name);
     load_case(name);
     choose_readback();
@@ -1124,6 +1157,125 @@ module trn_top_tb;
     check_phy_state(retrained);
   endtask
 
+  task automatic train_read(logic [31:0] mask, string what);
+    int id;
+    logic [3:0] status;
+    logic [63:0] value;
+    for (int pc = 0; pc < pc_count; pc++)
+      if (mask[pc])
+        phy.expect_run(pc, 1, phy.trained_bit[pc]);
+    id = post(request_header(OP_RETRAIN, link.tag(), 16'd0), {29'd0, 3'd1, mask}, ST_OK, what);
+    link.wait_answer(id, status, value);
+    wait_design_idle(what);
+    phy.finish_case_runs();
+  endtask
+
+  // A core reset while a read run's results are taken in: the run's Vref valid bits stay clear,
+  // so the top memories cannot be restored as a mix of two runs until a later run ends. It
+  // follows a case, whose runs were all restored. Each run has its own Vref code, so a code read
+  // back tells whether that run's summary was written and a restore shows which run it loaded.
+  task automatic cut_marking();
+    logic [31:0] retrained;
+    logic [31:0] cut;
+    logic [31:0] later;
+    logic [31:0] mixed;
+    int id;
+    logic [3:0] status;
+    logic [63:0] value;
+    longint limit;
+    bit ended;
+    retrained = 32'h2010_0804;
+    check_vref_words("before the cut");
+
+    // a run cut by a core reset while the top takes in its results
+    configure_case();
+    register_write(REG_DWELL, 64'd32, ST_OK);
+    register_write(REG_VREF_START, 64'd17, ST_OK);
+    for (int pc = 0; pc < pc_count; pc++)
+      if (retrained[pc])
+        phy.expect_run(pc, 1, phy.trained_bit[pc]);
+    id = post(request_header(OP_RETRAIN, link.tag(), 16'd0), {29'd0, 3'd1, retrained}, ST_OK,
+              "read run to be cut");
+    link.wait_answer(id, status, value);
+    limit = core_cycle + 20_000;
+    ended = 0;
+    while (!ended) begin
+      @(posedge core_clk);
+      for (int pc = 0; pc < pc_count; pc++)
+        if (retrained[pc] && phy.repair_due[pc])
+          ended = 1;
+      if (core_cycle > limit) begin
+        fail("the run to be cut never ended");
+        finish_run();
+      end
+    end
+    // Results reach the top some 50 cycles after a PC's final load and the summaries over a
+    // hundred cycles later, so the reset lands in the intake; the codes read back tell what it cut.
+    repeat (90) @(posedge core_clk);
+    core_reset(8);
+    wait_ready("the core reset during the intake");
+
+    // a run whose Vref code is in place had its summary written; the others were cut
+    cut = '0;
+    for (int word = 0; word < four; word++) begin
+      id = memory_read(MEM_TRAINED_RD, 0, 0, 160 + word, ST_OK, 0, '0,
+                       $sformatf("trained_rd word %0d after the cut", 160 + word));
+      link.wait_answer(id, status, value);
+      for (int c = 0; c < 8; c++)
+        if (retrained[8 * word + c]) begin
+          if (!phy.vref_known[0][8 * word + c])
+            phy.settle_run(8 * word + c, 0, value[8 * c +: 6] === 6'd17);
+          cut[8 * word + c] = !phy.vref_valid[0][8 * word + c];
+        end
+    end
+    if (cut == 0) begin
+      fail("every run's summary was written before the core reset, no run was cut");
+      finish_run();
+    end
+    note($sformatf("runs of PCs 0x%0h cut by the core reset", cut));
+    check_vref_words("after the cut run");
+    later = cut & 32'h2000_0004;
+    if (later == 0)
+      later = cut & -cut;
+    mixed = 32'h0000_0008 | later;
+
+    // refused restores of the cut direction, alone or with others
+    restore_pcs(cut, 3'd1, "read restore of the cut PCs");
+    restore_pcs(cut, 3'd7, "full restore of the cut PCs");
+    restore_pcs(mixed, 3'd3, "restore of cut and uncut PCs");
+    register_read(REG_STATUS, trained_mask(), 1, value);
+
+    // a later run of some of them, with the registers the reset cleared
+    configure_case();
+    register_write(REG_DWELL, 64'd32, ST_OK);
+    register_write(REG_VREF_START, 64'd29, ST_OK);
+    train_read(later, "later read run");
+    check_vref_words("after the later run");
+
+    // repairs and the write direction restore; the later run's codes come back
+    restore_pcs(retrained, 3'd4, "repair restore after the cut");
+    restore_pcs(retrained, 3'd2, "write restore after the cut");
+    if ((cut & ~later) != 0)
+      restore_pcs(cut & ~later, 3'd1, "read restore of the PCs still cut");
+    restore_pcs(later, 3'd7, "restore after the later run");
+    for (int pc = 0; pc < pc_count; pc++)
+      if (later[pc]) begin
+        if (phy.vref_held[0][pc] !== 6'd29)
+          fail($sformatf("PC %0d: PHY holds read Vref %0d after the restore, the later run has 29",
+                         pc, phy.vref_held[0][pc]));
+        for (int lane = 0; lane < pc_lanes; lane++) begin
+          int g;
+          g = pc * PC_LANES + lane;
+          if (phy.code_held[0][g] !== phy.trained_center[0][g][6:0]) begin
+            fail($sformatf("PC %0d lane %0d: PHY holds read code %0d, the later run has %0d", pc,
+                           lane, phy.code_held[0][g], phy.trained_center[0][g][6:0]));
+            break;
+          end
+        end
+      end
+    register_read(REG_STATUS, trained_mask(), 1, value);
+  endtask
+
   // workload figures: UI compared a cycle over the cycles in which the most PCs compare
   task automatic report_workload();
     int smallest;
@@ -1209,6 +1361,8 @@ module trn_top_tb;
       core_reset_checks();
     if ($test$plusargs("reset_in_training"))
       core_reset_in_training();
+    if ($test$plusargs("cut_marking"))
+      cut_marking();
     link.wait_idle();
     repeat (20) @(posedge core_clk);
     finish_run();
