@@ -78,7 +78,7 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=cases +cases=search +registers +busy +link_resets +shared_reads",
+      "+test=cases +cases=search +registers +busy +link_resets +shared_reads +command_backlog",
       "+test=cases +cases=service +core_resets +reset_in_training +cut_marking"
     ],
     "timescale": "1ns/1ps"

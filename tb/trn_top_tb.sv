@@ -1276,6 +1276,116 @@ module trn_top_tb;
     register_read(REG_STATUS, trained_mask(), 1, value);
   endtask
 
+  // the bench's own count for a counter-bank word of the PC's last direction
+  function automatic logic [63:0] counted_word(int pc, int word);
+    logic [63:0] counted;
+    for (int k = 0; k < four; k++) begin
+      int unsigned count;
+      count = phy.step_errors[(pc * 40 + 4 * (word % 10) + k) * MAX_STEPS + word / 10];
+      counted[16 * k +: 16] = count[15:0];
+    end
+    return counted;
+  endfunction
+
+  // a center word of result bank 1 as the bench's trained centers give it
+  function automatic logic [63:0] center_word(int pc, int d, int g);
+    logic [63:0] word;
+    for (int k = 0; k < 8; k++)
+      word[8 * k +: 8] = phy.trained_center[d][pc * PC_LANES + 8 * g + k];
+    return word;
+  endfunction
+
+  // Partition 3 takes command words from every source at once: the repairs of its ending runs,
+  // the loads of a restore of its other PCs and bank reads, while responses are held back.
+  // Every answer and every load at the PHY is checked as usual.
+  task automatic command_backlog();
+    logic [31:0] running;
+    logic [31:0] restored;
+    logic [2:0] options;
+    int steps;
+    int words [3];
+    int id;
+    int restore_id;
+    logic [3:0] status;
+    logic [63:0] value;
+    longint limit;
+    bit ended;
+    running = 32'h0F00_0000;
+    restored = 32'hF000_0000;
+    options = 3'd7;
+    steps = case_files.vref_steps();
+    words = '{0, steps * 10 - 1, steps * 10};
+    configure_case();
+    register_write(REG_VREF_STEPS, 64'd1, ST_OK);
+    for (int pc = 0; pc < pc_count; pc++)
+      if (running[pc])
+        phy.expect_run(pc, 1, phy.trained_bit[pc]);
+    id = post(request_header(OP_RETRAIN, link.tag(), 16'd0), {29'd0, 3'd1, running}, ST_OK,
+              "read run of PCs 24 to 27");
+    link.wait_answer(id, status, value);
+
+    // start as the first run ends, so that its repairs meet the restore
+    limit = core_cycle + 20_000;
+    ended = 0;
+    while (!ended) begin
+      @(posedge core_clk);
+      for (int pc = 0; pc < pc_count; pc++)
+        if (running[pc] && phy.repair_due[pc])
+          ended = 1;
+      if (core_cycle > limit) begin
+        fail("the runs of PCs 24 to 27 never ended");
+        finish_run();
+      end
+    end
+    link.tx_hold_low = 1;
+    status = restore_status(restored, options, "restore of PCs 28 to 31");
+    for (int pc = 0; pc < pc_count; pc++)
+      if (restored[pc] && status == ST_OK)
+        phy.expect_restore(pc, int'(options));
+    restore_id = post(request_header(OP_RESTORE, link.tag(), 16'd0), {29'd0, options, restored},
+                      status, "restore of PCs 28 to 31");
+    if (status == ST_OK)
+      watch_restore(restore_id, restored, options);
+    for (int pc = 28; pc < pc_count; pc++) begin
+      foreach (words[k])
+        void'(memory_read(MEM_PARTITION, 3, pc % 8, words[k], ST_OK, 1,
+                          words[k] < steps * 10 ? counted_word(pc, words[k]) : '0,
+                          $sformatf("PC %0d counter word %0d", pc, words[k])));
+      for (int g = 0; g < 5; g += 2)
+        void'(memory_read(MEM_PARTITION, 3, 9, 80 + (pc % 8) * 5 + g, ST_OK, 1,
+                          center_word(pc, 0, g), $sformatf("PC %0d read center word %0d", pc, g)));
+    end
+    repeat (200) @(posedge cfg_clk);
+    link.tx_hold_low = 0;
+    wait_design_idle("command backlog");
+    phy.finish_case_runs();
+    if (phy.restore_pending(restored))
+      fail("restore of PCs 28 to 31: some loads never came");
+
+    // what the PHY holds for partition 3
+    for (int pc = 24; pc < pc_count; pc++)
+      for (int d = 0; d < two; d++) begin
+        if (phy.vref_held[d][pc] !== phy.trained_vref[d][pc])
+          fail($sformatf("PHY holds Vref %0d for PC %0d direction %0d, trained %0d",
+                         phy.vref_held[d][pc], pc, d, phy.trained_vref[d][pc]));
+        for (int lane = 0; lane < pc_lanes; lane++) begin
+          int g;
+          g = pc * PC_LANES + lane;
+          if (phy.code_held[d][g] !== phy.trained_center[d][g][6:0]) begin
+            fail($sformatf("PHY holds code %0d for PC %0d direction %0d lane %0d, trained %0d",
+                           phy.code_held[d][g], pc, d, lane, phy.trained_center[d][g][6:0]));
+            break;
+          end
+        end
+      end
+    for (int b = 96; b < byte_total; b++)
+      if (phy.repair_enable[b] !== phy.repair_expected_enable[b]
+          || (phy.repair_expected_enable[b] && phy.repair_lane[b] !== phy.repair_expected_lane[b]))
+        fail($sformatf("PHY holds repair %0b lane %0d for byte %0d, expected %0b lane %0d",
+                       phy.repair_enable[b], phy.repair_lane[b], b, phy.repair_expected_enable[b],
+                       phy.repair_expected_lane[b]));
+  endtask
+
   // workload figures: UI compared a cycle over the cycles in which the most PCs compare
   task automatic report_workload();
     int smallest;
@@ -1363,6 +1473,8 @@ module trn_top_tb;
       core_reset_in_training();
     if ($test$plusargs("cut_marking"))
       cut_marking();
+    if ($test$plusargs("command_backlog"))
+      command_backlog();
     link.wait_idle();
     repeat (20) @(posedge core_clk);
     finish_run();
