@@ -363,13 +363,23 @@ module trn_top_tb;
   task automatic wait_design_idle(string what);
     longint limit;
     logic [63:0] status;
+    int mismatches;
     limit = core_cycle + 400_000;
+    mismatches = 0;
     link.wait_idle();
     forever begin
       register_read(REG_STATUS, '0, 0, status);
       check_status(status);
-      if (status[31:0] == 0 && phy.all_idle() && status[63:32] == trained_mask()[63:32])
-        break;
+      if (status[31:0] == 0 && phy.all_idle()) begin
+        if (status[63:32] == trained_mask()[63:32])
+          break;
+        mismatches++;
+        if (mismatches == 3) begin
+          fail($sformatf("%s: idle with STATUS 0x%0h, trained bits expected 0x%0h", what, status,
+                         trained_mask()[63:32]));
+          break;
+        end
+      end
       if (core_cycle > limit) begin
         fail($sformatf("%s: still busy, STATUS 0x%0h, trained bits expected 0x%0h", what,
                        status, trained_mask()[63:32]));
@@ -808,12 +818,11 @@ module trn_top_tb;
                        case_files.repair_map[b]));
   endtask
 
-  // the read direction of the PCs of read_cut is left as a cut run's probes left it
-  task automatic check_phy_state(logic [31:0] read_cut = '0);
+  task automatic check_phy_state(logic [31:0] read_left_out = '0);
     for (int pc = 0; pc < pc_count; pc++) begin
       for (int d = 0; d < two; d++) begin
         logic [5:0] vref;
-        if (d == 0 && read_cut[pc])
+        if (d == 0 && read_left_out[pc])
           continue;
         vref = case_files.summary[pc * 2 + d][47:42];
         if (phy.vref_held[d][pc] !== vref)
@@ -839,18 +848,79 @@ module trn_top_tb;
     end
   endtask
 
-  // a restore loads the top memories into the PHY, where they are compared
-  task automatic restore_pcs(logic [31:0] mask, string what, logic [2:0] options = 3'd7);
-    int id;
+  // a RESTORE is refused while a chosen direction's Vref valid bit is clear for a PC of its mask
+  function automatic logic [3:0] restore_status(logic [31:0] mask, logic [2:0] options,
+                                                string what);
+    logic [3:0] status;
+    status = ST_OK;
     for (int pc = 0; pc < pc_count; pc++)
-      if (mask[pc])
+      for (int d = 0; d < two; d++)
+        if (mask[pc] && options[d]) begin
+          if (!phy.vref_known[d][pc])
+            fail($sformatf("%s: the bench cannot tell the Vref valid bit of PC %0d direction %0d",
+                           what, pc, d));
+          else if (!phy.vref_valid[d][pc])
+            status = ST_BAD;
+        end
+    return status;
+  endfunction
+
+  // A restore loads the top memories into the PHY, where they are compared. A refused one
+  // must leave every strobe of its PCs low.
+  task automatic restore_pcs(logic [31:0] mask, logic [2:0] options, string what);
+    int id;
+    logic [3:0] status;
+    int strobes [PCS];
+    status = restore_status(mask, options, what);
+    for (int pc = 0; pc < pc_count; pc++) begin
+      strobes[pc] = phy.load_strobes[pc];
+      if (mask[pc] && status == ST_OK)
         phy.expect_restore(pc, int'(options));
-    id = post(request_header(OP_RESTORE, link.tag(), 16'd0), {29'd0, options, mask}, ST_OK, what);
-    watch_restore(id, mask, options);
+    end
+    id = post(request_header(OP_RESTORE, link.tag(), 16'd0), {29'd0, options, mask}, status, what);
+    if (status == ST_OK)
+      watch_restore(id, mask, options);
     link.wait_idle();
-    repeat (20) @(posedge core_clk);
-    if (phy.restore_pending(mask))
+    repeat (STROBE_LAG + 4) @(posedge core_clk);
+    if (status == ST_OK && phy.restore_pending(mask))
       fail($sformatf("%s: some loads never came", what));
+    for (int pc = 0; pc < pc_count; pc++)
+      if (mask[pc] && status != ST_OK && phy.load_strobes[pc] != strobes[pc])
+        fail($sformatf("%s: refused, yet PC %0d took %0d load strobes", what, pc,
+                       phy.load_strobes[pc] - strobes[pc]));
+  endtask
+
+  // words 160 to 163 of both memories: each PC's Vref valid bit, and its code while valid
+  task automatic check_vref_words(string what);
+    int ids [2][4];
+    for (int d = 0; d < two; d++)
+      for (int word = 0; word < four; word++)
+        ids[d][word] = memory_read(d == 0 ? MEM_TRAINED_RD : MEM_TRAINED_WR, 0, 0, 160 + word,
+                                   ST_OK, 0, '0, $sformatf("%s: %s word %0d", what,
+                                                           d == 0 ? "trained_rd" : "trained_wr",
+                                                           160 + word));
+    for (int d = 0; d < two; d++)
+      for (int word = 0; word < four; word++) begin
+        logic [3:0] status;
+        logic [63:0] value;
+        link.wait_answer(ids[d][word], status, value);
+        if (status != ST_OK)
+          continue;
+        for (int c = 0; c < 8; c++) begin
+          int pc;
+          logic [7:0] field;
+          pc = 8 * word + c;
+          field = value[8 * c +: 8];
+          if (!phy.vref_known[d][pc])
+            continue;
+          if (field[7] !== phy.vref_valid[d][pc])
+            fail($sformatf("%s: Vref valid bit of PC %0d direction %0d is %0b, expected %0b", what,
+                           pc, d, field[7], phy.vref_valid[d][pc]));
+          else if (field[7] && phy.trained_known[d][pc] && field[5:0] !== phy.trained_vref[d][pc])
+            fail($sformatf("%s: Vref code of PC %0d direction %0d is %0d, expected %0d", what, pc,
+                           d, field[5:0], phy.trained_vref[d][pc]));
+        end
+      end
   endtask
 
   task automatic run_case(string name);
@@ -865,7 +935,7 @@ module trn_top_tb;
     phy.finish_case_runs();
     note($sformatf("case %s read back by core cycle %0d", name, core_cycle));
     // every PC at once, so that the command links of all four partitions back up
-    restore_pcs(32'hFFFF_FFFF, $sformatf("restore after case %s", name));
+    restore_pcs(32'hFFFF_FFFF, 3'd7, $sformatf("restore after case %s", name));
     check_phy_state();
   endtask
 
@@ -1051,9 +1121,7 @@ module trn_top_tb;
     link.wait_answer(id, status, value);
   endtask
 
-  // a core reset during a read retrain: no strobe until a restore; the cut run left the read Vref
-  // valid bits clear, so a restore of the read direction is refused and loads nothing, and one of
-  // the write direction and the repairs brings their trained state back
+  // a core reset during a retrain: no strobe until a restore, which brings the trained state back
   task automatic core_reset_in_training();
     logic [31:0] retrained;
     int id;
@@ -1084,14 +1152,238 @@ module trn_top_tb;
     repeat (500) @(posedge core_clk);
     register_read(REG_STATUS, 64'd0, 1, value);
     register_read(REG_DWELL, 64'd32, 1, value);
-    void'(post(request_header(OP_RESTORE, link.tag(), 16'd0), {29'd0, 3'd7, retrained}, ST_BAD,
-               "restore of the cut direction after a core reset during training"));
-    link.wait_idle();
-    repeat (20) @(posedge core_clk);
-    register_read(REG_STATUS, 64'd0, 1, value);
-    restore_pcs(retrained, "restore after a core reset during training", 3'd6);
+    restore_pcs(retrained, 3'd6, "restore after a core reset during training");
     register_read(REG_STATUS, {retrained, 32'd0}, 1, value);
     check_phy_state(retrained);
+  endtask
+
+  task automatic train_read(logic [31:0] mask, string what);
+    int id;
+    logic [3:0] status;
+    logic [63:0] value;
+    for (int pc = 0; pc < pc_count; pc++)
+      if (mask[pc])
+        phy.expect_run(pc, 1, phy.trained_bit[pc]);
+    id = post(request_header(OP_RETRAIN, link.tag(), 16'd0), {29'd0, 3'd1, mask}, ST_OK, what);
+    link.wait_answer(id, status, value);
+    wait_design_idle(what);
+    phy.finish_case_runs();
+  endtask
+
+  // A core reset while a read run's results are taken in: the run's Vref valid bits stay clear,
+  // so the top memories cannot be restored as a mix of two runs until a later run ends. It
+  // follows a case, whose runs were all restored. Each run has its own Vref code, so a code read
+  // back tells whether that run's summary was written and a restore shows which run it loaded.
+  task automatic cut_marking();
+    logic [31:0] retrained;
+    logic [31:0] cut;
+    logic [31:0] later;
+    logic [31:0] mixed;
+    int id;
+    logic [3:0] status;
+    logic [63:0] value;
+    longint limit;
+    bit ended;
+    retrained = 32'h2010_0804;
+    check_vref_words("before the cut");
+
+    // a run cut by a core reset while the top takes in its results
+    configure_case();
+    register_write(REG_DWELL, 64'd32, ST_OK);
+    register_write(REG_VREF_START, 64'd17, ST_OK);
+    for (int pc = 0; pc < pc_count; pc++)
+      if (retrained[pc])
+        phy.expect_run(pc, 1, phy.trained_bit[pc]);
+    id = post(request_header(OP_RETRAIN, link.tag(), 16'd0), {29'd0, 3'd1, retrained}, ST_OK,
+              "read run to be cut");
+    link.wait_answer(id, status, value);
+    limit = core_cycle + 20_000;
+    ended = 0;
+    while (!ended) begin
+      @(posedge core_clk);
+      for (int pc = 0; pc < pc_count; pc++)
+        if (retrained[pc] && phy.repair_due[pc])
+          ended = 1;
+      if (core_cycle > limit) begin
+        fail("the run to be cut never ended");
+        finish_run();
+      end
+    end
+    // Results reach the top some 50 cycles after a PC's final load and the summaries over a
+    // hundred cycles later, so the reset lands in the intake; the codes read back tell what it cut.
+    repeat (90) @(posedge core_clk);
+    core_reset(8);
+    wait_ready("the core reset during the intake");
+
+    // a run whose Vref code is in place had its summary written; the others were cut
+    cut = '0;
+    for (int word = 0; word < four; word++) begin
+      id = memory_read(MEM_TRAINED_RD, 0, 0, 160 + word, ST_OK, 0, '0,
+                       $sformatf("trained_rd word %0d after the cut", 160 + word));
+      link.wait_answer(id, status, value);
+      for (int c = 0; c < 8; c++)
+        if (retrained[8 * word + c]) begin
+          if (!phy.vref_known[0][8 * word + c])
+            phy.settle_run(8 * word + c, 0, value[8 * c +: 6] === 6'd17);
+          cut[8 * word + c] = !phy.vref_valid[0][8 * word + c];
+        end
+    end
+    if (cut == 0) begin
+      fail("every run's summary was written before the core reset, no run was cut");
+      finish_run();
+    end
+    note($sformatf("runs of PCs 0x%0h cut by the core reset", cut));
+    check_vref_words("after the cut run");
+    later = cut & 32'h2000_0004;
+    if (later == 0)
+      later = cut & -cut;
+    mixed = 32'h0000_0008 | later;
+
+    // refused restores of the cut direction, alone or with others
+    restore_pcs(cut, 3'd1, "read restore of the cut PCs");
+    restore_pcs(cut, 3'd7, "full restore of the cut PCs");
+    restore_pcs(mixed, 3'd3, "restore of cut and uncut PCs");
+    register_read(REG_STATUS, trained_mask(), 1, value);
+
+    // a later run of some of them, with the registers the reset cleared
+    configure_case();
+    register_write(REG_DWELL, 64'd32, ST_OK);
+    register_write(REG_VREF_START, 64'd29, ST_OK);
+    train_read(later, "later read run");
+    check_vref_words("after the later run");
+
+    // repairs and the write direction restore; the later run's codes come back
+    restore_pcs(retrained, 3'd4, "repair restore after the cut");
+    restore_pcs(retrained, 3'd2, "write restore after the cut");
+    if ((cut & ~later) != 0)
+      restore_pcs(cut & ~later, 3'd1, "read restore of the PCs still cut");
+    restore_pcs(later, 3'd7, "restore after the later run");
+    for (int pc = 0; pc < pc_count; pc++)
+      if (later[pc]) begin
+        if (phy.vref_held[0][pc] !== 6'd29)
+          fail($sformatf("PC %0d: PHY holds read Vref %0d after the restore, the later run has 29",
+                         pc, phy.vref_held[0][pc]));
+        for (int lane = 0; lane < pc_lanes; lane++) begin
+          int g;
+          g = pc * PC_LANES + lane;
+          if (phy.code_held[0][g] !== phy.trained_center[0][g][6:0]) begin
+            fail($sformatf("PC %0d lane %0d: PHY holds read code %0d, the later run has %0d", pc,
+                           lane, phy.code_held[0][g], phy.trained_center[0][g][6:0]));
+            break;
+          end
+        end
+      end
+    register_read(REG_STATUS, trained_mask(), 1, value);
+  endtask
+
+  // the bench's own count for a counter-bank word of the PC's last direction
+  function automatic logic [63:0] counted_word(int pc, int word);
+    logic [63:0] counted;
+    for (int k = 0; k < four; k++) begin
+      int unsigned count;
+      count = phy.step_errors[(pc * 40 + 4 * (word % 10) + k) * MAX_STEPS + word / 10];
+      counted[16 * k +: 16] = count[15:0];
+    end
+    return counted;
+  endfunction
+
+  // a center word of result bank 1 as the bench's trained centers give it
+  function automatic logic [63:0] center_word(int pc, int d, int g);
+    logic [63:0] word;
+    for (int k = 0; k < 8; k++)
+      word[8 * k +: 8] = phy.trained_center[d][pc * PC_LANES + 8 * g + k];
+    return word;
+  endfunction
+
+  // Partition 3 takes command words from every source at once: the repairs of its ending runs,
+  // the loads of a restore of its other PCs and bank reads, while responses are held back.
+  // Every answer and every load at the PHY is checked as usual.
+  task automatic command_backlog();
+    logic [31:0] running;
+    logic [31:0] restored;
+    logic [2:0] options;
+    int steps;
+    int words [3];
+    int id;
+    int restore_id;
+    logic [3:0] status;
+    logic [63:0] value;
+    longint limit;
+    bit ended;
+    running = 32'h0F00_0000;
+    restored = 32'hF000_0000;
+    options = 3'd7;
+    steps = case_files.vref_steps();
+    words = '{0, steps * 10 - 1, steps * 10};
+    configure_case();
+    register_write(REG_VREF_STEPS, 64'd1, ST_OK);
+    for (int pc = 0; pc < pc_count; pc++)
+      if (running[pc])
+        phy.expect_run(pc, 1, phy.trained_bit[pc]);
+    id = post(request_header(OP_RETRAIN, link.tag(), 16'd0), {29'd0, 3'd1, running}, ST_OK,
+              "read run of PCs 24 to 27");
+    link.wait_answer(id, status, value);
+
+    // start as the first run ends, so that its repairs meet the restore
+    limit = core_cycle + 20_000;
+    ended = 0;
+    while (!ended) begin
+      @(posedge core_clk);
+      for (int pc = 0; pc < pc_count; pc++)
+        if (running[pc] && phy.repair_due[pc])
+          ended = 1;
+      if (core_cycle > limit) begin
+        fail("the runs of PCs 24 to 27 never ended");
+        finish_run();
+      end
+    end
+    link.tx_hold_low = 1;
+    status = restore_status(restored, options, "restore of PCs 28 to 31");
+    for (int pc = 0; pc < pc_count; pc++)
+      if (restored[pc] && status == ST_OK)
+        phy.expect_restore(pc, int'(options));
+    restore_id = post(request_header(OP_RESTORE, link.tag(), 16'd0), {29'd0, options, restored},
+                      status, "restore of PCs 28 to 31");
+    if (status == ST_OK)
+      watch_restore(restore_id, restored, options);
+    for (int pc = 28; pc < pc_count; pc++) begin
+      foreach (words[k])
+        void'(memory_read(MEM_PARTITION, 3, pc % 8, words[k], ST_OK, 1,
+                          words[k] < steps * 10 ? counted_word(pc, words[k]) : '0,
+                          $sformatf("PC %0d counter word %0d", pc, words[k])));
+      for (int g = 0; g < 5; g += 2)
+        void'(memory_read(MEM_PARTITION, 3, 9, 80 + (pc % 8) * 5 + g, ST_OK, 1,
+                          center_word(pc, 0, g), $sformatf("PC %0d read center word %0d", pc, g)));
+    end
+    repeat (200) @(posedge cfg_clk);
+    link.tx_hold_low = 0;
+    wait_design_idle("command backlog");
+    phy.finish_case_runs();
+    if (phy.restore_pending(restored))
+      fail("restore of PCs 28 to 31: some loads never came");
+
+    // what the PHY holds for partition 3
+    for (int pc = 24; pc < pc_count; pc++)
+      for (int d = 0; d < two; d++) begin
+        if (phy.vref_held[d][pc] !== phy.trained_vref[d][pc])
+          fail($sformatf("PHY holds Vref %0d for PC %0d direction %0d, trained %0d",
+                         phy.vref_held[d][pc], pc, d, phy.trained_vref[d][pc]));
+        for (int lane = 0; lane < pc_lanes; lane++) begin
+          int g;
+          g = pc * PC_LANES + lane;
+          if (phy.code_held[d][g] !== phy.trained_center[d][g][6:0]) begin
+            fail($sformatf("PHY holds code %0d for PC %0d direction %0d lane %0d, trained %0d",
+                           phy.code_held[d][g], pc, d, lane, phy.trained_center[d][g][6:0]));
+            break;
+          end
+        end
+      end
+    for (int b = 96; b < byte_total; b++)
+      if (phy.repair_enable[b] !== phy.repair_expected_enable[b]
+          || (phy.repair_expected_enable[b] && phy.repair_lane[b] !== phy.repair_expected_lane[b]))
+        fail($sformatf("PHY holds repair %0b lane %0d for byte %0d, expected %0b lane %0d",
+                       phy.repair_enable[b], phy.repair_lane[b], b, phy.repair_expected_enable[b],
+                       phy.repair_expected_lane[b]));
   endtask
 
   // workload figures: UI compared a cycle over the cycles in which the most PCs compare
@@ -1144,6 +1436,8 @@ module trn_top_tb;
     void'($value$plusargs("max_cycles=%d", cycle_limit));
     void'($value$plusargs("lanes_per_checker=%d", phy.lanes_per_checker));
     full_readback = $test$plusargs("full_readback");
+    foreach (status_told[pc])
+      status_told[pc] = 0;
     reset_registers();
     power_up();
     if ($test$plusargs("registers"))
@@ -1177,6 +1471,10 @@ module trn_top_tb;
       core_reset_checks();
     if ($test$plusargs("reset_in_training"))
       core_reset_in_training();
+    if ($test$plusargs("cut_marking"))
+      cut_marking();
+    if ($test$plusargs("command_backlog"))
+      command_backlog();
     link.wait_idle();
     repeat (20) @(posedge core_clk);
     finish_run();
