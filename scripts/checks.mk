@@ -90,9 +90,9 @@ flat_timing = ( mkdir -p $(CHECKS_OUT)/$(1); \
 		/usr/bin/time -v -o $(CHECKS_OUT)/$(1)/time.txt timeout $(FLAT_TIMEOUT) $(CHECKS_TIMER) scripts/flat_timing.tcl \
 		> $(CHECKS_OUT)/$(1)/session.log 2>&1; \
 	status=$$?; \
-	grep -e '^flat-timing ' -e '^PASS ' -e '^FAIL ' $(CHECKS_OUT)/$(1)/session.log; \
+	grep -e '^flat-timing ' -e '^PASS ' -e '^OPEN ' -e '^FAIL ' $(CHECKS_OUT)/$(1)/session.log; \
 	grep -e 'Elapsed (wall' -e 'Maximum resident' $(CHECKS_OUT)/$(1)/time.txt | sed 's/^[[:space:]]*/$(1): /'; \
-	if [ $$status -eq 0 ] && [ $$(grep -c '^PASS ' $(CHECKS_OUT)/$(1)/session.log) -eq 3 ]; then :; \
+	if [ $$status -eq 0 ] && [ $$(grep -c -e '^PASS ' -e '^OPEN ' $(CHECKS_OUT)/$(1)/session.log) -eq 3 ]; then :; \
 	elif [ $$status -eq 1 ] && grep -q '^FAIL ' $(CHECKS_OUT)/$(1)/session.log; then exit 1; \
 	else tail -5 $(CHECKS_OUT)/$(1)/session.log; echo "FAIL $(1): the timing session ended with exit $$status"; exit 2; fi )
 

@@ -307,7 +307,7 @@ proc verdict {item ok figure} {
     }
     foreach {key line} $pending {
         if {[string match $key flat-timing/$item]} {
-            puts "PASS flat-timing $item: $figure, a listed miss ($line)"
+            puts "OPEN flat-timing $item: $figure, listed in signoff/pending as $key"
             return
         }
     }
