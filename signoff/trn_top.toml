@@ -6,6 +6,7 @@ design = "designs/trn_top.json"
 [vars]
 layout = "build/top/final.def"
 abstract = "build/partition/abstract"
+partition_report = "build/signoff/trn_partition/report.json"
 
 [files]
 synth = "build/top/synth.v"
@@ -66,6 +67,7 @@ name = "trn_partition"
 lef = "$abstract/trn_partition.lef"
 gds = "$abstract/trn_partition.gds"
 lib = { slow = "$abstract/trn_partition_ss.lib", typical = "$abstract/trn_partition_tt.lib", fast = "$abstract/trn_partition_ff.lib" }
+report = "$partition_report"
 
 [[macro]]
 name = "fakeram_256x64"
