@@ -129,7 +129,8 @@ README names.
      - Every path between the clocks gets a maximum delay of one core period,
        without clock latency, and no hold check, in both modes.
      - checks sdc, constrained, exceptions, crossings
-     - passes at placement (early run); the whole run is open
+     - passes at the partition and in the top's crossings check (run 012);
+       the top's sdc, constrained and exceptions checks had not finished
    * - DR-10
      - About 3,976 partition ports had no buffer, which the electrical check
        fails. A buffer at SS takes 24 to 30 ps on an input and about 60 ps on
@@ -138,7 +139,8 @@ README names.
      - Every port of both levels has a buffer. The partition's PHY budgets
        are 320 ps in and 340 ps out.
      - check electrical, flat-timing script
-     - electrical passes on the routed partition; flat timing is open
+     - passes (run 012): electrical at both levels, and setup and hold
+       across every partition boundary in flat timing
    * - 11
      - The best-step figure always left out the spare, so a step at which the
        spare is dead and a data lane narrow, which makes a healthy byte
@@ -192,8 +194,9 @@ README names.
        parameter fits. The cells are cut where the function allows, and the
        partition's whole sign-off run at its final size decides whether the
        machine serves.
-     - synthesis records in runs/, whole sign-off run
-     - open
+     - synthesis records in runs/, the partition's whole sign-off run
+       (run 012), which fitted in about 32 GB on 2 cores
+     - passes
    * - 17
      - The floorplan was derived from 69,000 cells. At the measured count the
        planned core would be about 90% full.

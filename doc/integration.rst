@@ -3,7 +3,7 @@ Chittoor-TRN integration notes
 
 ``trn_top`` is the eye-training engine of one HBM3 stack, and the die holds
 eight copies of it, one beside each stack's PHY. The block is a strip of
-1,380.2 x 199.0 um (run 008) that abuts the PHY along its south edge and takes its
+1,364.7 x 196.8 um (run 012) that abuts the PHY along its south edge and takes its
 configuration from the control NoC on its north edge. Its design is given in
 Chittoor-TRN specification, and what is seen at its ports in Chittoor-TRN
 interface.
@@ -51,11 +51,11 @@ from the mean arrival of ``core_clk`` at the block's registers, so the chip's
 clock tree must bring ``core_clk`` to the PHY's registers and to the block's
 registers at the same time. The block's insertion delay is given in its
 Liberty views, so that the chip's tree can balance it. On the routed layout
-of run 008 the top's own registers are clocked at a mean of 473 ps at SS
-after the ``core_clk`` port and the partitions' registers at 457 to 474 ps.
-Of this the partitions take 197 ps from their clock pins, and the top's
-trunk brings the pins to 260 to 277 ps. In scan shift both clock ports run at 100 MHz
-as unrelated clocks.
+of run 012, timed flat at SS, the top's own registers are clocked 418 to
+509 ps after the ``core_clk`` port and the partitions' registers 396 to
+505 ps. The top's trunk brings the partitions' clock pins to 222 to 292 ps,
+and a partition's tree takes 227 ps on average from a ``BUFx4`` at its pin.
+In scan shift both clock ports run at 100 MHz as unrelated clocks.
 
 Resets
 ------
@@ -137,12 +137,16 @@ Power
 -----
 
 The block is fed only at VDD and VSS bump sites on M9, at a 40 um pitch for
-each rail, VSS half a pitch off VDD, about 35 by 5 sites a rail over the
-outline of run 008. The chip's bumps must
+each rail, VSS half a pitch off VDD, 34 by 5 VDD sites and 34 by 4 VSS
+sites over the outline of run 012. The chip's bumps must
 land on these sites. The block's static drop from those sites is within 3%
 per rail, shared as 1.0% inside a partition and 2.0% at the top. The drop
-from the supply to the bump sites is outside the block's share. The drop has
-not yet been analysed on the routed block (run 008).
+from the supply to the bump sites is outside the block's share. On the
+routed block of run 012 the static drop is 18.3% of VDD and 15.1% of VSS,
+far over that share, and the block's power grid is being reworked, so the
+bump sites can still move. The block draws about 0.59 W in the workload run
+at TT, 134 mW of it in each partition (an estimate, since the SRAMs' power
+is that of their typical views).
 
 Scan
 ----
@@ -153,45 +157,42 @@ The block has 72 scan chains of mux-D flops, with ``scan_in`` and
 ``cfg_clk`` chain. No chain crosses a clock domain. In shift, ``scan_en`` is
 1 and both clocks run at 100 MHz. In functional mode ``scan_en`` must be held
 at 0. The reset synchronizer flops are not on any chain. At the flow's last
-build a partition chain has 2,038 or 2,039 flops, the top's ``core_clk``
-chains 1,488 or 1,489 and its ``cfg_clk`` chain 914, so a shift takes 2,039
-cycles (no run record covers that build; run 003 found 2,192 to 2,193 a
-partition chain). The shift mode meets its timing on the routed block
-(run 008), and no scan shift has been simulated.
+build (run 012) a partition chain has 2,038 or 2,039 flops, the top's
+``core_clk`` chains 1,493 or 1,494 and its ``cfg_clk`` chain 914, so a
+shift takes 2,039 cycles. The shift mode meets its timing on the routed
+block, and 64 bits were shifted through every chain of the final netlist
+without error.
 
 Measured and estimated figures
 ------------------------------
 
-Every figure below is from a run of the flow, but those that rest on the
-fakeram views, which are typical-only, are estimates in that share.
+Every figure below is from run 012, but those that rest on the fakeram
+views, which are typical-only, are estimates in that share.
 
 ===========================  ======================  ==========================
 figure                       value                   source
 ===========================  ======================  ==========================
-outline                      1,380.2 x 199.0 um      run 008, from the
-                                                     synthesized area at 63%;
-                                                     the SRAM area is from the
-                                                     fakeram abstracts
-cells                        27,553 at the top,      run 006 and run 008
-                             146,829 a partition,
-                             at synthesis
-setup and hold at sign-off   +35.4 ps at SS,         run 008, SRAM paths on the
-                             +10.2 ps at FF          typical view derated by
-                                                     10% (estimate)
+outline                      1,364.7 x 196.8 um      the four partitions, their
+                                                     channels and the bands
+cells                        27,898 at the top,      synthesis
+                             136,670 a partition
+setup and hold at sign-off   +39.8 ps at SS,         sign-off's slack check,
+                             +9.8 ps at FF           SRAM paths on the typical
+                                                     view derated by 10%
+                                                     (estimate)
+flat timing                  +16.1 ps at SS,         the project's flat timing
+                             +9.9 ps at FF           of the whole block
 SRAM timing                  218 ps access,          the fakeram views
                              240 ps derated          (estimate)
-SRAM power in IR analysis    4 mW a 256x64,          the specification's
-                             2 mW a 256x32           figures (estimate), not
-                                                     yet used in a run
-south-band delay             45 ps in, 65 ps out     the SS Liberty (estimate),
-                                                     not yet checked flat
-insertion delay              473 ps mean at the      runs 007 and 008
-                             top's registers, 197
-                             ps in a partition
-bump sites                   about 35 by 5 a rail    the power grid of run 008
-scan chain length            2,039 flops at most     the flow's last build
+power                        about 0.59 W at TT      sign-off's power check on
+                                                     the workload run
+                                                     (estimate)
+static IR drop               18.3% VDD, 15.1% VSS    sign-off's ir check, open
+insertion delay              418 to 509 ps at the    flat timing at SS
+                             top's registers, 227
+                             ps mean in a partition
+scan chain length            2,039 flops at most     the scan shift check
 ===========================  ======================  ==========================
 
-No whole sign-off has been run on either level. Routing, antennas, power, IR
-drop, drc, lvs and the rest are unjudged on these layouts, and the top is
-timed through the partition's Liberty views, not flat (run 008).
+The top's drc, routing and clock checks had not finished in run 012, so
+those are not judged here.

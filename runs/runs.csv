@@ -19,3 +19,5 @@ run,record,level,rtl_commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,router_
 10,010-queue-clock-gates-withdrawn,trn_partition,a55dcf0,routed (withdrawn),6.5,0,10.4,0,0,,134998,
 10,010-queue-clock-gates-withdrawn,trn_top,310e97b,routed (withdrawn),5.7,0,7.9,0,0,,27619,
 11,011-partition-area,trn_partition,c11c265,synthesis,,,,,,26943,133489,
+12,012-first-whole-signoff,trn_partition,f6c71c5,whole sign-off (IR drop open),30.3,0,10.2,0,0,24636,136670,157036
+12,012-first-whole-signoff,trn_top,4910bcf,whole sign-off (IR drop failed; drc and audit unfinished),39.8,0,9.8,0,0,,27898,

@@ -18,51 +18,68 @@ notes for chip integration are `doc/integration.rst`.
 
 Both levels are built at full size (1,280 lanes, 320 lane checkers a
 partition, 44 SRAMs) from synthesis through clock trees, routing, fill and
-GDS, with the routed partition's abstract used at the top. At the commit
-named below both levels meet setup and hold at SS and FF on the flow's
-extracted wires, with no router violation, and both testbenches pass every
-run with the throughput goals met.
+GDS, and the top is built and signed off with the routed partition's
+abstract. Sign-off has run whole on the partition and then on the top
+(run 012).
 
-**The design is not signed off.** No whole `signoff run` has been made of
-either level, so drc, lvs, power, IR drop, gate simulation, coverage and the
-other checks of a whole run are open; each stands in `signoff/pending` with
-its reason. The partition (about 137,000 synthesized cells) is over the
-roughly 110,000 cells a level that the sign-off machine is known to fit, and
-whether its whole run fits is the next question (design review, fault 16).
-The top's testbench catches 25 of 30 mutants over the top's own logic, short
-of the 85% bar. RTL is not frozen yet, and the kit-update ECO has not been
-started.
+**The design is not signed off.** The top's static IR drop misses by far:
+18.3% of VDD and 15.1% of VSS against 2.0%, worst at the partitions' supply
+nodes and in the top's south and north bands, so the top's power grid must be
+reworked. The top's run had passed 19 checks and failed only that one when
+this was written, with its constraint audit, drc, routing, clocks and record
+still running. The partition's whole run passed every check but its static
+IR drop, 1.01% of VDD against 1.0%, in one
+spot at its north-east corner. Flat timing across the hierarchy meets setup
+and hold in both modes, but one of the top's command relay registers is
+clocked 33.5 ps after the partition register that it feeds, against 30 ps.
+The partition's clocks reach its registers at a mean of 227 ps at SS against
+the 200 ps target. Each miss stands in `signoff/pending` with its figure.
 
-The figures below come from the flow run of record 009 and the CI run on
-commit d78b693, unless a row names another run.
+RTL freeze is declared at commit `4910bcf`. From there on an RTL change needs
+a reason from a report, a review or a failing test. The one open finding
+that asks for one is fault 19 of the design review (the spare shared by both
+directions). The partition's RTL is that of commit `f6c71c5`.
+
+Measured outlines at freeze (run 012):
+
+| level | die (um) | core (um) | core area at 63% of synthesized area |
+| --- | --- | --- | --- |
+| `trn_partition` | 334.4 x 135.0 | 332.2 x 132.8 | 44,131 um2 (72% after layout) |
+| `trn_top` | 1,364.7 x 196.8 | 1,362.1 x 194.7 | 265,159 um2, set by the four partitions, 8.2 um channels and the south and north bands rather than by 63% |
+
+The figures below come from run 012 on the RTL of commit `4910bcf` (layout flow of commit `6753831`), unless a row
+names another run, and CI passed on commit `c587ef9`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.45 GHz (689.6 ps), 20 ps uncertainty, 5% OCV | partition +16.1 ps, top +10.8 ps (flow); +27.9 and +35.4 ps in sign-off's slack check on the RTL before the last cell reductions | 009; 008 |
-| hold at FF | 8 ps uncertainty | partition +10.4 ps, top +9.9 ps (flow); +9.5 and +10.2 ps in sign-off | 009; 008 |
-| link clock, setup | 1.0 GHz, 30 ps | met (+157 ps at the top) | 009 |
-| slew, capacitance, port buffers | sign-off's electrical check | pass at both levels | 008 |
-| UI compared a cycle, block | 5,120 | 5,120 (all 32 PCs comparing) | CI, top workload |
+| core clock, setup at SS | 1.45 GHz (689.6 ps), 20 ps uncertainty, 5% OCV | partition +30.3 ps, top +39.8 ps (sign-off) | 012 |
+| hold at FF | 8 ps uncertainty | partition +10.2 ps, top +9.8 ps (sign-off) | 012 |
+| link clock, setup | 1.0 GHz, 30 ps | met at the top | 012 |
+| slew, capacitance, port buffers | sign-off's electrical check | pass at both levels | 012 |
+| UI compared a cycle, block | 5,120 | 5,120 (all 32 PCs comparing for 2,096 cycles) | CI, top workload |
 | UI compared a cycle, partition | 1,280 | 1,280 (top and partition benches); 640 in the 160-checker build | CI, both workloads |
 | step latency, last UI to next code | at most 7 cycles | 5 cycles, checked at every probe load by both benches | CI |
-| synthesized cells, partition | 140,000 planned ceiling; about 110,000 fit the sign-off machine | 136,680 | 009 |
-| synthesized cells, top's own | 60,000 planned ceiling | 27,555 | 009 |
-| SLVT share | at most 25% of cells | partition 7.3%, top 18.0% | 009 |
-| partition outline | about 5:2 at 63% | 334.4 x 135.0 um (2.48:1), 63% at the floorplan | 009 |
-| top outline | strip about 7:1, channels at most 10 um | 1,364.7 x 196.8 um (6.93:1), channels 8.2 um | 009 |
-| partition insertion delay at SS | at most 200 ps | 197 ps from the pin (abstract), 219 ps from a BUFx4 at the port | 008 |
-| top registers against partition registers | within 30 ps | within 16 ps at SS, 12 ps at FF | 008 |
-| router DRC, overflow | none | none at either level | 009 |
-| static IR drop | 1.0% partition, 2.0% top | not measured | |
-| drc, lvs | no error beyond a stock block's | not run | |
-| mutants caught, partition | 85% of 30, 70% of 20 | 29 of 30 (96.7%) and 17 of 20 (85%) | CI |
-| mutants caught, top | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open) and 19 of 20 (95%) over the top's own logic | CI |
-| coverage | 90% of lines and branches | partition 99.0% lines, 97.3% branches; top 98.4%, 96.8% | sign-off coverage check on commit 4c6816a's RTL; in CI from here on |
-| flat timing across the hierarchy | no negative slack, top registers within 30 ps | func setup at SS -10.6 ps (311 `phy_` output endpoints launched in the partitions, open), hold at FF +5.5 ps, shift met; skew 23.7 ps at SS, 24.6 ps at FF | `make -f scripts/checks.mk flat-timing` on the routed results of commit 4c6816a |
-| equivalence, routed netlist to RTL | proved | proved at both levels | CI |
-| sign-off | SIGNOFF PASS at every level | not run whole: not signed off | |
+| synthesized cells, partition | 140,000 planned ceiling; about 110,000 fit the sign-off machine | 136,670; its whole sign-off run fitted in 148 minutes and about 32 GB on 2 cores | 012 |
+| synthesized cells, top's own | 60,000 planned ceiling | 27,898 | 012 |
+| SLVT share | at most 25% of cells | partition 7.6%, top 20.6% (final netlists) | 012, `make -f scripts/checks.mk vt-share` |
+| partition outline | about 5:2 at 63% | 334.4 x 135.0 um (2.48:1) | 012 |
+| top outline | strip about 7:1, channels at most 10 um | 1,364.7 x 196.8 um (6.93:1), channels 8.2 um | 012 |
+| partition insertion delay at SS | at most 200 ps | 227 ps mean from a BUFx4 at the port (sign-off), open | 012 |
+| top registers against partition registers | within 30 ps | 33.5 ps at SS (a command relay register, open), 24.4 ps at FF | 012, flat timing |
+| router DRC, overflow | none | none at either level | 012 |
+| static IR drop | 1.0% partition, 2.0% top | partition 1.01% VDD (open), 0.90% VSS; top 18.3% VDD, 15.1% VSS (open) | 012 |
+| drc, lvs | no error beyond a stock block's | partition drc and lvs pass; top lvs passes, drc not finished in run 012 | 012 |
+| gate simulation | the benches pass on the netlists | pass at both levels | 012 |
+| mutants caught, partition | 85% of 30, 70% of 20 | 29 of 30 (96.7%) and 17 of 20 (85%) | 012 |
+| mutants caught, top | 85% of 30, 70% of 20 | 26 of 30 (86.7%) and 19 of 20 (95%) over the top's own logic | CI on `c587ef9` |
+| coverage | 90% of lines and branches | partition 99.0% lines, 97.3% branches; top 98.5%, 96.8% | 012, and in CI |
+| flat timing across the hierarchy | no negative slack, top registers within 30 ps | func setup at SS +16.1 ps, hold at FF +9.9 ps, shift +339.9 and +9.9 ps; skew as above | 012, `make -f scripts/checks.mk flat-timing` |
+| four-state check after reset | no control output unknown | 9 control outputs known in every cycle at both levels | 012, `make -f scripts/checks.mk xcheck` |
+| scan shift through every chain | every chain shifts | partition 16 chains, 32,620 flops; top 72 chains, 141,849 flops | 012, `make -f scripts/checks.mk scan-shift` |
+| equivalence, routed netlist to RTL | proved | proved at both levels | CI, and sign-off's equiv check in 012 |
+| sign-off | SIGNOFF PASS at every level | partition FAIL on its static IR drop (and on pending rows of checks that now pass, since removed); top not finished, IR drop failed | 012 |
 
 ## Building and testing
 
@@ -71,7 +88,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs, at both levels, the sign-off command's lock, design, bench and goal
-checks (with mutants at each level whose bench passes), the flow at full size,
+checks with mutants and line and branch coverage, the flow at full size,
 the early sign-off run on each placed level, the macro, supply and crossing
 checks, the setup slack of each mode against `signoff/pending`, the
 equivalence of the last netlist with the RTL, the half-rate partition bench,
