@@ -6,7 +6,7 @@ Both levels were built from synthesis to GDS and the partition's abstract on
 that of commit ``f6c71c5``, unchanged since, and the top RTL that of commit
 ``4910bcf`` (the Vref valid bits of fault 20). Sign-off then ran whole on
 the partition (148 minutes on 2 cores, about 32 GB at its peak) and on the
-top (on 3 cores, with the partition's report of this run), each with
+top (on 3 cores, with the partition's report of this run, still running after 2 hours 35 minutes when this was written), each with
 ``--record``, the partition first. The project's own checks ran on the final netlists and parasitics.
 
 Flat timing across the hierarchy
@@ -113,8 +113,8 @@ the clocks check, and the miss is listed with the project's own items.
 The top
 -------
 
-The top's run had passed 19 checks when this record was written, two hours
-in, and had failed one. Its audit of the constraints (sdc, constrained,
+The top's run had passed 20 checks when this record was written, two hours
+in, and had failed one (macros finished at 2 hours 12 minutes). Its audit of the constraints (sdc, constrained,
 exceptions), drc, routing, clocks, levels and record were still running, so
 they are not judged here and no figures of the top are in
 ``runs/signoff.csv`` yet.
@@ -127,7 +127,7 @@ they are not judged here and no figures of the top are in
   PASS  gatesim      6 of 6 items passed
   PASS  lvs          7 of 7 items passed
   PASS  power        4 of 4 items passed (each trn_partition counts with the 134.3 mW of its own run)
-  PASS  placement, grid, crossings, parasitics, electrical, corners
+  PASS  placement, grid, crossings, parasitics, electrical, corners, macros
   PASS  slack        42 of 42 items passed
   PASS  mutants      26 of 30 caught, 19 of 20 in control
   FAIL  ir           0 of 2 items passed

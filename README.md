@@ -25,7 +25,7 @@ abstract. Sign-off has run whole on the partition and then on the top
 **The design is not signed off.** The top's static IR drop misses by far:
 18.3% of VDD and 15.1% of VSS against 2.0%, worst at the partitions' supply
 nodes and in the top's south and north bands, so the top's power grid must be
-reworked. The top's run had passed 19 checks and failed only that one when
+reworked. The top's run had passed 20 checks and failed only that one when
 this was written, with its constraint audit, drc, routing, clocks and record
 still running. The partition's whole run passed every check but its static
 IR drop, 1.01% of VDD against 1.0%, in one
