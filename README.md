@@ -48,7 +48,7 @@ Measured outlines at freeze (run 012):
 | `trn_top` | 1,364.7 x 196.8 | 1,362.1 x 194.7 | 265,159 um2, set by the four partitions, 8.2 um channels and the south and north bands rather than by 63% |
 
 The figures below come from run 012 on the RTL of commit `4910bcf` (layout flow of commit `6753831`), unless a row
-names another run, and CI passed on commit `c587ef9`.
+names another run, and CI passed on a clean clone of commit `d95ba21` (17 passed, 0 failed, 28 minutes).
 
 ## Targets and results
 
@@ -73,7 +73,7 @@ names another run, and CI passed on commit `c587ef9`.
 | drc, lvs | no error beyond a stock block's | partition drc and lvs pass; top lvs passes, drc not finished in run 012 | 012 |
 | gate simulation | the benches pass on the netlists | pass at both levels | 012 |
 | mutants caught, partition | 85% of 30, 70% of 20 | 29 of 30 (96.7%) and 17 of 20 (85%) | 012 |
-| mutants caught, top | 85% of 30, 70% of 20 | 26 of 30 (86.7%) and 19 of 20 (95%) over the top's own logic | CI on `c587ef9` |
+| mutants caught, top | 85% of 30, 70% of 20 | 26 of 30 (86.7%) and 19 of 20 (95%) over the top's own logic | CI on `d95ba21` |
 | coverage | 90% of lines and branches | partition 99.0% lines, 97.3% branches; top 98.5%, 96.8% | 012, and in CI |
 | flat timing across the hierarchy | no negative slack, top registers within 30 ps | func setup at SS +16.1 ps, hold at FF +9.9 ps, shift +339.9 and +9.9 ps; skew as above | 012, `make -f scripts/checks.mk flat-timing` |
 | four-state check after reset | no control output unknown | 9 control outputs known in every cycle at both levels | 012, `make -f scripts/checks.mk xcheck` |
