@@ -232,7 +232,9 @@ address     name              reset    range  function
 0x00C       ``PAT_LATENCY``   8        2-255  cycles from ``phy_pat_start`` to
                                               the pattern's first UI at
                                               ``phy_rx_data``
-0x00D       ``MIN_WIDTH``     12       1-128  narrowest eye that is not narrow
+0x00D       ``MIN_WIDTH``     12       1-128  narrowest eye that is not narrow;
+                                              the top and each partition
+                                              hold it
 0x00E       ``FAIL_COUNT``    0        RO     entries written to ``fail_log``,
                                               modulo 2^16
 ==========  ================  =======  =====  ===================================
@@ -306,13 +308,36 @@ the counter bank. A lane with no eye at a step has left,
 right and center equal to the step's start code as it was before any coarse
 scan, with the valid bit clear.
 
-Best step. In each byte the narrowest of all ten lanes (spare included; a lane
-with no eye has width 0) is left out; the other nine of each byte are the
-PC's 36 data lanes. The width of a lane with an eye is ``right - left + 1``.
-A step's figure is first the number of data lanes with an eye, then the
-smallest width of a data lane with an eye (0 if none). The step with the
-greater figure wins, and the earlier step wins a tie. Leaving out any of
-several equally narrow lanes gives the same figure.
+Best step. One spare a byte replaces one lane in both directions, so a
+direction ranks its steps against the other direction's narrow lanes too. A
+lane is narrow in a direction at a step if it has no eye there or its width,
+``right - left + 1``, is below ``MIN_WIDTH``. When a direction ranks a step,
+the lanes narrow in it at that step are joined with the other direction's
+narrow lanes (below) into the byte's union. In each byte:
+
+* no lane 0 to 8 narrow in the union (a healthy byte): the spare is left out
+  and lanes 0 to 8 are the byte's data lanes;
+* exactly one lane 0 to 8 narrow in the union and the spare narrow in
+  neither direction (a repairable byte): that lane is left out and the spare
+  counts as a data lane in its place;
+* otherwise (an unrepairable byte: two or more of lanes 0 to 8 narrow in the
+  union, or one and a narrow spare): the spare is left out, and every lane 0
+  to 8 that is narrow in the union counts as a data lane without an eye.
+
+The PC's 36 data lanes are the nine of each byte. A step's figure is first
+the number of data lanes with an eye, then the smallest width of a data lane
+with an eye (0 if none). The step with the greater figure wins, and the
+earlier step wins a tie. The left-out lane is thus the lane that the repair
+would replace, or the spare when it would replace none.
+
+The other direction's narrow lanes. In a run of both directions, read ranks
+on its own lanes alone (the other direction's mask is empty), and write ranks
+against read's narrow lanes at read's chosen step. In a run of one
+direction, the other direction's narrow lanes are those of the PC's
+``MASK`` command, which the top sends ahead of the run's ``TRAIN`` from the
+PC's four ``repair_map`` words where the other direction's Vref valid bit is
+set, and empty where it is clear. A run's choice therefore never depends on
+``repair_map`` words that no finished run wrote.
 
 End of a direction. The best step's centers are loaded with ``phy_dly_load``
 and its Vref code with ``phy_vref_load``, in the same cycle, with the target
@@ -372,11 +397,24 @@ pending bits again, so that those directions are trained in a later run,
 even if the current run trains them too. The response of ``TRAIN`` and
 ``RETRAIN`` is sent when the PCs are queued, not when they are trained.
 
+Extra read run. A run of both directions that leaves any byte of its PC
+unrepairable sets the PC's read pending bit once, when the PC's results are
+in the top's memories and its repair command has been sent, so that read is
+ranked again against the write lanes that the run just found (the ``MASK``
+of that read run carries them). If the PC had no pending bit, that read run
+starts from the trained centers; otherwise the pending request decides, as
+above. A run of one direction never sets a pending bit, so the extra run
+comes at most once for each run of both directions. It is a run like any
+other: it writes its results, ``repair_map`` words and ``fail_log`` entries
+and sets the PC's bit in ``STATUS[63:32]`` again.
+
 Repair. When a run ends, the repair mapper finds each byte's narrow lanes in
 each direction of the run. A lane is narrow in a direction if it has no eye
 there or its width is below ``MIN_WIDTH``. For a direction that is not in the
 run, the byte's narrow lanes of that direction are taken from its
-``repair_map`` word, as the last run of that direction left them. A lane is
+``repair_map`` word, as the last run of that direction left them, where that
+direction's Vref valid bit is set for the PC, and are none where it is clear
+(the same lanes that the run's ``MASK`` carried). A lane is
 narrow if it is narrow in either direction. A byte with no narrow lane among
 lanes 0 to 8 gets no repair. A byte with exactly one narrow lane among lanes 0
 to 8 and a spare that is not narrow is repaired: that lane is replaced by the
@@ -384,9 +422,9 @@ spare. Any other byte with a narrow lane is unrepairable and gets no repair.
 The byte's word in ``repair_map`` is written with the narrow lanes of both
 directions, and the repair is loaded into the PHY with ``phy_rpr_load``. The
 run's narrow-lane entries in ``fail_log`` are those of its own directions.
-The narrow lanes of a direction that has never been trained since power-up
-are undefined, and the host starts with ``TRAIN``, which trains both
-directions.
+The Vref valid bits are registers without reset, undefined at power-up
+like the memories, so the host starts with ``TRAIN``, which trains both
+directions and whose read ranking uses no stored lanes.
 
 At the top a PC counts as queued or training from its grant until its results
 are in the top's memories and its repair command has been sent to the
@@ -451,7 +489,7 @@ The top drives ``cmd_`` with one-word commands, in the link protocol above.
 ======  ===============  =====================================================
 opcode  command          fields
 ======  ===============  =====================================================
-0x1     ``CFG``          bits 43:32 register address (0x003 to 0x00C), bits
+0x1     ``CFG``          bits 43:32 register address (0x003 to 0x00D), bits
                          31:0 value
 0x2     ``MEM_RD``       bits 39:36 bank (0 to 9), bits 7:0 word address
 0x3     ``TRAIN``        bits 42:40 PC, bits 33:32 directions (bit 32 read,
@@ -465,11 +503,22 @@ opcode  command          fields
 0x7     ``APPLY``        bits 42:40 PC, bit 39 direction, bit 0 delay codes,
                          bit 1 Vref, bit 2 repairs: raises the chosen load
                          strobes of the PC for one cycle, all in one cycle
+0x8     ``MASK``         bits 42:40 PC, bits 39:0 the other direction's
+                         narrow lanes for the PC's next ``TRAIN`` of one
+                         direction (lane ``j`` of byte ``b`` at bit
+                         ``10b + j``)
 ======  ===============  =====================================================
 
 Bits 63:60 hold the opcode, and unused bits are zero. Bits 59:44 are zero in
-every command. The top never sends ``TRAIN``, ``LOAD_*`` or ``APPLY`` for a
-PC that is training, and the partition ignores such a command. The top sends
+every command. The top never sends ``TRAIN``, ``MASK``, ``LOAD_*`` or
+``APPLY`` for a PC that is training, and the partition ignores such a command.
+The top sends ``MASK`` for a PC right before each ``TRAIN`` of one direction
+for that PC: bits ``10b + j`` hold lane ``j`` of byte ``b`` from the PC's
+``repair_map`` word ``4c + b`` (bits 25:16 when write is trained, bits 15:6
+when read is), or zero for all bytes when the Vref valid bit of the
+direction not trained is clear for the PC. A ``TRAIN`` of one direction ranks
+against the PC's last ``MASK``; a ``TRAIN`` of both directions does not use
+it. The masks are zero after a core reset. The top sends
 ``CFG`` only while no PC is queued or training.
 
 Partition results

@@ -92,13 +92,41 @@ used.
 Best step
 ~~~~~~~~~
 
-The best step is chosen on the PC's 36 data lanes. In each byte the
-narrowest of all ten lanes, spare included, is left out, because the spare
-can replace it. A lane with no eye has width 0, so a dead spare is the lane
-left out and every other lane of its byte counts. A narrow data lane that the
-spare cannot replace therefore stays in the figure. Steps are ranked first by
-the number of data lanes with an eye, then by the smallest data-lane width
-(``right - left + 1``), and the earlier step wins a tie.
+The best step is chosen on the PC's 36 data lanes. One spare a byte serves
+both directions, so the lane that a direction leaves out when it ranks a step
+must be the lane that the byte's repair would replace (design review, fault
+19, and findings A-1 to A-3 of the review of the amendment). A lane is narrow
+in a direction at a step if it has no eye there or its width
+(``right - left + 1``) is below ``MIN_WIDTH``, which each partition now holds
+as the top does (finding A-5). The lanes narrow at the step are joined with
+the other direction's narrow lanes. A healthy byte (no lane 0 to 8 narrow in
+the union) leaves out the spare; a byte with exactly one narrow lane 0 to 8
+and a spare narrow in neither direction leaves out that lane and counts the
+spare in its place; any other byte leaves out the spare and counts every
+lane 0 to 8 narrow in the union as a lane without an eye (finding A-2).
+Steps are ranked first by the number of data lanes with an eye, then by the
+smallest data-lane width, and the earlier step wins a tie.
+
+The other direction's lanes come from the run itself where it can: in a run
+of both directions read ranks on its own lanes alone, and write on read's
+narrow lanes at read's chosen step, which the PC controller keeps from read's
+ranking. A run of one direction ranks against a ``MASK`` command that the
+top sends ahead of its ``TRAIN``, built from the PC's four ``repair_map``
+words only where the other direction's Vref valid bit shows a finished run
+(finding A-1); the repair mapper uses the same stored lanes. Because read
+ranks first without write's lanes, a run of both directions can end with a
+byte unrepairable that another read step would have repaired; such a run
+sets the PC's read pending bit once, and that read run ranks against the
+write lanes just found.
+
+The PC controller computes the figure as the step drains, one lane of each
+byte a cycle: it counts lanes 0 to 8 that are not narrow in the union with
+their smallest width, counts the narrow ones, and keeps the spare's width
+and state, so the three byte cases are decided in one cycle after the tenth
+lane. It keeps each step's own narrow lanes (40 bits) and those of the best
+step so far, and holds the other direction's 40 bits, which ``MASK`` loads
+for a run of one direction and read's best-step lanes load when a run of
+both directions turns to write.
 
 End of a direction
 ~~~~~~~~~~~~~~~~~~
