@@ -681,20 +681,22 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-Both outlines are sized from the synthesized area at 63% starting
-utilization, counting standard cells, one ``BUFx2`` for each port but the
-clock, and the macros over the core (Chittoor-TRN design review, fault 17).
-At the first synthesis this gave (run 001):
+The outline was sized once, at RTL freeze, from the synthesized area at 63%
+starting utilization, counting standard cells, one ``BUFx2`` for each port
+but the clock, and the macros over the core (design review, fault 17). The
+synthesis of run 012 gave:
 
-    (25,028.9 + 290.9 + 7,022.4) / 0.63 = 51,337 um2
+    (20,489.0 + 290.9 + 7,022.4) / 0.63 = 44,131 um2
 
-The core is then about 5:2, its width rounded up to a whole number of
-0.432 um steps (the common step of the sites and of the M3 and M5 tracks), so
-that copies of the partition put their pins on the top's tracks, with
-margins of 1.08 um. The SRAM area comes from the fakeram abstract, so every
-outline is an estimate in that share. The die of run 008 is 338.3 x 136.6 um.
-The plan's estimate, from 69,000 cells, was 278 x 111 um, and the measured
-cell count made it too small.
+The core is about 5:2, its width a whole number of 0.432 um steps (the common
+step of the sites and of the M3 and M5 tracks), so that copies of the
+partition put their pins on the top's tracks, with margins of 1.08 um. That
+gives 492 rows of 6,152 sites, a core of 332.208 x 132.840 um and a die of
+334.368 x 135.000 um (45,139.7 um2). From freeze on the outline is a fixed
+value of the floorplan script and is not derived again from each synthesis;
+the floorplan report gives the starting utilization that a synthesis reaches
+in it, and the floorplan check holds that within 3% of 63%. The SRAM area
+comes from the fakeram abstract, so the outline is an estimate in that share.
 
 The ``phy_`` ports sit on the south edge in lane order, spread evenly over
 the core width and alternating between M3 and M5, each lane's pins directly
@@ -721,9 +723,11 @@ The top's core is four partitions and three channels of 8.208 um between them
 (19 steps of 0.432 um, where the specification allows 10 um). Its height is
 the larger of a seventh of the width and the south band of 5 um, the
 partition and a north band of 48 um, which holds the 42 um SRAMs (from the
-fakeram abstract, an estimate) and the rows beside them. The die of run 008
-is 1,380.2 x 199.0 um (6.94:1), where the seventh of the width decides and
-the north band is about 55 um. The plan's estimate was 1,136 x 164 um. All
+fakeram abstract, an estimate) and the rows beside them. With the
+partition's outline fixed, the top's is fixed too: a core of 1,362.096 x
+194.670 um and a die of 1,364.688 x 196.830 um (268,612 um2, 6.93:1), where
+the seventh of the width decides and the north band is about 55 um. The bump
+sites follow that die. The plan's estimate was 1,136 x 164 um. All
 partitions are R0, in a row along the south side.
 
 The south band holds a buffer for every PHY port, each directly under its

@@ -26,12 +26,18 @@ set buffer_area [expr {double([$port_buffer getWidth]) * [$port_buffer getHeight
 set port_count [llength [get_ports -filter "name != core_clk"]]
 set port_buffer_area [expr {$port_count * $buffer_area}]
 
-# core at the starting utilization, width over height 5:2
-set utilization 0.63
-set aspect 2.5
-set core_area [expr {($cell_area + $port_buffer_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_area / $core_width}]
+# the outline is fixed at RTL freeze: 492 rows of 6,152 sites, from the
+# synthesized area at 63% starting utilization and 5:2
+set rows 492
+set sites 6152
+
+set site [$port_buffer getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set margin [expr {4 * $row_height}]
+set core_width [expr {$sites * $site_width}]
+set core_area [expr {$core_width * $rows * $row_height}]
+set utilization [expr {($cell_area + $port_buffer_area + $macro_area) / $core_area}]
 
 # the SRAMs stand in one row of back-to-back pairs, with a channel of at
 # least 16 um beside every pair
@@ -40,31 +46,8 @@ set macro_width [expr {double([[[lindex $macros 0] getMaster] getWidth]) / $dbu}
 set pair_count [expr {[llength $macros] / 2}]
 set row_width [expr {2 * $pair_count * $macro_width + ($pair_count + 1) * 16.0}]
 if {$core_width < $row_width} {
-    set core_width $row_width
-    set core_height [expr {$core_area / $core_width}]
+    error "core width $core_width um holds no SRAM row of $row_width um"
 }
-
-set site [$port_buffer getSite]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set rows [expr {int(round($core_height / $row_height))}]
-set margin [expr {4 * $row_height}]
-
-# the width is a whole number of steps common to the sites and the M3 and M5
-# tracks, so that the top can place copies with their pins on its tracks
-proc gcd {a b} {
-    while {$b != 0} {
-        lassign [list $b [expr {$a % $b}]] a b
-    }
-    return $a
-}
-set step [$site getWidth]
-foreach layer {M3 M5} {
-    set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
-    set step [expr {$step * $pitch / [gcd $step $pitch]}]
-}
-set step_sites [expr {$step / [$site getWidth]}]
-set sites [expr {int(ceil($core_width / $site_width / $step_sites)) * $step_sites}]
 
 initialize_floorplan -site [$site getName] -rows $rows -sites $sites -core_space $margin
 source $platform/openRoad/make_tracks.tcl
