@@ -187,13 +187,15 @@ equivalence-ci: equivalence-partition equivalence-top
 # sign-off: every level rebuilt to GDS from nothing, the sign-off command
 # whole on each level, the partition first, then the project's own checks on
 # the final netlists; a failing level does not stop the next
-SIGNOFF_JOBS ?= 4
+# the partition's run peaks at about 32 GB on 2 cores
+SIGNOFF_JOBS_partition ?= 2
+SIGNOFF_JOBS_top ?= 3
 signoff:
 	@$(MAKE) --no-print-directory clean-partition clean-top
 	@$(MAKE) --no-print-directory gds-partition gds-top abstract-partition
 	@status=0; \
-	signoff run signoff/trn_partition.toml -j $(SIGNOFF_JOBS) -D layout=$(BUILD)/partition/final.def || status=1; \
-	signoff run signoff/trn_top.toml -j $(SIGNOFF_JOBS) -D layout=$(BUILD)/top/final.def -D abstract=$(ABSTRACT) || status=1; \
+	signoff run signoff/trn_partition.toml -j $(SIGNOFF_JOBS_partition) --record -D layout=$(BUILD)/partition/final.def || status=1; \
+	signoff run signoff/trn_top.toml -j $(SIGNOFF_JOBS_top) --record -D layout=$(BUILD)/top/final.def -D abstract=$(ABSTRACT) || status=1; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks \
 		VT_NETLIST_partition=$(BUILD)/partition/final.v VT_NETLIST_top=$(BUILD)/top/final.v \
 		SCAN_DEF_partition=$(BUILD)/partition/final.def SCAN_DEF_top=$(BUILD)/top/final.def \
