@@ -8,6 +8,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from phy import DEAD, LANES, NO_EYE, Phy, eye, split_eye
 from prbs import pattern_cycles
 from registers import CONFIG_ORDER, Registers, address_of
+from repair import SPARE
 from sequencer import READ, WRITE
 from trn_model import Engine, pcs_of
 from words import BANK_WORDS, QUADS
@@ -17,6 +18,7 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 SEND = 0
 CORE_RESET = 1
 CHECKPOINT = 2
+SCRAMBLE = 3
 
 IDLE = 0
 AFTER_RESPONSE = 1
@@ -60,6 +62,10 @@ def checkpoint():
     return Request(CHECKPOINT, IDLE)
 
 
+def scramble(seed):
+    return Request(SCRAMBLE, IDLE, data=seed)
+
+
 @dataclass
 class Case:
     name: str
@@ -69,6 +75,7 @@ class Case:
     read_counters: tuple = ()
     read_results: tuple = ()
     read_summaries: tuple = ()
+    ignored_masks: dict = field(default_factory=dict)
 
 
 # eye builders
@@ -256,10 +263,11 @@ def saturation_case():
     return Case("saturation", registers, phy)
 
 
-# Each sweep step leaves four lanes of every byte without an eye, so all steps have 24 data lanes
-# with an eye and one eyeless lane counted as open changes the best step or its summary. The
-# position is the lane of the byte shifted by PC and byte.
-SWEEP_DEAD = ({0, 1, 2, 3}, {4, 5, 6, 7}, {8, 9, 0, 1})
+# Each sweep step leaves four of lanes 0 to 8 of every byte without an eye, and each spare has no
+# eye at one step. Every byte is then unrepairable with five data lanes open, so all steps have 20
+# data lanes with an eye and one eyeless lane counted as open changes the best step or its
+# summary. The position is the lane of the byte shifted by PC and byte.
+SWEEP_DEAD = ({0, 1, 2, 3}, {4, 5, 6, 7}, {8, 0, 1, 2})
 
 
 def sweep_case():
@@ -274,8 +282,14 @@ def sweep_case():
             for step in range(steps):
                 base = 30 if step == best else 18 + (step + pc) % 4
                 for lane in range(LANES):
-                    position = (lane - pc - lane // 10) % 10
-                    if position in SWEEP_DEAD[step]:
+                    byte, slot = divmod(lane, 10)
+                    if slot == SPARE:
+                        position = None
+                        eyeless = step == (pc + byte) % steps
+                    else:
+                        position = (slot - pc - byte) % SPARE
+                        eyeless = position in SWEEP_DEAD[step]
+                    if eyeless:
                         phy.set(pc, direction, step, lane, DEAD if lane % 2 else NO_EYE)
                         continue
                     width = base + (7 * lane + 3 * step + direction) % 6
@@ -293,6 +307,99 @@ def sweep_case():
                     phy.set(pc, direction, step, lane, eye(left, left + width - 1))
                     starts[lane] = left + (width - 1) // 2
     return Case("sweep", registers, phy)
+
+
+# shared spare: every lane of the PC at one width, then lanes of one byte that differ
+
+def span(width):
+    left = 64 - width // 2
+    return eye(left, left + width - 1)
+
+
+def spare_step(phy, pc, direction, step, width, lanes=None, byte=0):
+    for lane in range(LANES):
+        phy.set(pc, direction, step, lane, span(width))
+    for lane, lane_width in (lanes or {}).items():
+        phy.set(pc, direction, step, 10 * byte + lane, span(lane_width) if lane_width else NO_EYE)
+
+
+def both_steps(phy, pc, direction, width, lanes=None, byte=0):
+    for step in range(2):
+        spare_step(phy, pc, direction, step, width, lanes, byte)
+
+
+# read leaves lane 3 narrow; write has lane 5 narrow at step 0 and lane 3 at step 1
+def stored_read_lanes(phy, pc, byte):
+    both_steps(phy, pc, 0, 30, {3: 8}, byte)
+    spare_step(phy, pc, 1, 0, 30, {5: 8}, byte)
+    spare_step(phy, pc, 1, 1, 30, {3: 8}, byte)
+
+
+# lane 4 just above MIN_WIDTH among wide lanes, then every lane a little wider than lane 4
+def healthy_byte(phy, pc, min_width):
+    for direction in (0, 1):
+        spare_step(phy, pc, direction, 0, min_width + 8, {4: min_width + 1})
+        spare_step(phy, pc, direction, 1, min_width + 4)
+
+
+def narrow_spare_and_lane(phy, pc):
+    for direction in (0, 1):
+        spare_step(phy, pc, direction, 0, 41, {3: 12, 9: 10})
+        spare_step(phy, pc, direction, 1, 40)
+
+
+# lane 2 of every byte narrow at the wide step, so a mask of lane 6 would move the choice
+def boot_ranking(phy, pc, min_width):
+    for direction in (0, 1):
+        spare_step(phy, pc, direction, 0, 30)
+        for byte in range(4):
+            phy.set(pc, direction, 0, 10 * byte + 2, span(8))
+        spare_step(phy, pc, direction, 1, min_width + 2)
+
+
+def extra_read(phy, pc, byte):
+    spare_step(phy, pc, 0, 0, 30, {3: 8}, byte)
+    spare_step(phy, pc, 0, 1, 24)
+    both_steps(phy, pc, 1, 30, {5: 8}, byte)
+
+
+def unrepairable_write(phy, pc, byte, lane_eight):
+    both_steps(phy, pc, 0, 30, {3: 8, 5: 0}, byte)
+    spare_step(phy, pc, 1, 0, 30, {8: lane_eight}, byte)
+    spare_step(phy, pc, 1, 1, 30, {8: lane_eight, 3: 0}, byte)
+
+
+# at MIN_WIDTH 20 read keeps step 0 only if lane 3 at 15 is narrow
+def fifteen_code_lane(phy, pc):
+    spare_step(phy, pc, 0, 0, 30, {3: 15, 9: 25})
+    spare_step(phy, pc, 0, 1, 22)
+    spare_step(phy, pc, 1, 0, 30, {3: 40, 6: 22})
+    spare_step(phy, pc, 1, 1, 26)
+
+
+LANE_SIX = sum(1 << (10 * byte + 6) for byte in range(4))
+
+
+def spare_partition_case():
+    rng = random.Random(24)
+    phy = Phy(8, 2)
+    realistic(phy, rng, pcs=(7,))
+    stored_read_lanes(phy, 0, 1)
+    healthy_byte(phy, 1, 20)
+    narrow_spare_and_lane(phy, 2)
+    boot_ranking(phy, 3, 20)
+    extra_read(phy, 4, 2)
+    unrepairable_write(phy, 5, 3, 28)
+    fifteen_code_lane(phy, 6)
+    registers = Registers(vref_steps=2, vref_start=14, vref_inc=17, min_width=20, pat_mode=1,
+                          pat_seed=0x6D1)
+    requests = [
+        train(),
+        checkpoint(),
+        retrain(1 << 0 | 1 << 5, WRITE),
+        checkpoint(),
+    ]
+    return Case("spare_partition", registers, phy, requests, ignored_masks={3: LANE_SIX})
 
 
 # cases of the top testbench, several findings on the PCs of one training
@@ -404,6 +511,35 @@ def service_case():
                 read_summaries=(0, 1, 2, 4, 5, 12, 17, 19, 21, 29))
 
 
+def spare_case():
+    rng = random.Random(25)
+    phy = Phy(32, 2)
+    realistic(phy, rng)
+    boot_ranking(phy, 0, 12)
+    healthy_byte(phy, 2, 12)
+    stored_read_lanes(phy, 9, 1)
+    extra_read(phy, 13, 2)
+    extra_read(phy, 20, 0)
+    unrepairable_write(phy, 22, 3, 20)
+    narrow_spare_and_lane(phy, 27)
+    fifteen_code_lane(phy, 31)
+    registers = Registers(vref_steps=2, vref_start=9, vref_inc=21, pat_mode=1, pat_seed=0x2D6B)
+    requests = [
+        scramble(0x5EED0C0FFEE5EED5),
+        train(),
+        checkpoint(),
+        retrain(1 << 9 | 1 << 22, WRITE),
+        retrain(1 << 13, READ | WRITE, AFTER_RESPONSE),
+        retrain(1 << 13, WRITE, AFTER_START),
+        checkpoint(),
+        register_write("min_width", 20),
+        retrain(1 << 27 | 1 << 31, READ | WRITE, AFTER_RESPONSE),
+        checkpoint(),
+    ]
+    return Case("spare", registers, phy, requests, read_results=(13,),
+                read_summaries=(0, 2, 9, 13, 20, 22, 27, 31))
+
+
 def all_cases():
     return [
         top_workload_case(),
@@ -422,6 +558,8 @@ def all_cases():
         sweep_case(),
         search_case(),
         service_case(),
+        spare_case(),
+        spare_partition_case(),
     ]
 
 
@@ -436,17 +574,29 @@ def check_noise(case, pcs, dwell):
                              f"{lane_eye.noise} at DWELL {dwell}")
 
 
+# The testbench fills repair_map and the Vref valid bits at random, which the model does not
+# follow. Every choice stays independent of them only if the next request is a TRAIN.
+def check_scramble(case, index):
+    following = case.requests[index + 1:index + 2]
+    train_next = [(request.action, request.opcode) for request in following] == [
+        (SEND, OPCODES["TRAIN"])]
+    if case.requests[index].when != IDLE or not train_next:
+        raise ValueError(f"{case.name}: request {index} scrambles without a TRAIN next")
+
+
 def play(case):
     engine = Engine(case.phy, case.registers, case.phy.pcs)
     statuses = []
     previous_mask = 0
-    for request in case.requests:
+    for index, request in enumerate(case.requests):
         if request.when == IDLE:
             engine.wait_idle()
         elif request.when == AFTER_START:
             engine.wait_started(min(pc for pc in range(32) if previous_mask >> pc & 1))
         status = 0
-        if request.action == CORE_RESET:
+        if request.action == SCRAMBLE:
+            check_scramble(case, index)
+        elif request.action == CORE_RESET:
             engine.core_reset()
         elif request.action == CHECKPOINT:
             engine.checkpoint()
@@ -506,6 +656,22 @@ def write(folder, name, case, lines):
     (folder / name).write_text(text)
 
 
+def grant_lines(case, engine):
+    ignored = dict(case.ignored_masks)
+    lines = []
+    for run in engine.grants:
+        mask = run.mask
+        if run.pc in ignored:
+            if run.mask is not None:
+                raise ValueError(f"{case.name}: PC {run.pc} starts with a run of one direction")
+            mask = ignored.pop(run.pc)
+        line = run.pc | run.directions << 8 | int(run.from_trained) << 12
+        if mask is not None:
+            line |= 1 << 13 | mask << 16
+        lines.append(line)
+    return lines
+
+
 def write_case(case):
     codes = [case.registers.vref_code(step) for step in range(case.registers.vref_steps)]
     if len(set(codes)) != len(codes):
@@ -516,7 +682,8 @@ def write_case(case):
     folder = CASES / case.name
     folder.mkdir(parents=True, exist_ok=True)
 
-    if len(engine.log_entries) >= 256:
+    # the fail log is a top memory, so only the cases of 32 PCs must fit it
+    if pcs == 32 and len(engine.log_entries) >= 256:
         raise ValueError(f"{case.name}: the fail log wraps")
     valid_low = sum(1 << pc for pc in case.phy.valid_low)
     config = [getattr(case.registers, name) for name in CONFIG_ORDER]
@@ -527,8 +694,7 @@ def write_case(case):
     write(folder, "requests.hex", case, hex_lines(
         [request_line(index, request, status)
          for index, (request, status) in enumerate(zip(case.requests, statuses))], 35))
-    write(folder, "grants.hex", case, hex_lines(
-        [run.pc | run.directions << 8 | int(run.from_trained) << 12 for run in engine.grants], 4))
+    write(folder, "grants.hex", case, hex_lines(grant_lines(case, engine), 14))
 
     eyes = [eye_word(case.phy.lane_eye(pc, direction, step, lane))
             for pc in range(pcs) for direction in (0, 1)

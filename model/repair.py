@@ -35,6 +35,11 @@ def stored_mask(word, direction):
     return word >> MASK_SHIFT[direction] & BYTE_MASK
 
 
+def stored_lanes(words, direction):
+    return sum(stored_mask(word, direction) << (LANES_PER_BYTE * byte)
+               for byte, word in enumerate(words))
+
+
 def judge_byte(masks):
     narrow = masks[0] | masks[1]
     data = [lane for lane in range(SPARE) if narrow >> lane & 1]
@@ -50,7 +55,7 @@ def log_entry(kind, pc, byte, lane, read_width, write_width):
             | (read_width << 8) | write_width)
 
 
-def judge_pc(pc, widths, min_width, stored_words):
+def judge_pc(pc, widths, min_width, other=0):
     repairs = []
     run_narrow = []
     for byte in range(4):
@@ -60,11 +65,8 @@ def judge_pc(pc, widths, min_width, stored_words):
             if direction in widths:
                 masks.append(narrow_mask(widths[direction][first:first + LANES_PER_BYTE],
                                          min_width))
-            elif stored_words[byte] is None:
-                raise ValueError(f"PC {pc}: a run of one direction before its "
-                                 "repair_map words were written")
             else:
-                masks.append(stored_mask(stored_words[byte], direction))
+                masks.append(other >> first & BYTE_MASK)
         repairs.append(judge_byte(masks))
         run_narrow.append((masks[0] if 0 in widths else 0) | (masks[1] if 1 in widths else 0))
 

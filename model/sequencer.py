@@ -54,3 +54,9 @@ class Sequencer:
 
     def finish(self, pc):
         self.training.discard(pc)
+
+    # a pending request keeps its own start, else the extra read run starts from the centers
+    def extra_read(self, pc):
+        if not self.pending[pc]:
+            self.retrain[pc] = True
+        self.pending[pc] |= READ

@@ -1,3 +1,4 @@
+import random
 import sys
 from pathlib import Path
 
@@ -85,9 +86,9 @@ def test_threshold_register_range():
 def test_best_step_counts_lanes_first():
     step_a = [30] * LANES
     step_b = [50, 50] + [0] * 38
-    assert step_figure(step_a) == (36, 30)
-    assert step_figure(step_b) == (2, 50)
-    assert best_step([step_figure(step_b), step_figure(step_a)]) == 1
+    assert step_figure(step_a, 12) == (36, 30)
+    assert step_figure(step_b, 12) == (2, 50)
+    assert best_step([step_figure(step_b, 12), step_figure(step_a, 12)]) == 1
 
 
 def test_best_step_tie_goes_to_earlier_step():
@@ -95,14 +96,14 @@ def test_best_step_tie_goes_to_earlier_step():
     assert best_step(figures) == 0
 
 
-def test_best_step_leaves_out_narrowest_of_ten():
+def test_best_step_narrow_spare_alone_is_left_out():
     step_seven = [41] * LANES
     step_seven[3] = 12
     step_seven[9] = 10
     step_eight = [40] * LANES
-    assert step_figure(step_seven) == (36, 12)
-    assert step_figure(step_eight) == (36, 40)
-    assert best_step([step_figure(step_seven), step_figure(step_eight)]) == 1
+    assert step_figure(step_seven, 12) == (36, 12)
+    assert step_figure(step_eight, 12) == (36, 40)
+    assert best_step([step_figure(step_seven, 12), step_figure(step_eight, 12)]) == 1
 
 
 def test_no_eye_anywhere_picks_step_zero():
@@ -151,7 +152,7 @@ def test_fail_log_order():
     widths[4] = 8
     widths[16] = 5
     widths[11] = 0
-    _, entries = judge_pc(3, {0: widths}, 12, [0] * 4)
+    _, entries = judge_pc(3, {0: widths}, 12)
     assert [entry >> 28 for entry in entries] == [1, 1, 1, 2, 3]
     assert entries[0] == (1 << 28) | (3 << 23) | (0 << 21) | (4 << 17) | (8 << 8)
     assert entries[1] >> 17 & 0xF == 1 and entries[2] >> 17 & 0xF == 6
@@ -223,7 +224,11 @@ def test_engine_valid_low():
     assert summary >> 26 & 1 and summary >> 27 & 1 and summary >> 36 & 0x3F == 0
     assert engine.counters[2][0] == 0x0C00_0C00_0C00_0C00
     assert all(engine.repair_map[byte] >> 30 & 1 for byte in range(8, 12))
-    assert len([entry for entry in engine.log_entries if entry >> 23 & 0x1F == 2]) == 44
+
+    # the extra read run logs the 40 narrow read lanes and the four bytes again
+    assert [(run.directions, run.from_trained) for run in engine.grants if run.pc == 2] == [
+        (READ | WRITE, False), (READ, True)]
+    assert len([entry for entry in engine.log_entries if entry >> 23 & 0x1F == 2]) == 88
 
 
 def test_engine_retrain_order_and_start():
@@ -369,6 +374,232 @@ def test_write_run_keeps_read_repair():
     # the write run logs its own narrow lane with no read width, then the repaired
     # and unrepairable bytes with the spares' write widths
     assert list(run.log) == [0x10480006, 0x2006001E, 0x3040001E]
+
+
+# shared spare
+
+def span(width):
+    left = 64 - width // 2
+    return eye(left, left + width - 1)
+
+
+def pc_eyes(phy, pc, direction, step, width, lanes=None):
+    for lane in range(LANES):
+        phy.set(pc, direction, step, lane, span(width))
+    for lane, lane_width in (lanes or {}).items():
+        phy.set(pc, direction, step, lane, span(lane_width) if lane_width else NO_EYE)
+
+
+def summary_figure(summary):
+    return (summary >> 48 & 0x1F, summary >> 36 & 0x3F, summary >> 28 & 0xFF)
+
+
+def runs_of(engine, pc):
+    return [run for run in engine.grants if run.pc == pc]
+
+
+def pc_entries(engine, pc):
+    return [entry for entry in engine.log_entries if entry >> 23 & 0x1F == pc]
+
+
+def test_spare_write_retrain_ranks_on_stored_read_lanes():
+    # plan case (a): read left lane 3 narrow; write step 7 has lane 5 narrow, step 9 lane 3
+    phy = Phy(8, 10)
+    for pc in (0, 1):
+        for step in range(10):
+            pc_eyes(phy, pc, 1, step, 20)
+        pc_eyes(phy, pc, 1, 7, 30, {5: 8})
+        pc_eyes(phy, pc, 1, 9, 30, {3: 8})
+    engine = Engine(phy, Registers(vref_steps=10), pcs=8)
+    for pc in (0, 1):
+        engine.repair_map[4 * pc:4 * pc + 4] = [0x8C080000, 0, 0, 0]
+        engine.vref_valid[1][pc] = True
+    engine.vref_valid[0][0] = True
+    engine.vref_valid[0][1] = False
+    assert engine.retrain(0b11, WRITE) == OK
+    engine.wait_idle()
+
+    # PC 0: step 7 leaves byte 0 unrepairable, step 9 is repaired with the spare at 30
+    write = runs_of(engine, 0)[0].results[0][1]
+    assert write.figures[7] == (34, 30) and write.figures[9] == (36, 30), write.figures
+    assert summary_figure(engine.summary[(0, 1)]) == (9, 36, 30)
+    assert engine.repair_map[0] == 0x8C080200, hex(engine.repair_map[0])
+
+    # PC 1: its read valid bit is clear, so the mask is empty and the tie goes to step 7
+    assert summary_figure(engine.summary[(1, 1)]) == (7, 36, 30)
+    assert engine.repair_map[4] == 0x94000800, hex(engine.repair_map[4])
+    assert [run.mask for run in engine.grants] == [0x8, 0]
+
+
+def test_spare_healthy_byte_keeps_its_narrowest_lane():
+    # plan case (b), finding A-3: lane 4 at 13 is not narrow at MIN_WIDTH 12
+    phy = flat_phy(8, 2, span(30))
+    for direction in (0, 1):
+        pc_eyes(phy, 0, direction, 0, 20, {4: 13})
+        pc_eyes(phy, 0, direction, 1, 16)
+    engine = Engine(phy, Registers(vref_steps=2), pcs=8)
+    engine.train()
+    engine.wait_idle()
+    read = runs_of(engine, 0)[0].results[0][1]
+    assert read.figures == ((36, 13), (36, 16)), read.figures
+    assert summary_figure(engine.summary[(0, 0)]) == (1, 36, 16)
+    assert summary_figure(engine.summary[(0, 1)]) == (1, 36, 16)
+    assert engine.repair_map[0:4] == [0] * 4
+
+
+def test_spare_unrepairable_byte_counts_its_narrow_lane_without_eye():
+    # plan case (c): at MIN_WIDTH 20, lane 3 at 12 and the spare at 10 leave byte 0 unrepairable
+    phy = flat_phy(8, 2, span(30))
+    for direction in (0, 1):
+        pc_eyes(phy, 0, direction, 0, 41, {3: 12, 9: 10})
+        pc_eyes(phy, 0, direction, 1, 40)
+    engine = Engine(phy, Registers(vref_steps=2, min_width=20), pcs=8)
+    engine.train()
+    engine.wait_idle()
+    read = runs_of(engine, 0)[0].results[0][1]
+    assert read.figures == ((35, 41), (36, 40)), read.figures
+    assert summary_figure(engine.summary[(0, 0)]) == (1, 36, 40)
+    assert summary_figure(engine.summary[(0, 1)]) == (1, 36, 40)
+    assert engine.repair_map[0:4] == [0] * 4
+    assert len(runs_of(engine, 0)) == 1
+
+
+def test_spare_boot_ranks_read_without_stored_lanes():
+    # plan case (d), finding A-1: power-up words marking write lane 6 narrow must not move read
+    rng = random.Random(23)
+    phy = flat_phy(8, 2, span(30))
+    for direction in (0, 1):
+        pc_eyes(phy, 0, direction, 0, 30, {2: 8, 12: 8, 22: 8, 32: 8})
+        pc_eyes(phy, 0, direction, 1, 14)
+    outcomes = []
+    for scrambled in (False, True):
+        engine = Engine(phy, Registers(vref_steps=2), pcs=8)
+        if scrambled:
+            engine.repair_map[0:32] = [rng.getrandbits(32) | 1 << 12 for _ in range(32)]
+            for direction in (0, 1):
+                engine.vref_valid[direction] = [True] * 8
+        engine.train()
+        engine.wait_idle()
+        assert summary_figure(engine.summary[(0, 0)]) == (0, 36, 30)
+        assert summary_figure(engine.summary[(0, 1)]) == (0, 36, 30)
+        assert engine.repair_map[0:4] == [0x88040100] * 4
+        outcomes.append((dict(engine.summary), engine.repair_map[0:32], engine.log_entries))
+    assert outcomes[0] == outcomes[1]
+
+
+def extra_read_phy():
+    phy = flat_phy(8, 2, span(30))
+    pc_eyes(phy, 0, 0, 0, 30, {3: 8})
+    pc_eyes(phy, 0, 0, 1, 20)
+    phy.set_all_steps(0, 1, 5, span(8))
+    return phy
+
+
+def test_spare_extra_read_run_repairs_the_byte():
+    # plan case (e): write has lane 5 narrow at every step, read's best step lane 3
+    engine = Engine(extra_read_phy(), Registers(vref_steps=2), pcs=8)
+    engine.train()
+    engine.wait_idle()
+    runs = runs_of(engine, 0)
+    assert [(run.directions, run.from_trained) for run in runs] == [
+        (READ | WRITE, False), (READ, True)], [(run.directions, run.from_trained) for run in runs]
+    first, extra = runs
+    assert summary_figure(first.results[0][1].summary) == (0, 36, 30)
+    assert summary_figure(first.results[1][1].summary) == (0, 34, 30)
+    assert first.repairs[0].unrepairable
+    assert summary_figure(engine.summary[(0, 0)]) == (1, 36, 20)
+    assert summary_figure(engine.summary[(0, 1)]) == (0, 34, 30)
+    assert engine.repair_map[0] == 0x94000800, hex(engine.repair_map[0])
+    assert pc_entries(engine, 0) == [0x1006081E, 0x100A1E08, 0x30001E1E, 0x200A1400]
+    assert (first.mask, extra.mask) == (None, 0x20)
+    assert engine.status() >> 32 == 0xFF
+
+
+def test_spare_extra_read_run_after_merged_requests():
+    # a request that arrives during the run decides the start of the merged run, and every run
+    # of both directions brings its own extra read run
+    engine = Engine(extra_read_phy(), Registers(vref_steps=2), pcs=8)
+    engine.train()
+    engine.wait_idle()
+    assert engine.retrain(1, READ | WRITE) == OK
+    engine.wait_started(0)
+    assert engine.retrain(1, WRITE) == OK
+    engine.wait_idle()
+    runs = runs_of(engine, 0)[2:]
+    assert [(run.directions, run.from_trained) for run in runs] == [
+        (READ | WRITE, True), (READ | WRITE, True), (READ, True)], [
+        (run.directions, run.from_trained) for run in runs]
+
+    assert engine.retrain(1, READ | WRITE) == OK
+    engine.wait_started(0)
+    assert engine.train() == OK
+    engine.wait_idle()
+    runs = runs_of(engine, 0)[5:]
+    assert [(run.directions, run.from_trained) for run in runs] == [
+        (READ | WRITE, True), (READ | WRITE, False), (READ, True)]
+    assert engine.repair_map[0] == 0x94000800
+
+
+def test_spare_unrepairable_byte_ignores_which_lane_is_left_out():
+    # finding A-2: read left lanes 3 and 5 narrow; write step 9 is step 7 with lane 3 eyeless
+    phy = Phy(8, 10)
+    for step in range(10):
+        pc_eyes(phy, 0, 1, step, 16)
+    pc_eyes(phy, 0, 1, 7, 30, {8: 20})
+    pc_eyes(phy, 0, 1, 9, 30, {8: 20, 3: 0})
+    engine = Engine(phy, Registers(vref_steps=10), pcs=8)
+    engine.repair_map[0:4] = [0x40280000, 0, 0, 0]
+    engine.vref_valid[0][0] = engine.vref_valid[1][0] = True
+    assert engine.retrain(1, WRITE) == OK
+    engine.wait_idle()
+    write = engine.grants[0].results[0][1]
+    assert write.figures[7] == write.figures[9] == (34, 20), write.figures
+    assert write.figures[0] == (34, 16), write.figures
+    assert summary_figure(engine.summary[(0, 1)]) == (7, 34, 20)
+    assert engine.repair_map[0] == 0x40280000, hex(engine.repair_map[0])
+    assert list(engine.grants[0].log) == [0x3000001E]
+
+
+def test_spare_min_width_register_makes_a_15_code_lane_narrow():
+    # finding A-5: at MIN_WIDTH 20 lane 3 at 15 is narrow, so read keeps step 0 with the spare
+    # in its place and write ranks against lane 3 as well
+    phy = flat_phy(8, 2, span(30))
+    pc_eyes(phy, 0, 0, 0, 30, {3: 15, 9: 25})
+    pc_eyes(phy, 0, 0, 1, 22)
+    pc_eyes(phy, 0, 1, 0, 30, {3: 40, 6: 22})
+    pc_eyes(phy, 0, 1, 1, 26)
+    engine = Engine(phy, Registers(vref_steps=2), pcs=8)
+    assert engine.write_register(0x00D, 20) == OK
+    engine.train()
+    engine.wait_idle()
+    assert summary_figure(engine.summary[(0, 0)]) == (0, 36, 25)
+    assert summary_figure(engine.summary[(0, 1)]) == (1, 36, 26), summary_figure(
+        engine.summary[(0, 1)])
+    assert engine.repair_map[0:4] == [0x8C080000, 0, 0, 0]
+    assert pc_entries(engine, 0) == [0x10060F1A, 0x2006191A]
+
+
+def test_spare_figure_joins_the_other_direction():
+    widths = [30] * LANES
+    widths[4] = 8
+    assert step_figure(widths, 12) == (36, 30)
+
+    # the spare is narrow in the other direction, so byte 0 is unrepairable
+    assert step_figure(widths, 12, 1 << 9) == (35, 30)
+
+    # a narrow spare alone leaves the byte healthy, two lanes of the mask do not
+    assert step_figure([30] * LANES, 12, 1 << 9) == (36, 30)
+    assert step_figure([30] * LANES, 12, 1 << 2 | 1 << 7) == (34, 30)
+    assert step_figure([30] * LANES, 12, 1 << 12) == (36, 30)
+
+
+def test_run_of_one_direction_needs_the_other_valid_bit():
+    engine = Engine(flat_phy(8, 1, span(30)), Registers(vref_steps=1), pcs=8)
+    try:
+        engine.retrain(1, WRITE)
+    except ValueError:
+        return
+    raise AssertionError("a write run over an undefined read valid bit was not refused")
 
 
 def main():

@@ -3,7 +3,7 @@ from dataclasses import dataclass
 from lane_search import search_step
 from phy import LANES
 from registers import REGISTER_MAP, Registers
-from repair import judge_pc
+from repair import judge_pc, narrow_mask, stored_lanes
 from sequencer import READ, WRITE, Sequencer
 from step_figure import best_step, step_figure
 from words import BANK_WORDS, counter_bank, group_word, lane_fields, result_stream, summary_word
@@ -31,6 +31,7 @@ class DirectionResult:
     last_fields: tuple
     counters: tuple
     summary: int
+    narrow: int
 
     @property
     def widths(self):
@@ -41,7 +42,7 @@ class DirectionResult:
         return sum(step.probes for step in self.steps)
 
 
-def train_direction(phy, registers, pc, direction, starts):
+def train_direction(phy, registers, pc, direction, starts, other=0):
     steps = []
     for step in range(registers.vref_steps):
         window = phy.window(pc, direction, step, registers.dwell)
@@ -49,8 +50,10 @@ def train_direction(phy, registers, pc, direction, starts):
         steps.append(outcome)
         starts = [lane.next_start for lane in outcome.lanes]
 
-    figures = tuple(step_figure([lane.width for lane in step.lanes]) for step in steps)
+    figures = tuple(step_figure([lane.width for lane in step.lanes], registers.min_width, other)
+                    for step in steps)
     best = best_step(figures)
+    best_widths = [lane.width for lane in steps[best].lanes]
     no_eye = not any(lane.eye for step in steps for lane in step.lanes)
     data_lanes, smallest = figures[best]
     summary = summary_word(direction, pc % 8, best, registers.vref_code(best), data_lanes,
@@ -65,6 +68,7 @@ def train_direction(phy, registers, pc, direction, starts):
         last_fields=tuple(lane_fields(lane) for lane in steps[-1].lanes),
         counters=tuple(counter_bank([step.errors for step in steps])),
         summary=summary,
+        narrow=narrow_mask(best_widths, registers.min_width),
     )
 
 
@@ -73,6 +77,7 @@ class Run:
     pc: int
     directions: int
     from_trained: bool
+    mask: int | None
     results: tuple
     repairs: tuple
     log: tuple
@@ -212,9 +217,27 @@ class Engine:
             for direction in direction_list(grant.directions):
                 self.vref_valid[direction][grant.pc] = False
             from_trained = grant.retrain and bool(self.trained >> grant.pc & 1)
-            run = self.train_run(grant.pc, grant.directions, from_trained)
+            mask = None
+            if grant.directions != READ | WRITE:
+                mask = self.mask(grant.pc, grant.directions)
+            run = self.train_run(grant.pc, grant.directions, from_trained, mask)
             self.running[grant.pc] = (self.time + run.duration, len(self.grants), run)
             self.grants.append(run)
+
+    # The MASK ahead of a run of one direction: the other direction's stored lanes where its
+    # Vref valid bit is set, none where it is clear.
+    def mask(self, pc, directions):
+        other = 1 if directions == READ else 0
+        valid = self.vref_valid[other][pc]
+        if valid is None:
+            raise ValueError(f"PC {pc}: a run of one direction while the other direction's Vref "
+                             "valid bit is undefined since power-up")
+        if not valid:
+            return 0
+        words = self.repair_map[4 * pc:4 * pc + 4]
+        if None in words:
+            raise ValueError(f"PC {pc}: a Vref valid bit set over unwritten repair_map words")
+        return stored_lanes(words, other)
 
     def start_codes(self, pc, direction, from_trained):
         if not from_trained:
@@ -224,21 +247,25 @@ class Engine:
         return [center & 0x7F if center & 0x80 else self.registers.start_code
                 for center in (fields["center"] for fields in self.best[(pc, direction)])]
 
-    def train_run(self, pc, directions, from_trained):
+    def train_run(self, pc, directions, from_trained, mask):
         registers = self.registers
+
+        # read of a run of both directions ranks alone, and write on read's best-step lanes
+        other = mask or 0
         results = []
         for direction in direction_list(directions):
             starts = self.start_codes(pc, direction, from_trained)
-            results.append((direction, train_direction(self.phy, registers, pc, direction, starts)))
+            result = train_direction(self.phy, registers, pc, direction, starts, other)
+            results.append((direction, result))
+            other = result.narrow
         widths = {direction: result.widths for direction, result in results}
 
-        # only the PC's own runs write its repair_map words, and it has one run at a time,
-        # so the words read at the grant are those that the run's end would read
-        stored_words = self.repair_map[4 * pc:4 * pc + 4]
-        repairs, log = judge_pc(pc, widths, registers.min_width, stored_words)
+        # Only the PC's own runs write its repair_map words and Vref valid bits, and it has one
+        # run at a time, so the mapper at the run's end reads the lanes of the grant's mask.
+        repairs, log = judge_pc(pc, widths, registers.min_width, mask or 0)
         window = registers.settle + registers.dwell + 5
         duration = sum(registers.pat_latency + result.probes * window for _, result in results)
-        return Run(pc, directions, from_trained, tuple(results), tuple(repairs), tuple(log),
+        return Run(pc, directions, from_trained, mask, tuple(results), tuple(repairs), tuple(log),
                    tuple(result_stream(pc % 8, results)), duration + 64)
 
     def finish_next(self):
@@ -247,6 +274,8 @@ class Engine:
         self.time = end
         self.apply(run)
         self.sequencer.finish(pc)
+        if run.directions == READ | WRITE and any(repair.unrepairable for repair in run.repairs):
+            self.sequencer.extra_read(pc)
         self.finished.append(run)
         self.grant()
 
