@@ -406,7 +406,8 @@ starts from the trained centers; otherwise the pending request decides, as
 above. A run of one direction never sets a pending bit, so the extra run
 comes at most once for each run of both directions. It is a run like any
 other: it writes its results, ``repair_map`` words and ``fail_log`` entries
-and sets the PC's bit in ``STATUS[63:32]`` again.
+and sets the PC's bit in ``STATUS[63:32]`` again. The PC's bit in ``STATUS[31:0]``
+stays set from the run of both directions to the end of its extra read run.
 
 Repair. When a run ends, the repair mapper finds each byte's narrow lanes in
 each direction of the run. A lane is narrow in a direction if it has no eye

@@ -171,6 +171,16 @@ otherwise. At the top a PC counts as training from its grant until its
 results are in the top's memories and its repair has been applied, so a new
 grant can never overtake the repair load of the run before it.
 
+A grant of one direction first reads the PC's four ``repair_map`` words and
+sends the other direction's narrow lanes in a ``MASK`` command ahead of the
+``TRAIN``, or an empty mask when that direction's Vref valid bit is clear.
+When a run of both directions leaves a byte of its PC unrepairable, the
+mapper's verdict sets the PC's read pending bit in the cycle that would
+otherwise end the PC's busy state, so ``STATUS`` shows the PC busy without a
+gap until the extra read run is done. That read run starts from the trained
+centers unless a request was already pending for the PC, whose start code
+then stands.
+
 Repair
 ------
 
