@@ -398,8 +398,8 @@ even if the current run trains them too. The response of ``TRAIN`` and
 ``RETRAIN`` is sent when the PCs are queued, not when they are trained.
 
 Extra read run. A run of both directions that leaves any byte of its PC
-unrepairable sets the PC's read pending bit once, when the PC's results are
-in the top's memories and its repair command has been sent, so that read is
+unrepairable sets the PC's read pending bit once, after the repair mapper
+has judged the run and while the PC is still busy, so that read is
 ranked again against the write lanes that the run just found (the ``MASK``
 of that read run carries them). If the PC had no pending bit, that read run
 starts from the trained centers; otherwise the pending request decides, as
@@ -518,8 +518,9 @@ for that PC: bits ``10b + j`` hold lane ``j`` of byte ``b`` from the PC's
 ``repair_map`` word ``4c + b`` (bits 25:16 when write is trained, bits 15:6
 when read is), or zero for all bytes when the Vref valid bit of the
 direction not trained is clear for the PC. A ``TRAIN`` of one direction ranks
-against the PC's last ``MASK``; a ``TRAIN`` of both directions does not use
-it. The masks are zero after a core reset. The top sends
+against the ``MASK`` sent ahead of it. A ``TRAIN`` of both directions does
+not use it, and its read ranking overwrites the PC's mask with read's own
+narrow lanes. The masks are zero after a core reset. The top sends
 ``CFG`` only while no PC is queued or training.
 
 Partition results

@@ -123,10 +123,11 @@ The PC controller computes the figure as the step drains, one lane of each
 byte a cycle: it counts lanes 0 to 8 that are not narrow in the union with
 their smallest width, counts the narrow ones, and keeps the spare's width
 and state, so the three byte cases are decided in one cycle after the tenth
-lane. It keeps each step's own narrow lanes (40 bits) and those of the best
-step so far, and holds the other direction's 40 bits, which ``MASK`` loads
-for a run of one direction and read's best-step lanes load when a run of
-both directions turns to write.
+lane. It shifts each step's own narrow lanes into a 40-bit register and
+holds the other direction's lanes in a second one, which ``MASK`` loads
+while the PC is idle. In a run of both directions read ranks against no
+lanes, and each step that read finds better copies its own lanes into that
+second register, so write ranks against read's best step without a third.
 
 End of a direction
 ~~~~~~~~~~~~~~~~~~
@@ -175,9 +176,9 @@ A grant of one direction first reads the PC's four ``repair_map`` words and
 sends the other direction's narrow lanes in a ``MASK`` command ahead of the
 ``TRAIN``, or an empty mask when that direction's Vref valid bit is clear.
 When a run of both directions leaves a byte of its PC unrepairable, the
-mapper's verdict sets the PC's read pending bit in the cycle that would
-otherwise end the PC's busy state, so ``STATUS`` shows the PC busy without a
-gap until the extra read run is done. That read run starts from the trained
+mapper's verdict sets the PC's read pending bit at the end of its pass, while
+the PC is still busy with the repair loads, so ``STATUS`` shows the PC busy
+without a gap until the extra read run is done. That read run starts from the trained
 centers unless a request was already pending for the PC, whose start code
 then stands.
 
@@ -435,7 +436,7 @@ may still bring, and one more, which is the four free places of the link
 rule, and starts a word toward its receiver only on a ``ready`` that it
 registered two cycles before. Each further stage on a haul would add two
 places to the receiver's buffer (Chittoor-TRN interface, Link protocol). The
-relays carry only the 47 command bits and 54 result bits that the far side
+relays carry only the 48 command bits and 54 result bits that the far side
 uses. A relay adds three cycles each way, so each arbiter counts the words
 that it has taken until its relay has sent them, and the decoder answers
 ``RESTORE`` and the sequencer ends a PC's run only when that count is zero

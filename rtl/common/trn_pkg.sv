@@ -49,6 +49,7 @@ package trn_pkg;
   localparam logic [3:0] CMD_LOAD_VREF = 4'h5;
   localparam logic [3:0] CMD_LOAD_RPR  = 4'h6;
   localparam logic [3:0] CMD_APPLY     = 4'h7;
+  localparam logic [3:0] CMD_MASK      = 4'h8;
 
   // partition result words
   localparam logic [3:0] RES_RESULT    = 4'h1;

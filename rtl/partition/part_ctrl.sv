@@ -21,6 +21,7 @@ module part_ctrl
   output logic [1:0]   cfg_pat_mode,
   output logic [30:0]  cfg_pat_seed,
   output logic [7:0]   cfg_pat_latency,
+  output logic [7:0]   cfg_min_width,
   output logic [1:0]   phy_pat_mode,
   output logic [30:0]  phy_pat_seed,
 
@@ -29,6 +30,7 @@ module part_ctrl
   output logic         pc_cmd_target,
   output logic [2:0]   pc_cmd_options,
   output logic [5:0]   pc_cmd_value,
+  output logic [39:0]  pc_cmd_fields,
   input  logic [7:0]   pc_busy,
 
   output logic [31:0]  repair_load,
@@ -320,6 +322,7 @@ module part_ctrl
       cfg_pat_mode <= PAT_PRBS31;
       cfg_pat_seed <= 31'h7FFFFFFF;
       cfg_pat_latency <= 8'd8;
+      cfg_min_width <= 8'd12;
       phy_pat_mode <= PAT_PRBS31;
       phy_pat_seed <= 31'h7FFFFFFF;
     end else begin
@@ -354,11 +357,12 @@ module part_ctrl
                     phy_pat_seed <= head[30:0];
                   end
                   REG_PAT_LATENCY[11:0]: cfg_pat_latency <= head[7:0];
+                  REG_MIN_WIDTH[11:0]:   cfg_min_width <= head[7:0];
                   default: begin
                   end
                 endcase
               end
-              CMD_TRAIN, CMD_LOAD_VREF, CMD_APPLY: begin
+              CMD_TRAIN, CMD_LOAD_VREF, CMD_APPLY, CMD_MASK: begin
                 gap <= 2'd3;
                 pc_cmd_valid[head_pc] <= 1'b1;
               end
@@ -435,13 +439,15 @@ module part_ctrl
 
   always_ff @(posedge clk) begin
     pc_cmd_opcode <= head_opcode;
-    pc_cmd_target <= head[39];
-    pc_cmd_options <= head[34:32];
-    pc_cmd_value <= head[5:0];
+    pc_cmd_fields <= head[39:0];
     bank_address <= head[7:0];
     repair_lane <= head[3:0];
     repair_enable <= head[4];
   end
+
+  assign pc_cmd_target = pc_cmd_fields[39];
+  assign pc_cmd_options = pc_cmd_fields[34:32];
+  assign pc_cmd_value = pc_cmd_fields[5:0];
 
   // loads to the lanes: recalled center words, or a commanded quad
   always_ff @(posedge clk) begin

@@ -14,6 +14,7 @@ module pc_ctrl
   input  logic [5:0]   cfg_vref_inc,
   input  logic [6:0]   cfg_start_code,
   input  logic [7:0]   cfg_threshold,
+  input  logic [7:0]   cfg_min_width,
   output logic [7:0]   error_limit,
 
   input  logic         cmd_valid,
@@ -21,6 +22,7 @@ module pc_ctrl
   input  logic         cmd_target,
   input  logic [2:0]   cmd_options,
   input  logic [5:0]   cmd_value,
+  input  logic [39:0]  cmd_lanes,
   output logic         busy,
 
   output logic         phy_dly_load,
@@ -142,10 +144,14 @@ module pc_ctrl
   logic        drain_coarse;
   logic        drain_last;
   logic [10:0] drain_lane;
-  logic [3:0][3:0] eye_count;
-  logic [3:0][7:0] narrowest;
-  logic [3:0][7:0] second;
+  logic [3:0][3:0] wide_count;
+  logic [3:0][7:0] wide_width;
+  logic [3:0][1:0] narrow_count;
+  logic [3:0][7:0] spare_width;
+  logic [3:0]  spare_narrow;
+  logic [3:0]  repairable;
   logic [3:0][7:0] lane_width;
+  logic [3:0]  lane_other;
   logic [3:0][6:0] byte_left;
   logic [3:0][6:0] byte_right;
   logic [7:0][6:0] word_left;
@@ -155,7 +161,16 @@ module pc_ctrl
   logic [3:0]  lane_valid;
   logic [3:0][7:0] staged_width;
   logic [3:0]  staged_valid;
+  logic [3:0]  staged_other;
+  logic [3:0]  staged_own;
+  logic [3:0]  staged_union;
   logic        staged;
+  logic        staged_spare;
+  logic        eye_seen;
+  logic [39:0] other_lanes;
+  logic [39:0] other_narrow;
+  logic [39:0] step_narrow;
+  logic        keep_best;
   logic [4:0]  fetch_select;
   logic [5:0]  figure_count;
   logic [7:0]  figure_width;
@@ -558,20 +573,49 @@ module pc_ctrl
     end
   end
 
+  // the other direction's narrow lanes: a MASK loads them for a run of one
+  // direction, and in a run of both read ranks against none while its best
+  // step's lanes are kept here for write
+  assign keep_best = (directions == 2'b11) && !direction;
+  assign other_narrow = keep_best ? 40'd0 : other_lanes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      other_lanes <= 40'd0;
+    end else if (state == S_IDLE && cmd_valid && cmd_opcode == CMD_MASK) begin
+      other_lanes <= cmd_lanes;
+    end else if (drain == D_COMPARE && better && keep_best) begin
+      other_lanes <= step_narrow;
+    end
+  end
+
   // step figure over the ten lanes of each byte, one lane a cycle
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       byte_left[b] = 7'd0;
       byte_right[b] = 7'd0;
       lane_valid[b] = 1'b0;
+      lane_other[b] = 1'b0;
       for (int d = 0; d < 10; d++) begin
         if (drain_lane[d]) begin
           byte_left[b] = left_final[7 * (10 * b + d) +: 7];
           byte_right[b] = right_final[7 * (10 * b + d) +: 7];
           lane_valid[b] = valid_final[10 * b + d];
+          lane_other[b] = other_narrow[10 * b + d];
         end
       end
       lane_width[b] = {1'b0, byte_right[b]} - {1'b0, byte_left[b]} + 8'd1;
+    end
+  end
+
+  // the spare is staged in the cycle after lane 9 is selected
+  assign staged_spare = drain_lane[10];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      staged_own[b] = !staged_valid[b] || (staged_width[b] < cfg_min_width);
+      staged_union[b] = staged_own[b] || staged_other[b];
+      repairable[b] = (narrow_count[b] == 2'd1) && !spare_narrow[b];
     end
   end
 
@@ -625,7 +669,33 @@ module pc_ctrl
                          {3'd0, fetch_kind, 3'd0} + PC_OFFSET + {5'd0, fetch_group};
   assign center_address = (direction ? 8'd120 : 8'd0) + 8'd80 + PC_OFFSET + {5'd0, recall_group};
   assign summary_word = {RES_SUMMARY, direction, 2'b00, PC, 1'b0, best_step, best_vref, best_count,
-                         best_width, best_coarse, best_count == 6'd0, 26'd0};
+                         best_width, best_coarse, !eye_seen, 26'd0};
+
+  // tallies of the staged lane in each byte, cleared while the drain is idle
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (drain == D_IDLE) begin
+        wide_count[b] <= 4'd0;
+        wide_width[b] <= 8'hFF;
+        narrow_count[b] <= 2'd0;
+      end else if (staged) begin
+        step_narrow[10 * b +: 10] <= {staged_own[b], step_narrow[10 * b + 1 +: 9]};
+        if (staged_spare) begin
+          spare_width[b] <= staged_width[b];
+          spare_narrow[b] <= staged_union[b];
+        end else if (staged_union[b]) begin
+          if (narrow_count[b] != 2'd2) begin
+            narrow_count[b] <= narrow_count[b] + 2'd1;
+          end
+        end else begin
+          wide_count[b] <= wide_count[b] + 4'd1;
+          if (staged_width[b] < wide_width[b]) begin
+            wide_width[b] <= staged_width[b];
+          end
+        end
+      end
+    end
+  end
 
   // background drain of each finished step
   always_ff @(posedge clk) begin
@@ -633,6 +703,7 @@ module pc_ctrl
       drain <= D_IDLE;
       summary_done <= 1'b0;
       compare_done <= 1'b0;
+      eye_seen <= 1'b0;
       req_valid <= 1'b0;
       req_write <= 1'b0;
       req_bank0 <= 1'b0;
@@ -642,6 +713,7 @@ module pc_ctrl
       if (state == S_BEGIN) begin
         summary_done <= 1'b0;
         compare_done <= 1'b0;
+        eye_seen <= 1'b0;
       end
 
       case (drain)
@@ -654,41 +726,36 @@ module pc_ctrl
             drain_last <= last_step;
             drain_lane <= 11'd1;
             staged <= 1'b0;
-            for (int b = 0; b < 4; b++) begin
-              eye_count[b] <= 4'd0;
-              narrowest[b] <= 8'hFF;
-              second[b] <= 8'hFF;
-            end
           end
         end
 
-        // one lane of each byte a cycle, its width registered and then ranked
+        // one lane of each byte a cycle, its width registered and then judged
+        // against MIN_WIDTH and the other direction
         D_FIGURE: begin
           drain_lane <= {drain_lane[9:0], 1'b0};
           staged <= !drain_lane[10];
           staged_width <= lane_width;
           staged_valid <= lane_valid;
-          for (int b = 0; b < 4; b++) begin
-            if (staged && staged_valid[b]) begin
-              eye_count[b] <= eye_count[b] + 4'd1;
-              if (staged_width[b] < narrowest[b]) begin
-                narrowest[b] <= staged_width[b];
-                second[b] <= narrowest[b];
-              end else if (staged_width[b] < second[b]) begin
-                second[b] <= staged_width[b];
-              end
-            end
+          staged_other <= lane_other;
+          if (staged && (staged_valid != 4'd0)) begin
+            eye_seen <= 1'b1;
           end
           if (drain_lane[10]) begin
             drain <= D_RANK;
           end
         end
 
-        // each byte leaves out its narrowest lane
+        // a repairable byte counts the spare in place of its narrow lane, and
+        // every other byte leaves the spare out
         D_RANK: begin
           for (int b = 0; b < 4; b++) begin
-            byte_count[b] <= (eye_count[b] == 4'd10) ? 4'd9 : eye_count[b];
-            byte_width[b] <= (eye_count[b] == 4'd10) ? second[b] : narrowest[b];
+            if (repairable[b]) begin
+              byte_count[b] <= wide_count[b] + 4'd1;
+              byte_width[b] <= (spare_width[b] < wide_width[b]) ? spare_width[b] : wide_width[b];
+            end else begin
+              byte_count[b] <= wide_count[b];
+              byte_width[b] <= wide_width[b];
+            end
           end
           drain <= D_COMBINE;
         end

@@ -57,12 +57,14 @@ module trn_partition #(
   logic [1:0]   cfg_pat_mode;
   logic [30:0]  cfg_pat_seed;
   logic [7:0]   cfg_pat_latency;
+  logic [7:0]   cfg_min_width;
 
   logic [7:0]   pc_cmd_valid;
   logic [3:0]   pc_cmd_opcode;
   logic         pc_cmd_target;
   logic [2:0]   pc_cmd_options;
   logic [5:0]   pc_cmd_value;
+  logic [39:0]  pc_cmd_fields;
   logic [7:0]   pc_busy;
   logic [31:0]  repair_load;
   logic [3:0]   repair_lane;
@@ -118,6 +120,7 @@ module trn_partition #(
     .cfg_pat_mode      (cfg_pat_mode),
     .cfg_pat_seed      (cfg_pat_seed),
     .cfg_pat_latency   (cfg_pat_latency),
+    .cfg_min_width     (cfg_min_width),
     .phy_pat_mode      (phy_pat_mode),
     .phy_pat_seed      (phy_pat_seed),
     .pc_cmd_valid      (pc_cmd_valid),
@@ -125,6 +128,7 @@ module trn_partition #(
     .pc_cmd_target     (pc_cmd_target),
     .pc_cmd_options    (pc_cmd_options),
     .pc_cmd_value      (pc_cmd_value),
+    .pc_cmd_fields     (pc_cmd_fields),
     .pc_busy           (pc_busy),
     .repair_load       (repair_load),
     .repair_lane       (repair_lane),
@@ -225,12 +229,14 @@ module trn_partition #(
       .cfg_vref_inc      (cfg_vref_inc),
       .cfg_start_code    (cfg_start_code),
       .cfg_threshold     (cfg_threshold),
+      .cfg_min_width     (cfg_min_width),
       .error_limit       (error_limit),
       .cmd_valid         (pc_cmd_valid[c]),
       .cmd_opcode        (pc_cmd_opcode),
       .cmd_target        (pc_cmd_target),
       .cmd_options       (pc_cmd_options),
       .cmd_value         (pc_cmd_value),
+      .cmd_lanes         (pc_cmd_fields),
       .busy              (pc_busy[c]),
       .phy_dly_load      (phy_dly_load[c]),
       .phy_dly_target    (phy_dly_target[c]),

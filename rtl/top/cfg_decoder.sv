@@ -27,7 +27,7 @@ module cfg_decoder
   input  logic [1:0][31:0] vref_valid,
 
   output logic [3:0]  cmd_valid,
-  output logic [46:0] cmd_word,
+  output logic [47:0] cmd_word,
   input  logic [3:0]  cmd_take,
   input  logic [3:0]  cmd_pending,
 
@@ -121,11 +121,11 @@ module cfg_decoder
   logic [63:0]    load_data;
   logic           restore_finished;
   logic           pending;
-  logic [46:0]    load_word;
-  logic [46:0]    apply_word;
+  logic [47:0]    load_word;
+  logic [47:0]    apply_word;
   logic [5:0]     vref_code;
   logic [3:0]     offer;
-  logic [46:0]    offer_word;
+  logic [47:0]    offer_word;
   logic           taken;
   logic           unmarked;
 
@@ -226,7 +226,6 @@ module cfg_decoder
       REG_MIN_WIDTH[3:0]: begin
         register_value = 64'(min_width);
         value_ok       = upper_zero && (data[15:0] >= 16'd1) && (data[15:0] <= 16'd128);
-        forwarded      = 1'b0;
       end
 
       REG_FAIL_COUNT[3:0]: begin
@@ -608,16 +607,16 @@ module cfg_decoder
 
   always_comb begin
     if (phase[1]) begin
-      load_word = {CMD_LOAD_RPR[2:0], 1'b0, restore_pc_q[2:0], 2'b0, step[1:0], 31'b0, load_data[31], load_data[29:26]};
+      load_word = {CMD_LOAD_RPR, 1'b0, restore_pc_q[2:0], 2'b0, step[1:0], 31'b0, load_data[31], load_data[29:26]};
     end else if (step == 3'd5) begin
-      load_word = {CMD_LOAD_VREF[2:0], 1'b0, restore_pc_q[2:0], phase[0], 33'b0, vref_code};
+      load_word = {CMD_LOAD_VREF, 1'b0, restore_pc_q[2:0], phase[0], 33'b0, vref_code};
     end else begin
-      load_word = {CMD_LOAD_CODE[2:0], 1'b0, restore_pc_q[2:0], phase[0], step[2:0], upper_half, 3'b0,
+      load_word = {CMD_LOAD_CODE, 1'b0, restore_pc_q[2:0], phase[0], step[2:0], upper_half, 3'b0,
                    upper_half ? load_data[63:32] : load_data[31:0]};
     end
   end
 
-  assign apply_word = {CMD_APPLY[2:0], 1'b0, restore_pc_q[2:0], phase[0], 36'b0, phase[1] ? 3'b100 : 3'b011};
+  assign apply_word = {CMD_APPLY, 1'b0, restore_pc_q[2:0], phase[0], 36'b0, phase[1] ? 3'b100 : 3'b011};
 
   // memory reads, sent from registers because the memories' ports are far off
   always_ff @(posedge clk) begin
@@ -649,12 +648,12 @@ module cfg_decoder
     unique case (state)
       S_CONFIG: begin
         offer    = ~(config_taken | cmd_take);
-        offer_word = {CMD_CFG[2:0], address[11:0], data[31:0]};
+        offer_word = {CMD_CFG, address[11:0], data[31:0]};
       end
 
       S_BANK_COMMAND: begin
         offer    = (cmd_take == 4'd0) ? (4'd1 << partition) : 4'd0;
-        offer_word = {CMD_MEM_RD[2:0], 4'b0, bank, 28'b0, address[7:0]};
+        offer_word = {CMD_MEM_RD, 4'b0, bank, 28'b0, address[7:0]};
       end
 
       S_RESTORE: begin

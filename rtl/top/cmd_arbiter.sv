@@ -4,7 +4,7 @@ module cmd_arbiter (
   input  logic            scan_en,
 
   input  logic [2:0]      source_valid,
-  input  logic [2:0][46:0] source_word,
+  input  logic [2:0][47:0] source_word,
   output logic [2:0]      source_take,
 
   output logic            cmd_valid,
@@ -19,7 +19,7 @@ module cmd_arbiter (
   logic        sent_q;
   logic [3:0]  held;
   logic        valid_q;
-  logic [46:0] word_q;
+  logic [47:0] word_q;
 
   logic [1:0]  turn;
   logic [1:0]  pick;
@@ -29,9 +29,9 @@ module cmd_arbiter (
   logic        read_slot;
   logic        push;
   logic        pop;
-  logic [46:0] picked;
+  logic [47:0] picked;
   logic [1:0]  slot_clk;
-  logic [46:0] slot [2];
+  logic [47:0] slot [2];
 
   // round-robin over the sources
   always_comb begin
@@ -65,7 +65,7 @@ module cmd_arbiter (
       .gated_clk   (slot_clk[i])
     );
 
-    logic [46:0] word;
+    logic [47:0] word;
 
     always_ff @(posedge slot_clk[i]) begin
       word <= picked;
@@ -125,6 +125,6 @@ module cmd_arbiter (
 
   assign holding = push || (held != 4'd0);
   assign cmd_valid = valid_q;
-  assign cmd_data = {1'b0, word_q[46:44], 16'b0, word_q[43:0]};
+  assign cmd_data = {word_q[47:44], 16'b0, word_q[43:0]};
 
 endmodule

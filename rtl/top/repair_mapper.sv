@@ -18,13 +18,23 @@ module repair_mapper
   input  logic [1:0]           done_directions,
   output logic [3:0]           release_store,
 
+  input  logic [1:0][31:0]     vref_valid,
+
   output logic                 complete,
   output logic [4:0]           complete_pc,
+  output logic                 extra_read,
+  output logic [4:0]           extra_read_pc,
   output logic [15:0]          fail_count,
 
   output logic [3:0]           cmd_valid,
-  output logic [46:0]          cmd_word,
+  output logic [47:0]          cmd_word,
   input  logic [3:0]           cmd_take,
+
+  input  logic                 mask_read,
+  input  logic [6:0]           mask_address,
+  input  logic                 mask_direction,
+  output logic                 mask_data_valid,
+  output logic [9:0]           mask_data,
 
   input  logic                 dec_read,
   input  logic                 dec_select,
@@ -84,6 +94,7 @@ module repair_mapper
   logic [1:0]             drain;
   logic [39:0]            work;
   logic [1:0][39:0]       mask;
+  logic [1:0]             stored_valid;
   logic [3:0]             byte_repaired;
   logic [3:0]             byte_unrepairable;
   logic [3:0][3:0]        byte_lane;
@@ -160,6 +171,15 @@ module repair_mapper
   logic                   fetch_d2;
   logic [1:0]             fetch_byte_d1;
   logic [1:0]             fetch_byte_d2;
+
+  logic                   mask_pending;
+  logic [6:0]             mask_address_q;
+  logic                   mask_direction_q;
+  logic                   mask_issue;
+  logic                   mask_d1;
+  logic                   mask_d2;
+  logic                   mask_d3;
+  logic [9:0]             mask_data_q;
 
   logic                   dec_pending;
   logic                   dec_select_q;
@@ -268,9 +288,11 @@ module repair_mapper
       op_valid       <= 1'b0;
       item           <= '0;
       drain          <= '0;
+      extra_read     <= 1'b0;
     end else begin
       release_store <= '0;
       op_valid      <= 1'b0;
+      extra_read    <= 1'b0;
 
       if (m1_done) begin
         waiting[m1_done_partition] <= 1'b1;
@@ -346,6 +368,7 @@ module repair_mapper
           if (drain == 2'd2) begin
             release_store[part] <= 1'b1;
             repair_pending[pc]  <= 1'b1;
+            extra_read          <= (directions == 2'b11) && (byte_unrepairable != 4'd0);
             back_state          <= B_IDLE;
           end
         end
@@ -370,14 +393,20 @@ module repair_mapper
       for (int b = 0; b < 4; b++) begin
         if (fetch_byte_d2 == 2'(b)) begin
           if (!directions[0]) begin
-            mask[0][10 * b +: 10] <= ram_read_data[0][25:16];
+            mask[0][10 * b +: 10] <= ram_read_data[0][25:16] & {10{stored_valid[0]}};
           end
 
           if (!directions[1]) begin
-            mask[1][10 * b +: 10] <= ram_read_data[0][15:6];
+            mask[1][10 * b +: 10] <= ram_read_data[0][15:6] & {10{stored_valid[1]}};
           end
         end
       end
+    end
+
+    // stored lanes count only where the direction's Vref valid bit is set. The bit of a direction
+    // that is not in the run holds still while the PC is busy.
+    if (back_state == B_FETCH) begin
+      stored_valid <= {vref_valid[1][pc], vref_valid[0][pc]};
     end
 
     if (back_state == B_REPAIR) begin
@@ -566,16 +595,19 @@ module repair_mapper
   end
 
   assign cmd_word = word_apply
-                  ? {CMD_APPLY[2:0], 1'b0, word_pc, 37'b0, 3'b100}
-                  : {CMD_LOAD_RPR[2:0], 1'b0, word_pc, 2'b0, word_byte, 31'b0, word_enable, word_lane};
+                  ? {CMD_APPLY, 1'b0, word_pc, 37'b0, 3'b100}
+                  : {CMD_LOAD_RPR, 1'b0, word_pc, 2'b0, word_byte, 31'b0, word_enable, word_lane};
   assign complete = (send_state == P_APPLY) && send_taken;
   assign complete_pc = send_pc;
+  assign extra_read_pc = pc;
 
   // memory port priority
   // a run's map writes end before the next run fetches, so a fetch never waits
   assign fetch_issue = (back_state == B_FETCH);
   assign send_issue = (send_state == P_READ) && !map_write && !fetch_issue;
-  assign dec_issue[0] = dec_pending && !dec_select_q && !map_write && !fetch_issue && (send_state != P_READ);
+  assign mask_issue = mask_pending && !map_write && !fetch_issue && (send_state != P_READ);
+  assign dec_issue[0] = dec_pending && !dec_select_q && !map_write && !fetch_issue && (send_state != P_READ)
+                     && !mask_pending;
   assign dec_issue[1] = dec_pending && dec_select_q && !log_write;
 
   always_ff @(posedge clk) begin
@@ -597,6 +629,23 @@ module repair_mapper
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      mask_pending <= 1'b0;
+    end else if (mask_read) begin
+      mask_pending <= 1'b1;
+    end else if (mask_issue) begin
+      mask_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mask_read) begin
+      mask_address_q   <= mask_address;
+      mask_direction_q <= mask_direction;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       ram_enable <= '0;
       ram_write  <= '0;
       dec_d1     <= '0;
@@ -607,8 +656,11 @@ module repair_mapper
       send_d3    <= 1'b0;
       fetch_d1   <= 1'b0;
       fetch_d2   <= 1'b0;
+      mask_d1    <= 1'b0;
+      mask_d2    <= 1'b0;
+      mask_d3    <= 1'b0;
     end else begin
-      ram_enable[0] <= map_write || fetch_issue || send_issue || dec_issue[0];
+      ram_enable[0] <= map_write || fetch_issue || send_issue || mask_issue || dec_issue[0];
       ram_enable[1] <= log_write || dec_issue[1];
       ram_write[0]  <= map_write;
       ram_write[1]  <= log_write;
@@ -620,6 +672,9 @@ module repair_mapper
       send_d3       <= send_d2;
       fetch_d1      <= fetch_issue;
       fetch_d2      <= fetch_d1;
+      mask_d1       <= mask_issue;
+      mask_d2       <= mask_d1;
+      mask_d3       <= mask_d2;
     end
   end
 
@@ -641,6 +696,8 @@ module repair_mapper
       ram_address[0] <= {1'b0, pc, item};
     end else if (send_issue) begin
       ram_address[0] <= {1'b0, send_pc, send_byte};
+    end else if (mask_issue) begin
+      ram_address[0] <= {1'b0, mask_address_q};
     end else if (dec_issue[0]) begin
       ram_address[0] <= dec_address_q;
     end
@@ -663,6 +720,16 @@ module repair_mapper
 
   assign dec_data_valid = |dec_d3;
   assign dec_data = dec_data_q;
+
+  // the other direction's narrow lanes, for a MASK command
+  always_ff @(posedge clk) begin
+    if (mask_d2) begin
+      mask_data_q <= mask_direction_q ? ram_read_data[0][15:6] : ram_read_data[0][25:16];
+    end
+  end
+
+  assign mask_data_valid = mask_d3;
+  assign mask_data = mask_data_q;
 
   // bits that no word sets stay out of the write registers
   assign ram_write_data[0] = {map_data_q, 6'b0};

@@ -76,15 +76,22 @@ module trn_top
   logic [4:0]           grant_pc;
   logic [1:0]           grant_directions;
   logic [1:0][31:0]     vref_valid;
+  logic                 extra_read;
+  logic [4:0]           extra_read_pc;
+  logic                 mask_read;
+  logic [6:0]           mask_address;
+  logic                 mask_direction;
+  logic                 mask_data_valid;
+  logic [9:0]           mask_data;
 
   logic [3:0]           seq_cmd_valid;
-  logic [46:0]          seq_cmd_word;
+  logic [47:0]          seq_cmd_word;
   logic [3:0]           seq_cmd_take;
   logic [3:0]           dec_cmd_valid;
-  logic [46:0]          dec_cmd_word;
+  logic [47:0]          dec_cmd_word;
   logic [3:0]           dec_cmd_take;
   logic [3:0]           map_cmd_valid;
-  logic [46:0]          map_cmd_word;
+  logic [47:0]          map_cmd_word;
   logic [3:0]           map_cmd_take;
 
   logic [3:0]           cmd_valid;
@@ -292,12 +299,20 @@ module trn_top
     .restore_pc         (restore_pc),
     .complete           (complete),
     .complete_pc        (complete_pc),
+    .extra_read         (extra_read),
+    .extra_read_pc      (extra_read_pc),
     .link_pending       (arbiter_holding),
+    .vref_valid         (vref_valid),
     .pc_busy            (pc_busy),
     .pc_trained         (pc_trained),
     .grant_valid        (grant_valid),
     .grant_pc           (grant_pc),
     .grant_directions   (grant_directions),
+    .mask_read          (mask_read),
+    .mask_address       (mask_address),
+    .mask_direction     (mask_direction),
+    .mask_data_valid    (mask_data_valid),
+    .mask_data          (mask_data),
     .cmd_valid          (seq_cmd_valid),
     .cmd_word           (seq_cmd_word),
     .cmd_take           (seq_cmd_take)
@@ -359,12 +374,20 @@ module trn_top
     .done_pc         (done_pc),
     .done_directions (done_directions),
     .release_store   (release_store),
+    .vref_valid      (vref_valid),
     .complete        (complete),
     .complete_pc     (complete_pc),
+    .extra_read      (extra_read),
+    .extra_read_pc   (extra_read_pc),
     .fail_count      (fail_count),
     .cmd_valid       (map_cmd_valid),
     .cmd_word        (map_cmd_word),
     .cmd_take        (map_cmd_take),
+    .mask_read       (mask_read),
+    .mask_address    (mask_address),
+    .mask_direction  (mask_direction),
+    .mask_data_valid (mask_data_valid),
+    .mask_data       (mask_data),
     .dec_read        (map_read),
     .dec_select      (map_select),
     .dec_address     (map_address),
@@ -436,22 +459,22 @@ module trn_top
   // alone, and the relays carry only the bits that the far side uses.  A relay
   // opens its link a cycle after its reset ends, as the partition does.
   for (genvar p = 0; p < 4; p++) begin : g_relay
-    logic [46:0] cmd_word;
+    logic [47:0] cmd_word;
     logic [53:0] res_word;
 
-    link_relay #(.WIDTH(47)) u_cmd_relay (
+    link_relay #(.WIDTH(48)) u_cmd_relay (
       .clk       (core_clk),
       .rst_n     (part_rst_n[p]),
       .scan_en   (scan_en),
       .in_valid  (cmd_valid[p]),
-      .in_data   ({cmd_data[p][62:60], cmd_data[p][43:0]}),
+      .in_data   ({cmd_data[p][63:60], cmd_data[p][43:0]}),
       .in_ready  (cmd_ready[p]),
       .out_valid (part_cmd_valid[p]),
       .out_data  (cmd_word),
       .out_ready (part_cmd_ready[p])
     );
 
-    assign part_cmd_data[p] = {1'b0, cmd_word[46:44], 16'b0, cmd_word[43:0]};
+    assign part_cmd_data[p] = {cmd_word[47:44], 16'b0, cmd_word[43:0]};
 
     link_relay #(.WIDTH(54)) u_res_relay (
       .clk       (core_clk),
