@@ -536,7 +536,7 @@ def spare_case():
         retrain(1 << 27 | 1 << 31, READ | WRITE, AFTER_RESPONSE),
         checkpoint(),
     ]
-    return Case("spare", registers, phy, requests, read_results=(13,),
+    return Case("spare", registers, phy, requests, read_counters=(13,), read_results=(13,),
                 read_summaries=(0, 2, 9, 13, 20, 22, 27, 31))
 
 
