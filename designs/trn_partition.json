@@ -60,7 +60,8 @@
       "+test=saturation",
       "+test=sweep",
       "+test=loads",
-      "+test=reset"
+      "+test=reset",
+      "+test=spare"
     ],
     "timescale": "1ns/1ps"
   },

@@ -79,7 +79,8 @@
     "plusargs": [
       "+test=workload",
       "+test=cases +cases=search +registers +busy +link_resets +shared_reads +command_backlog",
-      "+test=cases +cases=service +core_resets +reset_in_training +cut_marking"
+      "+test=cases +cases=service +core_resets +reset_in_training +cut_marking",
+      "+test=cases +cases=spare +verilator+rand+reset+2 +first_access"
     ],
     "timescale": "1ns/1ps"
   },

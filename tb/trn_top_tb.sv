@@ -364,12 +364,22 @@ module trn_top_tb;
     longint limit;
     logic [63:0] status;
     int mismatches;
+    int owed_polls;
     limit = core_cycle + 400_000;
     mismatches = 0;
+    owed_polls = 0;
     link.wait_idle();
     forever begin
       register_read(REG_STATUS, '0, 0, status);
       check_status(status);
+      if (status[31:0] == 0 && phy.runs_idle() && phy.extra_reads_owed() != 0) begin
+        owed_polls++;
+        if (owed_polls == 3) begin
+          fail($sformatf("%s: STATUS 0x%0h shows every PC idle, PCs 0x%0h owe a read run", what,
+                         status, phy.extra_reads_owed()));
+          phy.drop_extra_reads();
+        end
+      end
       if (status[31:0] == 0 && phy.all_idle()) begin
         if (status[63:32] == trained_mask()[63:32])
           break;
@@ -512,16 +522,30 @@ module trn_top_tb;
     end
   endtask
 
+  // register of each config.hex line
+  function automatic logic [15:0] case_register(int line);
+    case (line)
+      0: return REG_DWELL;
+      1: return REG_SETTLE;
+      2: return REG_THRESHOLD;
+      3: return REG_VREF_STEPS;
+      4: return REG_VREF_START;
+      5: return REG_VREF_INC;
+      6: return REG_START_CODE;
+      7: return REG_PAT_MODE;
+      8: return REG_PAT_SEED;
+      9: return REG_PAT_LATENCY;
+      10: return REG_MIN_WIDTH;
+      default: return REG_MAX_ACTIVE;
+    endcase
+  endfunction
+
   task automatic configure_case();
-    logic [15:0] order [12];
-    order = '{REG_DWELL, REG_SETTLE, REG_THRESHOLD, REG_VREF_STEPS, REG_VREF_START,
-              REG_VREF_INC, REG_START_CODE, REG_PAT_MODE, REG_PAT_SEED, REG_PAT_LATENCY,
-              REG_MIN_WIDTH, REG_MAX_ACTIVE};
     for (int k = 0; k < config_registers; k++)
-      write_posted(order[k], case_files.config_words[k], ST_OK);
+      write_posted(case_register(k), case_files.config_words[k], ST_OK);
     link.wait_idle();
     for (int k = 0; k < config_registers; k++)
-      shadow[order[k][3:0]] = case_files.config_words[k];
+      shadow[case_register(k)] = case_files.config_words[k];
     apply_registers();
   endtask
 
@@ -611,9 +635,51 @@ module trn_top_tb;
           check_counters(checkpoint);
           checkpoint++;
         end
+        4'd3: power_up_scramble(line[63:0], index);
         default: fail($sformatf("request %0d: unknown action %0d", index, line[139:136]));
       endcase
     end
+  endtask
+
+  // The bench cannot write the design's memories or registers, so the scramble is the
+  // simulator's random initial state, and the seed of the case line goes unused. It can only
+  // come before the first run, and the reads show that the memories came up scrambled.
+  task automatic power_up_scramble(logic [63:0] seed, int index);
+    int ids [136];
+    int set_bits;
+    int valid_bits;
+    int started;
+    started = 0;
+    for (int pc = 0; pc < pc_count; pc++)
+      started += phy.pattern_starts[pc];
+    if (cases_run > 0 || started > 0) begin
+      fail($sformatf("request %0d: a power-up scramble can only come first in a run", index));
+      return;
+    end
+    for (int word = 0; word < 128; word++)
+      ids[word] = memory_read(MEM_REPAIR_MAP, 0, 0, word, ST_OK, 0, '0,
+                              $sformatf("repair_map word %0d after power-up", word));
+    for (int word = 0; word < 8; word++)
+      ids[128 + word] = memory_read(word < 4 ? MEM_TRAINED_RD : MEM_TRAINED_WR, 0, 0,
+                                    160 + word % 4, ST_OK, 0, '0,
+                                    $sformatf("Vref word %0d after power-up", word));
+    set_bits = 0;
+    valid_bits = 0;
+    foreach (ids[k]) begin
+      logic [3:0] status;
+      logic [63:0] value;
+      link.wait_answer(ids[k], status, value);
+      if (k < 128)
+        set_bits += $countones(value[31:6]);
+      else
+        for (int c = 0; c < 8; c++)
+          valid_bits += int'(value[8 * c + 7]);
+    end
+    note($sformatf("power-up (case seed 0x%0h unused): %0d narrow-lane bits set in repair_map, %0d of 64 Vref valid bits set",
+                   seed, set_bits, valid_bits));
+    if (set_bits == 0)
+      fail("power-up scramble: repair_map reads all zero, so the run needs the simulator's random initial state");
+    phy.forget_stored_lanes();
   endtask
 
   // PCs whose banks and memory words are read back, as the case names them
@@ -1157,6 +1223,97 @@ module trn_top_tb;
     check_phy_state(retrained);
   endtask
 
+  // an answer that never comes fails here rather than at the watchdog
+  task automatic wait_answer_within(int id, int cycles, string what, output logic [3:0] status,
+                                    output logic [63:0] value);
+    longint limit;
+    limit = core_cycle + cycles;
+    while (!link.answered.exists(id) && !link.dropped.exists(id) && core_cycle < limit)
+      @(posedge core_clk);
+    if (!link.answered.exists(id) && !link.dropped.exists(id)) begin
+      fail($sformatf("%s: no answer within %0d core cycles", what, cycles));
+      finish_run();
+    end
+    link.wait_answer(id, status, value);
+  endtask
+
+  // Each reset alone and both together, asserted while reads of every partition's result bank
+  // are in flight. Requests already queued go out in the first cycle that cfg_rx_ready allows:
+  // the case's register values, which the top passes to every partition, then a read of each
+  // partition. A read run of one PC in each partition then trains with the values written
+  // after the last reset, one step long to keep the run short.
+  task automatic first_access_after_resets();
+    logic [31:0] retrained;
+    logic [63:0] expected [4];
+    int ids [$];
+    logic [3:0] status;
+    logic [63:0] value;
+    int id;
+    retrained = 32'h8040_2010;
+    configure_case();
+    link.rx_gap_percent = 0;
+    for (int p = 0; p < four; p++) begin
+      id = memory_read(MEM_PARTITION, p, 9, 80 + p, ST_OK, 0, '0,
+                       $sformatf("partition %0d result bank 1 word %0d", p, 80 + p));
+      wait_answer_within(id, 4000, "result bank read before the resets", status, expected[p]);
+    end
+
+    for (int kind = 0; kind < 3; kind++) begin
+      string name;
+      name = kind == 0 ? "core reset" : kind == 1 ? "link reset" : "core and link reset";
+
+      // reads in flight when the reset comes
+      for (int k = 0; k < 8; k++)
+        void'(memory_read(MEM_PARTITION, k % 4, 9, 80 + k % 4, ST_OK, 1, expected[k % 4],
+                          $sformatf("partition %0d read before the %s", k % 4, name)));
+      while (link.owed.size() < 3)
+        @(posedge cfg_clk);
+      between_cfg_edges();
+      if (kind != 1)
+        core_rst_n = 1'b0;
+      if (kind != 0)
+        cfg_rst_n = 1'b0;
+      while (cfg_rx_ready !== 1'b0)
+        @(posedge cfg_clk);
+
+      // queued during the reset, sent as soon as it ends
+      ids.delete();
+      write_posted(REG_DWELL, 64'd36, ST_OK);
+      write_posted(REG_VREF_STEPS, 64'd1, ST_OK);
+      for (int k = 0; k < config_registers; k++)
+        if (k != 0 && k != 3)
+          write_posted(case_register(k), case_files.config_words[k], ST_OK);
+      for (int p = 0; p < four; p++)
+        ids.push_back(memory_read(MEM_PARTITION, p, 9, 80 + p, ST_OK, 1, expected[p],
+                                  $sformatf("partition %0d read in the first cycle after the %s", p,
+                                            name)));
+      repeat (10) @(posedge cfg_clk);
+      repeat (10) @(posedge core_clk);
+      fork
+        if (kind != 1) begin
+          between_core_edges();
+          core_rst_n = 1'b1;
+        end
+        if (kind != 0) begin
+          between_cfg_edges();
+          cfg_rst_n = 1'b1;
+        end
+      join
+      if (kind != 1)
+        reset_registers();
+      foreach (ids[k])
+        wait_answer_within(ids[k], 4000, $sformatf("read after the %s", name), status, value);
+      link.wait_idle();
+    end
+    for (int k = 0; k < config_registers; k++)
+      shadow[case_register(k)] = case_files.config_words[k];
+    shadow[REG_DWELL] = 64'd36;
+    shadow[REG_VREF_STEPS] = 64'd1;
+    apply_registers();
+    train_read(retrained, "read run after the resets");
+    link.rx_gap_percent = 15;
+  endtask
+
   task automatic train_read(logic [31:0] mask, string what);
     int id;
     logic [3:0] status;
@@ -1475,6 +1632,8 @@ module trn_top_tb;
       cut_marking();
     if ($test$plusargs("command_backlog"))
       command_backlog();
+    if ($test$plusargs("first_access"))
+      first_access_after_resets();
     link.wait_idle();
     repeat (20) @(posedge core_clk);
     finish_run();

@@ -142,7 +142,7 @@ module part_bench
 
   logic [63:0]  config_lines [20];
   logic [139:0] request_lines [256];
-  logic [15:0]  grant_lines [1024];
+  logic [63:0]  grant_lines [1024];
   logic [47:0]  eye_lines [MAX_EYES];
   logic [23:0]  best_lines [2560];
   logic [23:0]  last_lines [2560];
@@ -157,10 +157,12 @@ module part_bench
   logic [7:0] valid_low;
   int        checkpoints;
 
-  // runs of this partition: local PC, directions, start, stream offset, phase
-  int         run_pc [$];
-  logic [1:0] run_directions [$];
-  logic       run_trained [$];
+  // runs of this partition: local PC, directions, start, mask, stream offset, phase
+  int          run_pc [$];
+  logic [1:0]  run_directions [$];
+  logic        run_trained [$];
+  logic        run_masked [$];
+  logic [39:0] run_mask [$];
   int         run_offset [$];
   int         run_in_phase [$];
   int         phases;
@@ -201,6 +203,7 @@ module part_bench
     settings.pat_mode = int'(config_lines[7]);
     settings.pat_seed = int'(config_lines[8]);
     settings.pat_latency = int'(config_lines[9]);
+    settings.min_width = int'(config_lines[10]);
     case_pcs = int'(config_lines[12]);
     valid_low = config_lines[13][8 * part +: 8];
     requests = int'(config_lines[14]);
@@ -266,13 +269,15 @@ module part_bench
     run_pc.delete();
     run_directions.delete();
     run_trained.delete();
+    run_masked.delete();
+    run_mask.delete();
     run_offset.delete();
     run_in_phase.delete();
     offset = 0;
     phase = 0;
     phase_end = phase_grants[0];
     for (int g = 0; g < grants; g++) begin
-      logic [15:0] line;
+      logic [63:0] line;
       line = grant_lines[g];
       while (phase < phases - 1 && g >= phase_end) begin
         phase++;
@@ -282,6 +287,8 @@ module part_bench
         run_pc.push_back(line[4:0] % 8);
         run_directions.push_back(line[9:8]);
         run_trained.push_back(line[12]);
+        run_masked.push_back(line[13]);
+        run_mask.push_back(line[55:16]);
         run_offset.push_back(offset);
         run_in_phase.push_back(phase);
       end
@@ -310,8 +317,8 @@ module part_bench
       u_phy.set_eye(c, d, v, l, eye_lines[((top_pc(c) * 2 + d) * settings.vref_steps + v) * PC_LANES + l]);
     end
     u_phy.check_pattern({case_path, "pattern.hex"}, settings);
-    $display("case %s partition %0d: %0d runs in %0d phases, %0d steps, dwell %0d", name, part, run_pc.size(),
-             phases, settings.vref_steps, settings.dwell);
+    $display("case %s partition %0d: %0d runs in %0d phases, %0d steps, dwell %0d, min width %0d", name, part,
+             run_pc.size(), phases, settings.vref_steps, settings.dwell, settings.min_width);
     return 1;
   endfunction
 
@@ -341,6 +348,7 @@ module part_bench
     u_cmd.push(cfg_word(REG_PAT_MODE, s.pat_mode));
     u_cmd.push(cfg_word(REG_PAT_SEED, s.pat_seed));
     u_cmd.push(cfg_word(REG_PAT_LATENCY, s.pat_latency));
+    u_cmd.push(cfg_word(REG_MIN_WIDTH, s.min_width));
     wait_sent();
   endtask
 
@@ -394,6 +402,12 @@ module part_bench
   int start_rpr [PCS];
   int start_pattern [PCS];
 
+  // A zero MASK that would be the PC's first since the reset is left out when masks_from_reset
+  // is set, so that the run ranks against the cleared mask.
+  bit masks_from_reset = 0;
+  bit mask_since_reset [PCS];
+  int masks_left_out = 0;
+
   task automatic start_run(int run);
     int c;
     c = run_pc[run];
@@ -402,6 +416,12 @@ module part_bench
     start_rpr[c] = u_phy.rpr_loads[c];
     start_pattern[c] = u_phy.pattern_starts[c];
     u_phy.run_probes[c] = 0;
+    if (run_masked[run] && masks_from_reset && !mask_since_reset[c] && run_mask[run] == 0)
+      masks_left_out++;
+    else if (run_masked[run]) begin
+      u_cmd.push(mask_word(c, run_mask[run]));
+      mask_since_reset[c] = 1;
+    end
     u_cmd.push(train_word(c, run_directions[run], run_trained[run]));
   endtask
 
@@ -490,6 +510,7 @@ module part_bench
     bit probed;
     bit loads_sent;
     bit retrained [PCS];
+    int masked [PCS];
     longint first_cycle;
 
     left = 0;
@@ -502,6 +523,7 @@ module part_bench
       current[c] = -1;
       done_seen[c] = u_res.done_count[c];
       retrained[c] = 0;
+      masked[c] = -1;
     end
     probed = 0;
     loads_sent = 0;
@@ -554,14 +576,23 @@ module part_bench
         loads_sent = 1;
       end
 
-      // TRAIN for a training PC, which the partition ignores
+      // TRAIN and MASK for a training PC, which the partition ignores. A mask of every lane,
+      // sent as the direction that ranks against the other's lanes reaches its second step,
+      // would leave every byte unrepairable from there on.
       if (mode == MODE_BUSY)
-        for (int c = 0; c < PCS; c++)
+        for (int c = 0; c < PCS; c++) begin
           if (current[c] >= 0 && !retrained[c] && u_phy.run_probes[c] >= 3) begin
             u_cmd.push(train_word(c, 2'b01, 1'b0));
+            u_cmd.push(mask_word(c, '1));
             u_cmd.push(train_word(c, 2'b10, 1'b1));
             retrained[c] = 1;
           end
+          if (current[c] >= 0 && masked[c] != current[c] && u_phy.step[c] == 1
+              && (u_phy.pattern_direction[c] || run_directions[current[c]] != 2'b11)) begin
+            u_cmd.push(mask_word(c, '1));
+            masked[c] = current[c];
+          end
+        end
     end
     if (left > 0)
       fail($sformatf("phase %0d: %0d runs did not finish", phase, left));

@@ -16,6 +16,7 @@ package part_bench_pkg;
   localparam logic [3:0] CMD_LOAD_VREF = 4'h5;
   localparam logic [3:0] CMD_LOAD_RPR = 4'h6;
   localparam logic [3:0] CMD_APPLY = 4'h7;
+  localparam logic [3:0] CMD_MASK = 4'h8;
 
   // result word types
   localparam logic [3:0] RES_RESULT = 4'h1;
@@ -35,6 +36,7 @@ package part_bench_pkg;
   localparam logic [11:0] REG_PAT_MODE = 12'h00A;
   localparam logic [11:0] REG_PAT_SEED = 12'h00B;
   localparam logic [11:0] REG_PAT_LATENCY = 12'h00C;
+  localparam logic [11:0] REG_MIN_WIDTH = 12'h00D;
 
   // memory banks of MEM_RD
   localparam int BANK_RESULT_LAST = 8;
@@ -51,6 +53,7 @@ package part_bench_pkg;
     int pat_mode;
     int pat_seed;
     int pat_latency;
+    int min_width;
   } settings_t;
 
   function automatic settings_t reset_settings();
@@ -65,6 +68,7 @@ package part_bench_pkg;
     s.pat_mode = 2;
     s.pat_seed = 32'h7fff_ffff;
     s.pat_latency = 8;
+    s.min_width = 12;
     return s;
   endfunction
 
@@ -76,7 +80,8 @@ package part_bench_pkg;
     MODE_PLAIN,
     MODE_RESET,
     MODE_LOADS,
-    MODE_BUSY
+    MODE_BUSY,
+    MODE_MASKS
   } test_mode_t;
 
   // command words
@@ -100,6 +105,15 @@ package part_bench_pkg;
     word[42:40] = 3'(pc);
     word[34] = from_trained;
     word[33:32] = directions;
+    return word;
+  endfunction
+
+  function automatic logic [63:0] mask_word(int pc, logic [39:0] narrow);
+    logic [63:0] word;
+    word = '0;
+    word[63:60] = CMD_MASK;
+    word[42:40] = 3'(pc);
+    word[39:0] = narrow;
     return word;
   endfunction
 

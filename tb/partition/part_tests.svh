@@ -233,6 +233,7 @@
     if (settings.pat_mode != defaults.pat_mode) u_cmd.push(cfg_word(REG_PAT_MODE, settings.pat_mode));
     if (settings.pat_seed != defaults.pat_seed) u_cmd.push(cfg_word(REG_PAT_SEED, settings.pat_seed));
     if (settings.pat_latency != defaults.pat_latency) u_cmd.push(cfg_word(REG_PAT_LATENCY, settings.pat_latency));
+    if (settings.min_width != defaults.min_width) u_cmd.push(cfg_word(REG_MIN_WIDTH, settings.min_width));
     wait_sent();
   endtask
 
@@ -242,6 +243,18 @@
       return;
     reset_partition(10);
     u_res.clear();
+
+    // masks of every lane before a reset, which must clear them
+    if (mode == MODE_MASKS) begin
+      for (int c = 0; c < PCS; c++) begin
+        u_cmd.push(mask_word(c, '1));
+        mask_since_reset[c] = 0;
+      end
+      wait_sent();
+      wait_cycles(64);
+      reset_partition(10);
+      masks_from_reset = 1;
+    end
     if (mode == MODE_RESET)
       interrupted_run();
     else
@@ -256,6 +269,8 @@
     // the repairs loaded before the run are still there
     if (mode == MODE_LOADS)
       apply_check(0, 1'b0, 3'b100, 0, '1);
+    if (mode == MODE_MASKS)
+      $display("%0d runs ranked against the masks that the reset cleared", masks_left_out);
     check_banks(pcs, full);
   endtask
 
@@ -304,6 +319,10 @@
       "reset": begin
         cases.push_back("valid_low");
         mode = MODE_RESET;
+      end
+      "spare": begin
+        cases.push_back("spare_partition");
+        mode = MODE_MASKS;
       end
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -116,6 +116,13 @@ module phy_model
   int          best_lanes [PCS];
   int          best_width [PCS];
 
+  // narrow lanes, lane j of byte b at bit 10b + j, of the other direction (which the open
+  // direction ranks against), the open step, the best step so far and read's chosen step
+  logic [39:0] other_narrow [PCS];
+  logic [39:0] step_narrow [PCS];
+  logic [39:0] best_narrow [PCS];
+  logic [39:0] read_narrow [PCS];
+
   // errors in the open window and in each step of the direction
   int unsigned window_errors [LANES];
   int unsigned noise_errors [LANES];
@@ -137,10 +144,13 @@ module phy_model
   int          trained_width [2][LANES];
   bit          trained_bit [PCS];
   logic [9:0]  narrow_lanes [2][BYTES];
+  bit          narrow_known [2][BYTES];
+  bit          extra_read_due [PCS];
   logic        repair_known [BYTES];
   logic        repair_expected_enable [BYTES];
   logic [3:0]  repair_expected_lane [BYTES];
   logic [9:0]  repair_before_narrow [2][BYTES];
+  bit          repair_before_narrow_known [2][BYTES];
   logic        repair_before_known [BYTES];
   logic        repair_before_enable [BYTES];
   logic [3:0]  repair_before_lane [BYTES];
@@ -196,6 +206,8 @@ module phy_model
       repair_known[b] = 1'b0;
       narrow_lanes[0][b] = '0;
       narrow_lanes[1][b] = '0;
+      narrow_known[0][b] = 0;
+      narrow_known[1][b] = 0;
       repair_expected_enable[b] = 1'b0;
       repair_expected_lane[b] = 4'd0;
     end
@@ -213,7 +225,10 @@ module phy_model
         restore_done[pc][k] = 0;
       end
       repair_due[pc] = 0;
+      extra_read_due[pc] = 0;
       load_strobes[pc] = 0;
+      other_narrow[pc] = '0;
+      read_narrow[pc] = '0;
     end
     for (int lane = 0; lane < lane_total; lane++) begin
       pass_now[lane] = 0;
@@ -322,9 +337,41 @@ module phy_model
 
   function automatic bit all_idle();
     for (int pc = 0; pc < pc_count; pc++)
+      if (run_on[pc] || repair_due[pc] || extra_read_due[pc])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit runs_idle();
+    for (int pc = 0; pc < pc_count; pc++)
       if (run_on[pc] || repair_due[pc])
         return 0;
     return 1;
+  endfunction
+
+  function automatic void drop_extra_reads();
+    for (int pc = 0; pc < pc_count; pc++)
+      extra_read_due[pc] = 0;
+  endfunction
+
+  function automatic logic [31:0] extra_reads_owed();
+    logic [31:0] owed;
+    for (int pc = 0; pc < pc_count; pc++)
+      owed[pc] = extra_read_due[pc];
+    return owed;
+  endfunction
+
+  // after power-up the memories and Vref valid bits hold whatever the simulator drew
+  function automatic void forget_stored_lanes();
+    for (int pc = 0; pc < pc_count; pc++)
+      for (int d = 0; d < two; d++) begin
+        vref_known[d][pc] = 0;
+        trained_known[d][pc] = 0;
+      end
+    for (int b = 0; b < byte_total; b++) begin
+      narrow_known[0][b] = 0;
+      narrow_known[1][b] = 0;
+    end
   endfunction
 
   function automatic void finish_case_runs();
@@ -337,6 +384,10 @@ module phy_model
         fail($sformatf("PC %0d: run still open", pc));
       if (repair_due[pc])
         fail($sformatf("PC %0d: no phy_rpr_load after its run", pc));
+      if (extra_read_due[pc])
+        fail($sformatf("PC %0d: a run of both directions left a byte unrepairable, and no read run followed",
+                       pc));
+      extra_read_due[pc] = 0;
     end
     expected_runs.delete();
   endfunction
@@ -379,8 +430,12 @@ module phy_model
             vref_known[d][pc] = 0;
             trained_known[d][pc] = 0;
           end
-        for (int b = pc * 4; b < pc * four + four; b++)
+        for (int b = pc * 4; b < pc * four + four; b++) begin
           repair_known[b] = 0;
+          for (int d = 0; d < two; d++)
+            if (run_directions[pc][d])
+              narrow_known[d][b] = 0;
+        end
       end
     end
     for (int pc = 0; pc < pc_count; pc++) begin
@@ -389,6 +444,7 @@ module phy_model
       window_cycles[pc] = 0;
       pattern_dir[pc] = 0;
       trained_bit[pc] = 0;
+      extra_read_due[pc] = 0;
     end
     expected_runs.delete();
   endfunction
@@ -403,6 +459,8 @@ module phy_model
       for (int b = pc * 4; b < pc * four + four; b++) begin
         narrow_lanes[0][b] = repair_before_narrow[0][b];
         narrow_lanes[1][b] = repair_before_narrow[1][b];
+        narrow_known[0][b] = repair_before_narrow_known[0][b];
+        narrow_known[1][b] = repair_before_narrow_known[1][b];
         repair_known[b] = repair_before_known[b];
         repair_expected_enable[b] = repair_before_enable[b];
         repair_expected_lane[b] = repair_before_lane[b];
@@ -507,7 +565,9 @@ module phy_model
     end
   endfunction
 
-  // step results, figure and best step
+  // Step results, figure and best step. The lanes narrow at the step are joined with the other
+  // direction's. A healthy byte leaves out its spare, a repairable one its narrow lane, and an
+  // unrepairable one its spare, with every narrow lane 0 to 8 counted as having no eye.
   function automatic void finish_step(int pc);
     int widths [PC_LANES];
     int lanes_open;
@@ -521,30 +581,41 @@ module phy_model
         center[g] = start[g];
       end
       widths[lane] = lane_eye[g] ? right_edge[g] - left_edge[g] + 1 : 0;
+      step_narrow[pc][lane] = widths[lane] < min_width;
     end
     lanes_open = 0;
     smallest = 0;
     for (int b = 0; b < four; b++) begin
-      int skip;
-      skip = b * 10;
-      for (int j = 1; j < ten; j++)
-        if (widths[b * 10 + j] < widths[skip])
-          skip = b * 10 + j;
+      logic [9:0] joined;
+      logic [9:0] counted;
+      int narrow_count;
+      bit spare_sound;
+      joined = step_narrow[pc][10 * b +: 10] | other_narrow[pc][10 * b +: 10];
+      narrow_count = $countones(joined[8:0]);
+      spare_sound = !joined[9];
+      counted = 10'h1FF;
+      if (narrow_count == 1 && spare_sound)
+        counted = {1'b1, ~joined[8:0]};
       for (int j = 0; j < ten; j++) begin
         int w;
         w = widths[b * 10 + j];
-        if (b * 10 + j != skip && w > 0) begin
+        if (counted[j] && !(j < 9 && joined[j]) && w > 0) begin
           if (lanes_open == 0 || w < smallest)
             smallest = w;
           lanes_open++;
         end
       end
     end
+    if (trace)
+      note($sformatf("PC %0d direction %0d step %0d: %0d lanes, smallest %0d, narrow 0x%0h, other 0x%0h",
+                     pc, direction[pc], step[pc], lanes_open, smallest, step_narrow[pc],
+                     other_narrow[pc]));
     if (step[pc] == 0 || lanes_open > best_lanes[pc]
         || (lanes_open == best_lanes[pc] && smallest > best_width[pc])) begin
       best_step[pc] = step[pc];
       best_lanes[pc] = lanes_open;
       best_width[pc] = smallest;
+      best_narrow[pc] = step_narrow[pc];
       for (int lane = 0; lane < pc_lanes; lane++) begin
         int g;
         g = pc * PC_LANES + lane;
@@ -569,24 +640,38 @@ module phy_model
   endfunction
 
   // Repair of the run's bytes: the narrow lanes of the run's directions, and for a direction
-  // that the run does not train, those that its last run left in the byte's repair_map word.
+  // that the run does not train, those that its last run left in the byte's repair_map word where
+  // that direction's Vref valid bit is set, none where it is clear.
   function automatic void predict_repair(int pc);
+    bit unrepairable;
+    unrepairable = 0;
     for (int b = 0; b < four; b++) begin
       int byte_index;
       logic [9:0] narrow;
       int narrow_count;
       int narrow_lane;
+      bit known;
       byte_index = pc * 4 + b;
       repair_before_narrow[0][byte_index] = narrow_lanes[0][byte_index];
       repair_before_narrow[1][byte_index] = narrow_lanes[1][byte_index];
+      repair_before_narrow_known[0][byte_index] = narrow_known[0][byte_index];
+      repair_before_narrow_known[1][byte_index] = narrow_known[1][byte_index];
       repair_before_known[byte_index] = repair_known[byte_index];
       repair_before_enable[byte_index] = repair_expected_enable[byte_index];
       repair_before_lane[byte_index] = repair_expected_lane[byte_index];
       for (int d = 0; d < two; d++)
-        if (run_directions[pc][d])
+        if (run_directions[pc][d]) begin
           for (int j = 0; j < ten; j++)
             narrow_lanes[d][byte_index][j] = trained_width[d][pc * PC_LANES + b * 10 + j]
                                              < min_width;
+          narrow_known[d][byte_index] = 1;
+        end else if (vref_known[d][pc] && !vref_valid[d][pc]) begin
+          narrow_lanes[d][byte_index] = '0;
+          narrow_known[d][byte_index] = 1;
+        end else if (!vref_known[d][pc]) begin
+          narrow_known[d][byte_index] = 0;
+        end
+      known = narrow_known[0][byte_index] && narrow_known[1][byte_index];
       narrow = narrow_lanes[0][byte_index] | narrow_lanes[1][byte_index];
       narrow_count = 0;
       narrow_lane = 0;
@@ -595,12 +680,21 @@ module phy_model
           narrow_count++;
           narrow_lane = j;
         end
-      repair_known[byte_index] = 1'b1;
+      repair_known[byte_index] = known;
       repair_expected_enable[byte_index] = narrow_count == 1 && !narrow[9];
       repair_expected_lane[byte_index] = repair_expected_enable[byte_index] ? narrow_lane[3:0]
                                                                             : 4'd0;
+      if (known && (narrow_count > 1 || (narrow_count == 1 && narrow[9])))
+        unrepairable = 1;
     end
     repair_due[pc] = 1;
+
+    // the sequencer owes the PC one more read run
+    if (run_directions[pc] == 3 && unrepairable) begin
+      extra_read_due[pc] = 1;
+      if (trace)
+        note($sformatf("PC %0d: a byte is unrepairable, a read run is due", pc));
+    end
   endfunction
 
   // loads
@@ -633,6 +727,21 @@ module phy_model
                      phy_pat_mode[2 * p +: 2], phy_pat_seed[31 * p +: 31], pat_mode, pat_seed));
     direction_on[pc] = 1;
     direction[pc] = d;
+    other_narrow[pc] = '0;
+    if (run_directions[pc] == 3) begin
+      if (d == 1)
+        other_narrow[pc] = read_narrow[pc];
+    end else if (!vref_known[1 - d][pc]) begin
+      fail($sformatf("PC %0d: run of direction %0d, and the bench cannot tell the other direction's Vref valid bit",
+                     pc, d));
+    end else if (vref_valid[1 - d][pc]) begin
+      for (int b = 0; b < four; b++) begin
+        if (!narrow_known[1 - d][pc * 4 + b])
+          fail($sformatf("PC %0d: run of direction %0d, and the bench cannot tell byte %0d's stored lanes",
+                         pc, d, b));
+        other_narrow[pc][10 * b +: 10] = narrow_lanes[1 - d][pc * 4 + b];
+      end
+    end
     step[pc] = -1;
     probe[pc] = 0;
     window_open[pc] = 0;
@@ -678,6 +787,12 @@ module phy_model
         if (!expected_runs[k].matched && expected_runs[k].pc / 8 == pc / 8)
           fail($sformatf("PC %0d started before PC %0d, granted earlier in its partition", pc,
                          expected_runs[k].pc));
+      if (repair_due[pc])
+        fail($sformatf("PC %0d: a new run starts before the repair of its last run is loaded", pc));
+      if (extra_read_due[pc] && !expected_runs[found].directions[0])
+        fail($sformatf("PC %0d: the run after an unrepairable run of both directions has directions %0d",
+                       pc, expected_runs[found].directions));
+      extra_read_due[pc] = 0;
       expected_runs[found].matched = 1;
       run_on[pc] = 1;
       run_directions[pc] = expected_runs[found].directions;
@@ -711,6 +826,8 @@ module phy_model
       fail($sformatf("PC %0d direction %0d: final Vref code %0d, best step %0d has %0d", pc, d,
                      phy_vref_code[6 * pc +: 6], best_step[pc], vref_code_of(best_step[pc])));
     run_vref[d][pc] = vref_code_of(best_step[pc]);
+    if (d == 0)
+      read_narrow[pc] = best_narrow[pc];
     direction_on[pc] = 0;
     run_done_directions[pc] |= 1 << d;
     if (run_done_directions[pc] == run_directions[pc])

@@ -7,7 +7,7 @@ module trn_case;
   string        folder;
   logic [63:0]  config_words [20];
   logic [139:0] requests [MAX_REQUESTS];
-  logic [15:0]  grants [MAX_GRANTS];
+  logic [63:0]  grants [MAX_GRANTS];
   logic [23:0]  best [32 * 2 * 40];
   logic [23:0]  last [32 * 2 * 40];
   logic [63:0]  summary [32 * 2];
