@@ -31,11 +31,19 @@ relay stages on the partition links) and found faults 16 to 26, each with a
 worked case. It used the kit's wire and buffer data for the hauls of fault 22
 and a small model of the link rule for its buffer depth.
 
-The top testbench has three runs: workload, search (step choice, eye shapes,
-counts, a retrain from split eyes, register checks and link resets) and
+A fourth review read the amendment after the first full pass (the spare
+shared by both directions, the kit-update ECO, the fixed outlines and the
+top's static IR) with the requirements and the whole plan, worked cases by
+hand and ran nothing. It found faults A-1 to A-6.
+
+The top testbench has four runs: workload, search (step choice, eye shapes,
+counts, a retrain from split eyes, register checks and link resets),
 service (repairs, one-direction runs, thresholds, a PC with
-``phy_rx_valid`` low, retrain merging, core resets and restores). The
-partition testbench has eleven runs named after what they test. A check named in
+``phy_rx_valid`` low, retrain merging, core resets and restores) and spare
+(the shared-spare cases from a random power-up state, and an access in the
+first cycle after each reset). The partition testbench has twelve runs
+named after what they test. The model self-test is
+``python3 model/test_model.py``. A check named in
 the table is a check of the sign-off command at both levels. A row marked
 "passes" is covered by runs that pass on the RTL of the commit that the
 README names.
@@ -217,10 +225,12 @@ README names.
        figure, but one spare serves both directions, so the two directions
        can choose steps that together make a byte unrepairable.
      - medium
-     - None yet. It needs each PC controller to know the other direction's
-       narrow lanes when it ranks its steps.
-     - none yet
-     - open
+     - Each direction ranks a step against the union of its own narrow
+       lanes and the other direction's. The left-out lane is the one the
+       repair would replace, or the spare when it would replace none
+       (interface manual, Training). This is the RTL change after freeze.
+     - model self-test, partition spare, top spare
+     - passes
    * - 20
      - A core reset during result intake leaves the top's memories with parts
        of two runs, and a later restore loads centers and a Vref code of
@@ -284,3 +294,64 @@ README names.
        load. The end-of-direction load is bounded at 256 cycles.
      - top workload and search, partition counts
      - passes
+   * - A-1
+     - At boot, read ranked against an undefined ``repair_map`` word, and a
+       power-up word marking write lane 6 narrow moved read from a 30-code
+       step to a 14-code step. A run of both directions where write has lane
+       5 narrow at every step ended unrepairable although another read step
+       would have repaired it.
+     - high
+     - In a run of both directions read ranks on its own lanes and write on
+       read's. A run of one direction uses stored lanes only where the other
+       direction's Vref valid bit is set. A run of both directions that
+       leaves a byte unrepairable queues one extra read run, which ranks
+       against the write lanes just found.
+     - model self-test (cases d and e), partition spare, top spare from a
+       random power-up state, four-state check
+     - passes
+   * - A-2
+     - Read has lanes 3 and 5 narrow. Write step 9 (lane 3 with no eye)
+       outscored write step 7 (lane 8 at 20, the rest at 30) while being no
+       better, because an unrepairable byte still left out its narrowest
+       lane.
+     - medium
+     - An unrepairable byte leaves out the spare and counts every lane 0
+       to 8 that is narrow in the union as a lane without an eye.
+     - model self-test, partition spare, top spare
+     - passes
+   * - A-3
+     - With ``MIN_WIDTH`` 12, a step with lane 4 at 13 and the rest at 20
+       beat a step with every lane at 16, and lane 4 then served at 13.
+     - medium
+     - A healthy byte leaves out the spare. The second review's case (spare
+       at 10, lane 3 at 12, ``MIN_WIDTH`` 20) still picks the all-40 step.
+     - model self-test (cases b and c), partition spare, top spare
+     - passes
+   * - A-4
+     - No replacement of a banned cell fits its old slot, and legalizing
+       about 6,000 full adders a partition moves enough neighbours to use
+       up the 4% change budget before any timing repair.
+     - high
+     - The banned instances are counted on the frozen netlists first,
+       unchanged instances are locked during detailed placement, and the
+       removed full adders are listed under the frozen check's exceptions.
+     - ECO run record, ECO sign-off configurations
+     - open: the ECO has not yet run on the release candidate
+   * - A-5
+     - The partition could not judge narrow lanes (``MIN_WIDTH`` was beyond
+       its register range) or receive the other direction's lanes (40 bits,
+       where ``TRAIN`` had 38 free).
+     - low
+     - The partition holds ``MIN_WIDTH``, and the lanes come in a ``MASK``
+       command of their own ahead of ``TRAIN``.
+     - partition spare (``MIN_WIDTH`` 20 with a 15-code lane), top spare
+     - passes
+   * - A-6
+     - The ECO was to start only after both levels sign off, though the
+       top's IR item stays open as a fault of the check, and the ban named
+       three threshold flavours where the kit ships a fourth.
+     - low
+     - The ECO starts from the best routed databases with that item listed,
+       and the ban matches the cell names in every flavour.
+     - banned-cell count over every flavour, ECO run record
+     - open: the ECO has not yet run on the release candidate
