@@ -79,6 +79,9 @@ $(eval $(call synth_rule,top))
 # reference of flat timing across the hierarchy
 FLOW_ENV_top := FLOW_PHY_OUTPUT_MARGIN=25
 
+# the partition's layout sizes its phy outputs for the top's clock offset
+FLOW_ENV_partition := FLOW_PHY_OUTPUT_MARGIN=90
+
 # layout stages: $(1) level, $(2) stage, $(3) the previous stage's result
 define stage_rule
 $(call command_stamp,$(1)-$(2),$(FLOW_ENV_$(1)) $(call layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log))

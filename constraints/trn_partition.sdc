@@ -46,7 +46,15 @@ set half_period [expr {$core_period / 2.0}]
 # about 45 ps on an input and 65 ps on an output at SS
 set_input_delay {*}$outside -max 320 $phy_inputs
 set_input_delay {*}$outside -min 0 $phy_inputs
-set_output_delay {*}$outside -max 340 $phy_outputs
+# the layout flow keeps FLOW_PHY_OUTPUT_MARGIN ps more on the outputs, because
+# at the top the partition's clock pin leads the top's registers by less than
+# the partition's own mean insertion delay, which takes that time from the
+# top's port budget
+set phy_output_margin 0
+if {[info exists ::env(FLOW_PHY_OUTPUT_MARGIN)]} {
+  set phy_output_margin $::env(FLOW_PHY_OUTPUT_MARGIN)
+}
+set_output_delay {*}$outside -max [expr {340 + $phy_output_margin}] $phy_outputs
 set_output_delay {*}$outside -min 0 $phy_outputs
 
 # commands, results and synchronous reset
