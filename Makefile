@@ -211,6 +211,9 @@ clean-partition:
 clean-top:
 	rm -rf $(BUILD)/top $(HASH)/$(BUILD)/top $(HASH)/top-*
 
+# the kit-update ECO on the routed databases of both levels
+include eco/eco.mk
+
 # continuous integration, whose steps call the targets above
 CI_EQUIV_TARGET := equivalence-ci
 -include ci.mk

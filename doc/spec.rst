@@ -844,3 +844,133 @@ partitions set the shift time, 2,039 cycles at 100 MHz (20.4 us). Shift-mode
 timing on the routed levels meets setup by 4.7 ns in the partition and by
 312 ps at the top, with the same hold figures as the functional mode
 (run 008). No scan shift has been simulated.
+
+Kit-update ECO
+--------------
+
+The late kit update bans XOR2xp5, XNOR2xp5 and FAx1 in every library flavour
+(R, L, SL and SRAM) and raises the capacitance of M2 to M5 by 10% over the
+released values. It is applied by ECO to the frozen routed databases of both
+levels, the partition first, and the frozen RTL and flow scripts stay as they
+are. ``make eco-kit`` writes the updated kit into ``build/eco/kit`` from the
+installed one at every run: the don't-use list, the flow's layer RC with the
+new M2 to M5 capacitance, and extraction rules whose M2 to M5 coupling and
+fringe capacitance is 10% higher. The kit has one set of extraction rules, so
+the same updated rules serve the slow, typical and fast corners of the ECO's
+sign-off configurations (``trn_partition-eco`` and ``trn_top-eco``).
+
+Replacement
+~~~~~~~~~~~
+
+XOR2xp5 and XNOR2xp5 take XOR2x1 and XNOR2x1 of their own flavour, a resize in
+place. FAx1 has no larger drive, so each one is removed and its two inverted
+outputs are rebuilt beside it in its own flavour:
+
+=======  ==========================  =====================================
+output   function                    cells
+=======  ==========================  =====================================
+``CON``  not majority of A, B, CI    MAJIxp5 (``NAME_carry``)
+``SN``   not (A xor B xor CI)        XOR2x1 of A and B (``NAME_half_sum``)
+                                     into XNOR2x1 with CI (``NAME_sum``)
+=======  ==========================  =====================================
+
+An output without a load gets no cell. The new cells need 31 sites against the
+adder's 14, so no replacement fits the old slot. Every instance that is
+unchanged since the frozen database is locked during legalization, so only the
+new and resized cells move into free sites nearby. Timing and electrical
+repair follow against the updated kit, sizes and pin swaps before buffers, and
+the clock tree, macros, pins and outline are kept. Hold is repaired only where
+it misses its 5 ps margin. The nets whose pins changed or moved are routed
+again incrementally, and the rows are filled and extracted with the updated
+rules. The partition's ECO abstract (LEF, and Liberty of each corner in a
+session of its own) then serves the top's ECO and sign-off.
+
+A level may change at most 4% of its frozen instances (taps and fill left
+out) beyond the banned cells and the cells that replace them, and no banned
+cell may be left. ``make eco-checks`` holds the ECO to both, and to macros at
+their frozen places and orientations, flat timing of the ECO hierarchy with
+its new parasitics, scan shift through every chain, equivalence of each ECO
+netlist with the RTL, the SLVT share and the top's spread static drop.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The frozen databases of the trial (run 016) are those of the flow's build of
+RTL ``9010358``, before the RTL change for the shared spare.
+``make eco-counts`` counts the banned instances of the frozen netlists. No
+cell of the SRAM flavour is used.
+
+=========  =======  ========  ======  ======  =======  ==========
+level      XOR2xp5  XNOR2xp5  FAx1 L  FAx1 R  FAx1 SL  FAx1 total
+=========  =======  ========  ======  ======  =======  ==========
+partition  0        0         1,937   792     226      2,955
+top        0        0         30      65      68       163
+=========  =======  ========  ======  ======  =======  ==========
+
+``make eco-frozen-timing`` times the frozen databases before any edit, each
+level in one session a corner, on parasitics extracted with the released and
+the updated rules, and the whole block flat with ``scripts/flat_timing.tcl``.
+The top's own figure rests on the frozen partition abstract, whose clock
+arrivals are those of the released rules, so its worst path moves to its own
+logic, and the flat figure is the one that counts. The capacitance rise takes
+the flat setup margin to nothing.
+
+=====================  ==============  ==============
+frozen design          released rules  updated rules
+=====================  ==============  ==============
+partition, setup SS    18.5 ps         15.2 ps
+partition, hold FF     10.3 ps         10.4 ps
+top, setup SS          8.4 ps          18.0 ps
+top, hold FF           10.2 ps         10.3 ps
+flat, setup SS         18.5 ps         0.0 ps
+flat, hold FF          10.2 ps         10.3 ps
+=====================  ==============  ==============
+
+ECO results
+~~~~~~~~~~~
+
+``make eco-partition``, ``eco-abstract`` and ``eco-top`` ran on the frozen
+databases above (run 016), and the figures below are the layout tool's own timing.
+Before repair the split left the partition 5.4 ps short of setup at SS, and
+the top, timed on the partition's ECO abstract, 30.3 ps short. The changes are
+counted by ``eco/changes.py`` against the frozen DEF.
+
+====================================  ===========  =========
+figure                                partition    top
+====================================  ===========  =========
+FAx1 removed                          2,955        163
+carries and sums rebuilt              2,906 and    144 and
+                                      2,954        163
+cells added in their place            8,814        470
+setup SS after the split              -5.4 ps      -30.3 ps
+changed beyond the replacements       8 resized    12 added,
+                                                   21 resized
+limit, 4% of the frozen instances     6,236        2,296
+frozen instances moved                0            0
+setup SS after repair                 5.5 ps       3.9 ps
+hold FF after repair                  9.4 ps       10.3 ps
+slew, capacitance, fanout violations  0            0
+router violations after the ECO       0            0
+====================================  ===========  =========
+
+Flat timing of the ECO hierarchy meets setup at SS by 5.5 ps and hold at FF by
+9.4 ps, with the top's registers within 22.6 ps of the partitions' across the
+boundary. Only sign-off's slack, electrical and frozen checks have been run
+on the ECO levels:
+
+===========================  ==============  ==============
+sign-off check               partition       top
+===========================  ==============  ==============
+setup slack                  16.1 ps         15.5 ps
+hold slack                   9.3 ps          10.2 ps
+electrical                   pass            pass
+frozen: added, removed,      8,814, 2,955,   482, 163,
+resized, moved               8, 0            21, 0
+===========================  ==============  ==============
+
+The removed cells are the FAx1 listed under ``except``. Both ECO netlists are
+proved equal to the RTL, every scan chain shifts at both levels, and the SLVT
+share is 8.1% in the partition and 19.1% at the top. The spread static drop
+reads the power of whole sign-off runs of both ECO levels and has not been
+run. These figures are those of a trial on the frozen databases, and the
+release candidate's ECO repeats them.
