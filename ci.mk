@@ -30,8 +30,8 @@ signoff_run = signoff run signoff/$(1).toml -j $(CI_CORES) $(if $(filter trn_top
 
 # sources: lock, design and the benches on RTL, with mutants and line and
 # branch coverage at each level
-CI_SOURCE_CHECKS_trn_partition ?= lock,design,bench,goals,mutants,coverage
-CI_SOURCE_CHECKS_trn_top ?= lock,design,bench,goals,mutants,coverage
+CI_SOURCE_CHECKS_trn_partition ?= lock,design,bench,mutants,coverage
+CI_SOURCE_CHECKS_trn_top ?= lock,design,bench,mutants,coverage
 define ci_sources
 CI_STEPS += bench-$(1)
 CI_CMD_bench-$(1) = $(call signoff_run,$(1)) --only $(CI_SOURCE_CHECKS_$(1)) --out $(CI_OUT)/so-$(1)-bench
@@ -40,9 +40,11 @@ endef
 # each level's placed DEF: constraints and taps, macros, supplies and clock
 # crossings, setup slack in each mode, and the floorplan and scan targets
 define ci_layout
-CI_STEPS += early-$(1) layout-$(1) floorplan-$(1) slack-$(1)-func slack-$(1)-shift
+CI_STEPS += early-$(1) layout-$(1) goals-$(1) floorplan-$(1) slack-$(1)-func slack-$(1)-shift
 CI_CMD_early-$(1) = $(call signoff_run,$(1)) --early $(CI_PLACED_$(1)) --out $(CI_OUT)/so-$(1)-early
 CI_CMD_layout-$(1) = $(call signoff_run,$(1)) -D layout=$(CI_ROUTED_$(1)) --only lock,macros,grid,crossings --out $(CI_OUT)/so-$(1)-layout
+# the goals need the bench's throughput and the placed outline in one run
+CI_CMD_goals-$(1) = $(call signoff_run,$(1)) -D layout=$(CI_ROUTED_$(1)) --only bench,placement,goals --out $(CI_OUT)/so-$(1)-goals
 CI_CMD_floorplan-$(1) = python3 scripts/check_floorplan.py --placed $(CI_PLACED_$(1)) --flow $(CI_FLOW_$(1)) \
 	$(if $(CI_FLOORPLAN_$(1)),--floorplan $(CI_FLOORPLAN_$(1))) $(addprefix --lef ,$(CI_BLOCK_LEFS_$(1)))
 CI_CMD_slack-$(1)-func = $(call slack,$(1),func)
@@ -69,7 +71,7 @@ CI_CMD_floorplan-bad-input = python3 scripts/check_floorplan.py --placed $(CI_PL
 CI_CMD_bump-sites = python3 signoff/bumps.py --def $(CI_PLACED_trn_top) | diff - signoff/trn_top.bumps.toml
 
 # all that reads a layout waits for the flow, pass or fail
-CI_AFTER_FLOW := equivalence floorplan-bad-input bump-sites $(filter early-% layout-% floorplan-% slack-%,$(CI_STEPS))
+CI_AFTER_FLOW := equivalence floorplan-bad-input bump-sites $(filter early-% layout-% goals-% floorplan-% slack-%,$(CI_STEPS))
 $(patsubst %,$(CI_OUT)/results/%,$(CI_AFTER_FLOW)): | $(CI_OUT)/results/flow
 
 $(CI_OUT)/results/%:
