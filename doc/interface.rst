@@ -227,8 +227,8 @@ address     name              reset    range  function
 0x008       ``VREF_INC``      2        0-63   Vref code increment a step
 0x009       ``START_CODE``    64       0-127  programmed start code
 0x00A       ``PAT_MODE``      2        0-2    0 PRBS-7, 1 PRBS-15, 2 PRBS-31
-0x00B       ``PAT_SEED``      all 1s   1-     pattern seed, 31 bits
-                                       2^31-1
+0x00B       ``PAT_SEED``      all 1s   not 0  pattern seed, 31 bits, 1 to
+                                              2^31-1
 0x00C       ``PAT_LATENCY``   8        2-255  cycles from ``phy_pat_start`` to
                                               the pattern's first UI at
                                               ``phy_rx_data``

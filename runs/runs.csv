@@ -24,3 +24,7 @@ run,record,level,rtl_commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,router_
 13,013-top-power-mesh,trn_top,4910bcf,whole sign-off (IR drop and levels open),20.2,0,8.3,0,0,8286,27890,
 14,014-partition-grid-and-tree,trn_partition,f6c71c5,whole sign-off (PASS),30.1,0,10.0,3,0,24509,136670,155891
 14,014-partition-grid-and-tree,trn_top,4910bcf,partial sign-off on the new partition,28.2,0,10.1,2,0,,27890,57403
+15,015-shared-spare,trn_partition,4414c5f,route (partial sign-off),26.1,0,9.6,0,0,24930,137845,159976
+15,015-shared-spare,trn_top,4414c5f,route (partial sign-off),59.5,0,10.0,1,0,8853,27933,63951
+16,016-eco-trial,trn_partition,9010358,ECO (partial sign-off),16.1,0,9.3,,0,,,
+16,016-eco-trial,trn_top,9010358,ECO (partial sign-off),15.5,0,10.2,,0,,,

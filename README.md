@@ -18,79 +18,87 @@ notes for chip integration are `doc/integration.rst`.
 
 Both levels are built at full size (1,280 lanes, 320 lane checkers a
 partition, 44 SRAMs) from synthesis through clock trees, routing, fill and
-GDS, and the top is built and signed off with the routed partition's
-abstract. Sign-off has run whole on the partition with its mended grid
-(run 014) and on the top with its new power mesh (run 013, on the
-partition of run 012).
+GDS, and the top is built with the routed partition's abstract.
 
-**The design is not signed off.** The partition's whole run gives
-SIGNOFF PASS: its static IR drop, which failed in run 012 at 1.01% of VDD,
-is now 0.59% of VDD and 0.54% of VSS against 1.0%, with extra M5 strap
-pairs where rows end beside an SRAM. The top was rebuilt on
-the new partition's abstract and judged in partial runs (run 014): slack,
-electrical, placement, grid, macros, crossings, power and levels pass,
-and its static IR drop is open. Sign-off's ir check draws each partition's
-whole power at one node at its centre and finds 6.22% of VDD and 6.67% of
-VSS there against 2.0%, and up to 2.21% of VSS in the south band beneath
-two of them. With each partition's power spread over its own supply straps,
-the project's `ir-spread` check finds 1.62% and 1.80%, so the sign-off
-figure is listed as a fault of the check's model with that check standing
-in. The top's whole run has not been repeated on the new partition, so its
-bench, mutants, coverage, drc, lvs, routing, clocks and constraint-audit
-figures are those of run 013. Flat timing
-across the hierarchy meets setup, hold and the 30 ps boundary skew in both
-modes. The partition's clocks reach its registers at a mean of 220 ps at
-SS against the 200 ps target, after three tries at the tree. Each miss
-stands in `signoff/pending` with its figure.
+**The design is not signed off.** The RTL changed after freeze for fault 19
+of the design review (one spare serves both directions), so the whole
+sign-off runs of runs 013 and 014 no longer describe the current design and
+have not yet been repeated on it. On the current build (run 015, commit
+`7f634f7`) sign-off's slack and electrical checks pass at both levels
+(setup at SS +26.1 ps in the partition and +59.5 ps at the top, hold at FF
++9.6 and +10.0 ps), both benches pass with the new shared-spare cases, and
+flat timing across the hierarchy, the four-state check, the SLVT share and
+scan shift through every chain pass. The whole runs of both levels, from one
+commit, are the next work; until then the figures of the other sign-off
+checks are those of runs 013 and 014 and are marked so below.
 
-RTL freeze is declared at commit `4910bcf`. From there on an RTL change needs
-a reason from a report, a review or a failing test. The one open finding
-that asks for one is fault 19 of the design review (the spare shared by both
-directions). The partition's RTL is that of commit `f6c71c5`.
+The top's static IR drop stays open as a fault of the check: sign-off draws
+each partition's whole power at one node at its centre (6.22% of VDD and
+6.67% of VSS there against 2.0%, run 014), while the project's `ir-spread`
+check, with each partition's power on its own straps, found 1.62% and 1.80%
+(run 014). The partition's clocks reached its registers at a mean of 220 ps
+at SS against the 200 ps target (run 014). Each miss stands in
+`signoff/pending` with its figure.
 
-Measured outlines at freeze (run 012):
+RTL freeze was declared at commit `4910bcf`. The one RTL change since is
+commit `4414c5f`, for fault 19 of the design review and findings A-1 to A-5
+of the review of the amendment: each PC ranks its Vref steps against the
+other direction's narrow lanes, the partition holds `MIN_WIDTH` and takes a
+`MASK` command, and the top queues one extra read run after a run of both
+directions that leaves a byte unrepairable. Synthesis runs at high effort
+since then, which keeps the partition under its cell ceiling.
 
-| level | die (um) | core (um) | core area at 63% of synthesized area |
+The outlines are fixed since freeze (specification, Floorplan):
+
+| level | die (um) | core (um) | die area |
 | --- | --- | --- | --- |
-| `trn_partition` | 334.4 x 135.0 | 332.2 x 132.8 | 44,131 um2 (72% after layout) |
-| `trn_top` | 1,364.7 x 196.8 | 1,362.1 x 194.7 | 265,159 um2, set by the four partitions, 8.2 um channels and the south and north bands rather than by 63% |
+| `trn_partition` | 334.368 x 135.000 | 332.208 x 132.840 | 45,139.7 um2 (goal at most 45,140) |
+| `trn_top` | 1,364.688 x 196.830 | 1,362.096 x 194.670 | 268,612 um2 (goal at most 268,620) |
 
-The figures below come from run 014 for the partition and from run 013 for
-the top's whole run, with the top's partial runs and the project's own
-checks of run 014, on the RTL of commit `4910bcf` (partition layout flow of
-commit `2e19b4d`), unless a row names another run. CI passed on a clean
-clone of commit `caddc18` (17 passed, 0 failed, 29 minutes).
+The kit-update ECO (`make eco-partition eco-top eco-checks`, specification,
+Kit-update ECO) was tried on the databases of the RTL before the change
+(run 016): every FAx1 replaced (2,955 in the partition, 163 at the top) with
+8 and 33 further changes against limits of 6,236 and 2,296, and sign-off
+slack of +16.1 and +15.5 ps on the updated kit. It has not run on the
+current databases.
+
+The figures below come from run 015 (commit `7f634f7`) where the row names
+it, and otherwise from runs 014 and 013, whose RTL was that of commit
+`4910bcf`. CI passed on a clean clone of commit `caddc18` (17 passed, 0
+failed, 29 minutes); on commit `5fad357` it ran 17 steps in 29 minutes with
+15 passed, the two bench steps failing only on the new die-area goal, which
+has its own step since.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.45 GHz (689.6 ps), 20 ps uncertainty, 5% OCV | partition +30.1 ps, top +28.2 ps (partial run on the new partition; +20.2 ps in 013), sign-off | 014, 013 |
-| hold at FF | 8 ps uncertainty | partition +10.0 ps, top +10.1 ps (partial run; +8.3 ps in 013), sign-off | 014, 013 |
+| core clock, setup at SS | 1.45 GHz (689.6 ps), 20 ps uncertainty, 5% OCV | partition +26.1 ps, top +59.5 ps, sign-off's slack check | 015 |
+| hold at FF | 8 ps uncertainty | partition +9.6 ps, top +10.0 ps, sign-off's slack check | 015 |
 | link clock, setup | 1.0 GHz, 30 ps | met at the top | 014 |
-| slew, capacitance, port buffers | sign-off's electrical check | pass at both levels | 014 |
+| slew, capacitance, port buffers | sign-off's electrical check | pass at both levels | 015 |
 | UI compared a cycle, block | 5,120 | 5,120 (all 32 PCs comparing for 2,096 cycles) | CI, top workload |
 | UI compared a cycle, partition | 1,280 | 1,280 (top and partition benches); 640 in the 160-checker build | CI, both workloads |
 | step latency, last UI to next code | at most 7 cycles | 5 cycles, checked at every probe load by both benches | CI |
-| synthesized cells, partition | 140,000 planned ceiling; about 110,000 fit the sign-off machine | 136,670; its whole sign-off run fitted in 146 minutes on 2 cores (about 32 GB at its peak in run 012) | 014 |
-| synthesized cells, top's own | 60,000 planned ceiling | 27,890 standard cells and 8 macros | 013 |
-| SLVT share | at most 25% of cells | partition 8.1%, top 18.9% (6.1% in 013), final netlists | 014, `make -f scripts/checks.mk vt-share` |
-| partition outline | about 5:2 at 63% | 334.4 x 135.0 um (2.48:1) | 012 |
-| top outline | strip about 7:1, channels at most 10 um | 1,364.7 x 196.8 um (6.93:1), channels 8.2 um | 012 |
+| synthesized cells, partition | 140,000 ceiling; about 110,000 fit the sign-off machine | 137,845 (high effort; 141,462 at the default); run 014's whole run at 136,670 fitted in 146 minutes on 2 cores | 015 |
+| synthesized cells, top's own | 60,000 planned ceiling | 27,933 cells with 8 macros | 015 |
+| SLVT share | at most 25% of cells | partition 10.5%, top 7.0%, final netlists | 015, `make -f scripts/checks.mk vt-share` |
+| partition outline | fixed at freeze, die at most 45,140 um2 | 334.4 x 135.0 um (2.48:1), 63.5% starting utilization with the new RTL | 015 |
+| top outline | strip about 7:1, channels at most 10 um, die at most 268,620 um2 | 1,364.7 x 196.8 um (6.93:1), channels 8.2 um | 015 |
 | partition insertion delay at SS | at most 200 ps | 220 ps mean from a BUFx4 at the port (sign-off), open after three tries | 014 |
-| top registers against partition registers | within 30 ps | 19.1 ps at SS, 17.4 ps at FF | 014, flat timing |
-| router DRC, overflow | none | no router DRC at either level; global routing ends with 3 tracks short on 3 gcell edges at the partition and 2 on 2 at the top, which detailed routing routes without a violation | 014 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.59% VDD, 0.54% VSS (sign-off); top 1.62% VDD, 1.80% VSS with each partition's load on its own straps (`make -f scripts/checks.mk ir-spread`), and 6.22% and 6.67% at sign-off, whose model draws each partition at one node (open, a fault of the check) | 014 |
-| drc, lvs | no error beyond a stock block's | pass at both levels (drc on the windows that sign-off draws) | 014, 013 |
-| gate simulation | the benches pass on the netlists | pass at both levels | 014, 013 |
-| mutants caught, partition | 85% of 30, 70% of 20 | 29 of 30 (96.7%) and 17 of 20 (85%) | 014 |
-| mutants caught, top | 85% of 30, 70% of 20 | 26 of 30 (86.7%) and 19 of 20 (95%) over the top's own logic | 013 |
-| coverage | 90% of lines and branches | partition 99.0% lines, 97.3% branches; top 98.5%, 96.8% | 014, 013, and in CI |
-| flat timing across the hierarchy | no negative slack, top registers within 30 ps | func setup at SS +18.5 ps, hold at FF +10.2 ps, shift +325.8 and +10.2 ps; skew as above | 014, `make -f scripts/checks.mk flat-timing` |
-| four-state check after reset | no control output unknown | 9 control outputs known in every cycle at both levels | 014, `make -f scripts/checks.mk xcheck` |
-| scan shift through every chain | every chain shifts | partition 16 chains, 32,620 flops; top 72 chains, 141,849 flops | 014, `make -f scripts/checks.mk scan-shift` |
-| equivalence, routed netlist to RTL | proved | proved at both levels | CI, and sign-off's equiv check in 014 and 013 |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS, 28 checks passed (014); top OPEN on ir in its partial runs on the new partition, levels passes (014); the top's last whole run, on the partition of run 012, was OPEN on ir and levels with 27 checks passed (013) | 014, 013 |
+| top registers against partition registers | within 30 ps | 23.6 ps at SS, 16.2 ps at FF | 015, flat timing |
+| router DRC, overflow | none | no router DRC at either level; global routing ends with none short at the partition and 1 to 3 tracks short at the top, which detailed routing routes without a violation | 015 |
+| static IR drop | 1.0% partition, 2.0% top | on the layout before the RTL change: partition 0.59% VDD, 0.54% VSS (sign-off); top 1.62% VDD, 1.80% VSS with each partition's load on its own straps (`make -f scripts/checks.mk ir-spread`), and 6.22% and 6.67% at sign-off, whose model draws each partition at one node (open, a fault of the check); not run on run 015 | 014 |
+| drc, lvs | no error beyond a stock block's | pass at both levels on the layouts before the RTL change (drc on the windows that sign-off draws); not run on run 015 | 014, 013 |
+| gate simulation | the benches pass on the netlists | pass at both levels before the RTL change; not run on run 015 | 014, 013 |
+| mutants caught, partition | 85% of 30, 70% of 20 | 29 of 30 (96.7%) and 16 of 20 (80%) | CI's source run on `5fad357` |
+| mutants caught, top | 85% of 30, 70% of 20 | 26 of 30 (86.7%) and 19 of 20 (95%) over the top's own logic; the survivor at the link relay's `in_ready` reset value changes no port and no port test can reach it (run 015) | CI's source run on `5fad357` |
+| coverage | 90% of lines and branches | partition 99.1% lines, 97.6% branches; top 98.9%, 97.9% | CI's source run on `5fad357` |
+| flat timing across the hierarchy | no negative slack, top registers within 30 ps | func setup at SS +20.1 ps, hold at FF +9.7 ps, shift +295.3 and +9.7 ps; top registers within 23.6 ps (SS) and 16.2 ps (FF) | 015, `make -f scripts/checks.mk flat-timing` |
+| four-state check after reset | no control output unknown | 9 control outputs known in every cycle at both levels | 015, `make -f scripts/checks.mk xcheck` |
+| scan shift through every chain | every chain shifts | partition 16 chains, 33,434 flops; top 72 chains, 145,212 flops | 015, `make -f scripts/checks.mk scan-shift` |
+| equivalence, routed netlist to RTL | proved | proved at both levels on the current RTL | CI on `5fad357` |
+| sign-off | SIGNOFF PASS at every level | not yet run whole on the current RTL; before the change the partition gave SIGNOFF PASS with 28 checks passed (014) and the top OPEN on ir and levels with 27 passed (013) | 015, 014, 013 |
 
 ## Building and testing
 
