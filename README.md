@@ -36,9 +36,12 @@ The top's static IR drop stays open as a fault of the check: sign-off draws
 each partition's whole power at one node at its centre (6.22% of VDD and
 6.67% of VSS there against 2.0%, run 014), while the project's `ir-spread`
 check, with each partition's power on its own straps, found 1.62% and 1.80%
-(run 014). The partition's clocks reached its registers at a mean of 220 ps
-at SS against the 200 ps target (run 014). Each miss stands in
-`signoff/pending` with its figure.
+(run 014). Neither ir nor `ir-spread` has run on the current layout, since
+both read the power of whole runs. The partition's clocks reached its
+registers at a mean of 220 ps at SS against the 200 ps target (run 014),
+a figure not yet measured on the current tree.
+Each miss stands in `signoff/pending` with its figure and the run that made
+it.
 
 RTL freeze was declared at commit `4910bcf`. The one RTL change since is
 commit `4414c5f`, for fault 19 of the design review and findings A-1 to A-5
@@ -75,7 +78,7 @@ has its own step since.
 | --- | --- | --- | --- |
 | core clock, setup at SS | 1.45 GHz (689.6 ps), 20 ps uncertainty, 5% OCV | partition +26.1 ps, top +59.5 ps, sign-off's slack check | 015 |
 | hold at FF | 8 ps uncertainty | partition +9.6 ps, top +10.0 ps, sign-off's slack check | 015 |
-| link clock, setup | 1.0 GHz, 30 ps | met at the top | 014 |
+| link clock, setup | 1.0 GHz, 30 ps | met at the top, sign-off's slack check | 015 |
 | slew, capacitance, port buffers | sign-off's electrical check | pass at both levels | 015 |
 | UI compared a cycle, block | 5,120 | 5,120 (all 32 PCs comparing for 2,096 cycles) | CI, top workload |
 | UI compared a cycle, partition | 1,280 | 1,280 (top and partition benches); 640 in the 160-checker build | CI, both workloads |
@@ -85,7 +88,7 @@ has its own step since.
 | SLVT share | at most 25% of cells | partition 10.5%, top 7.0%, final netlists | 015, `make -f scripts/checks.mk vt-share` |
 | partition outline | fixed at freeze, die at most 45,140 um2 | 334.4 x 135.0 um (2.48:1), 63.5% starting utilization with the new RTL | 015 |
 | top outline | strip about 7:1, channels at most 10 um, die at most 268,620 um2 | 1,364.7 x 196.8 um (6.93:1), channels 8.2 um | 015 |
-| partition insertion delay at SS | at most 200 ps | 220 ps mean from a BUFx4 at the port (sign-off), open after three tries | 014 |
+| partition insertion delay at SS | at most 200 ps | 220 ps mean from a BUFx4 at the port (sign-off), open after three tries; not measured on run 015 | 014 |
 | top registers against partition registers | within 30 ps | 23.6 ps at SS, 16.2 ps at FF | 015, flat timing |
 | router DRC, overflow | none | no router DRC at either level; global routing ends with none short at the partition and 1 to 3 tracks short at the top, which detailed routing routes without a violation | 015 |
 | static IR drop | 1.0% partition, 2.0% top | on the layout before the RTL change: partition 0.59% VDD, 0.54% VSS (sign-off); top 1.62% VDD, 1.80% VSS with each partition's load on its own straps (`make -f scripts/checks.mk ir-spread`), and 6.22% and 6.67% at sign-off, whose model draws each partition at one node (open, a fault of the check); not run on run 015 | 014 |
@@ -106,8 +109,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs, at both levels, the sign-off command's lock, design, bench and goal
-checks with mutants and line and branch coverage, the flow at full size,
+It runs, at both levels, the sign-off command's lock, design and bench
+checks with mutants and line and branch coverage, the flow at full size, the
+goals on a bench run together with the routed outline,
 the early sign-off run on each placed level, the macro, supply and crossing
 checks, the setup slack of each mode against `signoff/pending`, the
 equivalence of the last netlist with the RTL, the half-rate partition bench,
@@ -115,7 +119,11 @@ and the floorplan and scan check, and closes with a line `N passed, N failed`.
 `make flow-ci` builds both levels, `make signoff` rebuilds every level from a
 clean checkout to GDS and runs the whole sign-off and the project's own
 checks, and `make handoff` writes the hand-off views (GDS, LEF, Liberty per
-corner, netlist, SPEF and SDC by mode) into `build/handoff/`.
+corner, netlist, SPEF and SDC by mode) into `build/handoff/`. The
+kit-update ECO has its own targets (`make eco-kit eco-counts eco-partition
+eco-abstract eco-top eco-checks`), which work on `build/partition` and
+`build/top` unless `ECO_FROZEN_partition` and `ECO_FROZEN_top` name other
+databases; `make signoff` does not yet run them.
 
 `build/` holds every result and is never committed; it may be a link to a
 folder elsewhere.
