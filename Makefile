@@ -98,6 +98,10 @@ inputs = synth.v $(patsubst %,%.odb,$(filter-out $(lastword $(1)),$(1)))
 $(foreach level,partition top,$(foreach n,$(shell seq $(words $(STAGES_$(level)))),\
 	$(eval $(call stage_rule,$(level),$(word $(n),$(STAGES_$(level))),$(word $(n),$(call inputs,$(STAGES_$(level))))))))
 
+# the final stage writes the DEF, netlist and parasitics beside its database
+$(addprefix $(BUILD)/partition/final,.def .v .spef): $(BUILD)/partition/final.odb
+$(addprefix $(BUILD)/top/final,.def .v .spef): $(BUILD)/top/final.odb
+
 # each level's abstract: LEF, and Liberty of each corner in a session of
 # its own; the partition's serves the top
 ABSTRACT_CORNERS := SS TT FF
@@ -140,34 +144,6 @@ $(ABSTRACT)/trn_partition.gds: $(BUILD)/partition/final.gds
 	@mkdir -p $(dir $@)
 	@cp $< $@
 
-# hand-off views of both levels, the constraints of each mode written with
-# the tree's arrivals resolved
-HANDOFF := $(BUILD)/handoff
-MODES := func shift
-define handoff_rule
-$(HANDOFF)/$(1)/%.sdc: $(BUILD)/$(1)/final.odb $(SDC_INPUTS_$(1)) constraints/$(DESIGN_$(1)).shift.sdc flow/common/write_sdc.tcl
-	@mkdir -p $$(dir $$@)
-	@FLOW_DIR=flow BUILD_DIR=$(BUILD)/$(1) STAGE_IN=final SDC_FILE=constraints/$$*.sdc SDC_OUT=$$@ \
-		BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" \
-		$(call layout,flow/common/write_sdc.tcl,$(BUILD)/$(1)/logs/sdc_$$(notdir $$*).log)
-$(HANDOFF)/$(1)/$(DESIGN_$(1)).gds: $(BUILD)/$(1)/final.gds
-$(HANDOFF)/$(1)/$(DESIGN_$(1)).v: $(BUILD)/$(1)/final.odb
-$(HANDOFF)/$(1)/$(DESIGN_$(1)).spef: $(BUILD)/$(1)/final.odb
-$(HANDOFF)/$(1)/$(DESIGN_$(1)).lef: $(ABSTRACT_DIR_$(1))/$(DESIGN_$(1)).lef
-$(HANDOFF)/$(1)/$(DESIGN_$(1)).%.lib: $(ABSTRACT_DIR_$(1))/$(DESIGN_$(1)).lef
-	@mkdir -p $$(dir $$@)
-	@cp $(ABSTRACT_DIR_$(1))/$(DESIGN_$(1))_$$*.lib $$@
-$(HANDOFF)/$(1)/$(DESIGN_$(1)).gds $(HANDOFF)/$(1)/$(DESIGN_$(1)).lef:
-	@mkdir -p $$(dir $$@)
-	@cp $$< $$@
-$(HANDOFF)/$(1)/$(DESIGN_$(1)).v $(HANDOFF)/$(1)/$(DESIGN_$(1)).spef:
-	@mkdir -p $$(dir $$@)
-	@cp $(BUILD)/$(1)/final$$(suffix $$@) $$@
-HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(DESIGN_$(1)),.gds .lef .ss.lib .tt.lib .ff.lib .v .spef $(MODES:%=.%.sdc))
-endef
-$(eval $(call handoff_rule,partition))
-$(eval $(call handoff_rule,top))
-handoff: $(HANDOFF_FILES)
 
 # pictures of the routed levels for the documents
 pictures: doc/trn_partition.png doc/trn_top.png
@@ -188,22 +164,30 @@ equivalence-partition equivalence-top: equivalence-%: $(BUILD)/%/final.odb
 equivalence-ci: equivalence-partition equivalence-top
 
 # sign-off: every level rebuilt to GDS from nothing, the sign-off command
-# whole on each level, the partition first, then the project's own checks on
-# the final netlists; a failing level does not stop the next
+# whole on each level, the partition first, then the kit-update ECO of both
+# levels on those databases and the command whole on each ECO level, then
+# the project's own checks on the final netlists before and after the ECO,
+# and the hand-off views; a failing step does not stop the next
 # the partition's run peaks at about 32 GB on 2 cores
 SIGNOFF_JOBS_partition ?= 2
 SIGNOFF_JOBS_top ?= 3
 signoff:
 	@$(MAKE) --no-print-directory clean-partition clean-top
+	@rm -rf $(ECO_OUT) $(HANDOFF)
 	@$(MAKE) --no-print-directory gds-partition gds-top abstract-partition
 	@status=0; \
 	signoff run signoff/trn_partition.toml -j $(SIGNOFF_JOBS_partition) --record -D layout=$(BUILD)/partition/final.def || status=1; \
 	signoff run signoff/trn_top.toml -j $(SIGNOFF_JOBS_top) --record -D layout=$(BUILD)/top/final.def -D abstract=$(ABSTRACT) || status=1; \
+	$(MAKE) --no-print-directory eco-kit eco-counts eco-signoff-config eco-partition eco-abstract eco-top || status=1; \
+	signoff run signoff/trn_partition-eco.toml -j $(SIGNOFF_JOBS_partition) --record || status=1; \
+	signoff run signoff/trn_top-eco.toml -j $(SIGNOFF_JOBS_top) --record || status=1; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks \
 		VT_NETLIST_partition=$(BUILD)/partition/final.v VT_NETLIST_top=$(BUILD)/top/final.v \
 		SCAN_DEF_partition=$(BUILD)/partition/final.def SCAN_DEF_top=$(BUILD)/top/final.def \
 		FLAT_NETLIST_partition=$(BUILD)/partition/final.v FLAT_NETLIST_top=$(BUILD)/top/final.v \
 		FLAT_SPEF_partition=$(BUILD)/partition/final.spef FLAT_SPEF_top=$(BUILD)/top/final.spef || status=1; \
+	$(MAKE) --no-print-directory eco-frozen-timing eco-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 clean-partition:
@@ -213,6 +197,9 @@ clean-top:
 
 # the kit-update ECO on the routed databases of both levels
 include eco/eco.mk
+
+# hand-off views before and after the ECO
+include flow/handoff/handoff.mk
 
 # continuous integration, whose steps call the targets above
 CI_EQUIV_TARGET := equivalence-ci

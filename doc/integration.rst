@@ -95,32 +95,87 @@ Configuration packets and Registers.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the routed databases
-into ``build/handoff/LEVEL/``, where ``LEVEL`` is ``top`` or ``partition``.
-The top's views are the ones to integrate, and its GDS contains the
-partitions. The partition's views are its abstract, for reference. No ECO
-has been made, so there is no second set of views.
+``make handoff`` builds the views of both levels, before and after the
+kit-update ECO, into ``build/handoff/VARIANT/LEVEL/``: ``VARIANT`` is
+``base`` for the signed-off databases of the frozen design and ``eco`` for
+the same databases after the ECO (Chittoor-TRN specification, Kit-update
+ECO), and ``LEVEL`` is ``trn_top`` or ``trn_partition``. Each file is named
+after its level, say ``trn_top.ss.lib``. The top's views are the ones to
+integrate, and its GDS contains the four partitions. The partition's views
+are its hardened abstract as the top uses it, before and after the ECO.
+The make target rebuilds whatever is missing or out of date, the ECO
+included, and ends with ``scripts/handoff_check.py``: every view must be
+present and not empty, and no text view may name a path of the installed
+kit or flow. It then writes ``MANIFEST.sha256`` with the sum of every view.
 
-=====================  ==========================  ==========================
-view                   file                        contents
-=====================  ==========================  ==========================
-layout                 ``LEVEL.gds``               merged GDS of the level
-abstract               ``LEVEL.lef``               outline, pins,
-                                                   obstructions, supply pins
-timing                 ``LEVEL.ss.lib``,           SS (0.63 V, 100 C), TT and
-                       ``LEVEL.tt.lib``,           FF (0.77 V, 0 C) timing
-                       ``LEVEL.ff.lib``            models
-netlist                ``LEVEL.v``                 the final netlist
-parasitics             ``LEVEL.spef``              extracted from the routed
-                                                   layout
-constraints            ``LEVEL.func.sdc``,         one SDC for each mode
-                       ``LEVEL.shift.sdc``
-=====================  ==========================  ==========================
+=============  =========================  ========================  ==========================
+view           file                       written by                checked with
+=============  =========================  ========================  ==========================
+database       ``LEVEL.odb``              the final stage           the layout checks of
+                                          (``route-partition``,     sign-off read its DEF and
+                                          ``route-top``) or the     GDS, written from it in
+                                          ECO (``eco-partition``,   the same session
+                                          ``eco-top``)
+DEF            ``LEVEL.def``              as the database           sign-off: placement,
+                                                                    routing, power grid, IR,
+                                                                    crossings, slack and
+                                                                    electrical (parasitics
+                                                                    extracted from it)
+GDS            ``LEVEL.gds``              ``gds-partition``,        sign-off: drc and lvs;
+                                          ``gds-top``,              the top's holds the
+                                          ``eco-partition``,        partition's GDS of the
+                                          ``eco-top``               same variant
+abstract       ``LEVEL.lef``              ``abstract-partition``,   the partition's: the
+                                          ``abstract-top``,         top's flow, sign-off and
+                                          ``eco-abstract``,         GDS merge read it; the
+                                          ``eco-abstract-top``      top's: not read by any
+                                                                    check
+timing         ``LEVEL.ss.lib``,          as the abstract, each     the partition's: the
+               ``LEVEL.tt.lib``,          corner in a session of    top's slack and electrical
+               ``LEVEL.ff.lib``           its own                   at sign-off read them;
+                                                                    the top's: not read by
+                                                                    any check
+netlist        ``LEVEL.v``                as the database           sign-off: equivalence with
+                                                                    the RTL and the gate-level
+                                                                    bench; the project's
+                                                                    equivalence proof, scan
+                                                                    shift and flat timing
+parasitics     ``LEVEL.ss.spef``,         ``handoff``, from the     none; sign-off extracts
+               ``LEVEL.tt.spef``,         database                  its own with the same
+               ``LEVEL.ff.spef``                                    rules
+constraints    ``LEVEL.func.sdc``,        ``handoff``, by the       none; sign-off reads the
+               ``LEVEL.shift.sdc``        timer on the database     constraints in
+                                                                    ``constraints/`` from
+                                                                    which these are written
+=============  =========================  ========================  ==========================
 
-The SDC files are the block's own constraints, from ``constraints/``, and
-hold the written reason of every timing exception. The crossings between
+The parasitics are extracted by ``flow/handoff/write_spef.tcl`` and the
+constraints written by ``flow/common/write_sdc.tcl``.
+The kit has one set of extraction rules for every corner, so the three SPEF
+files of a level and variant hold the same parasitics, each under its
+corner's name; the ECO's are extracted with the updated kit's rules, with
+10% more capacitance on M2 to M5. The SDC files are written by the timer
+from the block's own constraints, with the clock tree's arrivals at the
+port registers resolved into numbers, for each mode; the written reason of
+every timing exception is in ``constraints/``. The crossings between
 ``core_clk`` and ``cfg_clk`` are bounded inside the block and need nothing
 from the chip.
+
+Which figures are estimates:
+
+- The SRAMs have a typical view only. Every path to or from an SRAM, at SS
+  and at FF, is timed on that view derated by 10% at SS, and the SRAMs'
+  power is that of the typical view, so slack on those paths and every power
+  and IR figure are estimates in that share. The same holds for the
+  partition's Liberty views, whose arcs through the SRAMs come from that
+  view.
+- The top's figures at sign-off (slack, electrical, power, IR) time or load
+  the partitions through their abstract: the partition's Liberty view for
+  each corner and, for power, the partition's own sign-off run. The
+  project's flat timing, which reads both netlists and both sets of
+  parasitics, is the check that does not rest on the abstract.
+- The top's own LEF and Liberty views are written for the chip but read by
+  no check here.
 
 Routing over the block
 ----------------------

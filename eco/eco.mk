@@ -129,6 +129,21 @@ $(ECO_ABSTRACT)/trn_partition.gds: $(ECO_OUT)/partition/final.gds
 	@mkdir -p $(dir $@)
 	@cp $< $@
 
+# the top's ECO abstract for the hand-off, each corner in a session of its
+# own, on the partition's ECO abstract
+ECO_TOP_ABSTRACT = $(ECO_OUT)/top/abstract
+eco-abstract-top: $(ECO_TOP_ABSTRACT)/trn_top.lef
+$(ECO_TOP_ABSTRACT)/trn_top.lef: $(ECO_OUT)/top/final.odb flow/top/abstract.tcl $(ECO_BLOCK_VIEWS_top)
+	@mkdir -p $(dir $@)
+	@for corner in $(ECO_ABSTRACT_CORNERS); do \
+		FLOW_DIR=flow BUILD_DIR=$(ECO_OUT)/top STAGE_IN=final SDC_FILE=$(ECO_SDC_top) CORNER=$$corner \
+		BLOCK_LEFS="$(ECO_BLOCK_LEFS_top)" BLOCK_LIBS="$(ECO_BLOCK_LIBS_top)" \
+		$(call eco_layout,flow/top/abstract.tcl,$(ECO_OUT)/top/logs/abstract_$$corner.log) \
+		|| { grep -E '^(Error|\[ERROR)' $(ECO_OUT)/top/logs/abstract_$$corner.log | tail -5; rm -f $@; exit 1; }; \
+	done
+$(patsubst %,$(ECO_TOP_ABSTRACT)/trn_top_%.lib,ss tt ff): $(ECO_TOP_ABSTRACT)/trn_top.lef
+.PHONY: eco-abstract-top
+
 # sign-off configurations, generated from each level's own and from the
 # frozen netlist
 eco-signoff-config: $(ECO_KIT)/dont_use.txt

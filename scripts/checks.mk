@@ -156,3 +156,5 @@ checks-cases:
 	@$(call expect_fail,$(call flat_timing,flat_case_tight,case,SS,$(CHECKS_CASES)/flat_case_tight.sdc,case_top,case_block,$(CHECKS_CASES)/flat_top.v,$(CHECKS_CASES)/flat_block.v,$(CHECKS_CASES)/flat_top.spef,$(CHECKS_CASES)/flat_block.spef,u_part0 u_part1),flat-timing-bad-case-tight-clock)
 	@$(call expect_fail,$(call flat_timing,flat_case_skewed,case,SS,$(CHECKS_CASES)/flat_case.sdc,case_top,case_block,$(CHECKS_CASES)/flat_top.v,$(CHECKS_CASES)/flat_block.v,$(CHECKS_CASES)/flat_top_skewed.spef,$(CHECKS_CASES)/flat_block.spef,u_part0 u_part1),flat-timing-bad-case-skew)
 	@$(call expect_fail,$(call ir_spread,$(CHECKS_CASES)/ir_bumps_corner.toml,VDD,$(CHECKS_OUT)/ir_case_corner),ir-spread-bad-case-corner-bumps)
+	@python3 scripts/handoff_check.py --root $(CHECKS_CASES)/handoff --no-manifest --forbid /opt/ $(CHECKS_CASES)/handoff/good.sdc
+	@$(call expect_fail,python3 scripts/handoff_check.py --root $(CHECKS_CASES)/handoff --no-manifest --forbid /opt/ $(CHECKS_CASES)/handoff/bad.sdc,handoff-bad-case)
