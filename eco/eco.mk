@@ -144,11 +144,12 @@ $(ECO_TOP_ABSTRACT)/trn_top.lef: $(ECO_OUT)/top/final.odb flow/top/abstract.tcl 
 $(patsubst %,$(ECO_TOP_ABSTRACT)/trn_top_%.lib,ss tt ff): $(ECO_TOP_ABSTRACT)/trn_top.lef
 .PHONY: eco-abstract-top
 
-# sign-off configurations, generated from each level's own and from the
-# frozen netlist
-eco-signoff-config: $(ECO_KIT)/dont_use.txt
+# sign-off configurations, generated from each level's own, from the
+# frozen netlist and from the instances that the ECO moved
+eco-signoff-config: $(ECO_KIT)/dont_use.txt $(ECO_OUT)/partition/final.def $(ECO_OUT)/top/final.def
 	@$(foreach level,$(ECO_LEVELS),python3 eco/signoff_config.py --level $(level) --base signoff/trn_$(level).toml \
 		--frozen-netlist $(ECO_FROZEN_NETLIST_$(level)) --dont-use $(ECO_KIT)/dont_use.txt \
+		--frozen-def $(ECO_FROZEN_DEF_$(level)) --eco-def $(ECO_OUT)/$(level)/final.def \
 		--out signoff/trn_$(level)-eco.toml &&) true
 
 # own checks on the ECO layouts; a failing check does not stop the rest
