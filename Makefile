@@ -163,24 +163,35 @@ equivalence-partition equivalence-top: equivalence-%: $(BUILD)/%/final.odb
 	@$(call equivalence,$(DESIGN_$*),$(BUILD)/$*/final.v,$(BUILD)/$*/stages,$(BUILD)/$*/equivalence,$(EQUIV_OPTIONS_$*),$(EQUIV_SOURCES_$*))
 equivalence-ci: equivalence-partition equivalence-top
 
-# sign-off: every level rebuilt to GDS from nothing, the sign-off command
-# whole on each level, the partition first, then the kit-update ECO of both
-# levels on those databases and the command whole on each ECO level, then
-# the project's own checks on the final netlists before and after the ECO,
-# and the hand-off views; a failing step does not stop the next
-# the partition's run peaks at about 32 GB on 2 cores
+# sign-off: every level rebuilt to GDS from nothing, then the kit-update
+# ECO of both levels on those databases, then the sign-off command whole on
+# each level, the partition before the top, whose levels and power checks
+# read the partition's report; the base and ECO runs of one level go side by
+# side, then the project's own checks before and after the ECO and the
+# hand-off views; a failing step does not stop the next
+# two runs of the partition side by side peaked at about 35 GB on 2 cores each
 SIGNOFF_JOBS_partition ?= 2
 SIGNOFF_JOBS_top ?= 3
+SIGNOFF_LOGS = $(BUILD)/signoff/logs
+signoff_level = { signoff run signoff/$(1).toml -j $(2) --record $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/$(1).status; }
 signoff:
 	@$(MAKE) --no-print-directory clean-partition clean-top
-	@rm -rf $(ECO_OUT) $(HANDOFF)
-	@$(MAKE) --no-print-directory gds-partition gds-top abstract-partition
+	@rm -rf $(ECO_OUT) $(HANDOFF) $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	signoff run signoff/trn_partition.toml -j $(SIGNOFF_JOBS_partition) --record -D layout=$(BUILD)/partition/final.def || status=1; \
-	signoff run signoff/trn_top.toml -j $(SIGNOFF_JOBS_top) --record -D layout=$(BUILD)/top/final.def -D abstract=$(ABSTRACT) || status=1; \
+	$(MAKE) --no-print-directory gds-partition gds-top abstract-partition || status=1; \
 	$(MAKE) --no-print-directory eco-kit eco-counts eco-signoff-config eco-partition eco-abstract eco-top || status=1; \
-	signoff run signoff/trn_partition-eco.toml -j $(SIGNOFF_JOBS_partition) --record || status=1; \
-	signoff run signoff/trn_top-eco.toml -j $(SIGNOFF_JOBS_top) --record || status=1; \
+	$(call signoff_level,trn_partition,$(SIGNOFF_JOBS_partition),-D layout=$(BUILD)/partition/final.def) & \
+	$(call signoff_level,trn_partition-eco,$(SIGNOFF_JOBS_partition),) & \
+	wait; \
+	$(call signoff_level,trn_top,$(SIGNOFF_JOBS_top),-D layout=$(BUILD)/top/final.def -D abstract=$(ABSTRACT)) & \
+	$(call signoff_level,trn_top-eco,$(SIGNOFF_JOBS_top),) & \
+	wait; \
+	for level in trn_partition trn_partition-eco trn_top trn_top-eco; do \
+		tail -1 $(SIGNOFF_LOGS)/$$level.log; \
+		[ "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks \
 		VT_NETLIST_partition=$(BUILD)/partition/final.v VT_NETLIST_top=$(BUILD)/top/final.v \
 		SCAN_DEF_partition=$(BUILD)/partition/final.def SCAN_DEF_top=$(BUILD)/top/final.def \
