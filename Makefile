@@ -169,7 +169,8 @@ equivalence-ci: equivalence-partition equivalence-top
 # read the partition's report; the base and ECO runs of one level go side by
 # side, then the project's own checks before and after the ECO and the
 # hand-off views; a failing step does not stop the next
-# two runs of the partition side by side peaked at about 35 GB on 2 cores each
+# two runs of the partition side by side peaked at 38 GB on 2 cores each, and
+# the top beside the partition's ECO at 46 GB
 SIGNOFF_JOBS_partition ?= 2
 SIGNOFF_JOBS_top ?= 3
 SIGNOFF_LOGS = $(BUILD)/signoff/logs

@@ -336,7 +336,9 @@ README names.
        unchanged instances are locked during detailed placement, and the
        removed full adders are listed under the frozen check's exceptions.
      - ECO run record, ECO sign-off configurations
-     - open: the ECO has not yet run on the release candidate
+     - partition passes: run 018 replaced 3,277 FAx1 with 12 further changes
+       against 6,399 and SIGNOFF PASS; the top's ECO whole run is still to
+       be made
    * - A-5
      - The partition could not judge narrow lanes (``MIN_WIDTH`` was beyond
        its register range) or receive the other direction's lanes (40 bits,
@@ -354,4 +356,5 @@ README names.
      - The ECO starts from the best routed databases with that item listed,
        and the ban matches the cell names in every flavour.
      - banned-cell count over every flavour, ECO run record
-     - open: the ECO has not yet run on the release candidate
+     - passes: run 018 counted FAx1 in the L, R and SL flavours and ran on
+       the release candidate with the IR item listed

@@ -3,7 +3,7 @@ Chittoor-TRN integration notes
 
 ``trn_top`` is the eye-training engine of one HBM3 stack, and the die holds
 eight copies of it, one beside each stack's PHY. The block is a strip of
-1,364.7 x 196.8 um (run 012) that abuts the PHY along its south edge and takes its
+1,364.7 x 196.8 um (fixed at RTL freeze) that abuts the PHY along its south edge and takes its
 configuration from the control NoC on its north edge. Its design is given in
 Chittoor-TRN specification, and what is seen at its ports in Chittoor-TRN
 interface.
@@ -51,10 +51,10 @@ from the mean arrival of ``core_clk`` at the block's registers, so the chip's
 clock tree must bring ``core_clk`` to the PHY's registers and to the block's
 registers at the same time. The block's insertion delay is given in its
 Liberty views, so that the chip's tree can balance it. On the routed layout
-of run 014, timed flat at SS, the top's own registers are clocked 385 to
-479 ps after the ``core_clk`` port and the partitions' registers 387 to
-489 ps. The top's trunk brings the partitions' clock pins to 227 to 307 ps,
-and a partition's tree takes 220 ps on average from a ``BUFx4`` at its pin.
+of run 017, timed flat at SS, the top's own registers are clocked 389 to
+474 ps after the ``core_clk`` port and the partitions' registers 392 to
+487 ps. The top's trunk brings the partitions' clock pins to 221 to 285 ps,
+and a partition's tree takes 223 ps on average from a ``BUFx4`` at its pin.
 In scan shift both clock ports run at 100 MHz as unrelated clocks.
 
 Resets
@@ -201,15 +201,14 @@ on M9. The block's static drop from those sites is within 3% per rail,
 shared as 1.0% inside a partition and 2.0% at the top. The drop from the
 supply to the bump sites is outside the block's share.
 
-On the routed block of run 014, with each partition's power spread over its
-own supply straps, the top drops 1.62% of VDD and 1.80% of VSS at worst.
+On the routed block of run 017, with each partition's power spread over its
+own supply straps, the top drops 1.51% of VDD and 1.72% of VSS at the top's cells and 1.42% and 1.39% on the partitions' straps at worst.
 Sign-off's own IR analysis, which draws each partition's whole current at one
-node at its centre, finds 6.22% and 6.67% at those four nodes and up to
-2.21% of VSS in the south band beneath two of them. A partition drops 0.59%
-of VDD and 0.54% of VSS inside itself (run 014), within its 1.0% share. The
-block draws about 0.59 W in the workload run at TT, 134 mW of it in each
-partition (an estimate, since the SRAMs' power is that of their typical
-views).
+node at its centre, finds 6.34% and 6.80% at those four nodes. A partition
+drops 0.59% of VDD and 0.50% of VSS inside itself (run 017), within its 1.0%
+share. The block draws 0.60 W in the workload run at TT, 137 mW of it
+in each partition (an estimate, since the SRAMs' power is that of their
+typical views).
 
 Scan
 ----
@@ -219,47 +218,46 @@ The block has 72 scan chains of mux-D flops, with ``scan_in`` and
 ``p``, chains 64 to 70 are the top's ``core_clk`` chains and chain 71 its
 ``cfg_clk`` chain. No chain crosses a clock domain. In shift, ``scan_en`` is
 1 and both clocks run at 100 MHz. In functional mode ``scan_en`` must be held
-at 0. The reset synchronizer flops are not on any chain. At the flow's last
-build (run 014) a partition chain has 2,038 or 2,039 flops, the top's
-``core_clk`` chains 1,493 or 1,494 and its ``cfg_clk`` chain 914, so a
-shift takes 2,039 cycles. The shift mode meets its timing on the routed
+at 0. The reset synchronizer flops are not on any chain. In the release
+candidate (run 017) a partition chain has 2,089 or 2,090 flops, the top's
+``core_clk`` chains 1,508 or 1,509 and its ``cfg_clk`` chain 914, so a
+shift takes 2,090 cycles. The shift mode meets its timing on the routed
 block, and 64 bits were shifted through every chain of the final netlist
 without error.
 
 Measured and estimated figures
 ------------------------------
 
-Every figure below is from run 014, with the partition's whole run and the
-top's partial runs on it, but those that rest on the fakeram views, which
-are typical-only, are estimates in that share.
+Every figure below is from run 017, the whole sign-off runs of both levels
+of the release candidate, and those that rest on the fakeram views, which
+are typical-only, are estimates in that share. The ECO's figures are in
+Chittoor-TRN specification, Kit-update ECO.
 
 ===========================  ======================  ==========================
 figure                       value                   source
 ===========================  ======================  ==========================
 outline                      1,364.7 x 196.8 um      the four partitions, their
                                                      channels and the bands
-cells                        27,890 at the top,      synthesis
-                             136,670 a partition
-setup and hold at sign-off   +28.2 ps at SS,         sign-off's slack check,
-                             +10.1 ps at FF          SRAM paths on the typical
+cells                        27,933 at the top,      synthesis
+                             137,845 a partition
+setup and hold at sign-off   +59.5 ps at SS,         sign-off's slack check,
+                             +10.0 ps at FF          SRAM paths on the typical
                                                      view derated by 10%
                                                      (estimate)
-flat timing                  +18.5 ps at SS,         the project's flat timing
-                             +10.2 ps at FF          of the whole block
+flat timing                  +20.1 ps at SS,         the project's flat timing
+                             +9.7 ps at FF           of the whole block
 SRAM timing                  218 ps access,          the fakeram views
                              240 ps derated          (estimate)
-power                        about 0.59 W at TT      sign-off's power check on
+power                        0.60 W at TT            sign-off's power check on
                                                      the workload run
                                                      (estimate)
-static IR drop               1.62% VDD, 1.80% VSS    the project's ir-spread
-                             at the top              check; 6.22% and 6.67%
+static IR drop               1.51% VDD, 1.72% VSS    the project's ir-spread
+                             at the top              check; 6.34% and 6.80%
                                                      at sign-off, open
-insertion delay              385 to 479 ps at the    flat timing at SS
-                             top's registers, 220
+insertion delay              389 to 474 ps at the    flat timing at SS
+                             top's registers, 223
                              ps mean in a partition
-scan chain length            2,039 flops at most     the scan shift check
+scan chain length            2,090 flops at most     the scan shift check
 ===========================  ======================  ==========================
 
-The top's drc, lvs, routing and clocks checks passed in its whole run 013,
-on the partition of run 012, drc on the 548 of 2,740 windows that sign-off
-drew; they have not been run on the top of run 014.
+The top's drc and lvs passed in run 017, drc on the 548 of 2,740 windows that sign-off drew. Its constraint audit, which the clocks, sdc, constrained and exceptions checks share, did not finish within its time-out in that run.

@@ -626,9 +626,9 @@ under a skew limit of 30 ps. Its depth is set by the gated branches. Of the
 32,620 registers, 22,496 sit behind one of 1,352 clock gates (each PC's lane
 gate drives 973), and every branch is balanced to the deepest, five cells
 from the root (four buffers and a gate, or five buffers), each 30 to 45 ps
-at SS with its wire. By its abstract the tree takes 209 to 235 ps at SS, and
-sign-off measures a mean of 220 ps from the ``BUFx4`` with which the
-constraints drive the port, over the 200 ps target (run 014). Each SRAM gets
+at SS with its wire. Sign-off measures a mean of 223 ps from the ``BUFx4``
+with which the constraints drive the port, over the 200 ps target (run 017).
+Run 014's tree, before the RTL change, gave 220 ps. Each SRAM gets
 a clock buffer of its own, because its 25 fF pin on a register leaf slowed
 that leaf by about 30 ps (run 005).
 
@@ -638,18 +638,18 @@ over 10 ps before the latest one gets a buffer in front of it, and the inner
 two get two each. The nets into the partitions' clock pins keep the plain
 routing rule, because the double-width, double-spacing rule overflowed the
 gcells at two partition edges (run 007). The measured balance, timed flat at
-SS on the routed block, is the following (run 014):
+SS on the routed block, is the following (run 017):
 
 ==============================================  ============
 arrival at SS, flat                             ps
 ==============================================  ============
-partition clock pins                            227 to 307
-partitions' registers                           387 to 489
-top's own registers                             385 to 479
-largest gap, top register to partition one      19.1
+partition clock pins                            221 to 285
+partitions' registers                           392 to 487
+top's own registers                             389 to 474
+largest gap, top register to partition one      23.6
 ==============================================  ============
 
-The largest gap is 17.4 ps at FF. ``cfg_clk`` has a tree of its own, with its
+The largest gap is 16.2 ps at FF. ``cfg_clk`` has a tree of its own, with its
 918 sinks between 124 and 127 ps at SS (run 007). The partitions' internal
 tree enters the top's figures only as the abstract's early and late values.
 
@@ -681,10 +681,10 @@ Threshold voltages
 
 Synthesis and timing repair use RVT, LVT and SLVT cells. SLVT is at most 25%
 of each level's cells (the specification's limit) and goes only to the paths
-that need it. LVT has no limit. The final netlists have 8.1% SLVT in the
-partition and 18.9% among the top's own cells (run 014). Most of the top's
-SLVT cells are the buffers on its ``phy_`` outputs, which meet the port
-budget after the partition's ``phy_`` outputs that feed them.
+that need it. LVT has no limit. The final netlists have 10.5% SLVT in the
+partition and 7.0% among the top's own cells (run 017). The top's share
+fell from 18.9% in run 014 once the partition's layout sized its own
+``phy_`` outputs for the top's clock offset.
 
 Floorplan
 ---------
@@ -895,82 +895,82 @@ netlist with the RTL, the SLVT share and the top's spread static drop.
 Size of the change
 ~~~~~~~~~~~~~~~~~~
 
-The frozen databases of the trial (run 016) are those of the flow's build of
-RTL ``9010358``, before the RTL change for the shared spare.
-``make eco-counts`` counts the banned instances of the frozen netlists. No
-cell of the SRAM flavour is used.
+The frozen databases are those of the release candidate, the flow's build of
+the current RTL (run 015), on which the ECO ran in run 018. An earlier trial
+on the databases of the RTL before the shared-spare change (run 016) gave
+figures of the same size. ``make eco-counts`` counts the banned instances of
+the frozen netlists. No cell of the SRAM flavour is used.
 
 =========  =======  ========  ======  ======  =======  ==========
 level      XOR2xp5  XNOR2xp5  FAx1 L  FAx1 R  FAx1 SL  FAx1 total
 =========  =======  ========  ======  ======  =======  ==========
-partition  0        0         1,937   792     226      2,955
-top        0        0         30      65      68       163
+partition  0        0         2,189   523     565      3,277
+top        0        0         58      90      10       158
 =========  =======  ========  ======  ======  =======  ==========
 
 ``make eco-frozen-timing`` times the frozen databases before any edit, each
-level in one session a corner, on parasitics extracted with the released and
-the updated rules, and the whole block flat with ``scripts/flat_timing.tcl``.
-The top's own figure rests on the frozen partition abstract, whose clock
-arrivals are those of the released rules, so its worst path moves to its own
-logic, and the flat figure is the one that counts. The capacitance rise takes
-the flat setup margin to nothing.
+level in one session a corner, on parasitics extracted with the updated
+rules, and the whole block flat with ``scripts/flat_timing.tcl``. The
+released rules' figures are those of the flow's final stage and of the flat
+timing of run 015. The top's own figure rests on the frozen partition
+abstract, whose clock arrivals are those of the released rules, so the flat
+figure is the one that counts.
 
 =====================  ==============  ==============
 frozen design          released rules  updated rules
 =====================  ==============  ==============
-partition, setup SS    18.5 ps         15.2 ps
-partition, hold FF     10.3 ps         10.4 ps
-top, setup SS          8.4 ps          18.0 ps
-top, hold FF           10.2 ps         10.3 ps
-flat, setup SS         18.5 ps         0.0 ps
-flat, hold FF          10.2 ps         10.3 ps
+partition, setup SS    20.1 ps         16.8 ps
+partition, hold FF     9.7 ps          9.6 ps
+top, setup SS          20.3 ps         34.9 ps
+top, hold FF           10.1 ps         10.3 ps
+flat, setup SS         20.1 ps         16.8 ps
+flat, hold FF          9.7 ps          9.6 ps
 =====================  ==============  ==============
 
 ECO results
 ~~~~~~~~~~~
 
 ``make eco-partition``, ``eco-abstract`` and ``eco-top`` ran on the frozen
-databases above (run 016), and the figures below are the layout tool's own timing.
-Before repair the split left the partition 5.4 ps short of setup at SS, and
-the top, timed on the partition's ECO abstract, 30.3 ps short. The changes are
-counted by ``eco/changes.py`` against the frozen DEF.
+databases above in run 018. The timing in the first table is the layout
+tool's own. The changes are counted by ``eco/changes.py`` against the frozen
+DEF.
 
 ====================================  ===========  =========
 figure                                partition    top
 ====================================  ===========  =========
-FAx1 removed                          2,955        163
-carries and sums rebuilt              2,906 and    144 and
-                                      2,954        163
-cells added in their place            8,814        470
-setup SS after the split              -5.4 ps      -30.3 ps
-changed beyond the replacements       8 resized    12 added,
-                                                   21 resized
-limit, 4% of the frozen instances     6,236        2,296
+FAx1 removed                          3,277        158
+carries and sums rebuilt              3,247 and    139 and
+                                      3,277        158
+cells added in their place            9,801        455
+setup SS after the split              -2.9 ps      1.9 ps
+changed beyond the replacements       12 resized   8 added,
+                                                   1 resized
+limit, 4% of the frozen instances     6,399        2,558
 frozen instances moved                0            0
-setup SS after repair                 5.5 ps       3.9 ps
-hold FF after repair                  9.4 ps       10.3 ps
+setup SS after repair                 5.2 ps       8.3 ps
+hold FF after repair                  9.6 ps       10.3 ps
 slew, capacitance, fanout violations  0            0
-router violations after the ECO       0            0
+antenna violations after the ECO      0            0
 ====================================  ===========  =========
 
-Flat timing of the ECO hierarchy meets setup at SS by 5.5 ps and hold at FF by
-9.4 ps, with the top's registers within 22.6 ps of the partitions' across the
-boundary. Only sign-off's slack, electrical and frozen checks have been run
-on the ECO levels:
+The partition's worst path after repair runs from a counter slot through a
+chain of rebuilt carries into the PC's result SRAM. Flat timing of the ECO
+hierarchy meets setup at SS by 5.2 ps and hold at FF by 9.6 ps, with the
+top's registers within 26.5 ps of the partitions' across the boundary (shift
+mode +292.1 and +9.6 ps). Sign-off's slack and electrical checks on the ECO
+levels (partial runs of run 018):
 
 ===========================  ==============  ==============
 sign-off check               partition       top
 ===========================  ==============  ==============
-setup slack                  16.1 ps         15.5 ps
-hold slack                   9.3 ps          10.2 ps
+setup slack                  11.5 ps         55.6 ps
+hold slack                   9.4 ps          10.1 ps
 electrical                   pass            pass
-frozen: added, removed,      8,814, 2,955,   482, 163,
-resized, moved               8, 0            21, 0
 ===========================  ==============  ==============
 
-The removed cells are the FAx1 listed under ``except``. Both ECO netlists are
-proved equal to the RTL, every scan chain shifts at both levels, and the SLVT
-share is 8.1% in the partition and 19.1% at the top. The spread static drop
-reads the power of whole sign-off runs of both ECO levels and has not been
-run. These figures are those of a trial on the frozen databases, and the
-release candidate's ECO repeats them.
+No banned cell is left, the 10 and 8 macros stand at their frozen places and
+orientations, both ECO netlists are proved equal to the RTL, every scan chain
+shifts at both levels (16 chains and 33,434 flops, 72 chains and 145,212
+flops), and the SLVT share is 10.7% in the partition and 7.0% at the top.
+The spread static drop reads the power of whole sign-off runs of both ECO
+levels, which have not been run, so it has not run either.

@@ -28,3 +28,7 @@ run,record,level,rtl_commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,router_
 15,015-shared-spare,trn_top,4414c5f,route (partial sign-off),59.5,0,10.0,1,0,8853,27933,63951
 16,016-eco-trial,trn_partition,9010358,ECO (partial sign-off),16.1,0,9.3,,0,,,
 16,016-eco-trial,trn_top,9010358,ECO (partial sign-off),15.5,0,10.2,,0,,,
+17,017-whole-signoff,trn_partition,4414c5f,whole sign-off PASS,26.1,0,9.6,0,0,24930,137835,159966
+17,017-whole-signoff,trn_top,4414c5f,whole sign-off FAIL (audit time-out; ir open),59.5,0,10.0,1,0,8853,27925,63951
+18,018-eco-release-candidate,trn_partition,4414c5f,ECO (whole sign-off PASS),11.5,0,9.4,,0,,,166500
+18,018-eco-release-candidate,trn_top,4414c5f,ECO (partial sign-off),55.6,0,10.1,,0,,,64256
