@@ -34,7 +34,9 @@ each partition's whole power (137.1 mW) at one node at its centre and finds
 check, with each partition's power on its own straps, stands in for it and
 finds 1.51% of VDD and 1.72% of VSS at the top's cells and 1.42% and 1.39% on the partitions' straps (run 017). The partition's clocks reach its registers at a
 mean of 223 ps at SS against the 200 ps target (run 017), after the three
-tries of run 014. Both stand in `signoff/pending` with their figures.
+tries of run 014. Both stand in `signoff/pending` with their figures, and
+so do the top's four checks that the timed-out audit failed (clocks, sdc,
+constrained, exceptions), with no figure because the audit gave none.
 
 The kit-update ECO ran on the release candidate's databases (run 018): every
 FAx1 replaced (3,277 in the partition, 158 at the top), 12 and 9 further
@@ -68,7 +70,8 @@ The outlines are fixed since freeze (specification, Floorplan):
 
 The figures below come from run 017, the whole sign-off runs on the build
 of run 015, with the configuration of commit `94689cf`, unless the row
-names another run. CI passed on commit `94689cf` (32 minutes).
+names another run. CI passed on a clean clone of commit `99e472e` (19
+passed, 0 failed, 32 minutes).
 
 ## Targets and results
 
