@@ -1187,6 +1187,48 @@ module trn_top_tb;
     link.wait_answer(id, status, value);
   endtask
 
+  // The framer's queue of owed requests filled to its 16 entries. Requests owed at a core reset
+  // stay in the queue until their RESET answers go out, while the requests taken after it fill
+  // the emptied FIFOs and the decoder behind them. With responses held back, the framer must
+  // lower cfg_rx_ready before a request would take the entry of one still owed. kept is the
+  // number of RESET answers still owed when the new requests come. The link clock runs at a
+  // third of its rate while they come, so that the decoder empties the request FIFO as fast as
+  // words arrive and only the owed queue can hold the link back.
+  task automatic owed_queue_fill(int kept);
+    int sent;
+    link.tx_hold_low = 1;
+    link.rx_gap_percent = 0;
+    repeat (4) @(posedge cfg_clk);
+    for (int k = 0; k < 14; k++)
+      void'(link.post(request_header(OP_REG_RD, link.tag(), REG_ID), '0, ST_RESET, 0, '0,
+                      $sformatf("read %0d around a core reset", k), 1));
+    sent = -1;
+    while (link.send_queue.size() != sent) begin
+      sent = link.send_queue.size();
+      repeat (40) @(posedge cfg_clk);
+    end
+    core_reset(8);
+    while (link.owed.size() > kept) begin
+      link.tx_pulses = 1;
+      repeat (4) @(posedge cfg_clk);
+    end
+    wait_ready("the core reset with the owed queue filled");
+    cfg_period = 3.0 * cfg_period;
+    for (int k = 0; k < 14; k++)
+      void'(link.post(request_header(OP_REG_RD, link.tag(), REG_ID), '0, ST_OK, 1, ID_VALUE,
+                      $sformatf("read %0d after a core reset, answers held", k)));
+    sent = -1;
+    while (link.send_queue.size() != sent) begin
+      sent = link.send_queue.size();
+      repeat (40) @(posedge cfg_clk);
+    end
+    note($sformatf("owed queue: %0d requests owed with answers held", link.owed.size()));
+    cfg_period = cfg_period / 3.0;
+    link.tx_hold_low = 0;
+    link.rx_gap_percent = 15;
+    link.wait_idle();
+  endtask
+
   // a core reset during a retrain: no strobe until a restore, which brings the trained state back
   task automatic core_reset_in_training();
     logic [31:0] retrained;
@@ -1543,6 +1585,75 @@ module trn_top_tb;
                        phy.repair_expected_lane[b]));
   endtask
 
+  // Partition 3's command link backed up past what its queue and relay hold. At MIN_WIDTH 128
+  // every lane is narrow, so each run's pass through the repair mapper is long, and the mapper
+  // takes the lowest partition first. PCs 24 and 25 are granted after the PCs of partitions 0 to
+  // 2, so partition 3's results wait behind PC 24's DONE while those partitions' passes go on,
+  // and a bank read of partition 3 cannot return its answer: the partition takes no command.
+  // PCs 26 to 31 are held by MAX_ACTIVE until that read is on its way, and their twelve MASK and
+  // TRAIN words then come behind it and must be held at the top. Every PC must run once and
+  // every read be answered.
+  task automatic link_backlog();
+    logic [31:0] groups [3];
+    int starts [PCS];
+    int id;
+    int reads;
+    logic [3:0] status;
+    logic [63:0] value;
+    longint limit;
+    bit started;
+    groups = '{32'h00FF_FFFF, 32'h0300_0000, 32'hFC00_0000};
+    configure_case();
+    register_write(REG_VREF_STEPS, 64'd1, ST_OK);
+    register_write(REG_MIN_WIDTH, 64'd128, ST_OK);
+    for (int pc = 0; pc < pc_count; pc++)
+      starts[pc] = phy.pattern_starts[pc];
+    limit = core_cycle + 40_000;
+
+    // grants in the order of the groups, the last one held back
+    for (int k = 0; k < 3; k++) begin
+      int last;
+      if (k == 2)
+        register_write(REG_MAX_ACTIVE, 64'd1, ST_OK);
+      for (int pc = 0; pc < pc_count; pc++)
+        if (groups[k][pc]) begin
+          phy.expect_run(pc, 1, phy.trained_bit[pc]);
+          last = pc;
+        end
+      id = post(request_header(OP_RETRAIN, link.tag(), 16'd0), {29'd0, 3'd1, groups[k]}, ST_OK,
+                $sformatf("read run of PCs 0x%0h", groups[k]));
+      link.wait_answer(id, status, value);
+      while (k < 2 && phy.pattern_starts[last] == starts[last] && core_cycle < limit)
+        @(posedge core_clk);
+    end
+
+    // PC 25's results follow PC 24's DONE through the partition's queue and relay
+    while (!phy.repair_due[25] && core_cycle < limit)
+      @(posedge core_clk);
+    repeat (120) @(posedge core_clk);
+    write_posted(REG_MAX_ACTIVE, 64'd32, ST_OK);
+    limit = core_cycle + 10_000;
+    reads = 0;
+    started = 0;
+    while (!started) begin
+      if (core_cycle > limit) begin
+        fail("PCs 26 to 31 did not all start within 10000 cycles of their grants");
+        finish_run();
+      end
+      id = memory_read(MEM_PARTITION, 3, 9, 80 + reads % 40, ST_OK, 0, '0,
+                       $sformatf("partition 3 bank read %0d", reads));
+      wait_answer_within(id, 8000, "a bank read of partition 3", status, value);
+      reads++;
+      started = 1;
+      for (int pc = 26; pc < pc_count; pc++)
+        if (phy.pattern_starts[pc] == starts[pc])
+          started = 0;
+    end
+    note($sformatf("link backlog: %0d bank reads of partition 3 by core cycle %0d", reads, core_cycle));
+    wait_design_idle("link backlog");
+    phy.finish_case_runs();
+  endtask
+
   // workload figures: UI compared a cycle over the cycles in which the most PCs compare
   task automatic report_workload();
     int smallest;
@@ -1624,14 +1735,19 @@ module trn_top_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if ($test$plusargs("core_resets"))
+    if ($test$plusargs("core_resets")) begin
       core_reset_checks();
+      for (int kept = 6; kept <= 10; kept++)
+        owed_queue_fill(kept);
+    end
     if ($test$plusargs("reset_in_training"))
       core_reset_in_training();
     if ($test$plusargs("cut_marking"))
       cut_marking();
-    if ($test$plusargs("command_backlog"))
+    if ($test$plusargs("command_backlog")) begin
       command_backlog();
+      link_backlog();
+    end
     if ($test$plusargs("first_access"))
       first_access_after_resets();
     link.wait_idle();

@@ -425,6 +425,71 @@ module part_bench
     u_cmd.push(train_word(c, run_directions[run], run_trained[run]));
   endtask
 
+  // The SUMMARY's count of data lanes with an eye and their smallest width, from the best step's
+  // RESULT words of the same stream and the other direction's narrow lanes, by the rules of the
+  // best step. Returns the direction's own narrow lanes at that step.
+  function automatic logic [39:0] check_figure(int pc, int direction, logic [63:0] words [$], int first,
+                                               logic [39:0] other, int min_width, string what);
+    logic [7:0]  left [PC_LANES];
+    logic [7:0]  right [PC_LANES];
+    logic [39:0] own;
+    logic [63:0] summary;
+    int          count;
+    int          smallest;
+
+    foreach (left[l]) begin
+      left[l] = '0;
+      right[l] = '0;
+    end
+    for (int n = 0; n < STREAM_RESULTS; n++) begin
+      logic [63:0] word;
+      word = words[first + n];
+      for (int k = 0; k < 4; k++) begin
+        int l;
+        l = 4 * int'(word[53:50]) + k;
+        if (l >= PC_LANES)
+          continue;
+        if (word[58:57] == 2'd0)
+          left[l] = word[8 * k +: 8];
+        else if (word[58:57] == 2'd1)
+          right[l] = word[8 * k +: 8];
+      end
+    end
+    summary = words[first + STREAM_RESULTS];
+
+    // narrow: no eye, or right - left + 1 below MIN_WIDTH
+    for (int l = 0; l < PC_LANES; l++)
+      own[l] = !(left[l][7] && right[l][7]) || (int'(right[l][6:0]) - int'(left[l][6:0]) + 1 < min_width);
+
+    count = 0;
+    smallest = -1;
+    for (int b = 0; b < 4; b++) begin
+      int narrow_data;
+      bit spare_narrow;
+      narrow_data = 0;
+      for (int j = 0; j < 9; j++)
+        narrow_data += int'(own[10 * b + j] || other[10 * b + j]);
+      spare_narrow = own[10 * b + 9] || other[10 * b + 9];
+      for (int j = 0; j < 10; j++) begin
+        int l;
+        bit counted;
+        l = 10 * b + j;
+        counted = (j < 9) ? !(own[l] || other[l]) : (narrow_data == 1 && !spare_narrow);
+        if (!counted)
+          continue;
+        count++;
+        if (smallest < 0 || int'(right[l][6:0]) - int'(left[l][6:0]) + 1 < smallest)
+          smallest = int'(right[l][6:0]) - int'(left[l][6:0]) + 1;
+      end
+    end
+    if (smallest < 0)
+      smallest = 0;
+    if (int'(summary[41:36]) != count || int'(summary[35:28]) != smallest)
+      fail($sformatf("%s: PC %0d direction %0d SUMMARY gives %0d data lanes with an eye and width %0d, its RESULT words %0d and %0d",
+                     what, pc, direction, summary[41:36], summary[35:28], count, smallest));
+    return own;
+  endfunction
+
   function automatic void check_run(int run);
     int c;
     int length;
@@ -433,6 +498,18 @@ module part_bench
     c = run_pc[run];
     count = directions_of(run_directions[run]);
     length = 31 * count + 1;
+
+    // step figures, where the other direction's lanes are known: in a run of both directions read
+    // ranks alone and write against read's best step, a run of one direction against its MASK
+    if (u_res.stream_words[c].size() >= length) begin
+      logic [39:0] other;
+      other = '0;
+      if (run_directions[run] == 2'b11)
+        other = check_figure(c, 0, u_res.stream_words[c], 0, '0, settings.min_width, "run");
+      if (run_directions[run] == 2'b11 || run_masked[run])
+        void'(check_figure(c, run_directions[run][1], u_res.stream_words[c], length - 32,
+                           run_directions[run] == 2'b11 ? other : run_mask[run], settings.min_width, "run"));
+    end
 
     // streamed words
     if (u_res.stream_words[c].size() < length)

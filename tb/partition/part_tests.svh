@@ -237,6 +237,56 @@
     wait_sent();
   endtask
 
+  // A read run of PC 7 over one step of eyes set here. Byte 0 is unrepairable: lane 4 passes on
+  // two separate ranges, so that its edges are found and its center probe fails, and its spare
+  // never passes. Byte 1 is repaired: lane 2 never passes and the spare is the narrowest lane that
+  // is not narrow. The SUMMARY must count 35 data lanes with an eye, the narrowest 21 codes wide.
+  task automatic figure_run();
+    settings_t s;
+    logic [63:0] words [$];
+    int done_before;
+    int waited;
+    s = settings;
+    s.vref_steps = 1;
+    s.start_code = 64;
+    s.min_width = 12;
+    s.threshold = 0;
+    configure(s);
+    u_phy.set_case(s, valid_low & 8'h7f);
+    for (int l = 0; l < PC_LANES; l++) begin
+      logic [47:0] line;
+      line = {16'd0, 16'd0, 8'd100, 8'h80 | 8'd30};
+      if (l == 4)
+        line = {16'd0, 8'd90, 8'h80 | 8'd78, 8'd50, 8'h80 | 8'd40};
+      else if (l == 9 || l == 12)
+        line = '0;
+      else if (l == 19)
+        line = {16'd0, 16'd0, 8'd70, 8'h80 | 8'd50};
+      u_phy.set_eye(7, 0, 0, l, line);
+    end
+    u_res.stream_words[7].delete();
+    done_before = u_res.done_count[7];
+    u_cmd.push(mask_word(7, '0));
+    u_cmd.push(train_word(7, 2'b01, 1'b0));
+    waited = 0;
+    while (u_res.done_count[7] == done_before && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    for (int n = 0; n < STREAM_RESULTS + 2; n++)
+      if (u_res.stream_words[7].size() > 0)
+        words.push_back(u_res.stream_words[7].pop_front());
+    if (words.size() != STREAM_RESULTS + 2) begin
+      fail($sformatf("figure run: PC 7 streamed %0d words in %0d cycles", words.size(), waited));
+      return;
+    end
+    void'(check_figure(7, 0, words, 0, '0, s.min_width, "figure run"));
+    if (words[STREAM_RESULTS][41:36] != 6'd35 || words[STREAM_RESULTS][35:28] != 8'd21)
+      fail($sformatf("figure run: SUMMARY %h, expected 35 data lanes with an eye and width 21",
+                     words[STREAM_RESULTS]));
+    $display("figure run: SUMMARY %h after %0d cycles", words[STREAM_RESULTS], waited);
+  endtask
+
   // a whole case on one partition
   task automatic train_case(string name, int part, logic [7:0] pcs, test_mode_t mode, bit full);
     if (!load_case(name, part))
@@ -328,6 +378,8 @@
     endcase
     foreach (cases[i])
       train_case(cases[i], 0, pcs, mode, test == "counts");
+    if (test == "best_step")
+      figure_run();
     if (test == "workload") begin
       $display("all 8 PCs in a compare window for %0d cycles, %0d UI compared in them", u_phy.busy_cycles,
                u_phy.busy_ui);
