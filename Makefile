@@ -166,13 +166,14 @@ equivalence-ci: equivalence-partition equivalence-top
 # sign-off: every level rebuilt to GDS from nothing, then the kit-update
 # ECO of both levels on those databases, then the sign-off command whole on
 # each level, the partition before the top, whose levels and power checks
-# read the partition's report; the base and ECO runs of one level go side by
-# side, then the project's own checks before and after the ECO and the
-# hand-off views; a failing step does not stop the next
-# two runs of the partition side by side peaked at 38 GB on 2 cores each, and
-# the top beside the partition's ECO at 46 GB
-SIGNOFF_JOBS_partition ?= 2
-SIGNOFF_JOBS_top ?= 3
+# read the partition's report, then the project's own checks before and after
+# the ECO and the hand-off views; a failing step does not stop the next
+# one run at a time with more cores: two partition runs side by side took
+# 169 minutes at 38 GB, one alone on 4 cores 77 minutes at 26 GB; the top
+# alone on 5 cores took 190 minutes at 30 GB, and its constraint audit timed
+# out beside another run
+SIGNOFF_JOBS_partition ?= 4
+SIGNOFF_JOBS_top ?= 5
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 signoff_level = { signoff run signoff/$(1).toml -j $(2) --record $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
 	echo $$? > $(SIGNOFF_LOGS)/$(1).status; }
@@ -183,12 +184,10 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds-partition gds-top abstract-partition || status=1; \
 	$(MAKE) --no-print-directory eco-kit eco-counts eco-signoff-config eco-partition eco-abstract eco-top || status=1; \
-	$(call signoff_level,trn_partition,$(SIGNOFF_JOBS_partition),-D layout=$(BUILD)/partition/final.def) & \
-	$(call signoff_level,trn_partition-eco,$(SIGNOFF_JOBS_partition),) & \
-	wait; \
-	$(call signoff_level,trn_top,$(SIGNOFF_JOBS_top),-D layout=$(BUILD)/top/final.def -D abstract=$(ABSTRACT)) & \
-	$(call signoff_level,trn_top-eco,$(SIGNOFF_JOBS_top),) & \
-	wait; \
+	$(call signoff_level,trn_partition,$(SIGNOFF_JOBS_partition),-D layout=$(BUILD)/partition/final.def); \
+	$(call signoff_level,trn_partition-eco,$(SIGNOFF_JOBS_partition),); \
+	$(call signoff_level,trn_top,$(SIGNOFF_JOBS_top),-D layout=$(BUILD)/top/final.def -D abstract=$(ABSTRACT)); \
+	$(call signoff_level,trn_top-eco,$(SIGNOFF_JOBS_top),); \
 	for level in trn_partition trn_partition-eco trn_top trn_top-eco; do \
 		tail -1 $(SIGNOFF_LOGS)/$$level.log; \
 		[ "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 ] || status=1; \

@@ -1,6 +1,10 @@
 include = ["signoff/trn_top.limits.toml", "signoff/trn_top.bumps.toml"]
 design = "designs/trn_top.json"
 
+# the constraint audit takes the 15,576 ports one at a time, and alone on the
+# machine its functional mode ended less than a minute inside its 60-minute time-out
+patience = 6
+
 # CI points layout at the placed database, and abstract at the partition's
 # views of the same run
 [vars]
