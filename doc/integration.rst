@@ -229,8 +229,9 @@ Measured and estimated figures
 ------------------------------
 
 Every figure below is from run 017, the whole sign-off runs of both levels
-of the release candidate, and those that rest on the fakeram views, which
-are typical-only, are estimates in that share. The ECO's figures are in
+of the release candidate, which run 019 repeated with the same figures.
+Those that rest on the fakeram views, which are typical-only, are estimates
+in that share. The ECO's figures are in
 Chittoor-TRN specification, Kit-update ECO.
 
 ===========================  ======================  ==========================
@@ -260,4 +261,6 @@ insertion delay              389 to 474 ps at the    flat timing at SS
 scan chain length            2,090 flops at most     the scan shift check
 ===========================  ======================  ==========================
 
-The top's drc and lvs passed in run 017, drc on the 548 of 2,740 windows that sign-off drew. Its constraint audit, which the clocks, sdc, constrained and exceptions checks share, did not finish within its time-out in that run.
+The top's drc, lvs and constraint audit passed in run 019, drc on the 548
+of 2,740 windows that sign-off drew. Its verdict was SIGNOFF OPEN, with the
+static IR drop of sign-off's model as the one open item.

@@ -32,3 +32,5 @@ run,record,level,rtl_commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,router_
 17,017-whole-signoff,trn_top,4414c5f,whole sign-off FAIL (audit time-out; ir open),59.5,0,10.0,1,0,8853,27925,63951
 18,018-eco-release-candidate,trn_partition,4414c5f,ECO (whole sign-off PASS),11.5,0,9.4,,0,,,166500
 18,018-eco-release-candidate,trn_top,4414c5f,ECO (partial sign-off),55.6,0,10.1,,0,,,64256
+19,019-signoff-alone,trn_partition,4414c5f,whole sign-off PASS,26.1,0,9.6,0,0,24930,137835,159966
+19,019-signoff-alone,trn_top,4414c5f,whole sign-off OPEN (ir tool row only),59.5,0,10.0,1,0,8853,27925,63951

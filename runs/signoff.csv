@@ -40,9 +40,13 @@ trn_top,bench_ui_per_cycle,5120
 trn_top,cell_area_um2,8853.53
 trn_top,core_area_um2,265159
 trn_top,die_area_um2,268612
+trn_top,excepted_endpoints,760
+trn_top,exceptions,8
 trn_top,hold_slack_ns,0.01001
+trn_top,max_delays_ns,0.6896
 trn_top,period_ns,0.6896
 trn_top,power_mw,598.279
 trn_top,setup_slack_ns,0.059459
 trn_top,synth_cells,27925
+trn_top,timed_endpoints,78096
 trn_top,wire_length_um,495837

@@ -20,38 +20,47 @@ Both levels are built at full size (1,280 lanes, 320 lane checkers a
 partition, 44 SRAMs) from synthesis through clock trees, routing, fill and
 GDS, and the top is built with the routed partition's abstract. The
 current build is that of run 015 (RTL `4414c5f`, layout scripts
-`7f634f7`), and it is the release candidate.
+`7f634f7`), which `make` rebuilt on a new machine in run 019 with the same
+content, and it is the release candidate.
 
-**The design is not signed off.** Sign-off ran whole on both levels of the
-release candidate (run 017), from one configuration:
+Sign-off ran whole on both levels at commit `7b5cd7f` (run 019), each run
+alone on the machine:
 
-- `trn_partition`: SIGNOFF PASS, 28 checks passed.
-- `trn_top`: SIGNOFF FAIL, 24 checks passed, ir open (below), and the constraint audit of the functional mode at SS, which four checks share (sdc, exceptions, clocks, constrained), stopped by its 60-minute time-out. That audit finished in the top's whole run 013; in run 017 the machine also carried the whole run of the partition's ECO level, so the top's run is to be repeated alone.
+- `trn_partition`: SIGNOFF PASS, 28 checks passed. The partition is signed off.
+- `trn_top`: SIGNOFF OPEN, 28 checks passed, on the partition's report of the same run. The one open item is the static IR drop below, so the top is not signed off.
 
 The top's static IR drop stays open as a fault of the check: sign-off draws
 each partition's whole power (137.1 mW) at one node at its centre and finds
 6.34% of VDD and 6.80% of VSS there against 2.0%. The project's `ir-spread`
 check, with each partition's power on its own straps, stands in for it and
-finds 1.51% of VDD and 1.72% of VSS at the top's cells and 1.42% and 1.39% on the partitions' straps (run 017). The partition's clocks reach its registers at a
-mean of 223 ps at SS against the 200 ps target (run 017), after the three
-tries of run 014. Both stand in `signoff/pending` with their figures, and
-so do the top's four checks that the timed-out audit failed (clocks, sdc,
-constrained, exceptions), with no figure because the audit gave none.
+finds 1.51% of VDD and 1.72% of VSS at the top's cells and 1.42% and 1.39%
+on the partitions' straps (run 019). The partition's clocks reach its
+registers at a mean of 223 ps at SS against the 200 ps target (run 017,
+again in run 019), after the three tries of run 014. Both stand in
+`signoff/pending` with their figures. The top's constraint audit ended
+less than a minute inside its time-out, so the top's configurations now
+take a patience of 6 (commit `962c5fb`).
 
 The kit-update ECO ran on the release candidate's databases (run 018): every
 FAx1 replaced (3,277 in the partition, 158 at the top), 12 and 9 further
 changes against limits of 6,399 and 2,558, no banned cell left, both ECO
 netlists proved equal to the RTL, scan shift through every chain, and flat
-timing of the ECO hierarchy +5.2 ps at SS. The partition's ECO level gives SIGNOFF PASS against the updated kit (29 checks passed, run 018). The top's ECO level
-has had sign-off's slack and electrical checks only (+55.6 ps setup, +10.1
-ps hold, pass). `make handoff` writes the views of both levels before and
-after the ECO (integration notes, Hand-off views).
+timing of the ECO hierarchy +5.2 ps at SS. The partition's ECO level gives
+SIGNOFF PASS against the updated kit (29 checks passed, run 018). The top's
+ECO level has had sign-off's slack and electrical checks only (+55.6 ps
+setup, +10.1 ps hold, pass), and no whole run. The ECO's `ir-spread`, with
+the power of partial runs of both ECO levels, passes at 1.51% of VDD and
+1.72% of VSS (run 019). `make handoff` writes the views of both levels
+before and after the ECO (integration notes, Hand-off views).
 
-Release 1.0 is not marked. It needs one clean `make signoff`, which now runs
-the base and ECO sign-off of each level side by side so that the whole job
-fits one working session. In run 017 the top's constraint audit timed out
-while the machine also carried another whole run, so the top's pair may
-have to run one after the other; that has not been tried.
+Release 1.0 is not marked. It needs one clean `make signoff`, which runs
+the four whole sign-off runs one after another, because two runs of the top
+side by side would need about 60 GB and the machine has 47 GB. At 77
+minutes for each partition run and 190 for each top run, that is about 9
+hours, longer than one working session, so it has not run.
+
+The benches gained checks for the survivors of the mutant draw after run
+019 (commit `fa516b9`), and no whole run has read them yet.
 
 RTL freeze was declared at commit `4910bcf`. The one RTL change since is
 commit `4414c5f`, for fault 19 of the design review and findings A-1 to A-5
@@ -68,10 +77,8 @@ The outlines are fixed since freeze (specification, Floorplan):
 | `trn_partition` | 334.368 x 135.000 | 332.208 x 132.840 | 45,139.7 um2 (goal at most 45,140) |
 | `trn_top` | 1,364.688 x 196.830 | 1,362.096 x 194.670 | 268,612 um2 (goal at most 268,620) |
 
-The figures below come from run 017, the whole sign-off runs on the build
-of run 015, with the configuration of commit `94689cf`, unless the row
-names another run. CI passed on a clean clone of commit `99e472e` (19
-passed, 0 failed, 32 minutes).
+The figures below come from the whole sign-off runs 017 and 019 on the
+build of run 015, whose figures agree, unless the row names another run.
 
 ## Targets and results
 
@@ -84,7 +91,7 @@ passed, 0 failed, 32 minutes).
 | UI compared a cycle, block | 5,120 | 5,120 (all 32 PCs comparing for 2,096 cycles) | 017, top workload |
 | UI compared a cycle, partition | 1,280 | 1,280 (top and partition benches); 640 in the 160-checker build | 017, CI |
 | step latency, last UI to next code | at most 7 cycles | 5 cycles, checked at every probe load by both benches | 017 |
-| synthesized cells, partition | 140,000 ceiling; about 110,000 fit the sign-off machine | 137,845 at high effort (sign-off counts 137,835); the whole run fitted in 169 minutes on 2 cores at 17.4 GB | 017 |
+| synthesized cells, partition | 140,000 ceiling; about 110,000 fit the sign-off machine | 137,845 at high effort (sign-off counts 137,835); the whole run took 77 minutes on 4 cores and peaked at 26.4 GB | 019 |
 | synthesized cells, top's own | 60,000 planned ceiling | 27,933 cells with 8 macros | 015 |
 | SLVT share | at most 25% of cells | partition 10.5%, top 7.0%, final netlists | 017, `make -f scripts/checks.mk vt-share` |
 | partition outline | fixed at freeze, die at most 45,140 um2 | 334.4 x 135.0 um (2.48:1), 72.7% utilization routed | 017 |
@@ -103,8 +110,8 @@ passed, 0 failed, 32 minutes).
 | four-state check after reset | no control output unknown | 9 control outputs known in every cycle at both levels | 017, `make -f scripts/checks.mk xcheck` |
 | scan shift through every chain | every chain shifts | partition 16 chains, 33,434 flops; top 72 chains, 145,212 flops | 017, `make -f scripts/checks.mk scan-shift` |
 | equivalence, routed netlist to RTL | proved | proved at both levels (sign-off's equiv check and the project's proof in CI) | 017 |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF FAIL on four checks whose shared constraint audit timed out, and ir open (a fault of the check) | 017 |
-| kit-update ECO | SIGNOFF PASS at every level against the updated kit, changes within 4% | every FAx1 replaced (3,277 and 158), 12 and 9 further changes against 6,399 and 2,558; partition ECO SIGNOFF PASS; top ECO slack +55.6 / +10.1 ps and electrical pass in a partial run, whole run not yet made; flat ECO timing +5.2 ps | 018 |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, with ir open alone (a fault of the check) | 019 |
+| kit-update ECO | SIGNOFF PASS at every level against the updated kit, changes within 4% | every FAx1 replaced (3,277 and 158), 12 and 9 further changes against 6,399 and 2,558; partition ECO SIGNOFF PASS; top ECO slack +55.6 / +10.1 ps and electrical pass in a partial run, whole run not yet made; flat ECO timing +5.2 ps; ECO ir-spread 1.51% / 1.72% (019) | 018 |
 
 ## Building and testing
 
