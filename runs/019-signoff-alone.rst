@@ -166,3 +166,40 @@ not run, and release 1.0 is not marked.
 The benches changed after these runs (commit ``fa516b9``): new checks for
 the survivors of the mutant draw. The whole runs above read the benches of
 ``7b5cd7f``.
+
+Mutant survivors and the new bench checks
+-----------------------------------------
+
+The whole runs drew the same mutants as run 017, and the same survived.
+Commit ``fa516b9`` then added bench checks aimed at them. Each was first
+seen failing on a copy of the RTL with the mutation made by hand. The
+partition bench now recomputes every SUMMARY's count of data lanes with an
+eye and their smallest width from the RESULT words of the same stream, and
+a one-step read run of PC 7 adds an unrepairable and a repaired byte. The
+top bench backs partition 3's command link up by 13 words, and it fills the
+framer's queue of owed requests to 16 across a core reset, with the link
+clock at a third of its rate, because at the nominal rate the FIFO room
+always binds first.
+
+CI's bench runs on that commit, which draw the same mutants, give:
+
+::
+
+  partition: all 100 % (at least 85), 30 of 30 caught; control 80 % (at least 70), 16 of 20 caught
+  top:       all 93.333 % (at least 85), 28 of 30 caught; control 95 % (at least 70), 19 of 20 caught
+
+Caught now: ``pc_ctrl.sv:600``, ``link_relay.sv:105`` (relay 3's
+``in_ready`` held at 1 outside reset) and ``cfg_framer.sv:77``. Still
+surviving at the top: ``link_relay.sv:104`` (``ready_d2`` stuck at 1 only
+lowers ready earlier, so the relay slows and can't overflow),
+``clock_gate.sv:8`` (a span register of the repair mapper's width store
+written half a cycle early, and never read in that cycle) and
+``result_intake.sv:183`` (a center word taken as a left edge is overwritten
+before any right word reads it). These three were applied by hand and every
+top bench run still passed, and no test that the ports allow was found to
+tell them apart. The partition's ``pc_ctrl.sv`` 713 and 769 (twice) were
+applied by hand together, and all 12 partition runs passed. The written
+value has no later reader. ``pc_ctrl.sv:681`` (PC 7's ``spare_width`` never
+written) is still a survivor in CI's draw, although the figure run failed on
+the hand-made copy of it. The cause was not found, and the survivor is
+listed as a miss.

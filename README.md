@@ -60,7 +60,10 @@ minutes for each partition run and 190 for each top run, that is about 9
 hours, longer than one working session, so it has not run.
 
 The benches gained checks for the survivors of the mutant draw after run
-019 (commit `fa516b9`), and no whole run has read them yet.
+019 (commit `fa516b9`), and no whole run has read them yet. CI passed on a
+clean clone of that commit (19 passed, 0 failed, 39 minutes); the later
+commits change the sign-off configurations' patience, `make signoff`, the
+ECO configuration generator and documents.
 
 RTL freeze was declared at commit `4910bcf`. The one RTL change since is
 commit `4414c5f`, for fault 19 of the design review and findings A-1 to A-5
@@ -103,8 +106,8 @@ build of run 015, whose figures agree, unless the row names another run.
 | power, workload at TT | none set | partition 137.1 mW, top 598.3 mW (estimates: the SRAMs have typical views only) | 017 |
 | drc, lvs | no error beyond a stock block's | pass at both levels on the windows that sign-off draws (96 of 476 in the partition, 548 of 2,740 at the top); lvs passes at both levels | 017 |
 | gate simulation | the benches pass on the netlists | pass at both levels (partition 24 runs, top 8) | 017 |
-| mutants caught, partition | 85% of 30, 70% of 20 | 29 of 30 (96.7%) and 16 of 20 (80%); survivors listed in run 017 | 017 |
-| mutants caught, top | 85% of 30, 70% of 20 | 26 of 30 (86.7%) and 19 of 20 (95%) over the top's own logic; survivors listed in run 017 | 017 |
+| mutants caught, partition | 85% of 30, 70% of 20 | 29 of 30 (96.7%) and 16 of 20 (80%) in the whole runs; with the benches of `fa516b9` (CI) 30 of 30 and 16 of 20, survivors listed in run 019 | 019 |
+| mutants caught, top | 85% of 30, 70% of 20 | 26 of 30 (86.7%) and 19 of 20 (95%) over the top's own logic in the whole runs; with the benches of `fa516b9` (CI) 28 of 30 and 19 of 20, survivors listed in run 019 | 019 |
 | coverage | 90% of lines and branches | partition 99.1% lines, 97.6% branches; top 98.9%, 97.9% | 017 |
 | flat timing across the hierarchy | no negative slack, top registers within 30 ps | func setup at SS +20.1 ps, hold at FF +9.7 ps, shift +295.3 and +9.7 ps; top registers within 23.6 ps (SS) and 16.2 ps (FF) | 017, `make -f scripts/checks.mk flat-timing` |
 | four-state check after reset | no control output unknown | 9 control outputs known in every cycle at both levels | 017, `make -f scripts/checks.mk xcheck` |
