@@ -47,7 +47,8 @@ functional audit takes each of the top's 15,576 ports in turn and ended
 less than a minute inside its 60-minute time-out. A partial run of the four
 audit checks, with a patience of 6 in a scratch configuration, ran beside it
 as a fallback and was stopped unfinished at 04:55 to leave the machine to
-the whole run.
+the whole run. A CI run on a clean clone went beside the top's last 16
+minutes (ir and routing).
 
 ::
 
