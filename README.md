@@ -61,9 +61,10 @@ hours, longer than one working session, so it has not run.
 
 The benches gained checks for the survivors of the mutant draw after run
 019 (commit `fa516b9`), and no whole run has read them yet. CI passed on a
-clean clone of that commit (19 passed, 0 failed, 39 minutes); the later
-commits change the sign-off configurations' patience, `make signoff`, the
-ECO configuration generator and documents.
+clean clone of that commit (19 passed, 0 failed, 39 minutes) and on one of
+`f5eb05f`, which adds the sign-off configurations' patience, the serial
+`make signoff`, the ECO configuration generator's change and documents (19
+passed, 0 failed).
 
 RTL freeze was declared at commit `4910bcf`. The one RTL change since is
 commit `4414c5f`, for fault 19 of the design review and findings A-1 to A-5
