@@ -23,8 +23,8 @@ current build is that of run 015 (RTL `4414c5f`, layout scripts
 `7f634f7`), which `make` rebuilt on a new machine in run 019 with the same
 content, and it is the release candidate.
 
-Sign-off ran whole on both levels at commit `7b5cd7f` (run 019), each run
-alone on the machine:
+Sign-off ran whole on both levels at commit `7b5cd7f` (run 019), one level
+at a time with no other whole run beside it:
 
 - `trn_partition`: SIGNOFF PASS, 28 checks passed. The partition is signed off.
 - `trn_top`: SIGNOFF OPEN, 28 checks passed, on the partition's report of the same run. The one open item is the static IR drop below, so the top is not signed off.
@@ -37,7 +37,10 @@ finds 1.51% of VDD and 1.72% of VSS at the top's cells and 1.42% and 1.39%
 on the partitions' straps (run 019). The partition's clocks reach its
 registers at a mean of 223 ps at SS against the 200 ps target (run 017,
 again in run 019), after the three tries of run 014. Both stand in
-`signoff/pending` with their figures. The top's constraint audit ended
+`signoff/pending` with their figures. So does the same IR item of the top's
+ECO level, whose sign-off figure is not yet measured, because that level
+has had no whole run; its row gives the base level's figure and the ECO's
+`ir-spread` figure. The top's constraint audit ended
 less than a minute inside its time-out, so the top's configurations now
 take a patience of 6 (commit `962c5fb`).
 
