@@ -163,32 +163,53 @@ equivalence-partition equivalence-top: equivalence-%: $(BUILD)/%/final.odb
 	@$(call equivalence,$(DESIGN_$*),$(BUILD)/$*/final.v,$(BUILD)/$*/stages,$(BUILD)/$*/equivalence,$(EQUIV_OPTIONS_$*),$(EQUIV_SOURCES_$*))
 equivalence-ci: equivalence-partition equivalence-top
 
-# sign-off: every level rebuilt to GDS from nothing, then the kit-update
-# ECO of both levels on those databases, then the sign-off command whole on
-# each level, the partition before the top, whose levels and power checks
-# read the partition's report, then the project's own checks before and after
-# the ECO and the hand-off views; a failing step does not stop the next
-# one run at a time with more cores: two partition runs side by side took
-# 169 minutes at 38 GB, one alone on 4 cores 77 minutes at 26 GB; the top
-# alone on 5 cores took 190 minutes at 30 GB, and its constraint audit timed
-# out beside another run
+# sign-off: every level built to GDS, then the kit-update ECO of both levels
+# on those databases, then the sign-off command whole on each level, each
+# partition before its top, whose levels and power checks read the
+# partition's report, then the project's own checks before and after the ECO
+# and the hand-off views; a failing step does not stop the next one.
+# From a clean checkout with an empty build folder every level is built from
+# nothing; the stages keep content stamps, so a second make signoff in the
+# same folder builds nothing again, and a level's whole run that finished is
+# kept while the key of its inputs (scripts/run_key.sh: the commit, the
+# changes to the working tree, the built files that the run reads) is the
+# same. So a make signoff that the end of a session stopped goes on from the
+# first level without a finished run.
+# The whole runs go one at a time with more cores: two partition runs side by
+# side took 169 minutes at 38 GB, one alone on 4 cores 77 minutes at 26 GB;
+# the top alone on 5 cores took 190 minutes at 30 GB, and its constraint
+# audit timed out beside another run. The ECO levels go first, because the
+# updated kit's hand-off rests on them and the top's ECO level has the
+# shortest record of whole runs.
 SIGNOFF_JOBS_partition ?= 4
 SIGNOFF_JOBS_top ?= 5
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
-signoff_level = { signoff run signoff/$(1).toml -j $(2) --record $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
-	echo $$? > $(SIGNOFF_LOGS)/$(1).status; }
+SIGNOFF_KEY_trn_partition = $(BUILD)/partition
+SIGNOFF_KEY_trn_partition-eco = $(BUILD)/partition $(ECO_OUT)/partition $(ECO_ABSTRACT) $(ECO_KIT)
+SIGNOFF_KEY_trn_top = $(BUILD)/top $(ABSTRACT) $(BUILD)/signoff/trn_partition/report.json
+SIGNOFF_KEY_trn_top-eco = $(BUILD)/top $(ECO_OUT)/top $(ECO_ABSTRACT) $(ECO_KIT) \
+	$(BUILD)/signoff/trn_partition-eco/report.json
+signoff_level = { key=$$(scripts/run_key.sh $(SIGNOFF_KEY_$(1))) || key=none; \
+	if [ "$$key" != none ] && [ -f $(SIGNOFF_LOGS)/$(1).status ] \
+		&& [ "$$(cat $(SIGNOFF_LOGS)/$(1).key 2>/dev/null)" = "$$key" ]; then \
+		echo "$(1): the finished whole run of the same inputs is kept ($$key)"; \
+	else \
+		rm -f $(SIGNOFF_LOGS)/$(1).status; echo "$$key" > $(SIGNOFF_LOGS)/$(1).key; \
+		echo "$(1): whole run on $(2) cores, key $$key, started $$(date -u +%FT%TZ)"; \
+		signoff run signoff/$(1).toml -j $(2) --record $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+		echo $$? > $(SIGNOFF_LOGS)/$(1).status; \
+		echo "$(1): ended $$(date -u +%FT%TZ)"; \
+	fi; }
 signoff:
-	@$(MAKE) --no-print-directory clean-partition clean-top
-	@rm -rf $(ECO_OUT) $(HANDOFF) $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory gds-partition gds-top abstract-partition || status=1; \
 	$(MAKE) --no-print-directory eco-kit eco-counts eco-signoff-config eco-partition eco-abstract eco-top || status=1; \
-	$(call signoff_level,trn_partition,$(SIGNOFF_JOBS_partition),-D layout=$(BUILD)/partition/final.def); \
 	$(call signoff_level,trn_partition-eco,$(SIGNOFF_JOBS_partition),); \
-	$(call signoff_level,trn_top,$(SIGNOFF_JOBS_top),-D layout=$(BUILD)/top/final.def -D abstract=$(ABSTRACT)); \
 	$(call signoff_level,trn_top-eco,$(SIGNOFF_JOBS_top),); \
-	for level in trn_partition trn_partition-eco trn_top trn_top-eco; do \
+	$(call signoff_level,trn_partition,$(SIGNOFF_JOBS_partition),-D layout=$(BUILD)/partition/final.def); \
+	$(call signoff_level,trn_top,$(SIGNOFF_JOBS_top),-D layout=$(BUILD)/top/final.def -D abstract=$(ABSTRACT)); \
+	for level in trn_partition-eco trn_top-eco trn_partition trn_top; do \
 		tail -1 $(SIGNOFF_LOGS)/$$level.log; \
 		[ "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \

@@ -60,7 +60,12 @@ Release 1.0 is not marked. It needs one clean `make signoff`, which runs
 the four whole sign-off runs one after another, because two runs of the top
 side by side would need about 60 GB and the machine has 47 GB. At 77
 minutes for each partition run and 190 for each top run, that is about 9
-hours, longer than one working session, so it has not run.
+hours, longer than one working session. `make signoff` therefore keeps a
+level's finished whole run while the key of its inputs is the same (the
+commit, any change to the working tree, the built files that the run reads),
+and the stages keep content stamps, so a `make signoff` that the end of a
+session stopped goes on in the same build folder from the first level
+without a finished run. It runs the ECO levels first.
 
 The benches gained checks for the survivors of the mutant draw after run
 019 (commit `fa516b9`), and no whole run has read them yet. CI passed on a
@@ -136,7 +141,9 @@ and the floorplan and scan check, and closes with a line `N passed, N failed`.
 `make flow-ci` builds both levels, `make signoff` rebuilds every level from a
 clean checkout to GDS, builds the kit-update ECO of both levels, runs the
 whole sign-off on the four configurations and the project's own checks
-before and after the ECO, and writes the hand-off views. `make handoff`
+before and after the ECO, and writes the hand-off views; run again in the
+same build folder, it keeps each level's finished whole run of the same
+inputs (`scripts/run_key.sh`) and goes on from the first one without. `make handoff`
 writes the views of both levels before and after the ECO (database, DEF,
 GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) into
 `build/handoff/`. The ECO has its own targets (`make eco-kit eco-counts
