@@ -285,6 +285,49 @@
       fail($sformatf("figure run: SUMMARY %h, expected 35 data lanes with an eye and width 21",
                      words[STREAM_RESULTS]));
     $display("figure run: SUMMARY %h after %0d cycles", words[STREAM_RESULTS], waited);
+    for (int b = 0; b < 4; b++)
+      spare_figure_run(b, s.min_width);
+  endtask
+
+  // A read run of PC 7 over one step in which every byte is repaired: lane 2 of each byte never
+  // passes, and the spares pass 61 codes, but that of byte narrow_byte 21. Each byte keeps its
+  // spare's width apart, so the SUMMARY's width of 21 (36 data lanes with an eye) shows that
+  // byte's spare width, which no other byte's can stand in for.
+  task automatic spare_figure_run(int narrow_byte, int min_width);
+    logic [63:0] words [$];
+    int done_before;
+    int waited;
+    for (int l = 0; l < PC_LANES; l++) begin
+      logic [47:0] line;
+      line = {16'd0, 16'd0, 8'd100, 8'h80 | 8'd30};
+      if (l % 10 == 2)
+        line = '0;
+      else if (l % 10 == 9)
+        line = (l / 10 == narrow_byte) ? {16'd0, 16'd0, 8'd70, 8'h80 | 8'd50}
+                                       : {16'd0, 16'd0, 8'd90, 8'h80 | 8'd30};
+      u_phy.set_eye(7, 0, 0, l, line);
+    end
+    u_res.stream_words[7].delete();
+    done_before = u_res.done_count[7];
+    u_cmd.push(train_word(7, 2'b01, 1'b0));
+    waited = 0;
+    while (u_res.done_count[7] == done_before && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    for (int n = 0; n < STREAM_RESULTS + 2; n++)
+      if (u_res.stream_words[7].size() > 0)
+        words.push_back(u_res.stream_words[7].pop_front());
+    if (words.size() != STREAM_RESULTS + 2) begin
+      fail($sformatf("spare figure run %0d: PC 7 streamed %0d words in %0d cycles", narrow_byte, words.size(),
+                     waited));
+      return;
+    end
+    void'(check_figure(7, 0, words, 0, '0, min_width, $sformatf("spare figure run %0d", narrow_byte)));
+    if (words[STREAM_RESULTS][41:36] != 6'd36 || words[STREAM_RESULTS][35:28] != 8'd21)
+      fail($sformatf("spare figure run %0d: SUMMARY %h, expected 36 data lanes with an eye and width 21",
+                     narrow_byte, words[STREAM_RESULTS]));
+    $display("spare figure run %0d: SUMMARY %h after %0d cycles", narrow_byte, words[STREAM_RESULTS], waited);
   endtask
 
   // a whole case on one partition
