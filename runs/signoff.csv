@@ -50,3 +50,28 @@ trn_top,setup_slack_ns,0.059459
 trn_top,synth_cells,27925
 trn_top,timed_endpoints,78096
 trn_top,wire_length_um,495837
+trn_top-eco,bench_comparing_cycles,2096
+trn_top-eco,bench_comparing_pcs,32
+trn_top-eco,bench_comparing_stretch,75
+trn_top-eco,bench_cycles,16820
+trn_top-eco,bench_mean_ui_per_cycle,4209
+trn_top-eco,bench_partition_comparing_cycles,5168
+trn_top-eco,bench_partition_comparing_pcs,8
+trn_top-eco,bench_partition_ui_per_cycle,1280
+trn_top-eco,bench_train_cycles,7785
+trn_top-eco,bench_train_end_ns,5688
+trn_top-eco,bench_train_start_ns,317
+trn_top-eco,bench_ui_per_cycle,5120
+trn_top-eco,cell_area_um2,8891.45
+trn_top-eco,core_area_um2,265159
+trn_top-eco,die_area_um2,268612
+trn_top-eco,excepted_endpoints,760
+trn_top-eco,exceptions,8
+trn_top-eco,hold_slack_ns,0.010122
+trn_top-eco,max_delays_ns,0.6896
+trn_top-eco,period_ns,0.6896
+trn_top-eco,power_mw,601.632
+trn_top-eco,setup_slack_ns,0.055571
+trn_top-eco,synth_cells,27925
+trn_top-eco,timed_endpoints,78096
+trn_top-eco,wire_length_um,496418

@@ -23,26 +23,25 @@ current build is that of run 015 (RTL `4414c5f`, layout scripts
 `7f634f7`), which `make` rebuilt on a new machine in run 019 with the same
 content, and it is the release candidate.
 
-Sign-off ran whole on both levels at commit `7b5cd7f` (run 019), one level
-at a time with no other whole run beside it:
+The release run (run 020) is `make signoff` on a clean clone of commit
+`ebdd4ab` with an empty build folder, started 07:31 UTC on 2026-12-24. In
+this session it built both levels and the ECO, and finished three of the
+four whole runs:
 
-- `trn_partition`: SIGNOFF PASS, 28 checks passed. The partition is signed off.
-- `trn_top`: SIGNOFF OPEN, 28 checks passed, on the partition's report of the same run. The one open item is the static IR drop below, so the top is not signed off.
+- `trn_partition-eco`: SIGNOFF PASS, 28 passed (lock N/A: the locked limits were not beside the checkout at its start; `signoff lock` there and CI on the same commit passed).
+- `trn_top-eco`: SIGNOFF OPEN, 29 passed, the first whole run of this level; only ir is open, the tool row (6.38% of VDD, 6.84% of VSS at sign-off; `ir-spread` 1.51% / 1.72% with the whole runs' power).
+- `trn_partition`: SIGNOFF PASS, 28 passed, figures equal to run 019's.
+- `trn_top`: running when this was written; in run 019 at commit `7b5cd7f` it gave SIGNOFF OPEN with only the ir tool row (28 passed).
 
 The top's static IR drop stays open as a fault of the check: sign-off draws
 each partition's whole power (137.1 mW) at one node at its centre and finds
-6.34% of VDD and 6.80% of VSS there against 2.0%. The project's `ir-spread`
+6.34% of VDD and 6.80% of VSS there against 2.0% (run 019; 6.38% and 6.84%
+on the ECO level, run 020). The project's `ir-spread`
 check, with each partition's power on its own straps, stands in for it and
 finds 1.51% of VDD and 1.72% of VSS at the top's cells and 1.42% and 1.39%
-on the partitions' straps (run 019). The partition's clocks reach its
-registers at a mean of 223 ps at SS against the 200 ps target (run 017,
-again in run 019), after the three tries of run 014. Both stand in
-`signoff/pending` with their figures. So does the same IR item of the top's
-ECO level, whose sign-off figure is not yet measured, because that level
-has had no whole run; its row gives the base level's figure and the ECO's
-`ir-spread` figure. The top's constraint audit ended
-less than a minute inside its time-out, so the top's configurations now
-take a patience of 6 (commit `962c5fb`).
+on the partitions' straps (runs 019 and 020). The partition's clocks reach its
+registers at a mean of 223 ps at SS against the 200 ps target (runs 017,
+019 and 020). Each stands in `signoff/pending` with its figures.
 
 The kit-update ECO ran on the release candidate's databases (run 018): every
 FAx1 replaced (3,277 in the partition, 158 at the top), 12 and 9 further
@@ -67,8 +66,11 @@ and the stages keep content stamps, so a `make signoff` that the end of a
 session stopped goes on in the same build folder from the first level
 without a finished run. It runs the ECO levels first.
 
-The benches gained checks for the survivors of the mutant draw after run
-019 (commit `fa516b9`), and no whole run has read them yet. CI passed on a
+The partition bench gained four figure runs (commit `ebdd4ab`) that catch
+the last listed miss, `pc_ctrl.sv:681`: sign-off's mutant sits on byte 3's
+spare width of PC 7 alone. The partition's mutants are now 30 of 30 and 17
+of 20 (run 020). CI passed on a clean clone of `ebdd4ab` (19 passed, 0
+failed, 31 minutes). CI passed on a
 clean clone of that commit (19 passed, 0 failed, 39 minutes) and on one of
 `f5eb05f`, which adds the sign-off configurations' patience, the serial
 `make signoff`, the ECO configuration generator's change and documents (19
