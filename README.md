@@ -49,8 +49,8 @@ changes against limits of 6,399 and 2,558, no banned cell left, both ECO
 netlists proved equal to the RTL, scan shift through every chain, and flat
 timing of the ECO hierarchy +5.2 ps at SS. The partition's ECO level gives
 SIGNOFF PASS against the updated kit (29 checks passed, run 018). The top's
-ECO level has had sign-off's slack and electrical checks only (+55.6 ps
-setup, +10.1 ps hold, pass), and no whole run. The ECO's `ir-spread`, with
+ECO level gives SIGNOFF OPEN with only the ir tool row (29 checks passed,
+run 020). The ECO's `ir-spread`, with
 the power of partial runs of both ECO levels, passes at 1.51% of VDD and
 1.72% of VSS (run 019). `make handoff` writes the views of both levels
 before and after the ECO (integration notes, Hand-off views).
@@ -125,7 +125,7 @@ build of run 015, whose figures agree, unless the row names another run.
 | scan shift through every chain | every chain shifts | partition 16 chains, 33,434 flops; top 72 chains, 145,212 flops | 017, `make -f scripts/checks.mk scan-shift` |
 | equivalence, routed netlist to RTL | proved | proved at both levels (sign-off's equiv check and the project's proof in CI) | 017 |
 | sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, with ir open alone (a fault of the check) | 019 |
-| kit-update ECO | SIGNOFF PASS at every level against the updated kit, changes within 4% | every FAx1 replaced (3,277 and 158), 12 and 9 further changes against 6,399 and 2,558; partition ECO SIGNOFF PASS; top ECO slack +55.6 / +10.1 ps and electrical pass in a partial run, whole run not yet made; flat ECO timing +5.2 ps; ECO ir-spread 1.51% / 1.72% (019) | 018 |
+| kit-update ECO | SIGNOFF PASS at every level against the updated kit, changes within 4% | every FAx1 replaced (3,277 and 158), 12 and 9 further changes against 6,399 and 2,558; partition ECO SIGNOFF PASS; top ECO SIGNOFF OPEN with only the ir tool row (run 020), slack +55.6 / +10.1 ps; flat ECO timing +5.2 ps; ECO ir-spread 1.51% / 1.72% (019) | 018 |
 
 ## Building and testing
 
