@@ -31,7 +31,7 @@ four whole runs:
 - `trn_partition-eco`: SIGNOFF PASS, 28 passed (lock N/A: the locked limits were not beside the checkout at its start; `signoff lock` there and CI on the same commit passed).
 - `trn_top-eco`: SIGNOFF OPEN, 29 passed, the first whole run of this level; only ir is open, the tool row (6.38% of VDD, 6.84% of VSS at sign-off; `ir-spread` 1.51% / 1.72% with the whole runs' power).
 - `trn_partition`: SIGNOFF PASS, 28 passed, figures equal to run 019's.
-- `trn_top`: running when this was written; in run 019 at commit `7b5cd7f` it gave SIGNOFF OPEN with only the ir tool row (28 passed).
+- `trn_top`: running when this was written, and the end of the session stops it; `make signoff` in the same build folder runs it again; in run 019 at commit `7b5cd7f` it gave SIGNOFF OPEN with only the ir tool row (28 passed).
 
 The top's static IR drop stays open as a fault of the check: sign-off draws
 each partition's whole power (137.1 mW) at one node at its centre and finds
@@ -48,11 +48,11 @@ FAx1 replaced (3,277 in the partition, 158 at the top), 12 and 9 further
 changes against limits of 6,399 and 2,558, no banned cell left, both ECO
 netlists proved equal to the RTL, scan shift through every chain, and flat
 timing of the ECO hierarchy +5.2 ps at SS. The partition's ECO level gives
-SIGNOFF PASS against the updated kit (29 checks passed, run 018). The top's
+SIGNOFF PASS against the updated kit (29 checks passed in run 018, 28 and lock not compared in run 020). The top's
 ECO level gives SIGNOFF OPEN with only the ir tool row (29 checks passed,
 run 020). The ECO's `ir-spread`, with
-the power of partial runs of both ECO levels, passes at 1.51% of VDD and
-1.72% of VSS (run 019). `make handoff` writes the views of both levels
+the power of the whole runs of both ECO levels, passes at 1.51% of VDD and
+1.72% of VSS (run 020). `make handoff` writes the views of both levels
 before and after the ECO (integration notes, Hand-off views).
 
 Release 1.0 is not marked. It needs one clean `make signoff`, which runs
@@ -70,11 +70,8 @@ The partition bench gained four figure runs (commit `ebdd4ab`) that catch
 the last listed miss, `pc_ctrl.sv:681`: sign-off's mutant sits on byte 3's
 spare width of PC 7 alone. The partition's mutants are now 30 of 30 and 17
 of 20 (run 020). CI passed on a clean clone of `ebdd4ab` (19 passed, 0
-failed, 31 minutes). CI passed on a
-clean clone of that commit (19 passed, 0 failed, 39 minutes) and on one of
-`f5eb05f`, which adds the sign-off configurations' patience, the serial
-`make signoff`, the ECO configuration generator's change and documents (19
-passed, 0 failed).
+failed, 31 minutes). Later commits change only records, the README and the
+wording of one pending row; CI has not run on them before landing.
 
 RTL freeze was declared at commit `4910bcf`. The one RTL change since is
 commit `4414c5f`, for fault 19 of the design review and findings A-1 to A-5
@@ -117,8 +114,8 @@ build of run 015, whose figures agree, unless the row names another run.
 | power, workload at TT | none set | partition 137.1 mW, top 598.3 mW (estimates: the SRAMs have typical views only) | 017 |
 | drc, lvs | no error beyond a stock block's | pass at both levels on the windows that sign-off draws (96 of 476 in the partition, 548 of 2,740 at the top); lvs passes at both levels | 017 |
 | gate simulation | the benches pass on the netlists | pass at both levels (partition 24 runs, top 8) | 017 |
-| mutants caught, partition | 85% of 30, 70% of 20 | 29 of 30 (96.7%) and 16 of 20 (80%) in the whole runs; with the benches of `fa516b9` (CI) 30 of 30 and 16 of 20, survivors listed in run 019 | 019 |
-| mutants caught, top | 85% of 30, 70% of 20 | 26 of 30 (86.7%) and 19 of 20 (95%) over the top's own logic in the whole runs; with the benches of `fa516b9` (CI) 28 of 30 and 19 of 20, survivors listed in run 019 | 019 |
+| mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30 (100%) and 17 of 20 (85%) in the whole runs of both partition levels; survivors `pc_ctrl.sv` 713 and 769 (twice), reasons in run 019 | 020 |
+| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30 (93.3%) and 19 of 20 (95%) over the top's own logic in the top ECO level's whole run and in CI on `ebdd4ab`; survivors listed in run 019 | 020 |
 | coverage | 90% of lines and branches | partition 99.1% lines, 97.6% branches; top 98.9%, 97.9% | 017 |
 | flat timing across the hierarchy | no negative slack, top registers within 30 ps | func setup at SS +20.1 ps, hold at FF +9.7 ps, shift +295.3 and +9.7 ps; top registers within 23.6 ps (SS) and 16.2 ps (FF) | 017, `make -f scripts/checks.mk flat-timing` |
 | four-state check after reset | no control output unknown | 9 control outputs known in every cycle at both levels | 017, `make -f scripts/checks.mk xcheck` |
