@@ -139,9 +139,10 @@ README names.
      - checks sdc, constrained, exceptions, crossings
      - passes at the partition (runs 012 and 014) and at the top (run 013)
    * - DR-10
-     - About 3,976 partition ports had no buffer, which the electrical check
-       fails. A buffer at SS takes 24 to 30 ps on an input and about 60 ps on
-       an output, against the 25 ps allowed.
+     - About 3,976 partition ports (the plan's count, 3,991 but the clock in
+       run 001) had no buffer, which the electrical check fails. A buffer at
+       SS takes 24 to 30 ps on an input and about 60 ps on an output, from
+       the kit's cell data, against the 25 ps allowed.
      - medium
      - Every port of both levels has a buffer. The partition's PHY budgets
        are 320 ps in and 340 ps out.
@@ -191,9 +192,10 @@ README names.
      - top service
      - passes
    * - 16
-     - The first synthesis gave 167,000 to 184,000 cells at 320 checkers. The
-       160-checker build keeps both lanes' search state and came to about the
-       same count, so lowering the sizing parameter does not bring the
+     - The first syntheses gave 167,263 to 184,069 cells at 320 checkers
+       (runs 003 and 001). The 160-checker build keeps both lanes' search
+       state and came to about the same count (150,037 against 152,606 at
+       320 in run 009), so lowering the sizing parameter does not bring the
        partition under the roughly 110,000 cells a level that the sign-off
        machine fits.
      - high
@@ -201,12 +203,14 @@ README names.
        parameter fits. The cells are cut where the function allows, and the
        partition's whole sign-off run at its final size decides whether the
        machine serves.
-     - synthesis records in runs/, the partition's whole sign-off run
-       (run 012), which fitted in about 32 GB on 2 cores
+     - synthesis in runs 001, 003 and 009, the partition's whole sign-off
+       run (run 012), which fitted in about 32 GB on 2 cores
      - passes
    * - 17
      - The floorplan was derived from 69,000 cells. At the measured count the
-       planned core would be about 90% full.
+       planned core would be about 90% full, by the review's estimate. At 63%
+       the count of run 001 needed a partition die of 360.72 x 145.53 um
+       against the plan's 278 x 111 um.
      - medium
      - The flow sizes both outlines from the synthesized area at 63%, and the
        specification gives the derivation.
@@ -256,12 +260,12 @@ README names.
    * - 22
      - A receiver that keeps ready high with three places free can lose a
        word, and the plan's registers above the partition pins failed
-       placement timing by 612 to 735 ps.
+       placement timing by 612 to 735 ps (run 004).
      - medium
      - Ready stays high only with four places free plus two for each further
        stage, and relay stages carry the partition links across the north
        band.
-     - top workload, the relay's own test, placement record
+     - top workload, the relay's own test, placement in run 004
      - passes
    * - 23
      - A reset that falls in the setup window of the first plain stage
@@ -329,16 +333,19 @@ README names.
      - passes
    * - A-4
      - No replacement of a banned cell fits its old slot, and legalizing
-       about 6,000 full adders a partition moves enough neighbours to use
-       up the 4% change budget before any timing repair.
+       about 6,000 full adders a partition (the review's estimate, 3,277
+       FAx1 counted in runs 018 and 020) moves enough neighbours to use up
+       the 4% change budget before any timing repair.
      - high
      - The banned instances are counted on the frozen netlists first,
        unchanged instances are locked during detailed placement, and the
        removed full adders are listed under the frozen check's exceptions.
      - ECO run record, ECO sign-off configurations
-     - partition passes: run 018 replaced 3,277 FAx1 with 12 further changes
-       against 6,399 and SIGNOFF PASS; the top's ECO whole run is still to
-       be made
+     - passes: run 018 replaced 3,277 FAx1 in the partition and 158 at the
+       top with 12 and 9 further changes against 6,399 and 2,558; in run 020
+       the partition's ECO level gives SIGNOFF PASS and the top's SIGNOFF
+       OPEN, with only the IR item of sign-off's model open, as at the base
+       level
    * - A-5
      - The partition could not judge narrow lanes (``MIN_WIDTH`` was beyond
        its register range) or receive the other direction's lanes (40 bits,

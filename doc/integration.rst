@@ -50,11 +50,12 @@ The two clocks are asynchronous to each other. The ``phy_`` budgets count
 from the mean arrival of ``core_clk`` at the block's registers, so the chip's
 clock tree must bring ``core_clk`` to the PHY's registers and to the block's
 registers at the same time. The block's insertion delay is given in its
-Liberty views, so that the chip's tree can balance it. On the routed layout
-of run 017, timed flat at SS, the top's own registers are clocked 389 to
-474 ps after the ``core_clk`` port and the partitions' registers 392 to
-487 ps. The top's trunk brings the partitions' clock pins to 221 to 285 ps,
-and a partition's tree takes 223 ps on average from a ``BUFx4`` at its pin.
+Liberty views, so that the chip's tree can balance it. On the routed
+release candidate, timed flat at SS (run 019), the top's own registers are
+clocked 389 to 474 ps after the ``core_clk`` port and the partitions'
+registers 392 to 487 ps. The top's trunk brings the partitions' clock pins to
+221 to 285 ps, and a partition's tree takes 223 ps on average from a
+``BUFx4`` at its pin (run 020).
 In scan shift both clock ports run at 100 MHz as unrelated clocks.
 
 Resets
@@ -183,10 +184,10 @@ Routing over the block
 The block routes M1 to M6 everywhere and owns them. On M7 a third of the
 tracks is kept free for the chip's HBM fabric buses. Over the whole block,
 M7 is blocked to the block's own wires in stripes 2 um wide in every 6 um,
-each stripe 31 tracks of the 64 nm pitch, about 5,900 tracks across the
-block's width. M7 is vertical, so these tracks cross the block from the PHY
-side to the controller side. The LEF leaves the stripes open and obstructs
-the rest of M7. M8 and M9 carry only the block's power mesh.
+each stripe 31 tracks of the 64 nm pitch. The 1,364.688 um width holds 228
+stripes, about 7,070 tracks. M7 is vertical, so these tracks cross the block
+from the PHY side to the controller side. The LEF leaves the stripes open
+and obstructs the rest of M7. M8 and M9 carry only the block's power mesh.
 
 Power
 -----
@@ -219,19 +220,21 @@ The block has 72 scan chains of mux-D flops, with ``scan_in`` and
 ``cfg_clk`` chain. No chain crosses a clock domain. In shift, ``scan_en`` is
 1 and both clocks run at 100 MHz. In functional mode ``scan_en`` must be held
 at 0. The reset synchronizer flops are not on any chain. In the release
-candidate (run 017) a partition chain has 2,089 or 2,090 flops, the top's
+candidate a partition chain has 2,089 or 2,090 flops, the top's
 ``core_clk`` chains 1,508 or 1,509 and its ``cfg_clk`` chain 914, so a
 shift takes 2,090 cycles. The shift mode meets its timing on the routed
 block, and 64 bits were shifted through every chain of the final netlist
-without error.
+without error (run 020).
 
 Measured and estimated figures
 ------------------------------
 
-Every figure below is from run 017, the whole sign-off runs of both levels
-of the release candidate, which run 019 repeated with the same figures.
-Those that rest on the fakeram views, which are typical-only, are estimates
-in that share. The ECO's figures are in
+Every figure below is from run 019, the whole sign-off runs of both levels
+of the release candidate one at a time and the project's checks on the same
+databases, which gave the figures of run 017 again. The partition's whole
+run in run 020, the release run, gave the same partition figures. Those that
+rest on the fakeram views, which are typical-only, are estimates in that
+share. The ECO's figures are in
 Chittoor-TRN specification, Kit-update ECO.
 
 ===========================  ======================  ==========================
@@ -239,8 +242,8 @@ figure                       value                   source
 ===========================  ======================  ==========================
 outline                      1,364.7 x 196.8 um      the four partitions, their
                                                      channels and the bands
-cells                        27,933 at the top,      synthesis
-                             137,845 a partition
+cells                        27,925 at the top,      sign-off's synthesis
+                             137,835 a partition
 setup and hold at sign-off   +59.5 ps at SS,         sign-off's slack check,
                              +10.0 ps at FF          SRAM paths on the typical
                                                      view derated by 10%

@@ -14,8 +14,8 @@ the block.
 The block is built on ASAP7 and closes at 1.45 GHz at the SS corner (0.63 V,
 100 C). It is one top level, ``trn_top``, that holds four copies of one
 hardened partition, ``trn_partition`` (instances ``u_part0`` to ``u_part3``,
-west to east), and 27,553 cells of its own at synthesis (run 006). Partition ``p`` serves
-channels ``4p`` to ``4p + 3``.
+west to east), and 27,925 cells of its own at synthesis (sign-off's count,
+runs 019 and 020). Partition ``p`` serves channels ``4p`` to ``4p + 3``.
 
 What is seen at the ports (signals, the link protocol, packets, registers,
 memory words, partition commands and results, and the timing of a run at the
@@ -266,26 +266,28 @@ twice as long (Chittoor-TRN interface, Training). The parameter is 320,
 because it is the only value that checks 1,280 UI a cycle. Halving it does
 not make the partition smaller. Each lane's search state sets the size and
 not its checker, and a synthesis of the 160-checker build came to 150,037
-cells against 152,606 at 320 under the same settings (no run record was
-written for it). The cells were therefore cut where the function allows:
+cells against 152,606 at 320 under the same settings (run 009, RTL of commit
+``bd6590c``). The cells were therefore cut where the function allows:
 
 ===============================================  ==========  =================
 build                                            cells       source
 ===============================================  ==========  =================
-plan estimate (24,000 scan flops, 45,000         69,000      estimate
-others, before 4,000 port buffers)
+plan, 24,000 scan flops and 45,000 others        69,000      estimate, before
+                                                             4,000 port
+                                                             buffers
 RTL of commit ``1bd0374``                        184,069     run 001
 RTL of commit ``ea9a72b``                        167,263     run 003
 RTL of commit ``80d85bb``                        146,829     run 008
-RTL of commit ``f6c71c5``                        136,680     synthesis only,
-                                                             no run record
+RTL of commit ``f6c71c5``                        136,680     run 009
+RTL of commit ``4414c5f``                        137,845     runs 015 and 020
 ===============================================  ==========  =================
 
 The first synthesis had 34,205 registers (run 001), and the search units
 took 112,300 of its cells. The partition is still over the roughly 110,000
-cells a level that the sign-off machine is known to fit. Whether its whole
-sign-off run fits on that machine has not been tried (Chittoor-TRN design
-review, fault 16).
+cells a level that the sign-off machine was known to fit, and its whole
+sign-off run fits all the same (Chittoor-TRN design review, fault 16). It
+took about 32 GB on 2 cores in run 012 and passed in 73 minutes on 4 cores in
+run 020.
 
 Counter banks
 ~~~~~~~~~~~~~
@@ -436,9 +438,11 @@ may still bring, and one more, which is the four free places of the link
 rule, and starts a word toward its receiver only on a ``ready`` that it
 registered two cycles before. Each further stage on a haul would add two
 places to the receiver's buffer (Chittoor-TRN interface, Link protocol). The
-relays carry only the 48 command bits and 54 result bits that the far side
-uses. A relay adds three cycles each way, so each arbiter counts the words
-that it has taken until its relay has sent them, and the decoder answers
+relays carry only the bits that the far side uses, 48 of a command (bits
+63:60 and 43:0) and 54 of a result. The relays of run 006 carried 47 command
+bits, before ``MASK`` took the fourth opcode bit. A relay adds three cycles
+each way, so each arbiter counts the words that it has taken until its relay
+has sent them, and the decoder answers
 ``RESTORE`` and the sequencer ends a PC's run only when that count is zero
 (run 006). The decoder, the sequencer and the mapper share a
 partition's ``cmd_`` link. Because the top never sends ``TRAIN``, ``LOAD_*``
@@ -594,18 +598,21 @@ the period on each side (344.8 ps). The configuration link has 500 ps of its
 
 Two internal paths set the partition's timing, and both rest on the fakeram
 views, so their figures are estimates. The counter-bank read arrives 240 ps
-after the clock (218 ps typical, derated by 10%), which leaves about 430 ps
-for the wire to the read register and its setup. The update path from the read
-register through the adds and the merge to ``wd_in`` has 615 ps less the
-register's clock-to-output, after the macro's derated setup of 55 ps.
+after the clock (the fakeram view's 218 ps, derated by 10%), which leaves
+about 430 ps for the wire to the read register and its setup. The update path
+from the read register through the adds and the merge to ``wd_in`` has
+615 ps less the register's clock-to-output, after the macro's derated setup
+of 55 ps.
 
 The frozen design should close with about 15 ps of setup margin at SS, so
 that the kit update's 10% rise of M2 to M5 capacitance can be absorbed by
 resizing no more than 4% of the instances. Sign-off's slack check on the
-routed levels found +27.9 ps in the partition and +35.4 ps at the top, with
-hold met by +9.5 and +10.2 ps at FF (run 008). Both rest on the SRAMs'
-typical view, so they are estimates where a path touches an SRAM. The
-resizing for the kit update has not been tried.
+release candidate finds +26.1 ps in the partition (run 020) and +59.5 ps at
+the top (run 019), with hold met by +9.6 and +10.0 ps at FF. Both rest on the
+SRAMs' typical view, so they are estimates where a path touches an SRAM. The
+kit-update ECO of run 018 changed 12 instances of the partition and 9 of the
+top beyond the replaced cells, against limits of 6,399 and 2,558 (Kit-update
+ECO).
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -613,8 +620,8 @@ Clock latency
 The partition's insertion delay on ``core_clk`` is at most 200 ps at SS. At
 the top ``core_clk`` enters at the north-edge center and runs as a balanced
 trunk along the north band to each partition's clock pin, which is at the
-center of the partition's north edge, about 173 um (inner partitions) or
-520 um (outer partitions) from the entry at the dies of run 008. The top's
+center of the partition's north edge, about 171 um (inner partitions) or
+514 um (outer partitions) from the entry along the fixed outline. The top's
 own registers are balanced to a partition's pin arrival plus the partition's
 insertion delay, within 30 ps, so that registers on both sides of a ``cmd_``
 or ``res_`` link see the clock together. The partition's abstract carries
@@ -622,12 +629,14 @@ its insertion delay, and the top's tree treats each partition clock pin as a
 sink that is that much late.
 
 The partition's tree is of SLVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24``
-under a skew limit of 30 ps. Its depth is set by the gated branches. Of the
-32,620 registers, 22,496 sit behind one of 1,352 clock gates (each PC's lane
-gate drives 973), and every branch is balanced to the deepest, five cells
-from the root (four buffers and a gate, or five buffers), each 30 to 45 ps
-at SS with its wire. Sign-off measures a mean of 223 ps from the ``BUFx4``
-with which the constraints drive the port, over the 200 ps target (run 017).
+under a skew limit of 30 ps. Its depth is set by the gated branches. In the
+tree of run 014 (RTL ``f6c71c5``, 32,620 registers), 22,496 registers sat
+behind one of 1,352 clock gates (each PC's lane gate drives 973), and every
+branch was balanced to the deepest, five cells from the root (four buffers
+and a gate, or five buffers), each 30 to 45 ps at SS with its wire. The
+release candidate has 33,434 registers (run 020). Sign-off measures a mean
+of 223 ps from the ``BUFx4`` with which the constraints drive the port, over
+the 200 ps target (run 017).
 Run 014's tree, before the RTL change, gave 220 ps. Each SRAM gets
 a clock buffer of its own, because its 25 fF pin on a register leaf slowed
 that leaf by about 30 ps (run 005).
@@ -638,7 +647,8 @@ over 10 ps before the latest one gets a buffer in front of it, and the inner
 two get two each. The nets into the partitions' clock pins keep the plain
 routing rule, because the double-width, double-spacing rule overflowed the
 gcells at two partition edges (run 007). The measured balance, timed flat at
-SS on the routed block, is the following (run 017):
+SS on the routed release candidate by the project's flat timing, is the
+following (runs 019 and 020):
 
 ==============================================  ============
 arrival at SS, flat                             ps
@@ -649,9 +659,10 @@ top's own registers                             389 to 474
 largest gap, top register to partition one      23.6
 ==============================================  ============
 
-The largest gap is 16.2 ps at FF. ``cfg_clk`` has a tree of its own, with its
-918 sinks between 124 and 127 ps at SS (run 007). The partitions' internal
-tree enters the top's figures only as the abstract's early and late values.
+The largest gap is 16.2 ps at FF (run 020). ``cfg_clk`` has a tree of its
+own, with its 918 sinks between 124 and 127 ps at SS (run 007). The
+partitions' internal tree enters the top's figures only as the abstract's
+early and late values.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -695,7 +706,8 @@ Partition
 The outline was sized once, at RTL freeze, from the synthesized area at 63%
 starting utilization, counting standard cells, one ``BUFx2`` for each port
 but the clock, and the macros over the core (design review, fault 17). The
-synthesis of run 012 gave:
+flow's synthesis of the partition RTL at freeze (commit ``f6c71c5``) in
+run 012 gave:
 
     (20,489.0 + 290.9 + 7,022.4) / 0.63 = 44,131 um2
 
@@ -706,24 +718,26 @@ gives 492 rows of 6,152 sites, a core of 332.208 x 132.840 um and a die of
 334.368 x 135.000 um (45,139.7 um2). From freeze on the outline is a fixed
 value of the floorplan script and is not derived again from each synthesis;
 the floorplan report gives the starting utilization that a synthesis reaches
-in it, and the floorplan check holds that within 3% of 63%. The SRAM area
-comes from the fakeram abstract, so the outline is an estimate in that share.
+in it, and the floorplan check holds that within 3% of 63%. The synthesis
+of the release candidate gives 20,621.9 um2 of standard cells, which starts
+the fixed core at 63.3% (run 020). The SRAM area comes from the fakeram
+abstract, so the outline is an estimate in that share.
 
 The ``phy_`` ports sit on the south edge in lane order, spread evenly over
 the core width and alternating between M3 and M5, each lane's pins directly
-south of its checker and code register. At the die of run 008 the 3,825 pins
-lie about 88 nm apart, so each layer has a pin about every 176 nm. The 167
-north-edge pins (``core_clk``, ``core_srst_n``, ``cmd_``, ``res_`` and scan)
-sit on M5 at 0.384 um around the middle SRAM pair, the clock pin at the
-center.
+south of its checker and code register. Over the core width of 332.208 um
+the 3,825 pins lie about 87 nm apart, so each layer has a pin about every
+174 nm. The 167 north-edge pins (``core_clk``, ``core_srst_n``, ``cmd_``,
+``res_`` and scan) sit on M5 at 0.384 um around the middle SRAM pair, the
+clock pin at the center.
 
 The ten SRAMs stand flush with the north core edge in five back-to-back pairs,
 the west macro of a pair R0 and the east one MY, so that both face their pins
 outward into the channels. Each pair of counter banks stands over the centers
 of the two PC columns it serves, and the result banks form the middle pair.
 The pairs next to the middle one are moved outward until their channel to it
-is 16 um, because narrower rows get no tap cells. At the die of run 008 the
-rule gives channels of about 25.3, 43.2, 16.0, 16.0, 43.2 and 25.3 um, west
+is 16 um, because narrower rows get no tap cells. On the fixed outline the
+rule gives channels of about 24.8, 41.7, 16.0, 16.0, 41.7 and 24.8 um, west
 to east. The channels hold each bank's read-modify-write logic next to its
 pins, and the lanes fill the rows below the SRAM row.
 
@@ -801,18 +815,18 @@ estimates.
 
 Sign-off's IR analysis at the top draws each partition's whole current at one
 node at its centre, tied to the nearest point of each of its M6 supply straps,
-so the drop it finds there is that of four point loads of 192 mA and not that
-of the partitions' spread current. The top's share is therefore also judged
-with each partition's power put on its own straps tile by tile, as its own
+so the drop it finds there is that of four point loads of about 196 mA (the
+partition's 137.15 mW of run 020 at 0.7 V) and not that of the partitions'
+spread current. The top's share is therefore also judged with each
+partition's power put on its own straps tile by tile, as its own
 power run places it (the project's ``ir-spread`` check).
 
 ======================  ==========  ==========  ===============================
 static drop             VDD         VSS         source
 ======================  ==========  ==========  ===============================
-partition               0.59%       0.54%       sign-off's ir check (run 014)
-top, loads spread       1.62%       1.80%       ``ir-spread`` (run 014)
-top, one node a         6.22%       6.67%       sign-off's ir check (run 014)
-partition
+partition               0.59%       0.50%       sign-off's ir check (run 020)
+top, loads spread       1.51%       1.72%       ``ir-spread`` (run 019)
+top, point loads        6.34%       6.80%       sign-off's ir check (run 019)
 ======================  ==========  ==========  ===============================
 
 Scan
@@ -835,15 +849,18 @@ run 002 (RTL ``1bd0374``)      2,137 to 2,138       910 to 993, and one
                                                     on ``cfg_clk``
 run 003 (RTL ``ea9a72b``)      2,192 to 2,193       72 chains, lengths
                                                     not recorded
-flow's last build, no run      2,038 to 2,039       1,488 to 1,489, and
-record                                              914 on ``cfg_clk``
+run 020 (RTL ``4414c5f``)      2,089 to 2,090       1,508 to 1,509, and
+                                                    914 on ``cfg_clk``
 =============================  ===================  ===================
 
-The plan's estimate was about 1,500 flops a chain. At the last build the
-partitions set the shift time, 2,039 cycles at 100 MHz (20.4 us). Shift-mode
-timing on the routed levels meets setup by 4.7 ns in the partition and by
-312 ps at the top, with the same hold figures as the functional mode
-(run 008). No scan shift has been simulated.
+The plan's estimate was about 1,500 flops a chain. In the release candidate
+the partitions set the shift time, 2,090 cycles at 100 MHz (20.9 us). The
+project's scan-shift check shifts 64 bits through every chain of the final
+netlists of both levels without error, 16 chains of 33,434 flops in the
+partition and 72 of 145,212 in the block (run 020). Shift-mode timing meets
+setup by 4.7 ns in the partition at sign-off (run 020) and by 295.3 ps in the
+project's flat timing of the block, with hold as in the functional mode
+(run 020).
 
 Kit-update ECO
 --------------
@@ -896,10 +913,11 @@ Size of the change
 ~~~~~~~~~~~~~~~~~~
 
 The frozen databases are those of the release candidate, the flow's build of
-the current RTL (run 015), on which the ECO ran in run 018. An earlier trial
-on the databases of the RTL before the shared-spare change (run 016) gave
-figures of the same size. ``make eco-counts`` counts the banned instances of
-the frozen netlists. No cell of the SRAM flavour is used.
+the current RTL (run 015), on which the ECO ran in run 018 and again in
+run 020. An earlier trial on the databases of the RTL before the shared-spare
+change (run 016) gave figures of the same size. ``make eco-counts`` counts
+the banned instances of the frozen netlists (run 020). No cell of the SRAM
+flavour is used.
 
 =========  =======  ========  ======  ======  =======  ==========
 level      XOR2xp5  XNOR2xp5  FAx1 L  FAx1 R  FAx1 SL  FAx1 total
@@ -911,10 +929,10 @@ top        0        0         58      90      10       158
 ``make eco-frozen-timing`` times the frozen databases before any edit, each
 level in one session a corner, on parasitics extracted with the updated
 rules, and the whole block flat with ``scripts/flat_timing.tcl``. The
-released rules' figures are those of the flow's final stage and of the flat
-timing of run 015. The top's own figure rests on the frozen partition
-abstract, whose clock arrivals are those of the released rules, so the flat
-figure is the one that counts.
+updated rules' figures are those of runs 018 and 020, and the released rules' those
+of the flow's final stage and of the flat timing of run 015. The top's own
+figure rests on the frozen partition abstract, whose clock arrivals are
+those of the released rules, so the flat figure is the one that counts.
 
 =====================  ==============  ==============
 frozen design          released rules  updated rules
@@ -931,9 +949,11 @@ ECO results
 ~~~~~~~~~~~
 
 ``make eco-partition``, ``eco-abstract`` and ``eco-top`` ran on the frozen
-databases above in run 018. The timing in the first table is the layout
-tool's own. The changes are counted by ``eco/changes.py`` against the frozen
-DEF.
+databases above in run 018, and again in run 020 with the same split, timing
+and electrical figures. The timing in the first table is the layout tool's
+own. The changes are counted by ``eco/changes.py`` against the frozen DEF
+(runs 018 and 020). The kit has no antenna rules, so the antenna count checks
+nothing.
 
 ====================================  ===========  =========
 figure                                partition    top
@@ -954,23 +974,34 @@ antenna violations after the ECO      0            0
 ====================================  ===========  =========
 
 The partition's worst path after repair runs from a counter slot through a
-chain of rebuilt carries into the PC's result SRAM. Flat timing of the ECO
-hierarchy meets setup at SS by 5.2 ps and hold at FF by 9.6 ps, with the
-top's registers within 26.5 ps of the partitions' across the boundary (shift
-mode +292.1 and +9.6 ps). Sign-off's slack and electrical checks on the ECO
-levels (partial runs of run 018):
+chain of rebuilt carries into the PC's result SRAM. In the project's checks
+of runs 018 and 020, flat timing of the ECO hierarchy meets setup at SS by 5.2 ps and
+hold at FF by 9.6 ps, with the top's registers within 26.5 ps of the
+partitions' across the boundary (shift mode +292.1 and +9.6 ps). Sign-off's
+whole runs of the ECO levels in run 020, the release run, gave the
+partition's ECO level SIGNOFF PASS (28 checks passed) and the top's SIGNOFF
+OPEN with 29 checks passed and only the static IR drop of sign-off's own
+model open, the fault of the check that the base level shares (Power grid).
+Slack and electrical figures equal those of the partial runs of run 018.
 
 ===========================  ==============  ==============
 sign-off check               partition       top
 ===========================  ==============  ==============
-setup slack                  11.5 ps         55.6 ps
-hold slack                   9.4 ps          10.1 ps
+setup slack at SS            11.5 ps         55.6 ps
+hold slack at FF             9.4 ps          10.1 ps
 electrical                   pass            pass
+static IR drop               0.60% VDD       6.38% VDD,
+                                             6.84% VSS
+                                             (open)
+power, workload at TT        137.9 mW        601.6 mW
+mean partition clock at SS   227 ps
 ===========================  ==============  ==============
 
-No banned cell is left, the 10 and 8 macros stand at their frozen places and
-orientations, both ECO netlists are proved equal to the RTL, every scan chain
-shifts at both levels (16 chains and 33,434 flops, 72 chains and 145,212
-flops), and the SLVT share is 10.7% in the partition and 7.0% at the top.
-The spread static drop reads the power of whole sign-off runs of both ECO
-levels, which have not been run, so it has not run either.
+In the project's checks of runs 018 and 020 no banned cell is left, the 10 and 8
+macros stand at their frozen places and orientations, both ECO netlists are
+proved equal to the RTL, every scan chain shifts at both levels (16 chains
+and 33,434 flops, 72 chains and 145,212 flops), and the SLVT share is 10.7%
+in the partition and 7.0% at the top. The spread static drop, with the power
+of the whole runs of both ECO levels of run 020, is 1.51% of VDD and 1.72% of
+VSS at the top's cells and 1.42% and 1.39% on the partitions' straps, within
+the top's 2.0%.
