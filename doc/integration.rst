@@ -229,10 +229,10 @@ without error (run 020).
 Measured and estimated figures
 ------------------------------
 
-Every figure below is from run 019, the whole sign-off runs of both levels
-of the release candidate one at a time and the project's checks on the same
-databases, which gave the figures of run 017 again. The partition's whole
-run in run 020, the release run, gave the same partition figures. Those that
+Every figure below is from run 020, the release run: the whole sign-off
+runs of both levels of release 1.0 one at a time and the project's checks
+on the same databases, which gave the figures of runs 017 and 019 again.
+Those that
 rest on the fakeram views, which are typical-only, are estimates in that
 share. The ECO's figures are in
 Chittoor-TRN specification, Kit-update ECO.
@@ -264,6 +264,6 @@ insertion delay              389 to 474 ps at the    flat timing at SS
 scan chain length            2,090 flops at most     the scan shift check
 ===========================  ======================  ==========================
 
-The top's drc, lvs and constraint audit passed in run 019, drc on the 548
-of 2,740 windows that sign-off drew. Its verdict was SIGNOFF OPEN, with the
+The top's drc, lvs and constraint audit passed in runs 019 and 020, drc on
+the 548 of 2,740 windows that sign-off drew. Its verdict was SIGNOFF OPEN, with the
 static IR drop of sign-off's model as the one open item.

@@ -607,8 +607,8 @@ of 55 ps.
 The frozen design should close with about 15 ps of setup margin at SS, so
 that the kit update's 10% rise of M2 to M5 capacitance can be absorbed by
 resizing no more than 4% of the instances. Sign-off's slack check on the
-release candidate finds +26.1 ps in the partition (run 020) and +59.5 ps at
-the top (run 019), with hold met by +9.6 and +10.0 ps at FF. Both rest on the
+release candidate finds +26.1 ps in the partition and +59.5 ps at the top
+(runs 019 and 020), with hold met by +9.6 and +10.0 ps at FF. Both rest on the
 SRAMs' typical view, so they are estimates where a path touches an SRAM. The
 kit-update ECO of run 018 changed 12 instances of the partition and 9 of the
 top beyond the replaced cells, against limits of 6,399 and 2,558 (Kit-update
@@ -707,7 +707,7 @@ The outline was sized once, at RTL freeze, from the synthesized area at 63%
 starting utilization, counting standard cells, one ``BUFx2`` for each port
 but the clock, and the macros over the core (design review, fault 17). The
 flow's synthesis of the partition RTL at freeze (commit ``f6c71c5``) in
-run 012 gave:
+run 012, built again in run 020, gave:
 
     (20,489.0 + 290.9 + 7,022.4) / 0.63 = 44,131 um2
 
@@ -825,8 +825,8 @@ power run places it (the project's ``ir-spread`` check).
 static drop             VDD         VSS         source
 ======================  ==========  ==========  ===============================
 partition               0.59%       0.50%       sign-off's ir check (run 020)
-top, loads spread       1.51%       1.72%       ``ir-spread`` (run 019)
-top, point loads        6.34%       6.80%       sign-off's ir check (run 019)
+top, loads spread       1.51%       1.72%       ``ir-spread`` (run 020)
+top, point loads        6.34%       6.80%       sign-off's ir check (run 020)
 ======================  ==========  ==========  ===============================
 
 Scan
