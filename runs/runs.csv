@@ -36,3 +36,5 @@ run,record,level,rtl_commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,router_
 19,019-signoff-alone,trn_top,4414c5f,whole sign-off OPEN (ir tool row only),59.5,0,10.0,1,0,8853,27925,63951
 20,020-release-run,trn_partition,4414c5f,whole sign-off PASS (release run),26.1,0,9.6,0,0,24930,137835,159966
 20,020-release-run,trn_top,4414c5f,ECO (whole sign-off OPEN: ir tool row only),55.6,0,10.1,,0,,,64256
+20,020-release-run,trn_top,4414c5f,whole sign-off OPEN (ir tool row only; release run),59.5,0,10.0,1,0,8853,27925,63951
+20,020-release-run,trn_partition,4414c5f,ECO (whole sign-off PASS; release run),11.5,0,9.4,,0,,,166500
