@@ -12,117 +12,115 @@ hardened partitions, `trn_partition`, of 320 lanes each.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst` and the
-notes for chip integration are `doc/integration.rst`.
+notes for chip integration, with the hand-off views, are
+`doc/integration.rst`.
 
-## Status
+## Release 1.0
 
-Both levels are built at full size (1,280 lanes, 320 lane checkers a
-partition, 44 SRAMs) from synthesis through clock trees, routing, fill and
-GDS, and the top is built with the routed partition's abstract. The
-current build is that of run 015 (RTL `4414c5f`, layout scripts
-`7f634f7`), which `make` rebuilt on a new machine in run 019 with the same
-content, and it is the release candidate.
+Release 1.0 is commit `ebdd4ab`. Run 020, the release run, is its `make
+signoff` from clean clones with empty build folders: both levels built to
+GDS, the kit-update ECO of both levels, the whole sign-off of the four
+configurations, the project's own checks before and after the ECO and the
+hand-off views. It needs about 9 hours and went on over three sessions; the
+first machine was shut down during the top's whole run, and a second machine
+of the same kind built the same commit again and ran the partition, the top,
+the own checks and the hand-off views there. The ECO levels' whole runs ran
+on the first machine only (`runs/020-release-run.rst`). The commits after
+`ebdd4ab` change only the run records, `doc/`, this README and the wording
+of the pending rows, so the figures below are those of the release. CI
+passed on `ebdd4ab` (19 passed, 0 failed) and again on `61cddde`, beside
+the top's whole run; the commits after `61cddde` change only this README,
+`doc/` and `runs/`, which CI does not read.
 
-The release run (run 020) is `make signoff` on a clean clone of commit
-`ebdd4ab` with an empty build folder, started 07:31 UTC on 2026-12-24. In
-this session it built both levels and the ECO, and finished three of the
-four whole runs:
+| level | sign-off verdict, run 020 |
+| --- | --- |
+| `trn_partition` | SIGNOFF PASS, 28 passed |
+| `trn_top` | SIGNOFF OPEN, 28 passed, only ir open |
+| `trn_partition-eco` (updated kit) | SIGNOFF PASS, 28 passed |
+| `trn_top-eco` (updated kit) | SIGNOFF OPEN, 29 passed, only ir open |
 
-- `trn_partition-eco`: SIGNOFF PASS, 28 passed (lock N/A: the locked limits were not beside the checkout at its start; `signoff lock` there and CI on the same commit passed).
-- `trn_top-eco`: SIGNOFF OPEN, 29 passed, the first whole run of this level; only ir is open, the tool row (6.38% of VDD, 6.84% of VSS at sign-off; `ir-spread` 1.51% / 1.72% with the whole runs' power).
-- `trn_partition`: SIGNOFF PASS, 28 passed, figures equal to run 019's.
-- `trn_top`: running when this was written, and the end of the session stops it; `make signoff` in the same build folder runs it again; in run 019 at commit `7b5cd7f` it gave SIGNOFF OPEN with only the ir tool row (28 passed).
+Both partition levels are signed off. The two top levels are not: each
+passes every check but the static IR drop, and three items stay open in
+`signoff/pending`.
 
-The top's static IR drop stays open as a fault of the check: sign-off draws
-each partition's whole power (137.1 mW) at one node at its centre and finds
-6.34% of VDD and 6.80% of VSS there against 2.0% (run 019; 6.38% and 6.84%
-on the ECO level, run 020). The project's `ir-spread`
-check, with each partition's power on its own straps, stands in for it and
-finds 1.51% of VDD and 1.72% of VSS at the top's cells and 1.42% and 1.39%
-on the partitions' straps (runs 019 and 020). The partition's clocks reach its
-registers at a mean of 223 ps at SS against the 200 ps target (runs 017,
-019 and 020). Each stands in `signoff/pending` with its figures.
+| pending item | figure | cause |
+| --- | --- | --- |
+| `trn_top` ir | 6.34% of VDD, 6.80% of VSS at sign-off, against 2.0% | a fault of the check: it draws each partition's whole power (137.1 mW) at one node at the partition's centre, so four point loads of 196 mA pull the grid down around them. The project's `ir-spread` check, the same static solve with each partition's power on its own straps as its own power run places it, stands in and passes at 1.51% of VDD and 1.72% of VSS at the top's cells (1.42% and 1.39% on the partitions' straps) |
+| `trn_top-eco` ir | 6.38% of VDD, 6.84% of VSS, against 2.0% | the same fault on the ECO level (137.9 mW a partition). `ir-spread` on the ECO databases with the power of both ECO levels' whole runs passes at 1.51% and 1.72% (1.42% and 1.39%) |
+| partition insertion delay at SS | 223 ps mean (227 ps on the ECO level), against 200 ps | the tree is balanced to the gated branches, five cells of 30 to 45 ps from a `BUFx4` at the port. A looser skew limit, a softer leaf slew and copies of the clock gates were tried, the best 8 ps lower. The flat timing of the whole block, with the top's registers within 23.6 ps of the partitions', meets setup and hold with this delay |
 
-The kit-update ECO ran on the release candidate's databases (run 018): every
-FAx1 replaced (3,277 in the partition, 158 at the top), 12 and 9 further
-changes against limits of 6,399 and 2,558, no banned cell left, both ECO
-netlists proved equal to the RTL, scan shift through every chain, and flat
-timing of the ECO hierarchy +5.2 ps at SS. The partition's ECO level gives
-SIGNOFF PASS against the updated kit (29 checks passed in run 018, 28 and lock not compared in run 020). The top's
-ECO level gives SIGNOFF OPEN with only the ir tool row (29 checks passed,
-run 020). The ECO's `ir-spread`, with
-the power of the whole runs of both ECO levels, passes at 1.51% of VDD and
-1.72% of VSS (run 020). `make handoff` writes the views of both levels
-before and after the ECO (integration notes, Hand-off views).
+The ir rows were tried again with sign-off 1.6d in runs 014, 017, 019 and
+020 with the same result.
 
-Release 1.0 is not marked. It needs one clean `make signoff`, which runs
-the four whole sign-off runs one after another, because two runs of the top
-side by side would need about 60 GB and the machine has 47 GB. At 77
-minutes for each partition run and 190 for each top run, that is about 9
-hours, longer than one working session. `make signoff` therefore keeps a
-level's finished whole run while the key of its inputs is the same (the
-commit, any change to the working tree, the built files that the run reads),
-and the stages keep content stamps, so a `make signoff` that the end of a
-session stopped goes on in the same build folder from the first level
-without a finished run. It runs the ECO levels first.
-
-The partition bench gained four figure runs (commit `ebdd4ab`) that catch
-the last listed miss, `pc_ctrl.sv:681`: sign-off's mutant sits on byte 3's
-spare width of PC 7 alone. The partition's mutants are now 30 of 30 and 17
-of 20 (run 020). CI passed on a clean clone of `ebdd4ab` (19 passed, 0
-failed, 31 minutes). Later commits change only records, the README and the
-wording of one pending row; CI has not run on them before landing.
+The ECO replaced every FAx1 (3,277 in the partition, 158 at the top; no
+XOR2xp5 or XNOR2xp5 was used) with 12 and 9 further changes against limits
+of 6,399 and 2,558, left no banned cell, kept the macros at their frozen
+places, and its netlists are proved equal to the RTL.
 
 RTL freeze was declared at commit `4910bcf`. The one RTL change since is
 commit `4414c5f`, for fault 19 of the design review and findings A-1 to A-5
-of the review of the amendment: each PC ranks its Vref steps against the
-other direction's narrow lanes, the partition holds `MIN_WIDTH` and takes a
-`MASK` command, and the top queues one extra read run after a run of both
-directions that leaves a byte unrepairable. Synthesis runs at high effort
-since then, which keeps the partition under its cell ceiling.
+of the review of the amendment.
 
-The outlines are fixed since freeze (specification, Floorplan):
+### Known weaknesses
 
-| level | die (um) | core (um) | die area |
-| --- | --- | --- | --- |
-| `trn_partition` | 334.368 x 135.000 | 332.208 x 132.840 | 45,139.7 um2 (goal at most 45,140) |
-| `trn_top` | 1,364.688 x 196.830 | 1,362.096 x 194.670 | 268,612 um2 (goal at most 268,620) |
-
-The figures below come from the whole sign-off runs 017 and 019 on the
-build of run 015, whose figures agree, unless the row names another run.
+- Mutants that survive sign-off's draw: the partition's `pc_ctrl.sv` 713
+  and 769 (twice), whose written value has no later reader, and the top's
+  `link_relay.sv:104`, `clock_gate.sv:8` and `result_intake.sv:183`. Each
+  was applied by hand and every bench run still passed, and no test that
+  the ports allow was found to tell them apart (run 019).
+- The test that fills the framer's queue of owed requests to 16 runs the
+  link clock at a third of its 1.0 GHz rate, because at the nominal rate
+  the FIFO room always binds first.
+- The link-backlog test has one word of margin (13 words needed, 12 from
+  PCs 26 to 31), and it relies on the repair mapper serving the lowest
+  partition first.
+- The repair mapper always serves the lowest waiting partition first. In
+  the link-backlog test partition 3's results and a bank read of it waited
+  about 1,000 cycles. The specification sets no bound.
+- The overflow assertions in `res_receiver.sv` and `link_relay.sv` fire in a
+  simulation that starts with every register at one, before the reset
+  reaches them. Sign-off strips assertions for that start, so no check
+  fails on it.
+- The partition's bench runs take 52 to 60 s together (60 s in the CI run
+  of run 020 beside the top's whole run), over the 40 s that
+  sign-off advises. Sign-off notes this and judges nothing by it.
 
 ## Targets and results
 
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| core clock, setup at SS | 1.45 GHz (689.6 ps), 20 ps uncertainty, 5% OCV | partition +26.1 ps, top +59.5 ps, sign-off's slack check | 017 |
-| hold at FF | 8 ps uncertainty | partition +9.6 ps, top +10.0 ps, sign-off's slack check | 017 |
-| link clock, setup | 1.0 GHz, 30 ps | met at the top, sign-off's slack check | 017 |
-| slew, capacitance, port buffers | sign-off's electrical check | pass at both levels | 017 |
-| UI compared a cycle, block | 5,120 | 5,120 (all 32 PCs comparing for 2,096 cycles) | 017, top workload |
-| UI compared a cycle, partition | 1,280 | 1,280 (top and partition benches); 640 in the 160-checker build | 017, CI |
-| step latency, last UI to next code | at most 7 cycles | 5 cycles, checked at every probe load by both benches | 017 |
-| synthesized cells, partition | 140,000 ceiling; about 110,000 fit the sign-off machine | 137,845 at high effort (sign-off counts 137,835); the whole run took 77 minutes on 4 cores and peaked at 26.4 GB | 019 |
-| synthesized cells, top's own | 60,000 planned ceiling | 27,933 cells with 8 macros | 015 |
-| SLVT share | at most 25% of cells | partition 10.5%, top 7.0%, final netlists | 017, `make -f scripts/checks.mk vt-share` |
-| partition outline | fixed at freeze, die at most 45,140 um2 | 334.4 x 135.0 um (2.48:1), 72.7% utilization routed | 017 |
-| top outline | strip about 7:1, channels at most 10 um, die at most 268,620 um2 | 1,364.7 x 196.8 um (6.93:1), channels 8.2 um | 017 |
-| partition insertion delay at SS | at most 200 ps | 223 ps mean from a BUFx4 at the port (sign-off's clocks check), open after three tries | 017 |
-| top registers against partition registers | within 30 ps | 23.6 ps at SS, 16.2 ps at FF | 017, flat timing |
-| router DRC, overflow | none | no router DRC at either level; global routing ends with none short at the partition and 1 to 3 tracks short at the top, which detailed routing routes without a violation | 015 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.59% VDD, 0.50% VSS (sign-off); top 1.51% of VDD and 1.72% of VSS at the top's cells and 1.42% and 1.39% on the partitions' straps with each partition's load on its own straps (`make -f scripts/checks.mk ir-spread`), and 6.34% and 6.80% at sign-off, whose model draws each partition at one node (open, a fault of the check) | 017 |
-| power, workload at TT | none set | partition 137.1 mW, top 598.3 mW (estimates: the SRAMs have typical views only) | 017 |
-| drc, lvs | no error beyond a stock block's | pass at both levels on the windows that sign-off draws (96 of 476 in the partition, 548 of 2,740 at the top); lvs passes at both levels | 017 |
-| gate simulation | the benches pass on the netlists | pass at both levels (partition 24 runs, top 8) | 017 |
-| mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30 (100%) and 17 of 20 (85%) in the whole runs of both partition levels; survivors `pc_ctrl.sv` 713 and 769 (twice), reasons in run 019 | 020 |
-| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30 (93.3%) and 19 of 20 (95%) over the top's own logic in the top ECO level's whole run and in CI on `ebdd4ab`; survivors listed in run 019 | 020 |
-| coverage | 90% of lines and branches | partition 99.1% lines, 97.6% branches; top 98.9%, 97.9% | 017 |
-| flat timing across the hierarchy | no negative slack, top registers within 30 ps | func setup at SS +20.1 ps, hold at FF +9.7 ps, shift +295.3 and +9.7 ps; top registers within 23.6 ps (SS) and 16.2 ps (FF) | 017, `make -f scripts/checks.mk flat-timing` |
-| four-state check after reset | no control output unknown | 9 control outputs known in every cycle at both levels | 017, `make -f scripts/checks.mk xcheck` |
-| scan shift through every chain | every chain shifts | partition 16 chains, 33,434 flops; top 72 chains, 145,212 flops | 017, `make -f scripts/checks.mk scan-shift` |
-| equivalence, routed netlist to RTL | proved | proved at both levels (sign-off's equiv check and the project's proof in CI) | 017 |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF OPEN, with ir open alone (a fault of the check) | 019 |
-| kit-update ECO | SIGNOFF PASS at every level against the updated kit, changes within 4% | every FAx1 replaced (3,277 and 158), 12 and 9 further changes against 6,399 and 2,558; partition ECO SIGNOFF PASS; top ECO SIGNOFF OPEN with only the ir tool row (run 020), slack +55.6 / +10.1 ps; flat ECO timing +5.2 ps; ECO ir-spread 1.51% / 1.72% (019) | 018 |
+Every figure is from run 020, the release run, unless the row names another
+run. Where base and ECO differ, the ECO figure is that of the updated kit
+(M2 to M5 capacitance 10% higher, three cells banned).
+
+| target | specification | base | ECO | source |
+| --- | --- | --- | --- | --- |
+| core clock, setup at SS | 1.45 GHz (689.6 ps), 20 ps uncertainty, 5% OCV | partition +26.1 ps, top +59.5 ps | partition +11.5 ps, top +55.6 ps | sign-off's slack check |
+| hold at FF | 8 ps uncertainty | partition +9.6 ps, top +10.0 ps | partition +9.4 ps, top +10.1 ps | sign-off's slack check |
+| link clock, setup | 1.0 GHz, 30 ps | met | met | sign-off's slack check at the top |
+| slew, capacitance, port buffers | sign-off's electrical check | pass at both levels | pass at both levels | sign-off's electrical check |
+| flat timing across the hierarchy | no negative slack, top registers within 30 ps | setup +20.1 ps at SS, hold +9.7 ps at FF, within 23.6 ps | setup +5.2 ps, hold +9.6 ps, within 26.5 ps | `make -f scripts/checks.mk flat-timing`, `make eco-checks` |
+| UI compared a cycle, block | 5,120 | 5,120 (all 32 PCs comparing for 2,096 cycles) | 5,120 | top bench at sign-off |
+| UI compared a cycle, partition | 1,280 | 1,280 | 1,280 | partition and top benches at sign-off |
+| step latency, last UI to next code | at most 7 cycles | 5 cycles | same RTL | assertion at every probe load in both benches |
+| synthesized cells, partition | 140,000 ceiling | 137,835 | 137,835 before the split | sign-off's design check |
+| synthesized cells, top's own | 60,000 planned ceiling | 27,925, 8 macros | 27,925 before the split | sign-off's design check |
+| SLVT share | at most 25% of cells | partition 10.5%, top 7.0% | partition 10.7%, top 7.0% | `vt-share` on the final netlists |
+| partition outline | fixed at freeze, die at most 45,140 um2 | 334.368 x 135.000 um, 45,139.7 um2, 72.7% utilization | kept | sign-off's design check |
+| top outline | strip about 7:1, channels at most 10 um, die at most 268,620 um2 | 1,364.688 x 196.830 um (6.93:1), 268,612 um2, channels 8.2 um | kept | sign-off's design check |
+| partition insertion delay at SS | at most 200 ps | 223 ps mean (open) | 227 ps mean (open) | sign-off's clocks check |
+| router DRC | none | 0 at both levels | 0 at both levels | sign-off's routing check |
+| static IR drop, partition | 1.0% | 0.59% VDD, 0.50% VSS | 0.60% VDD | sign-off's ir check |
+| static IR drop, top | 2.0% | 1.51% VDD, 1.72% VSS at the top's cells; 6.34% and 6.80% at sign-off (open, a fault of the check) | 1.51% and 1.72%; 6.38% and 6.84% at sign-off (open) | `ir-spread`, sign-off's ir check |
+| power, workload at TT | none set | partition 137.1 mW, top 598.3 mW (estimates: typical SRAM views) | 137.9 mW, 601.6 mW | sign-off's power check |
+| drc, lvs | no error beyond a stock block's | pass at both levels | pass at both levels | sign-off's drc and lvs on the windows it draws |
+| gate simulation | the benches pass on the netlists | pass (partition 24 runs, top 8) | pass | sign-off's gatesim check |
+| mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off's mutants check |
+| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off's mutants check |
+| coverage | 90% of lines and branches | partition 99.1% and 97.6%, top 98.9% and 98.2% | partition 99.1% and 97.6%, top 98.9% and 98.2% | sign-off's coverage check |
+| four-state check after reset | no control output unknown | 9 control outputs known in every cycle at both levels | same RTL | `make -f scripts/checks.mk xcheck` |
+| scan shift through every chain | every chain shifts | partition 16 chains, 33,434 flops; top 72 chains, 145,212 flops | the same chains | `scan-shift` on the final netlists |
+| equivalence, netlist to RTL | proved | proved at both levels | proved at both levels | sign-off's equiv check, the project's proof |
+| kit-update ECO changes | within 4% of the frozen instances beyond the replacements | | partition 12 of 6,399, top 9 of 2,558; no banned cell left | `make eco-checks` |
+| sign-off | SIGNOFF PASS at every level | partition PASS, top OPEN (ir only) | partition PASS, top OPEN (ir only) | `signoff run` |
 
 ## Building and testing
 
