@@ -23,7 +23,8 @@ sessions and two machines of the same kind:
 
 Every level and every step of ``make signoff`` therefore ran to its end at
 least once on commit ``ebdd4ab``, but not in one unbroken make on one
-machine.
+machine; the ECO's ``ir-spread`` ran as the check with ``make
+eco-ir-spread``'s paths, not through that target.
 
 First machine
 -------------
@@ -175,11 +176,11 @@ A new machine of the same kind, with an empty ``/var/cache``, took a new
 clone of ``ebdd4ab`` with the locked limits beside it. The keys of the whole
 runs were lost with the first build folder, so ``make signoff`` would have
 repeated both ECO levels' whole runs (about 4 hours) before the top's. The
-rest was run with the make's own commands instead, one after another as its
-``signoff`` target runs them: the build targets, the partition's whole run
-(whose report the top's power and levels checks read), the top's, the
-project's checks with the final databases' paths, ``eco-frozen-timing``,
-``eco-checks`` and ``handoff``. The ECO levels' whole runs and their figures
+rest was run with the commands that its ``signoff`` target runs: the build
+targets, then the partition's whole run (whose report the top's power and
+levels checks read) and the top's, one after the other; beside them, in
+place of after them, the project's checks with the final databases' paths,
+``eco-frozen-timing``, ``eco-checks`` and ``handoff``. The ECO levels' whole runs and their figures
 are those of the first machine above.
 
 Build
