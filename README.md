@@ -28,9 +28,10 @@ the own checks and the hand-off views there. The ECO levels' whole runs ran
 on the first machine only (`runs/020-release-run.rst`). The commits after
 `ebdd4ab` change only the run records, `doc/`, this README and the wording
 of the pending rows, so the figures below are those of the release. CI
-passed on `ebdd4ab` (19 passed, 0 failed) and again on `61cddde`, beside
-the top's whole run; the commits after `61cddde` change only this README,
-`doc/` and `runs/`, which CI does not read.
+passed on `ebdd4ab` (19 passed, 0 failed), again on `61cddde` beside the
+top's whole run, and on `b79f8b3` (19 passed, 0 failed, 33 minutes); the
+commits after it change only this README and `runs/`, which CI does not
+read.
 
 | level | sign-off verdict, run 020 |
 | --- | --- |
