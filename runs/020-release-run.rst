@@ -172,7 +172,7 @@ logs went with it, so no figure of that run is kept here.
 Second machine
 --------------
 
-A new machine of the same kind, with an empty ``/var/cache``, took a new
+A new machine of the same kind, with none of the first one's files, took a new
 clone of ``ebdd4ab`` with the locked limits beside it. The keys of the whole
 runs were lost with the first build folder, so ``make signoff`` would have
 repeated both ECO levels' whole runs (about 4 hours) before the top's. The
@@ -254,10 +254,11 @@ chain 914. Every figure equals run 019's.
   trn_top: EQUIVALENT (exit 0)
   PASS vt-share trn_partition: SLVT 10.7% of 166490 cells, limit 25%
   PASS vt-share trn_top: SLVT 7.0% of 64248 cells, limit 25%
-  PASS handoff: 52 views present, 44 text views name none of /opt/orfs/flow, /opt/pdk, /opt/
 
-These equal run 018's. ``build/handoff/MANIFEST.sha256`` lists the 52
-views, 13 for each level before and after the ECO.
+These equal run 018's. The hand-off check passed as well: 52 views
+present, and none of the 44 text views names a folder of the installed
+flow, kit or tools. ``build/handoff/MANIFEST.sha256`` lists the 52 views, 13
+for each level before and after the ECO.
 
 The base level's ``ir-spread`` reads the power of the top's whole run, so
 it ran once that run's power check had passed (``make -f scripts/checks.mk
