@@ -36,7 +36,8 @@ Ports of ``trn_top``
 port                   dir   width  function
 =====================  ====  =====  ==========================================
 ``core_clk``           in    1      core clock, 1.45 GHz
-``cfg_clk``            in    1      link clock, 1.0 GHz, asynchronous to core
+``cfg_clk``            in    1      link clock, 1.0 GHz, asynchronous to
+                                    ``core_clk``, at any ratio
 ``core_rst_n``         in    1      core reset, asserted low asynchronously
 ``cfg_rst_n``          in    1      link reset, asserted low asynchronously
 ``cfg_rx_valid``       in    1      request word valid
@@ -130,7 +131,8 @@ Configuration packets
 ---------------------
 
 Every request on ``cfg_rx_`` is two words, a header and a data word. Every
-request is answered by exactly one response on ``cfg_tx_``, in request order.
+request is answered by exactly one response on ``cfg_tx_``, in request order,
+and takes effect in that order.
 A response is two words, a data word and a trailer.
 
 Request header (word 0):
@@ -186,7 +188,10 @@ status   name             meaning
 =======  ===============  ===================================================
 
 A request that is refused changes nothing. ``RETRAIN`` needs at least one of
-data bits 32 and 33, and ``RESTORE`` one of bits 32 to 34.
+data bits 32 and 33, and ``RESTORE`` one of bits 32 to 34. A request whose
+fields or value are wrong is answered ``BAD`` whatever the PCs' state.
+``BUSY`` comes before the ``BAD`` of a ``RESTORE`` whose Vref valid bit is
+clear.
 
 Memory select of ``MEM_RD``:
 
@@ -202,8 +207,9 @@ select  memory             word address
                            in header bits 41:40
 ======  =================  =====================================================
 
-A counter-bank read is answered ``BUSY`` while the bank's PC is queued or
-training. A read of a result bank or of a top memory is answered at any time:
+A word address above 255 is answered ``BAD``. Header bits 41:36 are ignored
+for a top memory. A counter-bank read is answered ``BUSY`` while the bank's
+PC is queued or training. A read of a result bank or of a top memory is answered at any time:
 it returns the word as it was either before or after a write that meets it in
 the same cycle range, never a mix of the two, and which one is free.
 
@@ -269,7 +275,7 @@ probe load, at step boundaries too. The load of the best step at the end of a
 direction is no probe load: it comes within 256 cycles of the last window
 cycle. The lane's probe count
 saturates at 255, and a probe passes when the count is at most ``THRESHOLD``
-and below 255.
+and below 255. A ``THRESHOLD`` of 4 x ``DWELL`` or more passes every probe.
 
 The trained centers of a ``RETRAIN`` are those of result bank 1, which holds
 the best step of the partition's last run of that direction. A ``RETRAIN`` of
@@ -366,8 +372,10 @@ Half-rate build. With ``LANES_PER_CHECKER`` = 2 (160 checkers), a checker
 serves lanes ``2k`` and ``2k + 1`` of a partition on alternate cycles, and the
 compare window is ``2 * DWELL`` cycles long: lane ``2k`` compares in the
 window's even cycles (counted from 0) and lane ``2k + 1`` in its odd cycles,
-so each lane still compares ``4 * DWELL`` UI a probe. The next load strobe
-comes at most 7 cycles after the window's last cycle.
+so each lane still compares ``4 * DWELL`` UI a probe. A window cycle with
+``phy_rx_valid`` low counts four errors on each lane that compares in that
+cycle. The next load strobe comes at most 7 cycles after the window's last
+cycle.
 
 Counter banks. Each lane's errors in the compare windows of step ``v`` are
 added, saturating at 65535, into word ``v * 10 + quad`` of its PC's counter
@@ -395,7 +403,9 @@ into the pending bits, and the later request decides whether the run starts
 from ``START_CODE`` or from the trained centers. A request that arrives while the PC is training sets
 pending bits again, so that those directions are trained in a later run,
 even if the current run trains them too. The response of ``TRAIN`` and
-``RETRAIN`` is sent when the PCs are queued, not when they are trained.
+``RETRAIN`` is sent when the PCs are queued, not when they are trained. A
+request that meets the PC's grant is merged into that run or trained in a
+later run, and which is free.
 
 Extra read run. A run of both directions that leaves any byte of its PC
 unrepairable sets the PC's read pending bit once, after the repair mapper
@@ -419,7 +429,8 @@ direction's Vref valid bit is set for the PC, and are none where it is clear
 narrow if it is narrow in either direction. A byte with no narrow lane among
 lanes 0 to 8 gets no repair. A byte with exactly one narrow lane among lanes 0
 to 8 and a spare that is not narrow is repaired: that lane is replaced by the
-spare. Any other byte with a narrow lane is unrepairable and gets no repair.
+spare. Any other byte with a narrow lane among lanes 0 to 8 is unrepairable
+and gets no repair.
 The byte's word in ``repair_map`` is written with the narrow lanes of both
 directions, and the repair is loaded into the PHY with ``phy_rpr_load``. The
 run's narrow-lane entries in ``fail_log`` are those of its own directions.
@@ -456,10 +467,11 @@ memory             contents
                    of the PC's lanes ``8g`` to ``8g + 7``, as in the result
                    banks; words 160 to 163: the read Vref codes, PC ``c`` in
                    word ``160 + c / 8`` at bits ``8(c % 8) + 7 : 8(c % 8)``,
-                   code at bits 5:0, valid at bit 7 (cleared when a run of
-                   the direction is granted, before the partition is told
-                   to train, and set when the direction's ``SUMMARY`` word
-                   is written, with or without an eye)
+                   code at bits 5:0, bit 6 undefined, valid at bit 7
+                   (cleared when a run of the direction is granted, before
+                   the partition is told to train, and set when the
+                   direction's ``SUMMARY`` word is written, with or without
+                   an eye)
 ``trained_wr``     the same for the write direction
 ``repair_map``     word ``B`` (byte 0 to 127): bit 31 repaired, bit 30
                    unrepairable, bits 29:26 replaced lane (0 if none), bits
@@ -470,7 +482,8 @@ memory             contents
                    kind (1 narrow lane, 2 byte repaired, 3 byte unrepairable),
                    27:23 PC, 22:21 byte of the PC, 20:17 lane of the byte,
                    15:8 width in the read direction, 7:0 width in the write
-                   direction (0 for a direction not in the run)
+                   direction (0 for a lane without an eye and for a
+                   direction not in the run)
 =================  ===========================================================
 
 A run of a PC writes its directions' words of ``trained_rd`` and
@@ -480,7 +493,8 @@ order: first the narrow-lane entries of the PC, then the byte entries. A byte
 entry holds the replaced lane (0 if the byte is unrepairable) and the spare's
 widths. Two partitions' results that reach the same memory are written one
 word a cycle in the order the intake takes them; both land and the order
-between partitions is free.
+between partitions is free. A core reset sets ``FAIL_COUNT`` to 0, and the
+next entry is entry 0.
 
 Partition commands
 ------------------
@@ -550,7 +564,8 @@ then their center words; then the direction's ``SUMMARY``. ``DONE`` follows
 the last direction's summary. The two ``READ`` words of a ``MEM_RD`` follow
 each other, low half first, and may fall between two words of a result
 stream. The PC counts as training in the partition until its ``DONE`` word has
-been sent.
+been sent. A ``MEM_RD`` of a counter bank whose PC is not idle is answered by
+one ``READ_BUSY`` word. The result streams of two PCs never interleave.
 
 Resets
 ------
@@ -559,7 +574,9 @@ Resets
 into each clock domain through a synchronizer and then two more register
 stages, so every synchronous reset, the link's ready and the framers see it
 only at a clock edge. The partitions' ``core_srst_n`` comes from the core
-domain's reset through two further register stages.
+domain's reset through two further register stages. The partition's registers
+are reset at the second ``core_clk`` edge at which ``core_srst_n`` is low, and
+run again from the second edge at which it is high.
 
 =====================  =====================================================
 event                  what is seen at the ports
@@ -574,7 +591,8 @@ core reset alone       all training is aborted and the queue is emptied;
                        before any later response; a response that was cut
                        after its data word is completed with a ``RESET``
                        trailer; the rest of a request cut after its header is
-                       taken and answered ``RESET``
+                       taken and answered ``RESET``, and the answer may leave
+                       before the rest arrives
 link reset alone       the link framing is reset; ``cfg_rx_ready`` is low;
                        responses owed to requests taken before the reset are
                        never sent; a request that had reached the core may or
@@ -599,7 +617,8 @@ reset and drop the words that were in flight, because a word that crosses the
 reset is otherwise taken as the wrong part of a packet.
 
 ``cfg_rx_ready`` is low while either domain is in reset and rises only after
-both domains' resets have passed their synchronizers. A request offered in the
+both domains' resets have passed their synchronizers. It is low from the fifth
+``cfg_clk`` edge after either reset is asserted, at the latest. A request offered in the
 first cycle after a reset ends waits for ``cfg_rx_ready`` and is then handled
 as any other. ``cmd_ready`` and ``res_ready`` are low while the partition or
 the top is in reset.

@@ -55,13 +55,15 @@ A probe loads the PC's 40 codes with one strobe, waits ``SETTLE`` cycles (at
 least 24, which covers the settling of the PHY's delay and Vref) and then
 counts each lane's errors over a compare window of ``DWELL`` cycles (at least
 32). A lane passes when its count is at most ``THRESHOLD`` (0 to 254) and has
-not saturated at 255, so a lane that fails every UI never passes. As built,
+not saturated at 255, so a lane that fails every UI never passes while
+``THRESHOLD`` is below 4 x ``DWELL``. As built,
 each lane counts a budget down from the PC's failing limit (``THRESHOLD + 1``,
 or 255 at a ``THRESHOLD`` of 255) and passes while the budget is not zero,
 which gives the same outcome. A window
 cycle in which the PC's ``phy_rx_valid`` is low counts four errors on every
 lane of the PC, and the expected pattern advances in every cycle whatever
-``phy_rx_valid`` is. A PC that returns no data therefore fails every probe.
+``phy_rx_valid`` is. A PC that returns no data therefore fails every probe
+while ``THRESHOLD`` is below 4 x ``DWELL``.
 
 Start code and coarse scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,8 +198,8 @@ direction may still need the spare. These reads take the port ahead of the
 repair loads and the host's reads, and a run of both directions skips them. A
 lane that is narrow in either mask counts as narrow. A byte with exactly one
 narrow lane among lanes 0 to 8 and a spare that is not narrow is repaired,
-and the spare replaces that lane. Any other byte with a narrow lane is
-unrepairable and keeps its lanes. For each byte the mapper writes its
+and the spare replaces that lane. Any other byte with a narrow lane among
+lanes 0 to 8 is unrepairable and keeps its lanes. For each byte the mapper writes its
 ``repair_map`` word with both masks and its ``fail_log`` entries, and then
 loads the PC's four repairs into the PHY (``LOAD_RPR`` for each byte, then
 ``APPLY``). The ``fail_log`` entries of a run are those of its own
@@ -370,9 +372,10 @@ end of a direction. A bank takes at most 8 x 15 drain writes a step, against
 the next step's 16 probes of at least 60 cycles each. ``part_ctrl``
 arbitrates each result bank's one port among these writes, the reads of the
 best centers at the end of a direction and at the start of a retrain, the
-streamer's reads and ``MEM_RD``. After a PC's run the streamer sends its
-left, right and center words of every direction from bank 1, then its
-summary words and ``DONE`` (Chittoor-TRN interface, Partition results).
+streamer's reads and ``MEM_RD``. After a PC's run the streamer sends from
+bank 1, for each direction of the run, its left, right and center words and
+then its summary word, and then ``DONE`` (Chittoor-TRN interface, Partition
+results).
 
 Top
 ---
