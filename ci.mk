@@ -19,6 +19,8 @@ CI_ROUTED_trn_partition ?= build/partition/final.def
 CI_ROUTED_trn_top ?= build/top/final.def
 CI_SPEF_trn_partition ?= build/partition/final.spef
 CI_SPEF_trn_top ?= build/top/final.spef
+CI_DRC_REPORT_trn_partition ?= build/partition/reports/detail_route_drc.rpt
+CI_DRC_REPORT_trn_top ?= build/top/reports/detail_route_drc.rpt
 CI_PLACED_trn_top ?= build/top/detail_place.def
 CI_FLOORPLAN_trn_partition ?= build/partition/floorplan.def
 CI_ABSTRACT ?= build/partition/abstract
@@ -37,25 +39,38 @@ CI_STEPS += bench-$(1)
 CI_CMD_bench-$(1) = $(call signoff_run,$(1)) --only $(CI_SOURCE_CHECKS_$(1)) --out $(CI_OUT)/so-$(1)-bench
 endef
 
-# each level's placed DEF: constraints and taps, macros, supplies and clock
-# crossings, setup slack in each mode, and the floorplan and scan targets
+# each level's placed and routed DEF: constraints and taps, macros, supplies,
+# clock crossings, the router's work (shorts, opens and the technology's
+# rules), setup slack at SS and hold slack at FF in each mode, and the
+# floorplan and scan targets
 define ci_layout
-CI_STEPS += early-$(1) layout-$(1) goals-$(1) floorplan-$(1) slack-$(1)-func slack-$(1)-shift
+CI_STEPS += early-$(1) layout-$(1) routing-$(1) goals-$(1) floorplan-$(1)
+CI_STEPS += slack-$(1)-func slack-$(1)-shift hold-$(1)-func hold-$(1)-shift
 CI_CMD_early-$(1) = $(call signoff_run,$(1)) --early $(CI_PLACED_$(1)) --out $(CI_OUT)/so-$(1)-early
 CI_CMD_layout-$(1) = $(call signoff_run,$(1)) -D layout=$(CI_ROUTED_$(1)) --only lock,macros,grid,crossings --out $(CI_OUT)/so-$(1)-layout
+CI_CMD_routing-$(1) = $(call routing,$(1),$(CI_ROUTED_$(1)),$(CI_DRC_REPORT_$(1)))
 # the goals need the bench's throughput and the placed outline in one run
 CI_CMD_goals-$(1) = $(call signoff_run,$(1)) -D layout=$(CI_ROUTED_$(1)) --only bench,placement,goals --out $(CI_OUT)/so-$(1)-goals
 CI_CMD_floorplan-$(1) = python3 scripts/check_floorplan.py --placed $(CI_PLACED_$(1)) --flow $(CI_FLOW_$(1)) \
 	$(if $(CI_FLOORPLAN_$(1)),--floorplan $(CI_FLOORPLAN_$(1))) $(addprefix --lef ,$(CI_BLOCK_LEFS_$(1)))
-CI_CMD_slack-$(1)-func = $(call slack,$(1),func)
-CI_CMD_slack-$(1)-shift = $(call slack,$(1),shift)
+CI_CMD_slack-$(1)-func = $(call slack,$(1),func,setup)
+CI_CMD_slack-$(1)-shift = $(call slack,$(1),shift,setup)
+CI_CMD_hold-$(1)-func = $(call slack,$(1),func,hold)
+CI_CMD_hold-$(1)-shift = $(call slack,$(1),shift,hold)
 endef
 
-slack = LEVEL=$(1) MODE=$(2) DEF=$(CI_ROUTED_$(1)) SPEF=$(CI_SPEF_$(1)) SDC=constraints/$(1).$(2).sdc \
+slack = LEVEL=$(1) MODE=$(2) CHECK=$(3) DEF=$(CI_ROUTED_$(1)) SPEF=$(CI_SPEF_$(1)) SDC=$(if $(4),$(4),constraints/$(1).$(2).sdc) \
 	BLOCK_LEFS="$(CI_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(CI_BLOCK_LIBS_$(1))" \
 	openroad -exit -no_init -threads $(CI_CORES) .ci/slack.tcl
 
-CI_STEPS := flow equivalence half-rate floorplan-bad-input bump-sites
+routing = LEVEL=$(1) DEF=$(2) DRC_REPORT=$(3) BLOCK_LEFS="$(CI_BLOCK_LEFS_$(1))" \
+	openroad -exit -no_init -threads 2 .ci/routing.tcl
+
+# a gate passes a bad input only by a miss that pending does not list
+expect_miss = { ( $(1) ) > $(CI_OUT)/$(2).log 2>&1; test $$? -eq 1 && grep -q 'does not list it' $(CI_OUT)/$(2).log \
+	&& echo "$(2): failed as it must"; }
+
+CI_STEPS := flow equivalence half-rate floorplan-bad-input routing-bad-input hold-bad-input bump-sites
 $(foreach level,$(CI_LEVELS),$(eval $(call ci_sources,$(level))))
 $(foreach level,$(CI_LEVELS),$(eval $(call ci_layout,$(level))))
 
@@ -67,11 +82,18 @@ CI_CMD_half-rate = $(MAKE) --no-print-directory -f tb/half.mk $(CI_HALF_RATE_TAR
 CI_CMD_floorplan-bad-input = python3 scripts/check_floorplan.py --placed $(CI_PLACED_trn_partition) \
 	--floorplan $(CI_FLOORPLAN_trn_partition) --flow $(CI_FLOW_trn_partition) --case $(CI_BAD_CASE)
 
+# the routing and hold gates must still catch a net without wires, a router
+# violation and a hold miss
+CI_CMD_routing-bad-input = python3 .ci/unroute.py $(CI_ROUTED_trn_partition) $(CI_OUT)/unrouted.def \
+	&& $(call expect_miss,$(call routing,trn_partition,$(CI_OUT)/unrouted.def,$(CI_DRC_REPORT_trn_partition)),bad-unrouted) \
+	&& $(call expect_miss,$(call routing,trn_partition,$(CI_ROUTED_trn_partition),tests/cases/route_bad_drc.rpt),bad-violation)
+CI_CMD_hold-bad-input = $(call expect_miss,$(call slack,trn_partition,func,hold,tests/cases/hold_bad_partition.sdc),bad-hold)
+
 # the committed feed points must be those of the top's present outline and grid
 CI_CMD_bump-sites = python3 signoff/bumps.py --def $(CI_PLACED_trn_top) | diff - signoff/trn_top.bumps.toml
 
 # all that reads a layout waits for the flow, pass or fail
-CI_AFTER_FLOW := equivalence floorplan-bad-input bump-sites $(filter early-% layout-% goals-% floorplan-% slack-%,$(CI_STEPS))
+CI_AFTER_FLOW := equivalence floorplan-bad-input routing-bad-input hold-bad-input bump-sites $(filter early-% layout-% routing-% goals-% floorplan-% slack-% hold-%,$(CI_STEPS))
 $(patsubst %,$(CI_OUT)/results/%,$(CI_AFTER_FLOW)): | $(CI_OUT)/results/flow
 
 $(CI_OUT)/results/%:
