@@ -1,7 +1,7 @@
 # run with: make -f tb/half.mk bench-half
 
 HALF_BUILD ?= build/tb_part/half
-HALF_TESTS ?= workload counts threshold eyes reset spare
+HALF_TESTS ?= workload counts threshold eyes loads reset spare
 HALF_PERIOD ?= 0.6896
 
 design_list = $(shell python3 -c 'import json; d = json.load(open("designs/trn_partition.json")); print(" ".join($(1)))')

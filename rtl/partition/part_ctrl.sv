@@ -302,8 +302,9 @@ module part_ctrl
 
   assign exec_read = (exec == E_RESULT_REQUEST);
   assign exec_read_bank1 = head_bank[0];
+  // a LOAD_CODE for a PC that is training is taken off the queue and dropped
   assign load_code = (exec == E_IDLE) && (gap == 2'd0) && (cmd_count != 4'd0) &&
-                     (head_opcode == CMD_LOAD_CODE) && !tag_load;
+                     (head_opcode == CMD_LOAD_CODE) && !tag_load && !pc_busy[head_pc];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

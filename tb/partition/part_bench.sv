@@ -416,6 +416,7 @@ module part_bench
     start_rpr[c] = u_phy.rpr_loads[c];
     start_pattern[c] = u_phy.pattern_starts[c];
     u_phy.run_probes[c] = 0;
+    u_phy.trained_start[c] = run_trained[run];
     if (run_masked[run] && masks_from_reset && !mask_since_reset[c] && run_mask[run] == 0)
       masks_left_out++;
     else if (run_masked[run]) begin
@@ -585,7 +586,7 @@ module part_bench
     int left;
     int waited;
     bit probed;
-    bit loads_sent;
+    logic [3:0] bursts;
     bit retrained [PCS];
     int masked [PCS];
     longint first_cycle;
@@ -603,7 +604,7 @@ module part_bench
       masked[c] = -1;
     end
     probed = 0;
-    loads_sent = 0;
+    bursts = '0;
     waited = 0;
     first_cycle = cycle;
     u_phy.busy_cycles = 0;
@@ -648,9 +649,22 @@ module part_bench
         end
       end
       check_probe_answers();
-      if (mode == MODE_LOADS && !loads_sent && current[0] >= 0 && u_phy.run_probes[0] >= 3) begin
-        loads_during_run();
-        loads_sent = 1;
+      // commands for PC 0 early in its first step and late in its last, in each direction, with
+      // code loads of both directions
+      if (mode == MODE_LOADS && current[0] >= 0 && u_phy.run_open[0] && u_phy.step[0] >= 0
+          && u_phy.step[0] < settings.vref_steps) begin
+        int burst;
+        int probes;
+        probes = u_phy.step_probes[0][u_phy.pattern_direction[0]][u_phy.step[0]];
+        burst = -1;
+        if (u_phy.step[0] == settings.vref_steps - 1 && probes >= 10)
+          burst = 2 * int'(u_phy.pattern_direction[0]) + 1;
+        else if (u_phy.step[0] == 0 && probes >= 3)
+          burst = 2 * int'(u_phy.pattern_direction[0]);
+        if (burst >= 0 && !bursts[burst]) begin
+          bursts[burst] = 1'b1;
+          loads_during_run(burst);
+        end
       end
 
       // TRAIN and MASK for a training PC, which the partition ignores. A mask of every lane,

@@ -73,6 +73,21 @@ module part_phy
   longint       busy_cycles;
   longint       busy_ui;
 
+  // search model of the probe codes
+  bit           trained_start [PCS];
+  int           window_errors [PCS][PC_LANES];
+  int           wrong_loads [PCS];
+  bit           coarse_scan [PCS];
+  bit           start_passed [PCS][PC_LANES];
+  bit           eye_found [PCS][PC_LANES];
+  bit           searching [PCS][PC_LANES];
+  int           search_code [PCS][PC_LANES];
+  int           search_start [PCS][PC_LANES];
+  int           step_start [PCS][PC_LANES];
+  int           search_low [PCS][PC_LANES];
+  int           search_high [PCS][PC_LANES];
+  int           left_edge [PCS][PC_LANES];
+
   longint       cycle;
 
   initial begin
@@ -122,6 +137,10 @@ module part_phy
       final_seen[c][1] = 0;
       step[c] = 0;
       run_probes[c] = 0;
+      trained_start[c] = 0;
+      wrong_loads[c] = 0;
+      for (int l = 0; l < PC_LANES; l++)
+        window_errors[c][l] = 0;
       for (int v = 0; v < MAX_STEPS; v++) begin
         step_probes[c][0][v] = 0;
         step_probes[c][1][v] = 0;
@@ -250,6 +269,122 @@ module part_phy
     return step[pc] == settings.vref_steps - 1 && (probes == 16 || probes == 24);
   endfunction
 
+  function automatic bit probe_passed(int pc, int lane);
+    int count;
+    count = window_errors[pc][lane] > 255 ? 255 : window_errors[pc][lane];
+    return count <= settings.threshold && count < 255;
+  endfunction
+
+  // each lane's code for the probe that loads now
+  function automatic void search_probe(int pc, int probe);
+    int left_first;
+    if (probe == 1) begin
+      coarse_scan[pc] = 0;
+      for (int l = 0; l < PC_LANES; l++) begin
+        start_passed[pc][l] = probe_passed(pc, l);
+        eye_found[pc][l] = start_passed[pc][l];
+        if (!start_passed[pc][l])
+          coarse_scan[pc] = 1;
+      end
+    end
+    left_first = coarse_scan[pc] ? 9 : 1;
+    for (int l = 0; l < PC_LANES; l++) begin
+      bit passed;
+      int last;
+      passed = probe_passed(pc, l);
+      last = probe - 1;
+
+      // start probe
+      if (probe == 0) begin
+        if (step[pc] == 0)
+          step_start[pc][l] = trained_start[pc] ? int'(phy_dly_code[7 * (pc * PC_LANES + l) +: 7])
+                                                : settings.start_code;
+        else if (eye_found[pc][l] && passed)
+          step_start[pc][l] = search_code[pc][l];
+        search_start[pc][l] = step_start[pc][l];
+        search_code[pc][l] = step_start[pc][l];
+        continue;
+      end
+
+      // outcome of the probe before
+      if (last >= 1 && last < left_first) begin
+        if (!eye_found[pc][l] && passed) begin
+          eye_found[pc][l] = 1;
+          search_start[pc][l] = search_code[pc][l];
+        end
+      end else if (last >= left_first && last < left_first + 7 && searching[pc][l]) begin
+        if (passed)
+          search_high[pc][l] = search_code[pc][l];
+        else
+          search_low[pc][l] = search_code[pc][l] + 1;
+      end else if (last >= left_first + 7 && last < left_first + 14 && searching[pc][l]) begin
+        if (passed)
+          search_low[pc][l] = search_code[pc][l];
+        else
+          search_high[pc][l] = search_code[pc][l] - 1;
+      end
+
+      // code of this probe
+      if (probe < left_first) begin
+        if (!start_passed[pc][l])
+          search_code[pc][l] = 16 * probe - 8;
+      end else if (probe < left_first + 7) begin
+        if (probe == left_first) begin
+          search_low[pc][l] = 0;
+          search_high[pc][l] = search_start[pc][l];
+        end
+        searching[pc][l] = eye_found[pc][l] && search_low[pc][l] < search_high[pc][l];
+        if (searching[pc][l])
+          search_code[pc][l] = (search_low[pc][l] + search_high[pc][l]) / 2;
+      end else if (probe < left_first + 14) begin
+        if (probe == left_first + 7) begin
+          left_edge[pc][l] = search_high[pc][l];
+          search_low[pc][l] = search_start[pc][l];
+          search_high[pc][l] = 127;
+        end
+        searching[pc][l] = eye_found[pc][l] && search_low[pc][l] < search_high[pc][l];
+        if (searching[pc][l])
+          search_code[pc][l] = (search_low[pc][l] + search_high[pc][l] + 1) / 2;
+      end else begin
+        searching[pc][l] = 0;
+        if (eye_found[pc][l])
+          search_code[pc][l] = (left_edge[pc][l] + search_low[pc][l]) / 2;
+      end
+    end
+  endfunction
+
+  // after a wrong load the model goes on from the loaded codes, so that later probes are judged
+  // against what the PHY holds
+  function automatic void check_probe_codes(int pc);
+    int probe;
+    int wrong;
+    int first;
+    probe = step_probes[pc][pattern_direction[pc]][step[pc]];
+    search_probe(pc, probe);
+    wrong = 0;
+    first = -1;
+    for (int l = 0; l < PC_LANES; l++) begin
+      int loaded;
+      loaded = int'(phy_dly_code[7 * (pc * PC_LANES + l) +: 7]);
+      if (loaded != search_code[pc][l]) begin
+        if (first < 0)
+          first = l;
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      wrong_loads[pc]++;
+      if (wrong_loads[pc] <= 4)
+        fail($sformatf("PC %0d direction %0d step %0d probe %0d loads code %0d on lane %0d, the search gives %0d (%0d lanes differ)",
+                       pc, pattern_direction[pc], step[pc], probe,
+                       phy_dly_code[7 * (pc * PC_LANES + first) +: 7], first, search_code[pc][first], wrong));
+      for (int l = 0; l < PC_LANES; l++)
+        search_code[pc][l] = int'(phy_dly_code[7 * (pc * PC_LANES + l) +: 7]);
+    end
+    for (int l = 0; l < PC_LANES; l++)
+      window_errors[pc][l] = 0;
+  endfunction
+
   // a load strobe of a run: probe, or the direction's final load
   function automatic void run_load(int pc, longint now);
     int total_window;
@@ -282,6 +417,7 @@ module part_phy
       fail($sformatf("PC %0d first probe of the direction without a Vref load", pc));
     window_probe[pc] = 0;
     if (step[pc] >= 0 && step[pc] < settings.vref_steps) begin
+      check_probe_codes(pc);
       step_probes[pc][pattern_direction[pc]][step[pc]]++;
       run_probes[pc]++;
       window_probe[pc] = 1;
@@ -334,6 +470,7 @@ module part_phy
         step[c] = -1;
         window_probe[c] = 0;
         final_seen[c][phy_pat_dir[c]] = 0;
+        wrong_loads[c] = 0;
         clear_direction(c);
       end
       if (phy_dly_load[c] === 1'b1) begin
@@ -405,6 +542,7 @@ module part_phy
             end
           end
           errors[c][step[c]][l] += valid_low[c] ? 4 : $countones(sent ^ wanted);
+          window_errors[c][l] += valid_low[c] ? 4 : $countones(sent ^ wanted);
           cycle_ui += 4;
         end
         data[4 * lane +: 4] = sent;

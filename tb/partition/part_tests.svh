@@ -170,16 +170,21 @@
     check_held("after loads without APPLY");
   endtask
 
-  // commands to PC 0 while it trains are ignored, those to PC 3 are not
-  task automatic loads_during_run();
+  // commands that PC 0 ignores while it trains, and loads of the idle PC 3
+  task automatic loads_during_run(int burst);
+    logic direction;
+    direction = (burst == 1 || burst == 2);
     for (int q = 0; q < QUADS; q++)
-      u_cmd.push(load_code_word(0, 1'b0, q, $urandom));
-    u_cmd.push(load_vref_word(0, 1'b0, 6'($urandom)));
+      u_cmd.push(load_code_word(0, direction, q, $urandom));
+    u_cmd.push(load_vref_word(0, direction, 6'($urandom)));
     for (int b = 0; b < 4; b++)
       u_cmd.push(load_rpr_word(0, b, 1'b1, 4'(b + 5)));
-    u_cmd.push(apply_word(0, 1'b0, 3'b111));
-    u_cmd.push(apply_word(0, 1'b1, 3'b100));
-    apply_check(3, 1'b1, 3'b111, 1, 8'b1111_1110);
+    u_cmd.push(apply_word(0, direction, 3'b111));
+    u_cmd.push(apply_word(0, !direction, 3'b001));
+    u_cmd.push(mask_word(0, '1));
+    u_cmd.push(train_word(0, 2'b11, 1'b0));
+    if (burst == 0)
+      apply_check(3, 1'b1, 3'b111, 1, 8'b1111_1110);
   endtask
 
   // a reset in mid-run, and a command offered in the first cycle after it
@@ -266,6 +271,7 @@
     end
     u_res.stream_words[7].delete();
     done_before = u_res.done_count[7];
+    u_phy.trained_start[7] = 0;
     u_cmd.push(mask_word(7, '0));
     u_cmd.push(train_word(7, 2'b01, 1'b0));
     waited = 0;
