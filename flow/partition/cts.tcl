@@ -12,10 +12,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # clock tree
-# the skew limit stays above the 35 ps that the tree builder holds back for
-# legalizing and routing. At 25 ps it balanced the gated branches with an
-# extra level, 16 ps later on average, for a spread at the port registers
-# only 4 ps narrower.
+# at a skew limit of 25 ps the tree builder balanced the gated branches with
+# an extra level, 16 ps later on average, for a spread at the port registers
+# only 4 ps narrower
 set sram_clocks [detach_macro_clocks]
 clock_tree_synthesis \
     -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \

@@ -7,8 +7,8 @@ source $::env(FLOW_DIR)/common/reports.tcl
 # the trunk of the tree goes on the two top layers
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# the platform's clock wire estimate is M2-like; the tree is routed on M5
-set_wire_rc -clock -layer M5
+# the platform's clock wire estimate is M2-like; the tree is routed on M6 and M7
+set_wire_rc -clock -layers {M6 M7}
 estimate_parasitics -placement
 
 # clock tree
