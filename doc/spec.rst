@@ -282,14 +282,17 @@ RTL of commit ``ea9a72b``                        167,263     run 003
 RTL of commit ``80d85bb``                        146,829     run 008
 RTL of commit ``f6c71c5``                        136,680     run 009
 RTL of commit ``4414c5f``                        137,845     runs 015 and 020
+RTL of commit ``7184da0``                        138,894     run 021
 ===============================================  ==========  =================
 
 The first synthesis had 34,205 registers (run 001), and the search units
-took 112,300 of its cells. The partition is still over the roughly 110,000
-cells a level that the sign-off machine was known to fit, and its whole
-sign-off run fits all the same (Chittoor-TRN design review, fault 16). It
-took about 32 GB on 2 cores in run 012 and passed in 73 minutes on 4 cores in
-run 020.
+took 112,300 of its cells. The partition misses sign-off's size check, which
+allows 1.5 times the planned 70,000 cells (105,000), and the miss stands in
+signoff/pending with its figure and cause. It is also over the roughly
+110,000 cells a level that the sign-off machine was known to fit, and its
+whole sign-off run fits all the same (Chittoor-TRN design review, fault 16).
+It took about 32 GB on 2 cores in run 012 and 73 minutes on 4 cores in run
+020.
 
 Counter banks
 ~~~~~~~~~~~~~
