@@ -38,3 +38,7 @@ run,record,level,rtl_commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,router_
 20,020-release-run,trn_top,4414c5f,ECO (whole sign-off OPEN: ir tool row only),55.6,0,10.1,,0,,,64256
 20,020-release-run,trn_top,4414c5f,whole sign-off OPEN (ir tool row only; release run),59.5,0,10.0,1,0,8853,27925,63951
 20,020-release-run,trn_partition,4414c5f,ECO (whole sign-off PASS; release run),11.5,0,9.4,,0,,,166500
+21,021-load-code-and-clock-estimate,trn_partition,7184da0,whole sign-off OPEN (size row only),27.2,0,9.6,,0,24953.6,138884,160482
+21,021-load-code-and-clock-estimate,trn_top,7184da0,whole sign-off OPEN (ir tool row; levels from the partition's size row),22.8,0,10.0,,0,8736.9,28407,61573
+21,021-load-code-and-clock-estimate,trn_partition,7184da0,ECO (sign-off slack and electrical only),11.8,0,9.5,,,,,166862
+21,021-load-code-and-clock-estimate,trn_top,7184da0,ECO (sign-off slack and electrical only),17.7,0,10.1,,,,,61907
