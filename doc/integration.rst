@@ -51,11 +51,11 @@ from the mean arrival of ``core_clk`` at the block's registers, so the chip's
 clock tree must bring ``core_clk`` to the PHY's registers and to the block's
 registers at the same time. The block's insertion delay is given in its
 Liberty views, so that the chip's tree can balance it. On the routed
-release candidate, timed flat at SS (run 019), the top's own registers are
-clocked 389 to 474 ps after the ``core_clk`` port and the partitions'
-registers 392 to 487 ps. The top's trunk brings the partitions' clock pins to
-221 to 285 ps, and a partition's tree takes 223 ps on average from a
-``BUFx4`` at its pin (run 020).
+present design, timed flat at SS (run 021), the top's own registers are
+clocked 394 to 489 ps after the ``core_clk`` port and the partitions'
+registers 387 to 485 ps. The top's trunk brings the partitions' clock pins to
+230 to 301 ps, and a partition's tree takes 215 ps on average from a
+``BUFx4`` at its pin (run 021).
 In scan shift both clock ports run at 100 MHz as unrelated clocks.
 
 Resets
@@ -202,13 +202,14 @@ on M9. The block's static drop from those sites is within 3% per rail,
 shared as 1.0% inside a partition and 2.0% at the top. The drop from the
 supply to the bump sites is outside the block's share.
 
-On the routed block of run 017, with each partition's power spread over its
-own supply straps, the top drops 1.51% of VDD and 1.72% of VSS at the top's cells and 1.42% and 1.39% on the partitions' straps at worst.
-Sign-off's own IR analysis, which draws each partition's whole current at one
-node at its centre, finds 6.34% and 6.80% at those four nodes. A partition
-drops 0.59% of VDD and 0.50% of VSS inside itself (run 017), within its 1.0%
-share. The block draws 0.60 W in the workload run at TT, 137 mW of it
-in each partition (an estimate, since the SRAMs' power is that of their
+On the routed block of run 021, with each partition's power spread over its
+own supply straps, the top drops 1.42% of VDD and 1.76% of VSS at the top's
+cells and 1.42% and 1.40% on the partitions' straps at worst. Sign-off's own
+IR analysis, which draws each partition's whole current at one node at its
+centre, finds 6.35% and 6.80% at those four nodes. A partition drops 0.62%
+of VDD and 0.68% of VSS inside itself (run 021), within its 1.0% share.
+The block draws 0.60 W in the workload run at TT, 137 mW of it in each
+partition (an estimate, since the SRAMs' power is that of their
 typical views).
 
 Scan
@@ -219,22 +220,20 @@ The block has 72 scan chains of mux-D flops, with ``scan_in`` and
 ``p``, chains 64 to 70 are the top's ``core_clk`` chains and chain 71 its
 ``cfg_clk`` chain. No chain crosses a clock domain. In shift, ``scan_en`` is
 1 and both clocks run at 100 MHz. In functional mode ``scan_en`` must be held
-at 0. The reset synchronizer flops are not on any chain. In the release
-candidate a partition chain has 2,089 or 2,090 flops, the top's
+at 0. The reset synchronizer flops are not on any chain. In the present
+design a partition chain has 2,089 or 2,090 flops, the top's
 ``core_clk`` chains 1,508 or 1,509 and its ``cfg_clk`` chain 914, so a
 shift takes 2,090 cycles. The shift mode meets its timing on the routed
 block, and 64 bits were shifted through every chain of the final netlist
-without error (run 020).
+without error (run 021).
 
 Measured and estimated figures
 ------------------------------
 
-Every figure below is from run 020, the release run: the whole sign-off
-runs of both levels of release 1.0 one at a time and the project's checks
-on the same databases, which gave the figures of runs 017 and 019 again.
-Those that
-rest on the fakeram views, which are typical-only, are estimates in that
-share. The ECO's figures are in
+Every figure below is from run 021: the whole sign-off runs of both levels
+of the present design one at a time and the project's checks on the same
+databases. Those that rest on the fakeram views, which are typical-only, are
+estimates in that share. The ECO's figures are in
 Chittoor-TRN specification, Kit-update ECO.
 
 ===========================  ======================  ==========================
@@ -242,28 +241,29 @@ figure                       value                   source
 ===========================  ======================  ==========================
 outline                      1,364.7 x 196.8 um      the four partitions, their
                                                      channels and the bands
-cells                        27,925 at the top,      sign-off's synthesis
-                             137,835 a partition
-setup and hold at sign-off   +59.5 ps at SS,         sign-off's slack check,
+cells                        28,407 at the top,      sign-off's synthesis
+                             138,884 a partition
+setup and hold at sign-off   +22.8 ps at SS,         sign-off's slack check,
                              +10.0 ps at FF          SRAM paths on the typical
                                                      view derated by 10%
                                                      (estimate)
-flat timing                  +20.1 ps at SS,         the project's flat timing
+flat timing                  +17.8 ps at SS,         the project's flat timing
                              +9.7 ps at FF           of the whole block
 SRAM timing                  218 ps access,          the fakeram views
                              240 ps derated          (estimate)
 power                        0.60 W at TT            sign-off's power check on
                                                      the workload run
                                                      (estimate)
-static IR drop               1.51% VDD, 1.72% VSS    the project's ir-spread
-                             at the top              check; 6.34% and 6.80%
+static IR drop               1.42% VDD, 1.76% VSS    the project's ir-spread
+                             at the top              check; 6.35% and 6.80%
                                                      at sign-off, open
-insertion delay              389 to 474 ps at the    flat timing at SS
-                             top's registers, 223
+insertion delay              394 to 489 ps at the    flat timing at SS
+                             top's registers, 215
                              ps mean in a partition
 scan chain length            2,090 flops at most     the scan shift check
 ===========================  ======================  ==========================
 
-The top's drc, lvs and constraint audit passed in runs 019 and 020, drc on
-the 548 of 2,740 windows that sign-off drew. Its verdict was SIGNOFF OPEN, with the
-static IR drop of sign-off's model as the one open item.
+The top's drc, lvs and constraint audit passed in run 021, drc on the 548
+of 2,740 windows that sign-off drew. Its verdict is SIGNOFF OPEN, with the
+static IR drop of sign-off's model open and its levels check open because
+the partition's run is OPEN on the size check.

@@ -14,8 +14,8 @@ the block.
 The block is built on ASAP7 and closes at 1.45 GHz at the SS corner (0.63 V,
 100 C). It is one top level, ``trn_top``, that holds four copies of one
 hardened partition, ``trn_partition`` (instances ``u_part0`` to ``u_part3``,
-west to east), and 27,925 cells of its own at synthesis (sign-off's count,
-runs 019 and 020). Partition ``p`` serves channels ``4p`` to ``4p + 3``.
+west to east), and 28,407 cells of its own at synthesis (sign-off's count,
+run 021). Partition ``p`` serves channels ``4p`` to ``4p + 3``.
 
 What is seen at the ports (signals, the link protocol, packets, registers,
 memory words, partition commands and results, and the timing of a run at the
@@ -613,11 +613,11 @@ of 55 ps.
 The frozen design should close with about 15 ps of setup margin at SS, so
 that the kit update's 10% rise of M2 to M5 capacitance can be absorbed by
 resizing no more than 4% of the instances. Sign-off's slack check on the
-release candidate finds +26.1 ps in the partition and +59.5 ps at the top
-(runs 019 and 020), with hold met by +9.6 and +10.0 ps at FF. Both rest on the
+present design finds +27.2 ps in the partition and +22.8 ps at the top
+(run 021), with hold met by +9.6 and +10.0 ps at FF. Both rest on the
 SRAMs' typical view, so they are estimates where a path touches an SRAM. The
-kit-update ECO of run 018 changed 12 instances of the partition and 9 of the
-top beyond the replaced cells, against limits of 6,399 and 2,558 (Kit-update
+kit-update ECO of run 021 changed 3 instances of the partition and 18 of the
+top beyond the replaced cells, against limits of 6,419 and 2,463 (Kit-update
 ECO).
 
 Clock latency
@@ -640,9 +640,9 @@ tree of run 014 (RTL ``f6c71c5``, 32,620 registers), 22,496 registers sat
 behind one of 1,352 clock gates (each PC's lane gate drives 973), and every
 branch was balanced to the deepest, five cells from the root (four buffers
 and a gate, or five buffers), each 30 to 45 ps at SS with its wire. The
-release candidate has 33,434 registers (run 020). Sign-off measures a mean
-of 223 ps from the ``BUFx4`` with which the constraints drive the port, over
-the 200 ps target (run 017).
+present design has 33,434 registers. Sign-off measures a mean of 215 ps from
+the ``BUFx4`` with which the constraints drive the port, over the 200 ps
+target (run 021; 223 ps in runs 017 to 020).
 Run 014's tree, before the RTL change, gave 220 ps. Each SRAM gets
 a clock buffer of its own, because its 25 fF pin on a register leaf slowed
 that leaf by about 30 ps (run 005).
@@ -652,20 +652,22 @@ the bottom of the north band. A partition clock pin that the trunk reaches
 over 10 ps before the latest one gets a buffer in front of it, and the inner
 two get two each. The nets into the partitions' clock pins keep the plain
 routing rule, because the double-width, double-spacing rule overflowed the
-gcells at two partition edges (run 007). The measured balance, timed flat at
-SS on the routed release candidate by the project's flat timing, is the
-following (runs 019 and 020):
+gcells at two partition edges (run 007). The tree builder prices the trunk
+by the layers it is routed on, M6 and M7, and the tree stage's clock wire
+estimate names the same layers. The measured balance,
+timed flat at SS on the routed present design by the project's flat timing,
+is the following (run 021):
 
 ==============================================  ============
 arrival at SS, flat                             ps
 ==============================================  ============
-partition clock pins                            221 to 285
-partitions' registers                           392 to 487
-top's own registers                             389 to 474
-largest gap, top register to partition one      23.6
+partition clock pins                            230 to 301
+partitions' registers                           387 to 485
+top's own registers                             394 to 489
+largest gap, top register to partition one      14.8
 ==============================================  ============
 
-The largest gap is 16.2 ps at FF (run 020). ``cfg_clk`` has a tree of its
+The largest gap is 16.1 ps at FF (run 021). ``cfg_clk`` has a tree of its
 own, with its 918 sinks between 124 and 127 ps at SS (run 007). The
 partitions' internal tree enters the top's figures only as the abstract's
 early and late values.
@@ -822,7 +824,7 @@ estimates.
 Sign-off's IR analysis at the top draws each partition's whole current at one
 node at its centre, tied to the nearest point of each of its M6 supply straps,
 so the drop it finds there is that of four point loads of about 196 mA (the
-partition's 137.15 mW of run 020 at 0.7 V) and not that of the partitions'
+partition's 137.25 mW of run 021 at 0.7 V) and not that of the partitions'
 spread current. The top's share is therefore also judged with each
 partition's power put on its own straps tile by tile, as its own
 power run places it (the project's ``ir-spread`` check).
@@ -830,9 +832,9 @@ power run places it (the project's ``ir-spread`` check).
 ======================  ==========  ==========  ===============================
 static drop             VDD         VSS         source
 ======================  ==========  ==========  ===============================
-partition               0.59%       0.50%       sign-off's ir check (run 020)
-top, loads spread       1.51%       1.72%       ``ir-spread`` (run 020)
-top, point loads        6.34%       6.80%       sign-off's ir check (run 020)
+partition               0.62%       0.68%       sign-off's ir check (run 021)
+top, loads spread       1.42%       1.76%       ``ir-spread`` (run 021)
+top, point loads        6.35%       6.80%       sign-off's ir check (run 021)
 ======================  ==========  ==========  ===============================
 
 Scan
@@ -857,16 +859,18 @@ run 003 (RTL ``ea9a72b``)      2,192 to 2,193       72 chains, lengths
                                                     not recorded
 run 020 (RTL ``4414c5f``)      2,089 to 2,090       1,508 to 1,509, and
                                                     914 on ``cfg_clk``
+run 021 (RTL ``7184da0``)      2,089 to 2,090       1,508 to 1,509, and
+                                                    914 on ``cfg_clk``
 =============================  ===================  ===================
 
-The plan's estimate was about 1,500 flops a chain. In the release candidate
+The plan's estimate was about 1,500 flops a chain. In the present design
 the partitions set the shift time, 2,090 cycles at 100 MHz (20.9 us). The
 project's scan-shift check shifts 64 bits through every chain of the final
 netlists of both levels without error, 16 chains of 33,434 flops in the
-partition and 72 of 145,212 in the block (run 020). Shift-mode timing meets
-setup by 4.7 ns in the partition at sign-off (run 020) and by 295.3 ps in the
+partition and 72 of 145,212 in the block (run 021). Shift-mode timing meets
+setup by 4.7 ns in the partition at sign-off and by 327.0 ps in the
 project's flat timing of the block, with hold as in the functional mode
-(run 020).
+(run 021).
 
 Kit-update ECO
 --------------
@@ -918,80 +922,78 @@ netlist with the RTL, the SLVT share and the top's spread static drop.
 Size of the change
 ~~~~~~~~~~~~~~~~~~
 
-The frozen databases are those of the release candidate, the flow's build of
-the current RTL (run 015), on which the ECO ran in run 018 and again in
-run 020. An earlier trial on the databases of the RTL before the shared-spare
-change (run 016) gave figures of the same size. ``make eco-counts`` counts
-the banned instances of the frozen netlists (run 020). No cell of the SRAM
-flavour is used.
+The frozen databases are the flow's build of the present design, on which
+the ECO ran in run 021. The ECO of release 1.0's databases (runs 018 and
+020) and an earlier trial (run 016) gave figures of the same size. ``make
+eco-counts`` counts the banned instances of the frozen netlists (run 021). No
+cell of the SRAM flavour is used.
 
 =========  =======  ========  ======  ======  =======  ==========
 level      XOR2xp5  XNOR2xp5  FAx1 L  FAx1 R  FAx1 SL  FAx1 total
 =========  =======  ========  ======  ======  =======  ==========
-partition  0        0         2,189   523     565      3,277
-top        0        0         58      90      10       158
+partition  0        0         2,069   762     382      3,213
+top        0        0         57      113     0        170
 =========  =======  ========  ======  ======  =======  ==========
 
 ``make eco-frozen-timing`` times the frozen databases before any edit, each
 level in one session a corner, on parasitics extracted with the updated
 rules, and the whole block flat with ``scripts/flat_timing.tcl``. The
-updated rules' figures are those of runs 018 and 020, and the released rules' those
-of the flow's final stage and of the flat timing of run 015. The top's own
+figures are those of run 021, the released rules' from the flow's final stage
+and the project's flat timing. The top's own
 figure rests on the frozen partition abstract, whose clock arrivals are
 those of the released rules, so the flat figure is the one that counts.
 
 =====================  ==============  ==============
 frozen design          released rules  updated rules
 =====================  ==============  ==============
-partition, setup SS    20.1 ps         16.8 ps
-partition, hold FF     9.7 ps          9.6 ps
-top, setup SS          20.3 ps         34.9 ps
-top, hold FF           10.1 ps         10.3 ps
-flat, setup SS         20.1 ps         16.8 ps
-flat, hold FF          9.7 ps          9.6 ps
+partition, setup SS    19.5 ps         16.2 ps
+partition, hold FF     9.7 ps          9.8 ps
+top, setup SS          4.5 ps          12.6 ps
+top, hold FF           10.1 ps         10.2 ps
+flat, setup SS         17.8 ps         12.6 ps
+flat, hold FF          9.7 ps          9.8 ps
 =====================  ==============  ==============
 
 ECO results
 ~~~~~~~~~~~
 
 ``make eco-partition``, ``eco-abstract`` and ``eco-top`` ran on the frozen
-databases above in run 018, and again in run 020 with the same split, timing
-and electrical figures. The timing in the first table is the layout tool's
-own. The changes are counted by ``eco/changes.py`` against the frozen DEF
-(runs 018 and 020). The kit has no antenna rules, so the antenna count checks
-nothing.
+databases above in run 021. The timing in the first table is the layout
+tool's own. The changes are counted by ``eco/changes.py`` against the frozen
+DEF. The kit has no antenna rules, so the antenna count checks nothing.
 
 ====================================  ===========  =========
 figure                                partition    top
 ====================================  ===========  =========
-FAx1 removed                          3,277        158
-carries and sums rebuilt              3,247 and    139 and
-                                      3,277        158
-cells added in their place            9,801        455
-setup SS after the split              -2.9 ps      1.9 ps
-changed beyond the replacements       12 resized   8 added,
-                                                   1 resized
-limit, 4% of the frozen instances     6,399        2,558
-frozen instances moved                0            0
-setup SS after repair                 5.2 ps       8.3 ps
-hold FF after repair                  9.6 ps       10.3 ps
+FAx1 removed                          3,213        170
+carries and sums rebuilt              3,167 and    148 and
+                                      3,213        170
+cells added in their place            9,593        488
+setup SS after the split              -3.7 ps      4.7 ps
+changed beyond the replacements       3 resized    16 added,
+                                                   2 resized
+limit, 4% of the frozen instances     6,419        2,463
+frozen instances moved                1 (resized)  0
+setup SS after repair                 5.5 ps       4.7 ps
+hold FF after repair                  9.8 ps       10.2 ps
 slew, capacitance, fanout violations  0            0
 antenna violations after the ECO      0            0
 ====================================  ===========  =========
 
-The partition's worst path after repair runs from a counter slot through a
-chain of rebuilt carries into the PC's result SRAM. In the project's checks
-of runs 018 and 020, flat timing of the ECO hierarchy meets setup at SS by 5.2 ps and
-hold at FF by 9.6 ps, with the top's registers within 26.5 ps of the
-partitions' across the boundary (shift mode +292.1 and +9.6 ps). Sign-off's
-whole runs of the ECO levels in run 020, the release run, gave the
-partition's ECO level SIGNOFF PASS (28 checks passed) and the top's SIGNOFF
-OPEN with 29 checks passed and only the static IR drop of sign-off's own
-model open, the fault of the check that the base level shares (Power grid).
-Slack and electrical figures equal those of the partial runs of run 018.
+In the project's checks of run 021, flat timing of the ECO hierarchy meets
+setup at SS by 5.5 ps and hold at FF by 9.8 ps, with the top's registers
+within 17.6 ps of the partitions' across the boundary (shift mode +324.1
+and +9.8 ps). Sign-off's slack and electrical checks on the ECO levels of the
+present design (run 021) pass: setup +11.8 ps in the partition and +17.7 ps
+at the top at SS, hold +9.5 and +10.1 ps at FF. Their whole runs have not
+been made on the present design. Those of release 1.0's ECO levels (run 020)
+gave the partition's ECO level SIGNOFF PASS (28 checks passed) and the top's
+SIGNOFF OPEN with 29 checks passed and only the static IR drop of sign-off's
+own model open, the fault of the check that the base level shares (Power
+grid), with the figures below.
 
 ===========================  ==============  ==============
-sign-off check               partition       top
+release 1.0, run 020         partition       top
 ===========================  ==============  ==============
 setup slack at SS            11.5 ps         55.6 ps
 hold slack at FF             9.4 ps          10.1 ps
@@ -1003,11 +1005,12 @@ power, workload at TT        137.9 mW        601.6 mW
 mean partition clock at SS   227 ps
 ===========================  ==============  ==============
 
-In the project's checks of runs 018 and 020 no banned cell is left, the 10 and 8
+In the project's checks of run 021 no banned cell is left, the 10 and 8
 macros stand at their frozen places and orientations, both ECO netlists are
 proved equal to the RTL, every scan chain shifts at both levels (16 chains
-and 33,434 flops, 72 chains and 145,212 flops), and the SLVT share is 10.7%
-in the partition and 7.0% at the top. The spread static drop, with the power
-of the whole runs of both ECO levels of run 020, is 1.51% of VDD and 1.72% of
-VSS at the top's cells and 1.42% and 1.39% on the partitions' straps, within
-the top's 2.0%.
+and 33,434 flops, 72 chains and 145,212 flops), and the SLVT share is 10.2%
+in the partition and 7.0% at the top. The spread static drop needs the power
+of the ECO levels' whole runs, so it has not been judged on the present
+design; with release 1.0's (run 020) it was 1.51% of VDD and 1.72% of VSS at
+the top's cells and 1.42% and 1.39% on the partitions' straps, within the
+top's 2.0%.
