@@ -27,7 +27,8 @@ the tree by its routing layers anyway, so this leaves the layout as it was),
 and is judged against the planned sizes in the locked limits. CI passed on
 `0f3da0b` (27 passed, 0 failed, 32 minutes, beside the partition's whole
 run); `5b47b2f` and the later commits change only the wording of the pending
-rows, this README, `doc/`, `runs/` and `tools/README.rst`.
+rows, one pending row for the top's levels check (a key that no CI step
+reads), this README, `doc/`, `runs/` and `tools/README.rst`.
 
 | level | sign-off verdict, run 021 |
 | --- | --- |
@@ -50,7 +51,7 @@ mutants, DRC and LVS) are those of release 1.0 where the tables below say so.
 | `trn_partition` size, and `trn_partition-eco` on the same netlist | 138,717 cells as sign-off counts them (buffers and ties aside), against 105,000, 1.5 times the planned 70,000 | 33,434 flip-flops, most of them the search state that each of the 320 lanes keeps, and the kit's flip-flops have only an inverted output, so a register read as true costs an inverter too. The RTL was cut from 184,069 cells to about 137,000 without losing a function (runs 001 to 009), and a build with half the checkers was only 2% smaller |
 | `trn_top` ir | 6.35% of VDD, 6.80% of VSS at sign-off, against 2.0% | a fault of the check: it draws each partition's whole power (137.3 mW) at one node at the partition's centre, so four point loads pull the grid down around them. The project's `ir-spread` check, the same static solve with each partition's power on its own straps as its own power run places it, stands in: it passes at 1.42% of VDD and 1.76% of VSS at the top's cells (1.42% and 1.40% on the partitions' straps) |
 | `trn_top-eco` ir | 6.38% of VDD, 6.84% of VSS, against 2.0% (release 1.0, run 020) | the same fault on the ECO level. `ir-spread` on release 1.0's ECO databases passed at 1.51% and 1.72% (1.42% and 1.39%) |
-| `trn_top` levels | the partition's whole run is OPEN | no row of its own: sign-off carries the partition's size row to the top as open at the block's level |
+| `trn_top` levels | the partition's whole run is OPEN (size only) | follows from the partition's size row, and closes with it |
 | partition insertion delay at SS | 215 ps mean, against 200 ps (223 ps in release 1.0, 227 ps on its ECO level) | the tree is balanced to the gated branches, five cells of 30 to 45 ps from a `BUFx4` at the port. A looser skew limit, a softer leaf slew and copies of the clock gates were tried, the best 8 ps lower. The flat timing of the whole block, with the top's registers within 14.8 ps of the partitions', meets setup and hold with this delay |
 
 The ir rows were tried again with sign-off 1.6d in runs 014, 017, 019, 020
