@@ -42,3 +42,5 @@ run,record,level,rtl_commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,router_
 21,021-load-code-and-clock-estimate,trn_top,7184da0,whole sign-off OPEN (ir tool row; levels from the partition's size row),22.8,0,10.0,,0,8736.9,28407,61573
 21,021-load-code-and-clock-estimate,trn_partition,7184da0,ECO (sign-off slack and electrical only),11.8,0,9.5,,,,,166862
 21,021-load-code-and-clock-estimate,trn_top,7184da0,ECO (sign-off slack and electrical only),17.7,0,10.1,,,,,61907
+22,022-eco-levels-whole-runs,trn_partition,7184da0,ECO (whole sign-off OPEN: size row only),11.8,0,9.5,,0,25745.3,138884,166862
+22,022-eco-levels-whole-runs,trn_top,7184da0,ECO (whole sign-off OPEN: ir tool row; levels from the partition's size row),17.7,0,10.1,,0,8778.4,28407,61907

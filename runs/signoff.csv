@@ -13,18 +13,18 @@ trn_partition,synth_cells,138884
 trn_partition,timed_endpoints,143158
 trn_partition,wire_length_um,1.23496e+06
 trn_partition-eco,bench_partition_ui_per_cycle,1280
-trn_partition-eco,cell_area_um2,25739.8
+trn_partition-eco,cell_area_um2,25745.3
 trn_partition-eco,core_area_um2,44130.5
 trn_partition-eco,die_area_um2,45139.7
 trn_partition-eco,excepted_endpoints,0
 trn_partition-eco,exceptions,2
-trn_partition-eco,hold_slack_ns,0.009398
+trn_partition-eco,hold_slack_ns,0.009474
 trn_partition-eco,period_ns,0.6896
-trn_partition-eco,power_mw,137.943
-trn_partition-eco,setup_slack_ns,0.011462
-trn_partition-eco,synth_cells,137835
+trn_partition-eco,power_mw,138.048
+trn_partition-eco,setup_slack_ns,0.0118
+trn_partition-eco,synth_cells,138884
 trn_partition-eco,timed_endpoints,143158
-trn_partition-eco,wire_length_um,1.24869e+06
+trn_partition-eco,wire_length_um,1.24854e+06
 trn_top,bench_comparing_cycles,2096
 trn_top,bench_comparing_pcs,32
 trn_top,bench_comparing_stretch,75
@@ -62,16 +62,16 @@ trn_top-eco,bench_train_cycles,7785
 trn_top-eco,bench_train_end_ns,5688
 trn_top-eco,bench_train_start_ns,317
 trn_top-eco,bench_ui_per_cycle,5120
-trn_top-eco,cell_area_um2,8891.45
+trn_top-eco,cell_area_um2,8778.44
 trn_top-eco,core_area_um2,265159
 trn_top-eco,die_area_um2,268612
 trn_top-eco,excepted_endpoints,760
 trn_top-eco,exceptions,8
-trn_top-eco,hold_slack_ns,0.010122
+trn_top-eco,hold_slack_ns,0.010057
 trn_top-eco,max_delays_ns,0.6896
 trn_top-eco,period_ns,0.6896
-trn_top-eco,power_mw,601.632
-trn_top-eco,setup_slack_ns,0.055571
-trn_top-eco,synth_cells,27925
+trn_top-eco,power_mw,601.33
+trn_top-eco,setup_slack_ns,0.017661
+trn_top-eco,synth_cells,28407
 trn_top-eco,timed_endpoints,78096
-trn_top-eco,wire_length_um,496418
+trn_top-eco,wire_length_um,500210
