@@ -980,37 +980,35 @@ slew, capacitance, fanout violations  0            0
 antenna violations after the ECO      0            0
 ====================================  ===========  =========
 
-In the project's checks of run 021, flat timing of the ECO hierarchy meets
-setup at SS by 5.5 ps and hold at FF by 9.8 ps, with the top's registers
-within 17.6 ps of the partitions' across the boundary (shift mode +324.1
-and +9.8 ps). Sign-off's slack and electrical checks on the ECO levels of the
-present design (run 021) pass: setup +11.8 ps in the partition and +17.7 ps
-at the top at SS, hold +9.5 and +10.1 ps at FF. Their whole runs have not
-been made on the present design. Those of release 1.0's ECO levels (run 020)
-gave the partition's ECO level SIGNOFF PASS (28 checks passed) and the top's
-SIGNOFF OPEN with 29 checks passed and only the static IR drop of sign-off's
-own model open, the fault of the check that the base level shares (Power
-grid), with the figures below.
+In the project's checks of runs 021 and 022, flat timing of the ECO
+hierarchy meets setup at SS by 5.5 ps and hold at FF by 9.8 ps, with the
+top's registers within 17.6 ps of the partitions' across the boundary (shift
+mode +324.1 and +9.8 ps). The whole sign-off runs of the ECO levels (run
+022) give the partition's ECO level SIGNOFF OPEN with 28 checks passed and
+only the size check open, on the same synthesized netlist as the base level
+(Partition), and the top's SIGNOFF OPEN with 28 checks passed and two open: the
+static IR drop of sign-off's own model, the fault of the check that the base
+level shares (Power grid), and the levels check, which stays open while the
+partition's ECO level is OPEN.
 
 ===========================  ==============  ==============
-release 1.0, run 020         partition       top
+run 022                      partition       top
 ===========================  ==============  ==============
-setup slack at SS            11.5 ps         55.6 ps
-hold slack at FF             9.4 ps          10.1 ps
+setup slack at SS            11.8 ps         17.7 ps
+hold slack at FF             9.5 ps          10.1 ps
 electrical                   pass            pass
-static IR drop               0.60% VDD       6.38% VDD,
-                                             6.84% VSS
+static IR drop               0.63% VDD,      6.38% VDD,
+                             0.69% VSS       6.84% VSS
                                              (open)
-power, workload at TT        137.9 mW        601.6 mW
-mean partition clock at SS   227 ps
+power, workload at TT        138.0 mW        601.3 mW
+mean partition clock at SS   220 ps
 ===========================  ==============  ==============
 
-In the project's checks of run 021 no banned cell is left, the 10 and 8
-macros stand at their frozen places and orientations, both ECO netlists are
-proved equal to the RTL, every scan chain shifts at both levels (16 chains
-and 33,434 flops, 72 chains and 145,212 flops), and the SLVT share is 10.2%
-in the partition and 7.0% at the top. The spread static drop needs the power
-of the ECO levels' whole runs, so it has not been judged on the present
-design; with release 1.0's (run 020) it was 1.51% of VDD and 1.72% of VSS at
-the top's cells and 1.42% and 1.39% on the partitions' straps, within the
-top's 2.0%.
+In the project's checks of runs 021 and 022 no banned cell is left, the 10
+and 8 macros stand at their frozen places and orientations, both ECO
+netlists are proved equal to the RTL, every scan chain shifts at both levels
+(16 chains and 33,434 flops, 72 chains and 145,212 flops), and the SLVT
+share is 10.2% in the partition and 7.0% at the top. The spread static drop,
+with the power of the ECO levels' whole runs (run 022), is 1.42% of VDD and
+1.76% of VSS at the top's cells and 1.42% and 1.40% on the partitions'
+straps, within the top's 2.0%.

@@ -18,44 +18,44 @@ notes for chip integration, with the hand-off views, are
 ## Status
 
 The present design is commit `5b47b2f`. Run 021 built it from a clean
-checkout and signs it off level by level
-(`runs/021-load-code-and-clock-estimate.rst`). Against release 1.0 it drops
+checkout and signed off its base levels
+(`runs/021-load-code-and-clock-estimate.rst`); run 022 signed off its ECO
+levels on the same build and ran `make signoff` from start to end
+(`runs/022-eco-levels-whole-runs.rst`). Against release 1.0 it drops
 a `LOAD_CODE` for a PC in training, as Chittoor-TRN interface, Partition
 commands, requires (release 1.0's partition took it), names M6 and M7, where
 the top's tree is routed, in the top's clock wire estimate (the router prices
 the tree by its routing layers anyway, so this leaves the layout as it was),
-and is judged against the planned sizes in the locked limits. CI passed on
-`0f3da0b` (27 passed, 0 failed, 32 minutes, beside the partition's whole
-run); `5b47b2f` and the later commits change only the wording of the pending
-rows, one pending row for the top's levels check (a key that no CI step
-reads), this README, `doc/`, `runs/` and `tools/README.rst`.
+and is judged against the planned sizes in the locked limits. The commits
+after `5b47b2f` change only the pending rows (their wording, and two rows for
+the top levels' levels checks, keys that no CI step reads), this README,
+`doc/`, `runs/` and `tools/README.rst`. CI passed on `2ff5081` (30
+minutes), and on that commit with a first wording of the `trn_top-eco`
+levels row added (27 passed, 0 failed, 32 minutes, beside the partition's
+ECO level's whole run).
 
-| level | sign-off verdict, run 021 |
+| level | sign-off verdict |
 | --- | --- |
-| `trn_partition` | SIGNOFF OPEN, 27 passed, only size open |
-| `trn_top` | SIGNOFF OPEN, 27 passed, ir and levels open (levels because the partition is OPEN) |
-| `trn_partition-eco` (updated kit) | whole run not yet made on this design |
-| `trn_top-eco` (updated kit) | whole run not yet made on this design |
+| `trn_partition` | SIGNOFF OPEN, 27 passed, only size open (run 021) |
+| `trn_top` | SIGNOFF OPEN, 27 passed, ir and levels open (levels because the partition is OPEN) (run 021) |
+| `trn_partition-eco` (updated kit) | SIGNOFF OPEN, 28 passed, only size open (run 022) |
+| `trn_top-eco` (updated kit) | SIGNOFF OPEN, 28 passed, ir and levels open (levels because the partition's ECO level is OPEN) (run 022) |
 
-No level is signed off. The partition passes every check but the size check,
-and the top every check but two: sign-off's static IR drop, a fault of the
-check, and its levels check, which holds the top open while the partition's
-run is OPEN. The ECO levels of this design have passed the
-project's own ECO checks and sign-off's slack and electrical checks, but
-their whole runs (about 4 hours together) have not been made yet, so their
-verdicts and the figures that only a whole run gives (power, IR drop,
-mutants, DRC and LVS) are those of release 1.0 where the tables below say so.
+No level is signed off. At both kits the partition passes every check but
+the size check, and the top every check but two: sign-off's static IR drop,
+a fault of the check, and its levels check, which holds the top open while
+the partition's run is OPEN.
 
 | pending item | figure | cause |
 | --- | --- | --- |
 | `trn_partition` size, and `trn_partition-eco` on the same netlist | 138,717 cells as sign-off counts them (buffers and ties aside), against 105,000, 1.5 times the planned 70,000 | 33,434 flip-flops, most of them the search state that each of the 320 lanes keeps, and the kit's flip-flops have only an inverted output, so a register read as true costs an inverter too. The RTL was cut from 184,069 cells to about 137,000 without losing a function (runs 001 to 009), and a build with half the checkers was only 2% smaller |
 | `trn_top` ir | 6.35% of VDD, 6.80% of VSS at sign-off, against 2.0% | a fault of the check: it draws each partition's whole power (137.3 mW) at one node at the partition's centre, so four point loads pull the grid down around them. The project's `ir-spread` check, the same static solve with each partition's power on its own straps as its own power run places it, stands in: it passes at 1.42% of VDD and 1.76% of VSS at the top's cells (1.42% and 1.40% on the partitions' straps) |
-| `trn_top-eco` ir | 6.38% of VDD, 6.84% of VSS, against 2.0% (release 1.0, run 020) | the same fault on the ECO level. `ir-spread` on release 1.0's ECO databases passed at 1.51% and 1.72% (1.42% and 1.39%) |
-| `trn_top` levels | the partition's whole run is OPEN (size only) | follows from the partition's size row, and closes with it |
-| partition insertion delay at SS | 215 ps mean, against 200 ps (223 ps in release 1.0, 227 ps on its ECO level) | the tree is balanced to the gated branches, five cells of 30 to 45 ps from a `BUFx4` at the port. A looser skew limit, a softer leaf slew and copies of the clock gates were tried, the best 8 ps lower. The flat timing of the whole block, with the top's registers within 14.8 ps of the partitions', meets setup and hold with this delay |
+| `trn_top-eco` ir | 6.38% of VDD, 6.84% of VSS, against 2.0% | the same fault on the ECO level. `ir-spread` on the ECO databases passes at 1.42% and 1.76% (1.42% and 1.40%) |
+| `trn_top` levels, and `trn_top-eco` levels | the partition's whole run is OPEN (size only), at both kits | follows from the partition's size row, and closes with it |
+| partition insertion delay at SS | 215 ps mean, 220 ps on the ECO level, against 200 ps (223 and 227 ps in release 1.0) | the tree is balanced to the gated branches, five cells of 30 to 45 ps from a `BUFx4` at the port. A looser skew limit, a softer leaf slew and copies of the clock gates were tried, the best 8 ps lower. The flat timing of the whole block, with the top's registers within 14.8 ps of the partitions', meets setup and hold with this delay |
 
-The ir rows were tried again with sign-off 1.6d in runs 014, 017, 019, 020
-and 021 with the same result.
+The ir rows were tried again with sign-off 1.6d in runs 014, 017, 019, 020,
+021 and 022 with the same result.
 
 On this design the kit-update ECO replaced every FAx1 (3,213 in the
 partition, 170 at the top; no XOR2xp5 or XNOR2xp5 was used) with 3 and 18
@@ -114,13 +114,11 @@ PC in training. CI passed on it (19 passed, 0 failed).
 
 ## Targets and results
 
-Every base figure is from run 021 on the present design. The ECO figures are
-from run 021 where that run measured them on this design (the layout tool,
-the project's own ECO checks, and sign-off's slack and electrical checks);
-the rest, marked "1.0", are those of release 1.0's ECO levels in run 020,
-whose whole runs have not yet been made on this design. The ECO figure is
-that of the updated kit (M2 to M5 capacitance 10% higher, three cells
-banned).
+Every figure is of the present design, from one build of it: run 021 built
+both levels and the ECO and made the base levels' whole runs, run 022 the ECO
+levels' whole runs and `make signoff` from start to end, whose own checks
+gave the same figures as run 021's. The ECO figure is that of the updated
+kit (M2 to M5 capacitance 10% higher, three cells banned).
 
 | target | specification | base | ECO | source |
 | --- | --- | --- | --- | --- |
@@ -138,21 +136,21 @@ banned).
 | SLVT share | at most 25% of cells | partition 10.2%, top 7.0% | partition 10.2%, top 7.0% | `vt-share` on the final netlists |
 | partition outline | fixed at freeze, die at most 45,140 um2 | 334.368 x 135.000 um, 45,139.7 um2, 72.8% utilization | kept | sign-off's design check |
 | top outline | strip about 7:1, channels at most 10 um, die at most 268,620 um2 | 1,364.688 x 196.830 um (6.93:1), 268,612 um2, channels 8.2 um | kept | sign-off's design check |
-| partition insertion delay at SS | at most 200 ps | 215 ps mean (open) | 227 ps mean (1.0, open) | sign-off's clocks check |
-| router DRC | none | 0 at both levels | 0 at both levels (1.0) | sign-off's routing check |
-| static IR drop, partition | 1.0% | 0.62% VDD, 0.68% VSS | 0.60% VDD (1.0) | sign-off's ir check |
-| static IR drop, top | 2.0% | 1.42% VDD, 1.76% VSS at the top's cells; 6.35% and 6.80% at sign-off (open, a fault of the check) | 1.51% and 1.72%; 6.38% and 6.84% at sign-off (1.0, open) | `ir-spread`, sign-off's ir check |
-| power, workload at TT | none set | partition 137.3 mW, top 598.0 mW (estimates: typical SRAM views) | 137.9 mW, 601.6 mW (1.0) | sign-off's power check |
-| drc, lvs | no error beyond a stock block's | pass at both levels | pass at both levels (1.0) | sign-off's drc and lvs on the windows it draws |
-| gate simulation | the benches pass on the netlists | pass (partition 24 runs, top 8) | pass (1.0) | sign-off's gatesim check |
-| mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 (1.0) | sign-off's mutants check |
-| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (1.0) | sign-off's mutants check |
-| coverage | 90% of lines and branches | partition 99.1% and 97.6%, top 98.9% and 98.2% | partition 99.1% and 97.6%, top 98.9% and 98.2% (1.0) | sign-off's coverage check |
+| partition insertion delay at SS | at most 200 ps | 215 ps mean (open) | 220 ps mean (open) | sign-off's clocks check |
+| router DRC | none | 0 at both levels | 0 at both levels | sign-off's routing check |
+| static IR drop, partition | 1.0% | 0.62% VDD, 0.68% VSS | 0.63% VDD, 0.69% VSS | sign-off's ir check |
+| static IR drop, top | 2.0% | 1.42% VDD, 1.76% VSS at the top's cells; 6.35% and 6.80% at sign-off (open, a fault of the check) | 1.42% and 1.76%; 6.38% and 6.84% at sign-off (open) | `ir-spread`, sign-off's ir check |
+| power, workload at TT | none set | partition 137.3 mW, top 598.0 mW (estimates: typical SRAM views) | 138.0 mW, 601.3 mW | sign-off's power check |
+| drc, lvs | no error beyond a stock block's | pass at both levels | pass at both levels | sign-off's drc and lvs on the windows it draws |
+| gate simulation | the benches pass on the netlists | pass (partition 24 runs, top 8) | pass (partition 24 runs, top 8) | sign-off's gatesim check |
+| mutants caught, partition | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off's mutants check |
+| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off's mutants check |
+| coverage | 90% of lines and branches | partition 99.1% and 97.6%, top 98.9% and 98.2% | partition 99.1% and 97.6%, top 98.9% and 98.2% | sign-off's coverage check |
 | four-state check after reset | no control output unknown | 9 control outputs known in every cycle at both levels | same RTL | `make -f scripts/checks.mk xcheck` |
 | scan shift through every chain | every chain shifts | partition 16 chains, 33,434 flops; top 72 chains, 145,212 flops | the same chains | `scan-shift` on the final netlists |
 | equivalence, netlist to RTL | proved | proved at both levels | proved at both levels | sign-off's equiv and rtl checks, the project's proof |
 | kit-update ECO changes | within 4% of the frozen instances beyond the replacements | | partition 3 of 6,419, top 18 of 2,463; no banned cell left | `make eco-checks` |
-| sign-off | SIGNOFF PASS at every level | partition OPEN (size), top OPEN (ir, levels) | not yet run on this design (1.0: partition PASS, top OPEN, ir only) | `signoff run` |
+| sign-off | SIGNOFF PASS at every level | partition OPEN (size), top OPEN (ir, levels) | partition OPEN (size), top OPEN (ir, levels) | `signoff run` |
 
 ## Building and testing
 
