@@ -92,6 +92,12 @@ registers within 14.8 ps of the partitions' at SS and 16.1 ps at FF;
   PASS ir-spread VSS sink: 1.40% (9.8 mV, at most 2.0%) over the partitions' supply straps, worst at ir_sink_u_part1_2323 (562.9, 132.0)
   PASS handoff: 52 views present, 44 text views name none of ...
 
+Sign-off's ir check of the base top, run again alone on the same build
+(``--only ir``, 21 minutes), gave the figures of run 021::
+
+  fail drop/VDD: 6.3466 % (at most 2), 44.4 mV at u_part1 (511.056, 72.987)
+  fail drop/VSS: 6.8026 % (at most 2), 47.6 mV at u_part0 (168.48, 72.603)
+
 The ECO's ``ir-spread`` is the first on this design: it needs the power of
 both ECO levels' whole runs. It gives the base level's figures to the
 hundredth, with 138.0 mW a partition against 137.3.

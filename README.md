@@ -29,10 +29,9 @@ the tree by its routing layers anyway, so this leaves the layout as it was),
 and is judged against the planned sizes in the locked limits. The commits
 after `5b47b2f` change only the pending rows (their wording, and two rows for
 the top levels' levels checks, keys that no CI step reads), this README,
-`doc/`, `runs/` and `tools/README.rst`. CI passed on `2ff5081` (30
-minutes), and on that commit with a first wording of the `trn_top-eco`
-levels row added (27 passed, 0 failed, 32 minutes, beside the partition's
-ECO level's whole run).
+`doc/`, `runs/` and `tools/README.rst`. CI passed on `9707520` (27
+passed, 0 failed, 28 minutes, beside a run of sign-off's ir check on the
+top); the later commits change only this README and `runs/`.
 
 | level | sign-off verdict |
 | --- | --- |
