@@ -31,7 +31,8 @@ after `5b47b2f` change only the pending rows (their wording, and two rows for
 the top levels' levels checks, keys that no CI step reads), this README,
 `doc/`, `runs/` and `tools/README.rst`. CI passed on `9707520` (27
 passed, 0 failed, 28 minutes, beside a run of sign-off's ir check on the
-top); the later commits change only this README and `runs/`.
+top); the later commits change only this README, `runs/` and the wording of
+one pending row.
 
 | level | sign-off verdict |
 | --- | --- |
@@ -47,11 +48,11 @@ the partition's run is OPEN.
 
 | pending item | figure | cause |
 | --- | --- | --- |
-| `trn_partition` size, and `trn_partition-eco` on the same netlist | 138,717 cells as sign-off counts them (buffers and ties aside), against 105,000, 1.5 times the planned 70,000 | 33,434 flip-flops, most of them the search state that each of the 320 lanes keeps, and the kit's flip-flops have only an inverted output, so a register read as true costs an inverter too. The RTL was cut from 184,069 cells to about 137,000 without losing a function (runs 001 to 009), and a build with half the checkers was only 2% smaller |
-| `trn_top` ir | 6.35% of VDD, 6.80% of VSS at sign-off, against 2.0% | a fault of the check: it draws each partition's whole power (137.3 mW) at one node at the partition's centre, so four point loads pull the grid down around them. The project's `ir-spread` check, the same static solve with each partition's power on its own straps as its own power run places it, stands in: it passes at 1.42% of VDD and 1.76% of VSS at the top's cells (1.42% and 1.40% on the partitions' straps) |
-| `trn_top-eco` ir | 6.38% of VDD, 6.84% of VSS, against 2.0% | the same fault on the ECO level. `ir-spread` on the ECO databases passes at 1.42% and 1.76% (1.42% and 1.40%) |
-| `trn_top` levels, and `trn_top-eco` levels | the partition's whole run is OPEN (size only), at both kits | follows from the partition's size row, and closes with it |
-| partition insertion delay at SS | 215 ps mean, 220 ps on the ECO level, against 200 ps (223 and 227 ps in release 1.0) | the tree is balanced to the gated branches, five cells of 30 to 45 ps from a `BUFx4` at the port. A looser skew limit, a softer leaf slew and copies of the clock gates were tried, the best 8 ps lower. The flat timing of the whole block, with the top's registers within 14.8 ps of the partitions', meets setup and hold with this delay |
+| `trn_partition` size, and `trn_partition-eco` on the same netlist | 138,717 cells as sign-off counts them (buffers and ties aside), against 105,000, 1.5 times the planned 70,000 (runs 021 and 022) | 33,434 flip-flops, most of them the search state that each of the 320 lanes keeps, and the kit's flip-flops have only an inverted output, so a register read as true costs an inverter too. The RTL was cut from 184,069 cells to about 137,000 without losing a function (runs 001 to 009), and a build with half the checkers was only 2% smaller |
+| `trn_top` ir | 6.35% of VDD, 6.80% of VSS at sign-off, against 2.0% (runs 021 and 022) | a fault of the check: it draws each partition's whole power (137.3 mW) at one node at the partition's centre, so four point loads pull the grid down around them. The project's `ir-spread` check, the same static solve with each partition's power on its own straps as its own power run places it, stands in: it passes at 1.42% of VDD and 1.76% of VSS at the top's cells (1.42% and 1.40% on the partitions' straps; runs 021 and 022) |
+| `trn_top-eco` ir | 6.38% of VDD, 6.84% of VSS, against 2.0% (run 022) | the same fault on the ECO level. `ir-spread` on the ECO databases passes at 1.42% and 1.76% (1.42% and 1.40%; run 022) |
+| `trn_top` levels, and `trn_top-eco` levels | the partition's whole run is OPEN (size only), at both kits (runs 021 and 022) | follows from the partition's size row, and closes with it |
+| partition insertion delay at SS | 215 ps mean (run 021), 220 ps on the ECO level (run 022), against 200 ps (223 and 227 ps in release 1.0, run 020) | the tree is balanced to the gated branches, five cells of 30 to 45 ps from a `BUFx4` at the port. A looser skew limit, a softer leaf slew and copies of the clock gates were tried, the best 8 ps lower. The flat timing of the whole block, with the top's registers within 14.8 ps of the partitions', meets setup and hold with this delay |
 
 The ir rows were tried again with sign-off 1.6d in runs 014, 017, 019, 020,
 021 and 022 with the same result.
